@@ -48,7 +48,7 @@ A frame goes through four phases. The cycle counts below hold with
      - Cycles
      - Work
    * - Syndromes
-     - 45 G + 5
+     - 45 G + 6
      - one byte of hard decisions a cycle into twelve remainders
    * - Key equation
      - at most 2,030
@@ -57,19 +57,27 @@ A frame goes through four phases. The cycle counts below hold with
      - at most N_bch / 2
      - two positions a cycle, ends after the L-th root
    * - Output
-     - K_bch / 8 + 6
+     - K_bch / 8 + 7
      - second read, flips, bytes to ``out_data``
 
 For 64800-bit frames at rate 5/6 (G = 150, t = 10) a frame takes between
-about 15,000 cycles (no errors) and 42,400 cycles (uncorrectable frame).
+about 15,000 cycles (no errors) and 42,100 cycles (uncorrectable frame).
 
 Hard-decision reads
 ~~~~~~~~~~~~~~~~~~~
 
 Word g is read 45 times in a row, once for each byte of the group, and the
 byte is picked out of ``hd_data`` when it returns six cycles later (the top registers the read and the data twice on the way). This
-costs one 45-way byte selector, where holding the word would cost 360 flops.
+costs a byte selector, where holding the word would cost 360 flops.
 Bit 8k of the group is the earlier bit and becomes bit 7 of byte k.
+
+The 360 bits come from the pins of all six partitions, so a single 45-way
+selector would stretch along the whole band and fail the clock period. The
+selection therefore takes two cycles. The byte index travels with the read
+and is decoded into a one-hot select of 45 flops in the cycle before the word
+arrives. In the cycle that it arrives, the 60 bits of each partition are
+reduced to one byte next to its pins and registered, and the six bytes are
+ORed in the next cycle. The selector costs 93 flops in all.
 
 Syndromes
 ~~~~~~~~~
@@ -135,7 +143,7 @@ zeros below, as in the reference model.
 The read of the hard-decision memory cannot be stalled. A byte that arrives
 while the output register is full and ``out_ready`` is 0 is dropped, together
 with the reads behind it, and the reads start again from the dropped byte.
-Each stall therefore costs about five cycles. No read is issued while the
+A stall of n cycles therefore costs n + 9 cycles. No read is issued while the
 output register is held.
 
 Handshake with the top

@@ -61,8 +61,12 @@ module bch_decoder (
   localparam int HD_LATENCY = 6;
 
   logic [HD_LATENCY-1:0] live;
-  logic [5:0]  live_byte [HD_LATENCY];
+  logic [5:0]  live_byte [HD_LATENCY-1];
+  logic [44:0] byte_select;
+  logic [7:0]  partial [6];
+  logic [7:0]  slice [6];
   logic [7:0]  arrived;
+  logic        gathered;
   logic        selected;
   logic [7:0]  selected_data;
   logic        drained;
@@ -230,37 +234,57 @@ module bch_decoder (
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       live <= '0;
+      gathered <= 1'b0;
       selected <= 1'b0;
     end else begin
       live <= flush ? '0 : {live[HD_LATENCY-2:0], hd_rd};
-      selected <= live[HD_LATENCY-1] && hd_valid && !flush;
+      gathered <= live[HD_LATENCY-1] && hd_valid && !flush;
+      selected <= gathered && !flush;
     end
   end
 
   always_ff @(posedge clk) begin
     live_byte[0] <= read_byte;
-    for (int k = 1; k < HD_LATENCY; k++) begin
+    for (int k = 1; k < HD_LATENCY - 1; k++) begin
       live_byte[k] <= live_byte[k-1];
+    end
+    // one-hot, so that each select flop can sit by its own byte
+    for (int k = 0; k < 45; k++) begin
+      byte_select[k] <= live_byte[HD_LATENCY-2] == 6'(k);
     end
   end
 
-  // bit 8k of the group is the earlier bit and goes to bit 7
+  // Each partition's 60 bits are reduced to a byte and registered next to its
+  // pins, and the six bytes are merged a cycle later. A single 45-way selector
+  // spans the whole band and fails setup on the wire.
   always_comb begin
-    arrived = '0;
-    for (int k = 0; k < 45; k++) begin
-      if (live_byte[HD_LATENCY-1] == 6'(k)) begin
-        arrived = arrived | hd_data[8 * k +: 8];
+    for (int p = 0; p < 6; p++) begin
+      partial[p] = '0;
+      for (int i = 60 * p; i < 60 * p + 60; i++) begin
+        partial[p][i % 8] = partial[p][i % 8] | (byte_select[i / 8] & hd_data[i]);
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    slice <= partial;
+  end
+
+  always_comb begin
+    arrived = '0;
+    for (int p = 0; p < 6; p++) begin
+      arrived = arrived | slice[p];
+    end
+  end
+
+  // bit 8k of the group is the earlier bit and goes to bit 7
   always_ff @(posedge clk) begin
     for (int q = 0; q < 8; q++) begin
       selected_data[7 - q] <= arrived[q];
     end
   end
 
-  assign drained = !hd_rd && live == '0 && !selected;
+  assign drained = !hd_rd && live == '0 && !gathered && !selected;
 
   always_ff @(posedge clk) begin
     if (phase == IDLE) begin

@@ -10,6 +10,8 @@ faults=(
   "no_flip|bch_decoder.sv|s/(correctable ? flip : 8'h00)/8'h00/"
   "no_padding|bch_decoder.sv|s/8'hFF << pad_bits/8'hFF/"
   "no_rewind|bch_decoder.sv|s/      issue_group <= accept_group;/      issue_group <= issue_group;/"
+  "gathered_kept|bch_decoder.sv|s/selected <= gathered \&\& !flush;/selected <= gathered;/"
+  "slice_short|bch_decoder.sv|s/i < 60 \* p + 60;/i < 60 * p + 59;/"
   "no_lengthen|bch_solver.sv|s/lengthen <= delta_next != '0 \&\& length <= {1'b0, round};/lengthen <= delta_next != '0 \&\& length < {1'b0, round};/"
   "one_lane_root|bch_chien.sv|s/root\[j\] <= step \&\& (lane_sum\[j\] == '0);/root[j] <= step \&\& (lane_sum[0] == '0);/"
   "wrong_minimal_poly|bch_syndrome.sv|s/17'h10173/17'h10171/"
