@@ -245,9 +245,11 @@ that was raised after the reset had begun, reaches the ``clk`` half at most
 and two synchronizer cycles, less the five cycles that ``srst_n`` is low at
 least). A request for an access whose setup phase came after the reset ended
 arrives at least 12.25 cycles after ``srst_n`` rises. The window therefore
-depends on the clock periods of the interface chapter. A request that the
-``clk`` half took before the reset completes normally, with the read data it
-had.
+depends on the clock periods of the interface chapter. With a reset of the
+minimum length, the first kind is refused as long as the ``pclk`` period is
+at most 13 ``clk`` cycles (11.6 ns), which leaves a margin of 1.75 cycles at
+10 ns. A request that the ``clk`` half took before the reset completes
+normally, with the read data it had.
 
 The ``pclk`` half sees ``rst_n`` through a ``sync_2ff`` of its own. An access
 that starts while this flag shows the core in reset waits up to three cycles
@@ -305,7 +307,7 @@ written again. This saves a reset gate on every data bit. The lookups and
 the read-back are AND-OR trees over one-hot selects that include the written
 flags, which map to about half the cells of the equivalent multiplexer trees.
 
-Each column twist is stored in five bits, as the register map gives it.
+Each column twist is stored in six bits, as the register map gives it.
 
 Implementation results
 ----------------------

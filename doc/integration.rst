@@ -31,8 +31,11 @@ Views
 Clocks and resets
 -----------------
 
-``clk`` and ``pclk`` are unrelated, and the block needs no relation between
-them. Both resets may be asserted at any time, without a clock, and must be
+``clk`` and ``pclk`` are asynchronous, and the block needs no phase relation
+between them. The period of ``pclk`` must not exceed 13 ``clk`` cycles
+(11.6 ns), because the bridge's refusal window after a core reset is derived
+from that ratio (the APB clock of 10 ns leaves 1.75 cycles of margin). Both
+resets may be asserted at any time, without a clock, and must be
 held for at least four cycles of their own clock. They are released through
 synchronizers inside the block, so the chip needs no reset sequencing between
 the two domains.

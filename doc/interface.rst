@@ -53,11 +53,13 @@ A core reset alone (``rst_n`` low, ``presetn`` high) has these effects:
   memories keep their contents, because SRAMs have no reset.
 * The APB bridge answers every access with ``apb_pslverr`` = 1 and no effect
   while the core is in reset and for ten ``clk`` cycles after the
-  synchronized reset ends. An access that is in flight when ``rst_n`` falls
-  ends in one of two ways: completed normally (if the core side had already
-  served it), or with ``apb_pslverr`` = 1 and no effect. It never completes
-  with ``apb_pslverr`` = 0 and data that the reset changed. A read that
-  completes normally returns the value of the register before the reset.
+  synchronized reset ends. An access that starts in this time but ends after
+  it can also be served normally, on the registers as the reset left them.
+  An access that is in flight when ``rst_n`` falls ends in one of two ways:
+  completed normally (if the core side had already served it), or with
+  ``apb_pslverr`` = 1 and no effect. It never completes with
+  ``apb_pslverr`` = 0 and data that the reset changed. A read that completes
+  normally returns the value of the register before the reset.
 
 An APB reset alone (``presetn`` low, ``rst_n`` high) abandons the transfer in
 flight. A write that the core side had already accepted takes effect, and one

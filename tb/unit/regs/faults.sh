@@ -1,5 +1,5 @@
 #!/bin/bash
-# Runs the register-bank bench on copies of the RTL with one fault each; every fault must fail it.
+# Runs the register-bank benches on copies of the RTL with one fault each; every fault must fail at least one.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD:-$root/build/bch/faults_regs}
@@ -11,11 +11,13 @@ faults=(
   "core_reset_on_bridge|apb_bridge_clk.sv|s/if (!bsrst_n) begin/if (!bsrst_n || !srst_n) begin/"
   "no_quiet_window|apb_bridge_clk.sv|s/QUIET_CYCLES = 10/QUIET_CYCLES = 0/"
   "long_quiet_window|apb_bridge_clk.sv|s/QUIET_CYCLES = 10/QUIET_CYCLES = 15/"
+  "short_quiet_window|apb_bridge_clk.sv|s/QUIET_CYCLES = 10/QUIET_CYCLES = 8/"
+  "response_in_reset|apb_bridge_clk.sv|s/if (state == EXECUTE \&\& srst_n \&\& cmd_done) begin/if (state == EXECUTE \&\& cmd_done) begin/"
   "error_without_wait|apb_bridge_pclk.sv|s/              state <= HOLD;/              pready <= 1'b1; pslverr <= 1'b1; state <= DONE;/"
   "clear_beats_event|reg_file.sv|s/irq_status <= status_event | (irq_status \& ~status_w1c\[2:0\]);/irq_status <= (status_event | irq_status) \& ~status_w1c[2:0];/"
   "no_range_check|reg_file.sv|s/assign probe_hit = probe_valid/assign probe_hit = 1'b0 \&\& probe_valid/"
   "no_slot_refusal|reg_file.sv|s/assign refused = at_slot/assign refused = 1'b0 \&\& at_slot/"
-  "twist_field|reg_tables.sv|s/<= {wdata\[28:24\], wdata\[20:16\], wdata\[12:8\], wdata\[4:0\]};/<= {wdata[29:25], wdata[20:16], wdata[12:8], wdata[4:0]};/"
+  "twist_field|reg_tables.sv|s/<= {wdata\[29:24\], wdata\[21:16\], wdata\[13:8\], wdata\[5:0\]};/<= {wdata[30:25], wdata[21:16], wdata[13:8], wdata[5:0]};/"
 )
 
 escaped=0
@@ -31,13 +33,22 @@ for fault in "${faults[@]}"; do
     escaped=$((escaped + 1))
     continue
   fi
-  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_bicm_regbank \
-    -Mdir "$dir/obj" -o tb "$root/tb/unit/regs/tb_bicm_regbank.sv" "$dir"/rtl/*.sv > "$dir/build.log"
-  if "$dir/obj/tb" > "$dir/run.log" 2>&1; then
+  failed=""
+  for bench in tb_bicm_regbank tb_core_reset; do
+    verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --top-module $bench \
+      -Mdir "$dir/obj_$bench" -o tb "$root/tb/unit/regs/$bench.sv" "$dir"/rtl/*.sv > "$dir/build_$bench.log"
+    if ! "$dir/obj_$bench/tb" > "$dir/$bench.log" 2>&1; then
+      failed="$failed $bench"
+    fi
+  done
+  if [ -z "$failed" ]; then
     echo "$name: not detected"
     escaped=$((escaped + 1))
   else
-    echo "$name: detected, $(grep -m1 '^error' "$dir/run.log" || true)"
+    echo "$name: detected by$failed"
+    for bench in $failed; do
+      echo "  $(grep -m1 '^error' "$dir/$bench.log" || tail -1 "$dir/$bench.log")"
+    done
   fi
 done
 echo "$((${#faults[@]} - escaped)) passed, $escaped failed"

@@ -39,7 +39,7 @@ module tb_bicm_regbank;
   logic [9:0]   ilv_windows;
   logic [4:0]   ilv_substreams;
   logic         ilv_parity_il;
-  logic [79:0]  ilv_twist;
+  logic [95:0]  ilv_twist;
   logic [63:0]  ilv_demux;
   logic [5:0]   sched_we;
   logic [8:0]   sched_addr;
@@ -258,10 +258,10 @@ module tb_bicm_regbank;
       rw_regs.push_back('{12'h200 + 12'(16 * s), 32'h0, 32'h0F7FFF01});
       rw_regs.push_back('{12'h204 + 12'(16 * s), 32'h0, 32'h07FF71FF});
     end
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 8; i++) begin
       rw_regs.push_back('{12'h400 + 12'(32 * i), 32'h0, 32'h9F03FF1F});
       for (int w = 1; w <= 4; w++) begin
-        rw_regs.push_back('{12'h400 + 12'(32 * i + 4 * w), 32'h0, 32'h1F1F1F1F});
+        rw_regs.push_back('{12'h400 + 12'(32 * i + 4 * w), 32'h0, 32'h3F3F3F3F});
       end
       rw_regs.push_back('{12'h414 + 12'(32 * i), 32'h0, 32'hFFFFFFFF});
       rw_regs.push_back('{12'h418 + 12'(32 * i), 32'h0, 32'hFFFFFFFF});
@@ -271,11 +271,11 @@ module tb_bicm_regbank;
   logic [11:0] read_only [$] = '{12'h008, 12'h014, 12'h018, 12'h01C, 12'h020, 12'h024, 12'h028,
                                  12'h02C, 12'h030, 12'h034, 12'h038, 12'h03C, 12'h060};
   logic [11:0] unmapped [$] = '{12'h064, 12'h07C, 12'h0FC, 12'h208, 12'h20C, 12'h2FC, 12'h300, 12'h3FC,
-                                12'h41C, 12'h5FC, 12'h600, 12'hFFC};
+                                12'h41C, 12'h500, 12'h514, 12'h5FC, 12'h600, 12'hFFC};
 
   // lookup outputs against what was written
   task automatic check_lookups(input logic [31:0] desc_words [64], input logic [31:0] shape [16],
-                               input logic [31:0] sched [16], input logic [31:0] ilv [16][7]);
+                               input logic [31:0] sched [16], input logic [31:0] ilv [8][7]);
     for (int d = 0; d < 64; d++) begin
       desc_index = 6'(d);
       #1;
@@ -289,12 +289,12 @@ module tb_bicm_regbank;
       check(slot_sched_base == sched[s][8:0] && slot_sched_part == sched[s][14:12]
             && slot_sched_count == sched[s][26:16], $sformatf("slot schedule lookup %0d", s));
     end
-    for (int i = 0; i < 16; i++) begin
-      logic [79:0] twist;
+    for (int i = 0; i < 8; i++) begin
+      logic [95:0] twist;
       ilv_index = 4'(i);
       #1;
       for (int c = 0; c < 16; c++) begin
-        twist[5 * c +: 5] = ilv[i][1 + c / 4][8 * (c % 4) +: 5];
+        twist[6 * c +: 6] = ilv[i][1 + c / 4][8 * (c % 4) +: 6];
       end
       check(ilv_columns == ilv[i][0][4:0] && ilv_windows == ilv[i][0][17:8]
             && ilv_substreams == ilv[i][0][28:24] && ilv_parity_il == ilv[i][0][31],
@@ -331,7 +331,7 @@ module tb_bicm_regbank;
     logic [31:0] desc_words [64];
     logic [31:0] shape [16];
     logic [31:0] sched [16];
-    logic [31:0] ilv [16][7];
+    logic [31:0] ilv [8][7];
     $display("register map");
     expect_reg(12'h000, 32'h42494301);
     foreach (rw_regs[k]) begin
