@@ -4,6 +4,10 @@ SHELL := /bin/bash
 .SECONDARY:
 
 LEVEL ?= ldpc_part
+
+# the top reads the routed partition's views; 6_abstract, from the placed
+# partition, lets the top start before the partition is routed
+PART_VIEW ?= 6_final
 BUILD := build/flow
 B := $(BUILD)/$(LEVEL)
 LIB_DIR := $(BUILD)/lib
@@ -27,7 +31,7 @@ BLOCK_VIEWS :=
 else
 RTL := $(TOP_RTL)
 BLACK_BOXES := ldpc_part
-BLOCK_VIEWS := $(BUILD)/ldpc_part/6_abstract.lef $(BUILD)/ldpc_part/6_abstract_ss.lib $(BUILD)/ldpc_part/6_abstract_ff.lib
+BLOCK_VIEWS := $(BUILD)/ldpc_part/$(PART_VIEW).lef $(BUILD)/ldpc_part/$(PART_VIEW)_ss.lib $(BUILD)/ldpc_part/$(PART_VIEW)_ff.lib
 endif
 
 # the top reads the SRAM views too, since its file list holds their wrappers
@@ -39,8 +43,10 @@ export LEVEL LIB_DIR THREADS
 export OUT := $(B)
 export RTL BLACK_BOXES MACRO_LIBS SDC
 export PART_DIR := $(BUILD)/ldpc_part
+export PART_VIEW
 
-.PHONY: all synth floorplan pdn global_place place abstract image check modes ci-flow clean-level FORCE
+.PHONY: all synth floorplan pdn global_place place abstract image check modes ci-flow clean-level FORCE \
+  cts grt route final gds views signoff
 all: place
 
 synth: $(B)/1_synth.v
@@ -95,7 +101,7 @@ $(B)/3_pdn.inputs: flow/pdn.tcl $(COMMON) $(B)/2_floorplan.odb FORCE
 $(B)/3_pdn.odb: $(B)/3_pdn.inputs
 	$(call run,$(OPENROAD) flow/pdn.tcl,3_pdn)
 
-$(B)/4_global_place.inputs: flow/global_place.tcl $(COMMON) $(SDC) $(B)/3_pdn.odb $(BLOCK_VIEWS) FORCE
+$(B)/4_global_place.inputs: flow/global_place.tcl flow/spares.tcl flow/scan.tcl $(COMMON) $(SDC) $(B)/3_pdn.odb $(BLOCK_VIEWS) FORCE
 	$(stamp)
 $(B)/4_global_place.odb: $(B)/4_global_place.inputs
 	$(call run,$(OPENROAD) flow/global_place.tcl,4_global_place)
@@ -120,16 +126,72 @@ $(B)/6_abstract.lef: $(B)/6_abstract.inputs
 	$(call run,CORNER=ff $(OPENROAD) flow/abstract.tcl,6_abstract_ff)
 $(B)/6_abstract_ss.lib $(B)/6_abstract_tt.lib $(B)/6_abstract_ff.lib: $(B)/6_abstract.lef
 else
-$(BUILD)/ldpc_part/6_abstract.lef: FORCE
-	$(MAKE) --no-print-directory LEVEL=ldpc_part abstract
-$(BUILD)/ldpc_part/6_abstract_ss.lib $(BUILD)/ldpc_part/6_abstract_ff.lib: $(BUILD)/ldpc_part/6_abstract.lef
+$(BUILD)/ldpc_part/$(PART_VIEW).lef: FORCE
+	$(MAKE) --no-print-directory LEVEL=ldpc_part $(if $(filter 6_final,$(PART_VIEW)),views,abstract)
+$(BUILD)/ldpc_part/$(PART_VIEW)_ss.lib $(BUILD)/ldpc_part/$(PART_VIEW)_ff.lib: $(BUILD)/ldpc_part/$(PART_VIEW).lef
 endif
+
+# back end: clock tree, global and detailed route, fill and extraction, GDS
+$(B)/6_1_cts.inputs: flow/cts.tcl $(COMMON) $(SDC) $(B)/5_place.odb $(BLOCK_VIEWS) FORCE
+	$(stamp)
+$(B)/6_1_cts.odb: $(B)/6_1_cts.inputs
+	$(call run,$(OPENROAD) flow/cts.tcl,6_1_cts)
+
+$(B)/6_2_grt.inputs: flow/route.tcl $(COMMON) $(SDC) $(B)/6_1_cts.odb $(BLOCK_VIEWS) FORCE
+	$(stamp)
+$(B)/6_2_grt.odb: $(B)/6_2_grt.inputs
+	$(call run,ROUTE_STEP=global $(OPENROAD) flow/route.tcl,6_2_grt)
+
+$(B)/6_3_route.inputs: flow/route.tcl $(COMMON) $(B)/6_2_grt.odb FORCE
+	$(stamp)
+$(B)/6_3_route.odb: $(B)/6_3_route.inputs
+	$(call run,ROUTE_STEP=detail $(OPENROAD) flow/route.tcl,6_3_route)
+
+$(B)/6_final.inputs: flow/finish.tcl $(COMMON) $(SDC) $(B)/6_3_route.odb $(BLOCK_VIEWS) FORCE
+	$(stamp)
+$(B)/6_final.odb: $(B)/6_final.inputs
+	$(call run,$(OPENROAD) flow/finish.tcl,6_final)
+$(B)/6_final.def $(B)/6_final.v $(B)/6_final.spef: $(B)/6_final.odb
+
+ifeq ($(LEVEL),bicm_top)
+GDS_BLOCKS := $(BUILD)/ldpc_part/6_final.gds
+$(BUILD)/ldpc_part/6_final.gds: FORCE
+	$(MAKE) --no-print-directory LEVEL=ldpc_part gds
+endif
+$(B)/6_final.gds.inputs: flow/gds.py $(B)/6_final.odb $(GDS_BLOCKS) FORCE
+	$(stamp)
+$(B)/6_final.gds: $(B)/6_final.gds.inputs
+	$(call run,$(PYTHON_EXE) flow/gds.py,6_gds)
+
+# the partition's routed views, one corner per session
+$(B)/6_views.inputs: flow/views.tcl $(COMMON) $(SDC) $(B)/6_final.odb $(LIB_STAMP) FORCE
+	$(stamp)
+$(B)/6_final.lef: $(B)/6_views.inputs
+	$(call run,CORNER=ss $(OPENROAD) flow/views.tcl,6_views_ss)
+	$(call run,CORNER=tt $(OPENROAD) flow/views.tcl,6_views_tt)
+	$(call run,CORNER=ff $(OPENROAD) flow/views.tcl,6_views_ff)
+$(B)/6_final_ss.lib $(B)/6_final_tt.lib $(B)/6_final_ff.lib: $(B)/6_final.lef
+
+cts: $(B)/6_1_cts.odb
+grt: $(B)/6_2_grt.odb
+route: $(B)/6_3_route.odb
+final: $(B)/6_final.odb
+gds: $(B)/6_final.gds
+views: $(B)/6_final.lef
+
+# every level from the sources to GDS, then the sign-off command and the
+# project's own checks on both levels
+signoff:
+	$(MAKE) --no-print-directory LEVEL=ldpc_part gds views
+	$(MAKE) --no-print-directory LEVEL=bicm_top gds
+	bash scripts/signoff.sh
 
 check: $(B)/5_place.odb
 	$(OPENROAD) -python scripts/check_floorplan.py $(LEVEL) $(B)/5_place.odb $(B)
 
-# every mode's SDC against the floorplan, each in a session of its own
-modes: $(B)/2_floorplan.odb
+# every mode's SDC against the placed, stitched design, each in a session of
+# its own
+modes: $(B)/4_global_place.odb
 	for sdc in constraints/$(LEVEL)_*.sdc; do \
 	  SDC=$$sdc $(OPENROAD) flow/check_mode.tcl > $(B)/mode_$$(basename $$sdc .sdc).log 2>&1 \
 	    || { tail -5 $(B)/mode_$$(basename $$sdc .sdc).log; exit 1; }; \

@@ -297,5 +297,10 @@ a reserved read-as-zero bit 3 in ``IRQ_STATUS`` and the write decode of that
 register, so that a sticky write-one-to-clear bit needs one spare flop and a
 few gates. Because the top follows ``ctl_done`` and ``ctl_limit`` only, the
 stop rule changes nothing at the top. Spare groups stand within 40 um of both
-places, and the paths through them keep at least 30 ps of setup slack in A0,
-because B0 cannot add buffers.
+places. The paths through both places keep at least 100 ps of setup slack at
+SS in A0, because B0 cannot move, resize or add cells: a spare 40 um away
+puts up to 80 um of unbuffered wire and a gate into the path, about 45 ps of
+wire alone. ``flow/eco_slack.tcl`` measures the slack through the stop term's
+all-clean input in the partition and through the limit event and the status
+write strobes at the top, and fails under 100 ps. Both B0 changes are to be
+routed and timed on the A0 database by script before A0 is released.

@@ -152,7 +152,7 @@ every stage inverts, and a chain of odd length delivers its input inverted.
 
 Chains use the level's free scan ports: the ``scan_in`` bits that no cell
 reads and the ``scan_out`` bits that no block drives. These are bits 0 to 15
-of the partition and bits 96 to 111 of the top. At the top, the partitions'
+of the partition and bits 96 to 112 of the top. At the top, the partitions'
 ports on bits ``16p`` to ``16p + 15`` pass straight through to ``u_part<p>``.
 The RTL's buffer or tie cell on a used ``scan_out`` is removed, and the port
 is driven by the chain's last flop.
@@ -194,10 +194,10 @@ instances), the last flop of the chain that does not is moved to the end.
      - 1
      - 124
 
-The flop counts include the spare flops. The top figures come from a run
-with 12 top ports, whose 11 ``clk`` chains of 1,172 to 1,173 flops broke the
-limit. The top now has 16 ports (bits 96 to 111), so ``clk`` takes 15 chains
-and ``pclk`` one; the top has not been stitched again since.
+The flop counts include the spare flops. With 16 top ports, ``clk`` took 15
+chains of up to 1,008 flops once the BCH selector and the spare flops had
+grown the top to 15,120 ``clk`` flops, over the limit. The top therefore has
+17 ports (bits 96 to 112): 16 ``clk`` chains and one ``pclk`` chain.
 
 The chain list is written beside the checkpoint as ``scan_chains.txt``. Each
 chain starts with a line ``chain <index> <domain> <scan_in bit> <scan_out

@@ -3,6 +3,7 @@ set out $::env(OUT)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $::env(LIB_DIR)
 set part_dir $::env(PART_DIR)
+set part_view $::env(PART_VIEW)
 set_thread_count $::env(THREADS)
 source $platform/liberty_suppressions.tcl
 
@@ -12,7 +13,7 @@ proc fail {message} {
 }
 
 proc read_lefs {} {
-  global platform level part_dir
+  global platform level part_dir part_view
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -21,13 +22,13 @@ proc read_lefs {} {
     read_lef $platform/lef/fakeram_256x128.lef
     read_lef $platform/lef/fakeram_256x64.lef
   } else {
-    read_lef $part_dir/6_abstract.lef
+    read_lef $part_dir/$part_view.lef
   }
 }
 
 # ss times setup and ff hold; the SRAMs have a typical view only, used at both
 proc read_libraries {{corners {ss ff}}} {
-  global platform lib_dir level part_dir
+  global platform lib_dir level part_dir part_view
   define_corners {*}$corners
   foreach corner $corners {
     set tag [string toupper $corner]
@@ -40,7 +41,7 @@ proc read_libraries {{corners {ss ff}}} {
       read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
       read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
     } else {
-      read_liberty -corner $corner $part_dir/6_abstract_$corner.lib
+      read_liberty -corner $corner $part_dir/${part_view}_$corner.lib
     }
   }
 }

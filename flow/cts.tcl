@@ -418,8 +418,16 @@ foreach corner {ss ff} {
 }
 sta::redirect_file_end
 puts [exec cat $out/6_1_cts_clock.rpt]
+# a tree over its insertion budget goes on to routing, so that the rest of
+# the flow can be judged; the miss stands in the report and at sign-off
 if {[dict get $latest ss] > 550.0} {
-  fail [format "clock insertion at SS is %.1f ps, over 550 ps" [dict get $latest ss]]
+  set line [format "Miss: clock insertion at SS is %.1f ps, over 550 ps" [dict get $latest ss]]
+  puts $line
+  set channel [open $out/6_1_cts_misses.txt w]
+  puts $channel $line
+  close $channel
+} else {
+  file delete $out/6_1_cts_misses.txt
 }
 
 write_db $out/6_1_cts.odb

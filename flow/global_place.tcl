@@ -16,6 +16,10 @@ foreach {cell port} {TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H} {
 # ABC's buffers go, repair rebuffers with the placement known
 remove_buffers
 
+# spare groups on their grid (DR10), ahead of the placer so that it works
+# around them
+source flow/spares.tcl
+
 # The partition's SRAM row and channels cover over a third of its core. At
 # the default overflow of 0.10 about 200 cells were left over them, so the
 # placer runs on to 0.05 there. The top stalled at 0.066 while its wire
@@ -23,6 +27,11 @@ remove_buffers
 set density 0.60
 set overflow [expr {$level eq "ldpc_part" ? 0.05 : 0.10}]
 global_placement -timing_driven -routability_driven -density $density -overflow $overflow
+
+# the change sites of B0 are placed now: groups move next to them if needed;
+# then the flops become scan flops and are stitched by location
+source flow/spares.tcl
+source flow/scan.tcl
 
 # timing-driven placement adds buffers, which need their supplies
 global_connect

@@ -11,10 +11,11 @@ set part_height [um [$part getHeight]]
 
 # sizes
 set gap 10.0
-set band 55.0
 set halo 1.08
 set margin 2.16
-set target_utilization 0.0
+set target_utilization 0.55
+set growth 1.25
+set min_band 55.0
 
 # partitions on the M5 pitch, so that their south pins stay on track
 set pitch 0.048
@@ -24,7 +25,21 @@ for {set index 0} {$index < 6} {incr index} {
   lappend lefts [expr {ceil($x / $pitch - 1e-9) * $pitch}]
 }
 set core_width [snap [expr {[lindex $lefts end] + $part_width - $margin}] $site_width]
+
+# the band holds all top logic; it grows from the planned 55 um until the
+# cells, with the growth of placement, the tree and repair, fill it to the
+# target
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set band_width [expr {$core_width - 5 * $gap}]
+set band [expr {max($min_band, $growth * $cell_area / ($target_utilization * $band_width))}]
 set core_height [snap [expr {$part_height + $band}] $row_height]
+puts [format "band %.1f um for %.1f um2 of cells" $band $cell_area]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "core %.3f x %.3f um, die %.3f x %.3f um, partition %.3f x %.3f um" \
@@ -79,7 +94,7 @@ set output_pins [concat out_valid out_ready [bits out_data 8] out_first out_last
 set apb_pins [concat [bits apb_paddr 12] apb_psel apb_penable apb_pwrite [bits apb_pwdata 32] \
   [bits apb_prdata 32] apb_pready apb_pslverr apb_irq]
 set clock_pins {clk rst_n pclk presetn}
-set top_scan_pins [concat scan_en test_mode [bits scan_in 16 96] [bits scan_out 16 96]]
+set top_scan_pins [concat scan_en test_mode [bits scan_in 17 96] [bits scan_out 17 96]]
 
 set channel_west [expr {[lindex $lefts 2] + $part_width}]
 set channel_east [lindex $lefts 3]

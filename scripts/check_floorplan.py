@@ -21,12 +21,12 @@ TARGETS = {
     },
     "bicm_top": {
         "partition_gap_um": (8.0, 12.0),
-        "south_band_um": (50.0, 60.0),
+        "south_band_um": (50.0, 100.0),
         "signal_layers": "M2-M7",
         "clock_layers": "M4-M7",
         "top_pin_layer": "M7",
         "supply_pin_layer": "M9",
-        "scan_chains": range(96, 108),
+        "scan_chains": range(96, 113),
     },
 }
 THREADS = 8

@@ -15,9 +15,11 @@ sdc = ["constraints/bicm_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/bicm_top_shift.sdc"]
 
-# budgets the locked limits leave open: the handshake signal of each stream
-# shares its stream's budget, each reset gets the budget of the interface
-# of its clock, and in shift mode every functional port keeps its func budget
+# budgets the locked limits leave open: each handshake signal takes the
+# budget of its own direction (an input 400 ps, an output 355 ps) as the
+# implementation chapter's port table gives them, each reset gets the budget
+# of the interface of its clock, and in shift mode every functional port
+# keeps its func budget
 [[timing.port]]
 name = "in_ready"
 input_ns = [0.0, 0.4]
@@ -27,7 +29,7 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "out_ready"
-input_ns = [0.0, 0.355]
+input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.355]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
