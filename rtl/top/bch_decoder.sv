@@ -267,7 +267,9 @@ module bch_decoder (
   end
 
   always_ff @(posedge clk) begin
-    slice <= partial;
+    for (int p = 0; p < 6; p++) begin
+      slice[p] <= partial[p];
+    end
   end
 
   always_comb begin
