@@ -50,7 +50,8 @@
       "+test=bch",
       "+test=registers",
       "+test=reset_core",
-      "+test=reset_apb"
+      "+test=reset_apb",
+      "+test=handoff"
     ]
   },
   "spec": "doc/specification.rst",

@@ -39,7 +39,8 @@
       "+test=bch",
       "+test=registers",
       "+test=reset_core",
-      "+test=reset_apb"
+      "+test=reset_apb",
+      "+test=handoff"
     ]
   },
   "spec": "doc/partition.rst",

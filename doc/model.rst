@@ -507,14 +507,15 @@ arithmetic or memories.
    * - ``workload``
      - 0 to 159
      - Three 64800-bit rate 2/3 frames with ``EARLY_STOP`` 0, so each runs
-       25 iterations.
+       25 iterations. The bench decodes the first two back to back and loads
+       the third alone.
    * - ``modulations``
      - 0 to 39
      - One 16200-bit rate 2/3 frame in each modulation at high SNR.
    * - ``w2``
      - 160 to 339
      - Two 64800-bit rate 3/4 frames back to back. The first converges
-       after 7 iterations, the second reaches its limit of 30 and leaves
+       after 7 iterations, the second reaches its limit of 15 and leaves
        with ``out_err``.
    * - ``short``
      - 236 to 275, 320 to 349
@@ -534,6 +535,13 @@ arithmetic or memories.
    * - ``unmapped``
      - 0 to 35
      - Three good 16200-bit rate 3/4 frames and two frames that are dropped.
+   * - ``handoff``
+     - 0 to 446, and 0 to 159 in partition 1
+     - A 64800-bit rate 2/3 frame that reaches its limit of 6 with eight
+       errors left for the BCH decoder, followed by a noiseless frame that
+       stops after one iteration, then noiseless frames of 64800 and 16200
+       bits whose last parity bit is 1 or 0, and frames of a synthetic
+       64800-bit code with 1,040 schedule entries.
 
 ``load_map/`` serves the input unit's own test. Each line of its hex files
 holds five digits ``{partition[2:0], word[9:0], slot[3:0]}`` for one LLR in

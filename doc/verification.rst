@@ -34,9 +34,10 @@ chapter on the reference model.
      - What it checks
    * - ``workload``
      - ``workload``
-     - Three back-to-back rate-2/3 64800-bit frames with the input offered
-       in every cycle from reset on and ``out_ready`` held at 1. Bytes and
-       flags, the counters, ``ITERATIONS`` and the figures below.
+     - The first two of three rate-2/3 64800-bit frames back to back, with
+       the input offered in every cycle from reset on and ``out_ready`` held
+       at 1. Bytes and flags, the counters, ``ITERATIONS`` and the figures
+       below. The third frame is only loaded, alone, for its figure.
    * - ``w2``
      - ``w2``
      - The 64800-bit rate-3/4 code with weight-2 circulants and early stop,
@@ -74,6 +75,24 @@ chapter on the reference model.
    * - ``reset_apb``
      - ``modulations``
      - The reset sweep of item DR7 (listed below).
+   * - ``handoff``
+     - ``handoff``
+     - Five frames back to back, each held at ``out_ready`` = 0 after its
+       100th byte, the first for 10,000 cycles and the others while four
+       registers are read. During each hold the next
+       frame cannot be handed off, so ``ITERATIONS``,
+       ``FRAMES_LIMIT``, ``FRAMES_OUT`` and ``FRAMES_FAILED`` are read for
+       that frame alone. Bytes of every frame.
+
+The ``handoff`` case puts a noiseless frame, which stops after one
+iteration, right behind a frame that runs to its limit of 6 and leaves
+eight errors for the BCH decoder. The second frame is then ready for
+hand-off while the BCH decoder still reads the first one (through its
+Chien search and the hold), and the grant must keep it waiting. If it
+did not, the first frame's remaining bytes would be those of the second.
+The case also decodes a synthetic 64800-bit code with 1,040 schedule
+entries (26 in each of 40 block rows), more than a ten-bit entry
+count can hold.
 
 In the back-to-back runs only two ``ITERATIONS`` values can be read without
 racing the decoder: that of the first frame, taken when ``FRAME_CYCLES``
@@ -200,22 +219,31 @@ The ``workload`` run prints these lines for the sign-off.
      - ``FRAME_CYCLES`` read after the first frame, which entered an idle
        decoder, was handed to the BCH decoder
    * - ``FIGURE frame_interval N``
-     - ``FRAME_INTERVAL`` after the third frame, the steady state of
-       back-to-back frames
+     - ``FRAME_INTERVAL`` after the second frame, which was loaded while the
+       first decoded and so shows the steady state of back-to-back frames
    * - ``FIGURE lanes 15``
      - constant
    * - ``FIGURE load_cycles_256qam N``
      - ``LOAD_CYCLES`` of the first frame
    * - ``FIGURE load_cycles_64qam N``, ``FIGURE load_cycles_16qam N``
-     - ``LOAD_CYCLES`` of the 64-QAM and 16-QAM frames, each sent again alone
+     - ``LOAD_CYCLES`` of the 64-QAM and 16-QAM frames, each sent alone
        after a core reset
 
-The later workload frames wait for the decoder, so their own ``LOAD_CYCLES``
+The second workload frame waits for the decoder, so its own ``LOAD_CYCLES``
 would include the wait. Each figure is also checked against the pins. The
 load takes at least one cycle per beat, ``FRAME_CYCLES`` lies between the
 frame's last beat and its first output byte, and ``FRAME_INTERVAL`` is less
-than the time from the second frame's first beat to the third frame's first
+than the time from the first frame's first beat to the second frame's first
 byte.
+
+The figures are also held to the cycle budget of the specification. Every
+``LOAD_CYCLES`` must be at most 16,000, ``FRAME_CYCLES`` of the first frame
+(rate 2/3, 64800 bits, 25 iterations) at most the budget total of 86,300,
+and ``FRAME_INTERVAL`` at most 110,000. The measured 80,853 meets the total
+only because the load takes 8,702 of its 16,000 cycles. Decoding and
+hand-off take the other 72,151, which is about 2,866 an iteration once some
+490 cycles of hand-off are taken out, against the 2,780 of the budget's
+iteration lines.
 
 Design review items
 -------------------
@@ -243,6 +271,10 @@ Design review items
    * - DR13
      - Every decoding run. Without the masked edge in ``u_part0`` check 0 of
        the first block row fails and the bytes or iteration counts differ.
+       In ``handoff`` three noiseless frames (64800 and 16200 bits, rate
+       2/3, two with the last parity bit at 1) must stop after one
+       iteration without a limit. With the wrap edge taken into the check,
+       the two frames with that bit at 1 run to their limit of 25.
 
 Four-state check
 ----------------
@@ -270,6 +302,27 @@ between the clocks. Streams, figures, the reset checks and every swept access
 run at the period given by ``+period_ns``. Each access then takes about 20
 ``clk`` cycles instead of 84, and a slower clock saves nothing more because
 the bridge's own cycles grow.
+
+Partition unit bench and hand-off watch
+---------------------------------------
+
+``tb/unit/part/run.sh`` builds the six partitions with a model of the top's
+shifter stage, relay and replies, and runs vector sets from
+``make_vectors.py``: one frame each, checked against the model for the
+all-clean flag of every iteration, the iteration count, the limit flag and
+every hard-decision word. The ``mask_*`` sets are noiseless codewords of
+the 16200-bit rates 2/3 and 1/3 and of the 64800-bit rate 2/3, with the last
+parity bit at 1 or at 0, and each must stop after one iteration.
+
+``tb/unit/part/handoff.sh`` runs ``bicm_tb`` on the ``handoff`` case with
+``hd_watch`` bound into ``bicm_top``. The sign-off bench may not look
+inside ``dut``, and a gate-level netlist keeps none of the names, so this
+check runs beside it. From a frame's ``ctl_done`` to its ``frame_out`` no
+partition may read its hard-decision memory for the BCH decoder after
+having written it, and no partition may write it without the grant. The
+script fails unless the run passes, no such event occurs and some hand-off
+waited for the grant longer than the 5,400 cycles of a 64800-bit syndrome
+pass, which shows that the case builds the conflict.
 
 Coverage and mutants
 --------------------
@@ -304,6 +357,57 @@ confirmed by a run:
    * - 113
      - ``part_sched_stream``, chip enable of a schedule write stuck at 1
      - the extra read it causes changes nothing that leaves the partition
+
+``signoff run signoff/ldpc_part.toml --only mutants`` draws 30 mutants over
+the partition's modules and 20 in its control logic, places them in
+``u_part0`` and runs this bench. The runs caught 22 and 17 on fb229e3, and
+25 and 17 (bars 26 and 14) with the ``handoff`` run and the cycle budget
+of the ``workload`` figures. Mutant 4 (bit 10 of the schedule stream's
+entry count stuck at 0) hangs on the schedule of 1,040 entries, and mutant
+23 (the scoreboard matching on the bank alone) raises ``FRAME_CYCLES`` to
+87,074, over the budget. The five survivors of the first draw and the
+three of the control draw are given below, again with the likely reason.
+Every one of them also passes the ``handoff`` run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place
+     - Likely reason
+   * - 2
+     - ``part_sequencer``, ``idle`` ignores a delta pass in stage 4
+     - the tag of the W2 edge stays valid until the delta write, so
+       ``idle`` cannot rise earlier
+   * - 5
+     - ``part_edge_gen``, the second parity edge waits for an entry in the
+       FIFO
+     - the next entries are already there, and the frame takes one cycle
+       more (80,854)
+   * - 6
+     - ``part_load``, every macro write-enabled on a load write
+     - the word read in that cycle is overwritten, but its own merge
+       writes it again in full before anything reads it
+   * - 8
+     - check macro 0, write enable stuck at 1
+     - a read writes its row, which the writer fills again before the next
+       iteration reads it
+   * - 25
+     - ``part_frame_ctl``, reset value of ``ctl_iters`` 4 instead of 0
+     - the top samples ``ctl_iters`` only with ``ctl_done``
+   * - 90
+     - ``part_frame_ctl``, ``decode_run`` stuck at 1
+     - the sequencer has no edge to issue outside ``RUN``
+   * - 107
+     - ``ldpc_part``, bit 4 of ``hd_group`` inverted in cycles without a
+       hand-off word
+     - the hand-off words arrive in every cycle, so the bit is inverted an
+       even number of times at every write
+   * - 111
+     - ``part_check_read``, ``active`` follows ``read_enable`` one cycle
+       later
+     - the reader still has its first rows before the first sub-layer needs
+       them
 
 Not covered
 -----------

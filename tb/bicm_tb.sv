@@ -94,7 +94,7 @@ module bicm_tb;
   logic         apb_pready;
   logic         apb_pslverr;
   logic         apb_irq;
-  logic [111:0] scan_out;
+  logic [112:0] scan_out;
 
   bicm_top dut (
     .clk         (clk),
@@ -103,7 +103,7 @@ module bicm_tb;
     .presetn     (presetn),
     .scan_en     (1'b0),
     .test_mode   (1'b0),
-    .scan_in     (112'd0),
+    .scan_in     (113'd0),
     .scan_out    (scan_out),
     .in_valid    (in_valid),
     .in_ready    (in_ready),
@@ -393,6 +393,7 @@ module bicm_tb;
   int free_chan = 0;
   int free_length = 0;
   int free_bytes = 0;
+  bit ready_hold = 1'b0;
   longint first_byte_cycle [MAX_FRAMES];
   bit held = 1'b0;
   logic [13:0] held_word;
@@ -504,7 +505,7 @@ module bicm_tb;
       ready_pause = ready_run < 0;
       ready_run += ready_run < 0 ? 1 : -1;
     end
-    out_ready <= monitor_on && !ready_pause;
+    out_ready <= monitor_on && !ready_pause && !ready_hold;
   end
 
   // APB bus checks
@@ -988,9 +989,16 @@ module bicm_tb;
     longint frame_interval;
     longint poll_start;
     int f;
+    int decoded;
+    int outputs;
 
+    // two frames already show the steady state of back-to-back decoding, so later frames are
+    // sent only alone, for their load figures
+    decoded = frame_count < 2 ? frame_count : 2;
+    outputs = mapped_upto[decoded];
     start_case();
-    feed(0, frame_count, 0);
+    expect_outputs(0, outputs);
+    feed(0, decoded, 0);
     configure(1'b0);
 
     // first frame into an idle decoder
@@ -1005,7 +1013,12 @@ module bicm_tb;
       end
     end
     check_first_handoff(frame_cycles);
-    finish_case("workload");
+    wait_output(outputs);
+    wait_quiet();
+    if (byte_index != output_start[outputs])
+      fail($sformatf("workload: %0d of %0d bytes out", byte_index, output_start[outputs]));
+    check_counters(decoded, "workload");
+    apb_expect(BUSY, 32'd0, "workload: BUSY");
 
     if (load_first < frame_beats[0] || frame_cycles <= load_first
         || frame_cycles < last_beat_cycle[0] - first_beat_cycle[0]
@@ -1017,12 +1030,20 @@ module bicm_tb;
     // steady state
     apb_read(FRAME_INTERVAL, value);
     frame_interval = value;
-    if (output_count >= 2) begin
-      f = output_count - 1;
+    if (outputs >= 2) begin
+      f = outputs - 1;
       if (frame_interval == 0
           || frame_interval >= first_byte_cycle[f] - first_beat_cycle[f - 1])
         fail($sformatf("FRAME_INTERVAL %0d does not fit the last two frames", frame_interval));
     end
+
+    // cycle budget of the specification
+    if (load_first > 16000)
+      fail($sformatf("frame 0: LOAD_CYCLES %0d over 16000", load_first));
+    if (frame_desc[0][5:2] == 4'b1010 && frame_iterations[0] == 25 && frame_cycles > 86300)
+      fail($sformatf("frame 0: FRAME_CYCLES %0d over the budget of 86300", frame_cycles));
+    if (frame_interval > 110000)
+      fail($sformatf("FRAME_INTERVAL %0d over 110000", frame_interval));
 
     $display("FIGURE frame_cycles %0d", frame_cycles);
     $display("FIGURE frame_interval %0d", frame_interval);
@@ -1052,7 +1073,7 @@ module bicm_tb;
           finish_bench();
         end
       end
-      if (value < frame_beats[f] || value > cycle - first_beat_cycle[f])
+      if (value < frame_beats[f] || value > cycle - first_beat_cycle[f] || value > 16000)
         fail($sformatf("frame %0d sent again: LOAD_CYCLES %0d", f, value));
       $display("FIGURE load_cycles_%s %0d", modulation_name(m), value);
     end
@@ -1611,6 +1632,42 @@ module bicm_tb;
     check_counters(1, "after the sweep");
   endtask
 
+  // Each frame's bytes stop for a while, so that the next frame waits for the hand-off grant while
+  // the BCH decoder still reads this one. The registers read during the stop belong to this frame.
+  task automatic run_handoff();
+    longint hold_start;
+    int hold;
+    int g;
+
+    start_case();
+    feed(0, frame_count, 0);
+    configure(1'b0);
+    for (int f = 0; f < output_count && !finished; f++) begin
+      g = -1;
+      for (int h = frame_count - 1; h >= 0; h--)
+        if (frame_output[h] == f)
+          g = h;
+      while (!finished && byte_index < output_start[f] + 100) begin
+        @(posedge clk);
+        stall_check($sformatf("output frame %0d", f));
+      end
+
+      @(negedge clk);
+      ready_hold = 1'b1;
+      hold_start = cycle;
+      hold = f == 0 ? 10000 : 0;
+      apb_expect(ITERATIONS, frame_iterations[g], $sformatf("ITERATIONS while frame %0d leaves", g));
+      apb_expect(FRAMES_LIMIT, limit_upto[g + 1], $sformatf("FRAMES_LIMIT while frame %0d leaves", g));
+      apb_expect(FRAMES_OUT, mapped_upto[g], $sformatf("FRAMES_OUT while frame %0d leaves", g));
+      apb_expect(FRAMES_FAILED, failed_upto[g], $sformatf("FRAMES_FAILED while frame %0d leaves", g));
+      while (!finished && cycle - hold_start < hold)
+        @(posedge clk);
+      @(negedge clk);
+      ready_hold = 1'b0;
+    end
+    finish_case("handoff");
+  endtask
+
   // run selection
 
   initial begin
@@ -1640,6 +1697,7 @@ module bicm_tb;
       "registers": run_registers();
       "reset_core": run_core_reset();
       "reset_apb": run_reset_sweep();
+      "handoff": run_handoff();
       default: fail($sformatf("unknown run %s", run_name));
     endcase
     finish_bench();

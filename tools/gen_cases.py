@@ -31,6 +31,10 @@ class Frame:
     reference: np.ndarray = None
     result: device.FrameResult = None
     beat_edits: dict = field(default_factory=dict)
+    code: codes.Code = None
+
+    def ldpc_code(self):
+        return self.code or codes.code(self.size, self.rate)
 
 
 class Case:
@@ -87,8 +91,7 @@ class Case:
         return writes
 
     def add(self, frame, llr=None):
-        c = codes.code(frame.size, frame.rate) if codes.valid_descriptor(frame.size, frame.rate, frame.mod) \
-            else None
+        c = frame.ldpc_code() if codes.valid_descriptor(frame.size, frame.rate, frame.mod) else None
         rng = np.random.default_rng(frame.seed)
         n = 64800 if frame.size else 16200
         if llr is not None:
@@ -155,10 +158,10 @@ _cycle_cache = {}
 
 
 def cycle_figures(frame):
-    key = (frame.size, frame.rate, frame.mod)
+    c = frame.ldpc_code()
+    key = (c.name, frame.mod)
     if key not in _cycle_cache:
-        c = codes.code(frame.size, frame.rate)
-        ilv = codes.interleaver(*key)
+        ilv = codes.interleaver(frame.size, frame.rate, frame.mod)
         load, _ = cycles.load_cycles(c.n, c.k, c.q, ilv)
         iteration, _ = cycles.iteration_cycles(c)
         _cycle_cache[key] = (load, iteration, 4 * c.groups + cycles.PIPELINE)
@@ -202,13 +205,13 @@ def write_case(case, directory):
                 "  bit errors  BCH corrections  out_err  load cycles  frame cycles")
     for i, f in enumerate(case.frames):
         r = f.result
-        name = f"{64800 if f.size else 16200}-{codes.RATE_NAMES[f.rate]}"
+        name = f.ldpc_code().name
         if r.dropped:
             text.append(f"{i:5}  {f.chan:4}  {name:20}  {codes.MOD_NAMES[f.mod]:10}  {'-':>6}  {'yes':>7}"
                         f"  {'-':>10}  {'-':>5}  {'-':>10}  {'-':>15}  {'-':>7}  {'-':>11}  {'-':>12}  {f.note}")
             continue
         load, total = cycle_figures(f)
-        label = "typed" if codes.code(f.size, f.rate).typed else "synthetic"
+        label = "typed" if f.ldpc_code().typed else "synthetic"
         text.append(f"{i:5}  {f.chan:4}  {name + ' ' + label:20}  {codes.MOD_NAMES[f.mod]:10}  {f.snr:6.1f}"
                     f"  {'no':>7}  {r.iterations:10}  {int(r.limit):5}  {r.bit_errors:10}  {r.corrected:15}"
                     f"  {int(r.failed):7}  {load:11}  {total:12}  {f.note}")
@@ -223,12 +226,39 @@ def plan_for(keys):
     return sched_compile.capacity_plan(keys)
 
 
-def plan_at(keys, firsts):
-    # schedules of partition 0 placed by hand, to reach the second schedule macro
+class LongCode(codes.Code):
+    @property
+    def name(self):
+        return f"{self.n}-long"
+
+
+def long_code():
+    # 1,040 information circulants, more entries than ten bits can count. With 26 in every block
+    # row the check messages take 80 header and 132 sign rows, which fit the macros.
+    groups, q = 140, 40
+    degrees = [10] * 60 + [6] * 40 + [5] * 40
+    rng = np.random.default_rng(codes.SYNTHETIC_SEED + 99)
+    load = np.zeros(q, dtype=int)
+    rows = []
+    for d in degrees:
+        take = np.lexsort((rng.random(q), load))[:d]
+        load[take] += 1
+        rows.append([int(r + q * rng.integers(0, 360)) for r in take])
+    k = 360 * groups
+    code = LongCode(1, 4, 64800, k, q, 12, k - 16 * 12, rows, f"synthetic, seed {codes.SYNTHETIC_SEED + 99}",
+                    False)
+    if sum(degrees) != 1040 or load.min() != 26 or load.max() != 26:
+        raise ValueError("long code is not 26 entries in every block row")
+    return code
+
+
+def plan_at(keys, firsts, partitions=None):
+    # schedules placed by hand, to reach the second schedule macro of partition 0
     plan = []
-    for slot, (key, first) in enumerate(zip(keys, firsts)):
-        item = dict(sched_compile.compile_code(codes.code(*key)), index=slot, slot=slot,
-                    partition=0, first=first)
+    partitions = partitions or [0] * len(keys)
+    for slot, (key, first, partition) in enumerate(zip(keys, firsts, partitions)):
+        code = key if isinstance(key, codes.Code) else codes.code(*key)
+        item = dict(sched_compile.compile_code(code), index=slot, slot=slot, partition=partition, first=first)
         if first + len(item["words"]) > sched_compile.WORDS_PER_PARTITION:
             raise ValueError(f"{item['code'].name} does not fit behind word {first}")
         plan.append(item)
@@ -288,12 +318,12 @@ def case_modulations():
 def case_w2():
     case = Case("w2", "two 64800-bit rate 3/4 frames, a typed code with weight-2 circulants, "
                 "the second at its limit",
-                early_stop=True, iter_limits=[25, 25, 30, 25, 25, 25, 25, 25])
+                early_stop=True, iter_limits=[25, 25, 15, 25, 25, 25, 25, 25])
     case.load(plan_at([(1, 3)], [160]))
     case.map(1, 3, 2)
     pick_seed(case, lambda seed: Frame(1, 3, 2, 1, 16.0, seed), range(5, 25),
               lambda r: 5 <= r.iterations <= 14 and not r.limit)
-    pick_seed(case, lambda seed: Frame(1, 3, 2, 2, 14.5, seed, note="limit 30, left with errors"),
+    pick_seed(case, lambda seed: Frame(1, 3, 2, 2, 14.5, seed, note="limit 15, left with errors"),
               range(26, 46), lambda r: r.limit and r.failed)
     c = codes.code(1, 3)
     pairs = sum(e.w2 for e in sched_compile.compile_code(c)["entries"])
@@ -415,6 +445,48 @@ def case_unmapped():
     return case
 
 
+def clean_frame(case, size, rate, mod, chan, last_parity, seeds):
+    # a noiseless frame whose last LDPC parity bit (the bit the masked edge leaves out) is set or clear
+    c = codes.code(size, rate)
+    for seed in seeds:
+        frame = case.add(Frame(size, rate, mod, chan, 60.0, seed, note=f"noiseless, last parity bit {last_parity}"))
+        if int(ldpc.encode(c, frame.reference)[-1]) == last_parity:
+            return frame
+        case.frames.pop()
+    raise RuntimeError(f"{case.name}: no seed gives last parity bit {last_parity}")
+
+
+def case_handoff():
+    case = Case("handoff", "a noisy frame at its limit followed by frames that converge at once, "
+                "and a schedule of 1,040 entries",
+                early_stop=True, iter_limits=[25, 6, 25, 25, 25, 25, 25, 25])
+    long = long_code()
+    case.load(plan_at([(1, 2), (0, 2), long], [0, 0, 100], [1, 0, 0]))
+    case.map(1, 2, 1)
+    case.map(0, 2, 1)
+    case.map(1, 4, 1, slot=2)
+    pick_seed(case, lambda seed: Frame(1, 2, 1, 1, 9.5, seed, note="limit 6, errors left for the BCH decoder"),
+              range(900, 920), lambda r: r.limit and not r.failed and r.corrected >= 4)
+    clean_frame(case, 1, 2, 1, 2, 1, range(920, 960))
+    pick_seed(case, lambda seed: Frame(1, 4, 1, 3, 13.0, seed, note="1,040 schedule entries", code=long),
+              range(960, 980), lambda r: r.iterations >= 3 and not r.limit and not r.failed)
+    clean_frame(case, 0, 2, 1, 4, 1, range(960, 1000))
+    clean_frame(case, 0, 2, 1, 5, 0, range(960, 1000))
+    case.run_model()
+    for frame in case.frames:
+        r = frame.result
+        if frame.snr == 60.0 and (r.iterations != 1 or r.limit or r.failed or r.corrected):
+            raise RuntimeError(f"{case.name}: a noiseless frame takes {r.iterations} iterations")
+    case.notes.append("Channel 1 has ITER_LIMIT 6. Frame 0 keeps the BCH decoder busy with its Chien search "
+                      "while frame 1 is ready for hand-off after one iteration.")
+    case.notes.append("Frames 1, 3 and 4 are noiseless codewords, two with the last parity bit set, "
+                      "and must stop after one iteration.")
+    case.notes.append(f"Slot 2 holds {long.label}, a code of G = {long.groups} and q = {long.q} with 26 information "
+                      "entries in every block row, mapped to the 64800-bit rate 4/5 descriptor of 16-QAM. "
+                      "The 64800-bit rate 2/3 schedule is stored in partition 1.")
+    return case
+
+
 def load_map(directory):
     path = os.path.join(directory, "load_map")
     if os.path.isdir(path):
@@ -453,6 +525,7 @@ CASES = {
     "capacity": case_capacity,
     "bch": case_bch,
     "unmapped": case_unmapped,
+    "handoff": case_handoff,
 }
 
 

@@ -19,9 +19,15 @@ def hex_lines(values, digits):
     return "".join(f"{v:0{digits}x}\n" for v in values)
 
 
-def channel(code, info_seed, sigma, amplitude, rng):
-    info = rng.integers(0, 2, code.k, dtype=np.uint8) if info_seed else np.zeros(code.k, dtype=np.uint8)
-    word = ldpc.encode(code, info)
+def channel(code, info_seed, sigma, amplitude, rng, last_parity=None):
+    while True:
+        info = rng.integers(0, 2, code.k, dtype=np.uint8) if info_seed else np.zeros(code.k, dtype=np.uint8)
+        word = ldpc.encode(code, info)
+        # the last parity bit is the one the masked edge leaves out of check 0
+        if last_parity is None or word[-1] == last_parity:
+            break
+        if not info_seed:
+            raise SystemExit("the all-zero word has last parity bit 0")
     if len(ldpc.syndrome(code, word)):
         raise SystemExit("encoder produced a word with failing checks")
     u = ldpc.parity_interleave(code, word)
@@ -74,6 +80,7 @@ def main():
     parser.add_argument("--sender", type=int, default=2)
     parser.add_argument("--base", type=int, default=5)
     parser.add_argument("--zero-info", action="store_true")
+    parser.add_argument("--last-parity", type=int, choices=(0, 1))
     parser.add_argument("out")
     args = parser.parse_args()
 
@@ -84,7 +91,7 @@ def main():
     block_rows = schedule.block_rows_from_entries(entries)
     groups, rows = code.groups, code.q
 
-    u, raw = channel(code, not args.zero_info, args.sigma, args.amplitude, rng)
+    u, raw = channel(code, not args.zero_info, args.sigma, args.amplitude, rng, args.last_parity)
     llr = np.where(raw == -32, -31, raw)
     result = decoder.decode(llr, groups, rows, block_rows, offset=args.offset, limit=args.limit,
                             early_stop=bool(args.early_stop))
@@ -108,7 +115,8 @@ def main():
         with open(os.path.join(args.out, f"hd{d}.hex"), "w") as f:
             f.write(hex_lines(hd[d], 15))
     errors = int(np.count_nonzero(hard[:code.k] != u[:code.k]))
-    print(f"{code.label}: G={groups} q={rows} entries={len(entries)} iterations={result.iterations} "
+    print(f"{code.label}: G={groups} q={rows} entries={len(entries)} last parity={int(u[-1])} "
+          f"iterations={result.iterations} "
           f"limit={int(result.limit)} clean={''.join(str(int(c)) for c in result.clean)} "
           f"info errors after decoding={errors}")
 

@@ -18,7 +18,12 @@ if [ $# -eq 0 ]; then
          "w2_23:--size 0 --rate 2 --sigma 7 --limit 8 --seed 5 --offset 2" \
          "traffic_13:--size 0 --rate 6 --sigma 10 --limit 6 --seed 4 --half 0 --sender 3 --traffic" \
          "traffic_23:--size 0 --rate 2 --sigma 7 --limit 8 --seed 5 --offset 2 --sender 1 --traffic" \
-         "limit_13:--size 0 --rate 6 --sigma 14 --limit 5 --seed 7"
+         "limit_13:--size 0 --rate 6 --sigma 14 --limit 5 --seed 7" \
+         "mask_23_p1:--size 0 --rate 2 --sigma 0 --limit 25 --seed 11 --last-parity 1" \
+         "mask_23_p0:--size 0 --rate 2 --sigma 0 --limit 25 --seed 11 --last-parity 0" \
+         "mask_13_p1:--size 0 --rate 6 --sigma 0 --limit 25 --seed 12 --last-parity 1" \
+         "mask_long_p1:--size 1 --rate 2 --sigma 0 --limit 25 --seed 13 --last-parity 1" \
+         "mask_long_p0:--size 1 --rate 2 --sigma 0 --limit 25 --seed 13 --last-parity 0"
 fi
 
 status=0
