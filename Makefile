@@ -106,7 +106,7 @@ $(B)/4_global_place.inputs: flow/global_place.tcl flow/spares.tcl flow/scan.tcl 
 $(B)/4_global_place.odb: $(B)/4_global_place.inputs
 	$(call run,$(OPENROAD) flow/global_place.tcl,4_global_place)
 
-$(B)/5_place.inputs: flow/place.tcl $(COMMON) $(SDC) $(B)/4_global_place.odb $(BLOCK_VIEWS) FORCE
+$(B)/5_place.inputs: flow/place.tcl flow/scan_enable.tcl $(COMMON) $(SDC) $(B)/4_global_place.odb $(BLOCK_VIEWS) FORCE
 	$(stamp)
 $(B)/5_place.odb: $(B)/5_place.inputs
 	$(call run,$(OPENROAD) flow/place.tcl,5_place)
@@ -132,12 +132,12 @@ $(BUILD)/ldpc_part/$(PART_VIEW)_ss.lib $(BUILD)/ldpc_part/$(PART_VIEW)_ff.lib: $
 endif
 
 # back end: clock tree, global and detailed route, fill and extraction, GDS
-$(B)/6_1_cts.inputs: flow/cts.tcl $(COMMON) $(SDC) $(B)/5_place.odb $(BLOCK_VIEWS) FORCE
+$(B)/6_1_cts.inputs: flow/cts.tcl flow/scan_enable.tcl $(COMMON) $(SDC) $(B)/5_place.odb $(BLOCK_VIEWS) FORCE
 	$(stamp)
 $(B)/6_1_cts.odb: $(B)/6_1_cts.inputs
 	$(call run,$(OPENROAD) flow/cts.tcl,6_1_cts)
 
-$(B)/6_2_grt.inputs: flow/route.tcl $(COMMON) $(SDC) $(B)/6_1_cts.odb $(BLOCK_VIEWS) FORCE
+$(B)/6_2_grt.inputs: flow/route.tcl flow/scan_enable.tcl $(COMMON) $(SDC) $(B)/6_1_cts.odb $(BLOCK_VIEWS) FORCE
 	$(stamp)
 $(B)/6_2_grt.odb: $(B)/6_2_grt.inputs
 	$(call run,ROUTE_STEP=global $(OPENROAD) flow/route.tcl,6_2_grt)

@@ -133,3 +133,72 @@ covers it. The last column states what has run so far.
      - a strap port ``cfg_lane0``, tied to 1 at ``u_part0`` and to 0 at the others
      - the bench's decoding runs, whose first block row would otherwise fail
        check 0
+   * - DR14
+     - The hard-decision memory holds one frame and the top has no copy. A
+       frame that converges in a few iterations behind a frame still being
+       read by the BCH decoder (about 27,000 cycles, more while ``out_ready``
+       is 0) would overwrite the words that are still to be read.
+     - high
+     - the hand-off waits for ``ctl_hd_grant``, which the top gives to all six
+       partitions in one cycle once the BCH decoder has read the previous
+       frame for the last time
+     - bench run ``handoff``: a frame at its limit of 6 with eight errors
+       left, then a noiseless frame that waits 37,492 cycles for the grant
+       while ``out_ready`` is held for 10,000 cycles; every byte of both
+       frames is checked. ``tb/unit/part/handoff.sh`` adds an assertion that
+       no hard-decision word is written between a frame's ``ctl_done`` and
+       its last byte. Both fail with the grant forced to 1.
+   * - DR15
+     - Treating the staircase as full circulants joins check 0 of block row 0
+       to the last parity bit, an edge that the code does not have. A correct
+       codeword whose last parity bit is 1 then never has all checks clean,
+       and with early stop about half of the error-free frames run to their
+       limit.
+     - high
+     - the masked edge of the decoding chapter (lane 0, sub-layer 0 of block
+       row 0) takes no part in the minima, the sign product or the check and
+       writes its posterior back unchanged; the model does the same
+     - bench run ``handoff``: noiseless 64800-bit and 16200-bit rate 2/3
+       frames with the last parity bit 1 and 0 stop after one iteration with
+       no limit; five masked-edge sets of the partition unit bench. With the
+       wrap edge taken into the check, the frames with that bit at 1 run to
+       their limit of 25.
+   * - DR16
+     - A spare gate up to 40 um from a change site adds up to 80 um of
+       unbuffered wire, about 45 ps at SS before the gate and its load, so a
+       reserve of 30 ps on the two B0 paths lets A0 meet every stated
+       provision while B0 fails setup.
+     - high
+     - a reserve of 100 ps of setup slack at SS on both change sites in A0;
+       both B0 changes are routed and timed on the A0 database before A0 is
+       released
+     - ``flow/eco_slack.tcl``, on every stage from placement on: 366.7 ps
+       through the stop term's all-clean input on the placed partition. It
+       fails (-102.2 ps) with a 420 ps clock. The B0 change scripts are not
+       written yet, so their routed trial on the A0 database has not run.
+   * - DR17
+     - A short core reset between two ``pclk`` edges is missed by a flag
+       synchronized into ``pclk``, so a write answered with an error can still
+       take effect, or an access can run twice.
+     - high
+     - the ``clk`` half of the bridge stays out of the core reset, sees
+       ``srst_n`` itself and refuses every request while it is 0 and for ten
+       cycles after; the window holds for a ``pclk`` period of at most 13
+       ``clk`` cycles, stated in the integration chapter
+     - ``tb/unit/regs/tb_core_reset.sv``: resets of 4 to 16 cycles at every
+       ``clk`` phase of four kinds of access, 63,232 accesses at two ``pclk``
+       phases, every one served before the reset or refused with no effect.
+       It fails with the ``clk`` half under the core reset (6,706 errors) and
+       with a window of 8 cycles.
+   * - DR18
+     - ``in_ready`` is an output and ``out_ready`` an input, but the port
+       table gave each stream only the delay of its data direction. An
+       untimed ``out_ready`` path can let some registers see a stall that
+       others miss, and the unconstrained-endpoint check does not show it
+       because the same endpoints are reached from registers.
+     - medium
+     - ``out_ready`` takes the input budget of 400 ps and ``in_ready`` the
+       output budget of 355 ps, in the port table, both SDC files and the
+       sign-off configuration
+     - ``flow/check_mode.tcl`` fails on any port without a timed setup path;
+       it fails on a partition SDC without the ``ld_ready`` output delay

@@ -3,6 +3,7 @@ source flow/common.tcl
 read_db $out/5_place.odb
 read_libraries
 read_constraints
+source flow/scan_enable.tcl
 set_rc
 set_layers
 set_dont_use_cells
@@ -331,6 +332,7 @@ global_connect
 # constraints again, now that the tree fixes the port budgets' reference
 set ::clock_tree_built 1
 read_constraints
+source flow/scan_enable.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::redirect_file_begin $out/6_1_cts_skew_before_repair.rpt

@@ -3,6 +3,7 @@ source flow/common.tcl
 read_db $out/4_global_place.odb
 read_libraries
 read_constraints
+source flow/scan_enable.tcl
 set_rc
 set_layers
 set_dont_use_cells

@@ -11,6 +11,7 @@ if {$step eq "global"} {
 read_libraries
 set ::clock_tree_built 1
 read_constraints
+source flow/scan_enable.tcl
 set_propagated_clock [all_clocks]
 set_rc
 set_layers
