@@ -25,21 +25,29 @@ if {$stage eq "6_final"} {
 }
 
 # the nets each change joins: the stop term's all-clean input in the
-# partition, the limit event and the status write strobes at the top
+# partition, the limit event and the status write strobes at the top. The
+# register file's own limit_event net is merged into the top's ev_limit once
+# repair has taken out the buffer between them.
 set sites [dict create \
   ldpc_part {stop_term {ctl_all_clean_q}} \
-  bicm_top {limit_event {*/limit_event} status_w1c {*/status_w1c*}}]
+  bicm_top {limit_event {*/limit_event ev_limit} status_w1c {*/status_w1c*}}]
 
 set channel [open $out/${stage}_eco_slack.rpt w]
 set failures 0
 dict for {site patterns} [dict get $sites $level] {
   set nets {}
   foreach pattern $patterns {
-    set found [get_nets -quiet $pattern]
-    if {[llength $found] == 0} {
-      fail "ECO site $site: no net matches $pattern"
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+      set name [$net getName]
+      if {[string match $pattern [string map {\\ {}} $name]]} {
+        lappend found [get_nets $name]
+      }
     }
     lappend nets {*}$found
+  }
+  if {[llength $nets] == 0} {
+    fail "ECO site $site: no net matches $patterns"
   }
   set paths [find_timing_paths -through $nets -path_delay max -group_path_count 1]
   if {[llength $paths] == 0} {
