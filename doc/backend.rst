@@ -192,3 +192,128 @@ arc. The views carry the partition's clock insertion as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, against which the top's
 tree balances the partition clock pins. The flow unpacks only the SS and FF
 libraries, so the TT run reads the kit's packed files.
+
+Own checks
+----------
+
+``make signoff`` builds both levels to GDS, with the routed partition views,
+and then runs ``scripts/signoff.sh``. The script runs sign-off on the
+partition and then on the top, because the top's ``levels`` check reads the
+partition's report. It then runs the project's own checks on the routed
+build, which sign-off does not make. Every step runs even when an earlier one
+fails. Each step's log is written to ``build/signoff/own``, and the script
+ends with the failed steps and exits with 1 if there is any. A verdict of
+SIGNOFF OPEN, where every miss is on the pending list, is reported as a run
+with listed misses and is not counted as a failure. ``scripts/signoff.sh
+--own`` skips the two sign-off runs and reads their last reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Command
+     - Fails when
+   * - sign-off, each level
+     - ``signoff run signoff/<level>.toml --out build/signoff/<level>``
+     - the verdict is FAIL or ERROR
+   * - flat timing
+     - ``python3 scripts/flat_timing.py --out build/signoff/own/flat --strict``
+     - an input cannot be read or linked, or a slack is negative
+   * - IR sum
+     - ``python3 scripts/ir_sum.py`` on both ``report.json``
+     - a rail's sum is over 3% of the supply, or a figure is missing
+   * - scan shift, each level
+     - ``python3 tests/scan/run.py`` on ``6_final.v`` and ``scan_chains.txt``,
+       at the top with the partition's pair under ``--block``
+     - a chain does not shift
+   * - X propagation
+     - ``bash tests/xcheck/run.sh``
+     - a check fails
+   * - floorplan, each level
+     - ``openroad -python scripts/check_floorplan.py`` on ``6_final.odb``
+     - a floorplan target is missed
+   * - spare cells, each level
+     - ``python3 scripts/check_spares.py`` on ``6_final.def``
+     - a spare group is missed
+   * - ECO slack, each level
+     - ``STAGE=6_final openroad flow/eco_slack.tcl``
+     - an ECO site has less than 100 ps of setup slack at SS
+
+Flat timing
+~~~~~~~~~~~
+
+Sign-off times the top against the partition's Liberty view. That view leaves
+out the paths inside the partition and cannot show whether the port budgets
+of the two levels fit together. The flat run reads the top's ``6_final.v`` and
+the partition's ``6_final.v``, whose ``ldpc_part`` module links under each of
+``u_part0`` to ``u_part5``, and reads the partition's SPEF under each
+instance with ``read_spef -path``. Only the top's SDC is read, because the
+flat design is clocked from the top's ports. The 10% derate on the SRAMs'
+typical view, which the partition's SDC carries, is set by the script. Each
+mode (``func``, ``shift``) and corner (SS, TT, FF) is timed in an ``sta``
+session of ``scripts/flat_timing.tcl``, at most four at a time.
+
+Note that the port budgets of the top's SDC then count from the mean clock
+arrival over the registers of both levels, whereas sign-off counts the top's
+registers only. The port paths of the flat run are therefore shifted by the
+difference of the two means, which the clock section of the report gives.
+
+Each session writes ``flat_<mode>_<corner>.rpt`` with these sections:
+
+* parasitics, with the nets and unannotated drivers of the top and of each
+  instance;
+* worst slack, total negative slack and failing endpoints, for setup and for
+  hold, and the worst endpoints of each path group;
+* the worst setup and hold paths from a top register into a partition
+  register and back;
+* register clock arrival per level (earliest, latest, mean and skew), over
+  the whole flat design, and the offset of each partition's mean from the
+  top's.
+
+The last line of the run, also written to ``summary.txt``, gives setup at SS,
+hold at FF and TT, the failing endpoints and the worst boundary paths. It says
+PASS only when no session has a negative setup or hold slack. Without
+``--strict`` the timing misses are reported as figures and the exit code is 0.
+The run exits with 1, whatever the options, when a file is missing, a read or
+the link fails, a session cannot produce a section, or a level has more than
+half of its nets without parasitics. Black boxes are refused at the link, so a
+top netlist read without the partition's module fails.
+
+``--no-spef`` times netlists before routing without parasitics, so every wire
+delay is zero. ``--ideal-clocks`` leaves the clocks ideal, as the flow does
+before the tree is built. The summary then says ``without parasitics
+(--no-spef)`` or ``with ideal clocks (--ideal-clocks)``.
+``--top-netlist``, ``--part-netlist``, ``--top-spef`` and ``--part-spef``
+replace the default files under ``build/flow``.
+
+IR sum
+~~~~~~
+
+Sign-off holds the static drop of each level to its own limit, 1% of the
+supply in the partition and 2% at the top, at the typical corner (0.7 V). The
+partition's drop is measured from its own supply pins, which sit at the end of
+the top's drop, so the two add up. ``scripts/ir_sum.py`` reads the
+``drop/VDD`` and ``drop/VSS`` items of the ``ir`` check in both
+``report.json`` files and fails when the sum on either rail is over 3% of the
+supply (``--limit-pct``). A missing file, ``ir`` check or rail figure is a
+failure. The reports in ``tests/cases/ir_sum`` were written for the script and
+are not sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top report, with ``ldpc_part.json``
+     - Content
+     - Result
+   * - ``bicm_top_pass.json``
+     - VDD 1.72%, VSS 1.35%
+     - PASS, sums of 2.56% and 1.96%
+   * - ``bicm_top_over.json``
+     - VDD 2.31%, VSS 1.35%
+     - FAIL, VDD sum of 3.15%
+   * - ``bicm_top_not_run.json``
+     - ``ir`` not run
+     - FAIL, no ``ir`` check
+   * - ``bicm_top_error.json``
+     - ``ir`` could not run
+     - FAIL, no rail figure

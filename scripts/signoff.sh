@@ -1,0 +1,91 @@
+#!/usr/bin/env bash
+# sign-off and the own checks of both levels; every step runs, and the
+# script fails if any step failed
+set -uo pipefail
+cd "$(dirname "$0")/.."
+own=build/signoff/own
+mkdir -p "$own"
+threads=${THREADS:-8}
+
+passed=()
+open=()
+failed=()
+
+record() {
+  local name=$1
+  local status=$2
+  if [ "$status" -eq 0 ]; then
+    passed+=("$name")
+  else
+    failed+=("$name")
+  fi
+}
+
+# each step's output goes to its own log, of which the tail is shown
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  "$@" > "$own/$name.log" 2>&1
+  local status=$?
+  tail -5 "$own/$name.log"
+  record "$name" $status
+}
+
+# SIGNOFF OPEN means that every miss is on the pending list, so the run
+# counts as done with listed misses rather than as passed
+signoff_level() {
+  local level=$1
+  echo "== signoff-$level"
+  signoff run "signoff/$level.toml" --out "build/signoff/$level" 2>&1 | tee "$own/signoff-$level.log"
+  local status=$?
+  local verdict
+  verdict=$(grep -oE '^SIGNOFF [A-Z]+' "$own/signoff-$level.log" | tail -1)
+  case "$status:$verdict" in
+    "0:SIGNOFF PASS") passed+=("signoff-$level") ;;
+    "0:SIGNOFF OPEN") open+=("signoff-$level") ;;
+    *) failed+=("signoff-$level (${verdict:-no verdict}, exit $status)") ;;
+  esac
+}
+
+# the env that the Makefile exports to the flow scripts
+eco_slack() {
+  local level=$1
+  LEVEL=$level OUT=build/flow/$level LIB_DIR=build/flow/lib PART_DIR=build/flow/ldpc_part PART_VIEW=6_final \
+    THREADS=$threads SDC=constraints/${level}_func.sdc STAGE=6_final \
+    openroad -no_init -exit -threads "$threads" flow/eco_slack.tcl
+}
+
+# The partition runs first, since the top's levels check reads its report.
+# With --own the two runs are skipped and their last reports are used.
+if [ "${1:-}" != "--own" ]; then
+  signoff_level ldpc_part
+  signoff_level bicm_top
+fi
+
+step flat-timing python3 scripts/flat_timing.py --out "$own/flat" --strict
+step ir-sum python3 scripts/ir_sum.py build/signoff/ldpc_part/report.json build/signoff/bicm_top/report.json
+
+step scan-ldpc_part python3 tests/scan/run.py ldpc_part build/flow/ldpc_part/6_final.v \
+  build/flow/ldpc_part/scan_chains.txt --work "$own/scan-ldpc_part"
+step scan-bicm_top python3 tests/scan/run.py bicm_top build/flow/bicm_top/6_final.v \
+  build/flow/bicm_top/scan_chains.txt --block build/flow/ldpc_part/6_final.v build/flow/ldpc_part/scan_chains.txt \
+  --work "$own/scan-bicm_top"
+step xcheck bash tests/xcheck/run.sh
+
+for level in ldpc_part bicm_top; do
+  step "floorplan-$level" openroad -no_init -exit -threads "$threads" -python scripts/check_floorplan.py \
+    "$level" "build/flow/$level/6_final.odb" "build/flow/$level"
+  step "spares-$level" python3 scripts/check_spares.py "$level" "build/flow/$level/6_final.def"
+  step "eco-slack-$level" eco_slack "$level"
+done
+
+echo "== summary"
+for name in "${open[@]}"; do
+  echo "ran with listed misses: $name"
+done
+for name in "${failed[@]}"; do
+  echo "failed: $name"
+done
+echo "signoff: ${#passed[@]} passed, ${#failed[@]} failed, ${#open[@]} open"
+[ "${#failed[@]}" -eq 0 ]
