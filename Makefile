@@ -55,6 +55,7 @@ pdn: $(B)/3_pdn.odb
 global_place: $(B)/4_global_place.odb
 place: $(B)/5_place.odb
 image: $(B)/5_place.png
+final_image: $(B)/6_final.png
 abstract: $(BUILD)/ldpc_part/6_abstract.lef
 
 # A stage reruns only when the hash of its inputs changes: the .inputs file is
@@ -114,11 +115,14 @@ $(B)/5_place.odb: $(B)/5_place.inputs
 # the layout view renders without a display through Qt's offscreen platform
 $(B)/5_place.png: $(B)/5_place.odb flow/image.tcl
 	$(call run,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl,5_place_image)
+$(B)/6_final.png: $(B)/6_final.odb flow/image.tcl
+	$(call run,STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl,6_final_image)
 
-# views of the placed partition for the top, one corner per session; the
-# typical one serves sign-off's power figures
+# views of the globally routed partition, one corner per session, which let
+# the top start before the partition is routed; the typical one serves
+# sign-off's power figures
 ifeq ($(LEVEL),ldpc_part)
-$(B)/6_abstract.inputs: flow/abstract.tcl $(COMMON) $(SDC) $(B)/5_place.odb $(LIB_STAMP) FORCE
+$(B)/6_abstract.inputs: flow/abstract.tcl $(COMMON) $(SDC) $(B)/6_2_grt.odb $(LIB_STAMP) FORCE
 	$(stamp)
 $(B)/6_abstract.lef: $(B)/6_abstract.inputs
 	$(call run,CORNER=ss $(OPENROAD) flow/abstract.tcl,6_abstract_ss)
