@@ -279,6 +279,31 @@ def bit(name):
     return (found.group(1), int(found.group(2))) if found else (name, None)
 
 
+def next_scan_flop(net, seen):
+    # the next SI is found through buffers, inverters, hold buffers and lockup
+    # latches; a flop's output also feeds its logic through buffers, so every
+    # such branch is searched, not only the last one found
+    queue = [net]
+    visited = set()
+    while queue:
+        current = queue.pop(0)
+        if current is None or current.getName() in visited:
+            continue
+        visited.add(current.getName())
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if iterm.getMTerm().getName() == "SI" and master.startswith("SDF"):
+                if inst.getName() not in seen:
+                    return inst
+                continue
+            if master.startswith(PASS_THROUGH) and len(visited) < 64:
+                queue.extend(i.getNet() for i in inst.getITerms() if i.isOutputSignal())
+    return None
+
+
 def check_scan(level, block):
     scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
     if not scan_flops:
@@ -293,24 +318,8 @@ def check_scan(level, block):
         net = bterm.getNet()
         seen = set()
         while net is not None:
-            step = None
-            hop = None
-            for iterm in net.getITerms():
-                if not iterm.isInputSignal():
-                    continue
-                master = iterm.getInst().getMaster().getName()
-                if iterm.getMTerm().getName() == "SI" and master.startswith("SDF"):
-                    step = iterm.getInst()
-                    break
-                if master.startswith(PASS_THROUGH):
-                    hop = iterm.getInst()
-            if step is None and hop is not None and hop.getName() not in seen:
-                # buffers, inverters and lockup latches between scan flops
-                seen.add(hop.getName())
-                outputs = [i for i in hop.getITerms() if i.isOutputSignal()]
-                net = outputs[0].getNet() if outputs else None
-                continue
-            if step is None or step.getName() in seen:
+            step = next_scan_flop(net, seen)
+            if step is None:
                 break
             seen.add(step.getName())
             length += 1
