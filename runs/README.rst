@@ -108,3 +108,12 @@ DRC count. Area is the die and the standard-cell area, taps left out.
      -
      -
      -
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d96dc90. Runs 14 and 15 are built from it, and
+``rtl/`` has not changed since. After freeze an RTL change needs a reason from
+a report, a review or a failing test, named in its commit. Run 14 gives one
+for the partition's SRAM input paths and run 15 one for the top's shifter
+select path. The back-end runs are listed in ``backend_table.rst``.

@@ -42,3 +42,21 @@ routing's.
      - not routed
      - not routed
      - 1,407.7 x 266.5 um, 10,772 um²
+   * - `14 <14-partition-full-pass.rst>`_
+     - ``ldpc_part``
+     - GDS and full sign-off, route stopped after iteration 0
+     - -217.9 ps (extracted)
+     - -82.9 ns
+     - +0.4 ps
+     - 0
+     - 24,586 after iteration 0
+     - 225.6 x 207.1 um, 9,939 um²
+   * - `15 <15-top-place-tree.rst>`_
+     - ``bicm_top``
+     - clock tree; global route stopped while removing overflow
+     - -562.6 ps
+     - -146.9 ns
+     - -51.8 ps
+     - not reached
+     - not routed
+     - 1,407.7 x 266.5 um, 12,730 um²

@@ -45,3 +45,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched and clock-gate test enables tied to scan_en after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no test logic of its own: its clock gates take scan_en as test enable and it has no reset bypass, since its reset srst_n is synchronous from the top; the port is kept so that the six partitions' test ports match the plan's port list"

@@ -9,45 +9,61 @@ baseband frames as bytes. It is built in ASAP7 at 1.125 GHz (888.889 ps) at
 the slow corner. The specification is in `doc/`, starting at
 `doc/specification.rst`; the ports and registers are in `doc/interface.rst`.
 
-![placed ldpc_part](runs/images/ldpc_part_place_small.png)
+![routed ldpc_part](runs/images/ldpc_part_route_small.png)
 
-The placed partition (run 07): ten 256x128 SRAMs along the north edge in
+The partition routed in run 14: ten 256x128 SRAMs along the north edge in
 mirrored pairs around their pin channels, the schedule SRAMs in the
 south-west corner, the hard-decision SRAM in the south-east corner, and the
-lanes between them. The picture is `runs/images/07-part-place.png` reduced
-with ImageMagick (`convert -resize 480x -colors 64`).
+lanes between them. The route still has violations, most of them in the
+middle of the lane band where the cells are densest. The picture is
+`runs/images/14-part-route.png` reduced with ImageMagick
+(`convert -resize 480x -colors 64`).
 
 ## Status
 
-The design is **not signed off**. Both levels have their RTL, testbench and
-constraints; the partition is placed at the target clock; the top is placed
-28 ps short of the placement goal, and neither level has been routed or
-taken through the full `signoff run`. Open items are listed in `signoff/pending`.
+The design is **not signed off**. RTL freeze is declared at commit d96dc90
+(see below). The partition has been taken through every stage of the flow to
+GDS with its router's violations left in, and the top through global routing;
+timing is not closed at either level. Open items are listed in
+`signoff/pending`, and the run records are in `runs/`.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| frame cycles, rate 2/3, 64800 bits, 25 iterations | 110,000 | 80,853 | d5d398a, bench `workload` (signoff bench) |
-| frame interval, back-to-back frames | 110,000 | 72,152 | d5d398a, bench `workload` |
-| load of a 64800-bit frame, 16/64/256-QAM | 16,000 cycles | 8,689 / 15,820 / 8,702 | d6da958, bench `workload` |
+| frame cycles, rate 2/3, 64800 bits, 25 iterations | 110,000 | 80,853 | af39884, `signoff --only lock,design,bench,goals` (build/signoff/bench-top) |
+| frame interval, back-to-back frames | 110,000 | 72,152 | af39884, same run |
+| load of a 64800-bit frame, 16/64/256-QAM | 16,000 cycles | 8,689 / 15,820 / 8,702 | af39884, same run |
 | load of a 64800-bit QPSK frame | 16,000 cycles | 36,366 (miss, DR11) | df279ac, input unit bench |
-| `ldpc_part` setup at SS, placed | 0 ps | +11.2 ps (hold at FF, ideal clock: -19.3 ps) | 45c8a55, run 07 |
-| `bicm_top` setup at SS, placed | 0 ps (goal at placement -45 ps) | -72.9 ps, TNS -0.17 ns, 4 endpoints in the BCH decoder; band 78.7% full | 0054ffa, run 09 |
+| frame cycles against the model's figure | model 74,560 | 80,853 (miss) | 975fe7d, bench `workload` |
+| `ldpc_part` setup at SS, placed (ideal clock) | 0 ps | +4.6 ps | c32ccff, run 14 |
+| `ldpc_part` setup at SS, global route | 0 ps | -200.9 ps (miss) | c32ccff, run 14 |
+| `bicm_top` setup at SS, placed (ideal clock) | goal -45 ps | -114.7 ps (miss) with the views of the routed-globally partition | af39884, run 15 |
+| `ldpc_part` clock insertion, skew at SS | 550 ps, 30 ps | 388.6 ps, 91.2 ps (skew miss) | c32ccff, run 14 |
+| `bicm_top` clock insertion, skew at SS | 550 ps, 30 ps | 1,113.7 ps, 290.7 ps (misses) | af39884, run 15 |
+| `ldpc_part` detailed route | no violation | 24,586 after iteration 0 (miss) | c32ccff, run 14 |
 | `ldpc_part` cells after synthesis | 69,000 (46,000 planned) | 45,668 | 6990376, partition synthesis |
-| `bicm_top` logic cells after synthesis | 54,000 (36,000 planned) | 51,502 | d6da958, top synthesis |
-| partition utilization | 53% | 52.6% | 45c8a55, run 07 |
-| SLVT share | 32% | 3.9% (partition) | 45c8a55, run 07 |
-| spare cells per level, distance | 2%, 40 um | 2.84%, 24.4 um (partition) | 61d98b5, `scripts/check_spares.py` |
-| scan chains | 1,000 flops | 799 to 800 (partition, 16 chains) | 61d98b5, `scripts/check_scan.py` |
-| line and branch coverage | 90% | 98.9% and 98.2% | 61d98b5, `signoff --only coverage` |
-| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 7e7a6f2, `signoff --only mutants` |
-| mutants, partition | 26 of 30, 14 of 20 | 22 of 30 (miss), 17 of 20 | fb229e3, `signoff --only mutants` |
-| `ldpc_part` after clock tree, setup at SS | 0 ps | -146.7 ps | 45c8a55, run 11 (first draft) |
-| routing, DRC, LVS, static IR drop, power | | not run | |
-| timing with extracted parasitics, both modes | | not run | |
+| `bicm_top` logic cells after synthesis | 54,000 (36,000 planned) | 51,867 | bde07aa, top synthesis |
+| partition utilization | 53% | 55.4% placed, 58.3% at global route | c32ccff, run 14 |
+| SLVT share | 32% | 8.7% (partition, global route) | c32ccff, run 14 |
+| spare cells per level, distance | 2%, 40 um | 2.84%, 20.5 um to the stop term (partition) | c32ccff, run 14 |
+| scan chains | 1,000 flops | 799 to 800 (partition, 16 chains) | c32ccff, run 14 |
+| B0 change sites, setup slack at SS | 100 ps | 228.3 ps (partition, global route); 414.3 ps at the top's limit event, status strobe not timed (miss) | af39884, `flow/eco_slack.tcl` |
+| line and branch coverage | 90% | 99.2% and 98.5% | af39884, `signoff --only coverage,mutants` (build/signoff/mut-top) |
+| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | af39884, same run |
+| mutants, partition | 26 of 30, 14 of 20 | 25 of 30 (miss), 17 of 20 | 975fe7d, `signoff --only mutants` |
+| DRC, LVS, static IR drop, power, extracted timing | | see run 14 | |
 
-The partition's die is 225.6 by 207.1 um, taller than the plan's 166 um,
-because its cells (45,700 against the estimate of 23,000) need the area at
-53% utilization. The strip's outline is set at RTL freeze.
+## RTL freeze
+
+The RTL is frozen at commit d96dc90: `rtl/` has not changed since, and the
+routed partition and the top of runs 14 and 15 are built from it. From here on
+an RTL change needs a reason from a report, a review or a failing test, named
+in its commit message. The runs have already given two such reasons for the
+next netlist: the partition's SRAM input paths (run 14, -200.9 ps at global
+route) and the top's shifter select path (run 15, -114.7 ps at placement).
+At freeze the bench passes, coverage is over 90%, the top's mutant score
+meets its bars and the partition's misses its bar by one (listed in
+`signoff/pending`), and every review item from DR1 to DR18 has its test or
+run in `doc/design_review.rst`.
 
 ## Use
 
@@ -64,7 +80,7 @@ It runs the model checks, the four-state check, `signoff run --only
 lock,design,bench,goals,coverage,mutants` on the top and `--only
 lock,design,bench,mutants` on the partition, the flow through global
 placement of `ldpc_part` with the floorplan check, and `signoff run --early`
-on both levels. It takes about 80 minutes on 15 cores.
+on both levels. It took 45 minutes on 15 cores at the last landing.
 
 Other commands:
 
@@ -74,6 +90,11 @@ Other commands:
 | `make place LEVEL=ldpc_part` | placed partition |
 | `make place LEVEL=bicm_top` | placed top, with the partition's views |
 | `make check LEVEL=ldpc_part` | floorplan check of the placed level |
+| `make cts`, `grt`, `route`, `final`, `gds` (with `LEVEL`) | back-end stages, each from the last one's checkpoint |
+| `make views LEVEL=ldpc_part` | routed partition views for the top, one corner per session |
+| `make place LEVEL=bicm_top PART_VIEW=6_abstract` | the top with views of the globally routed partition, before the partition is routed |
+| `DRT_END_ITER=N make route` | detailed route stopped after iteration N (default 64) |
+| `make signoff` | both levels to GDS, then `scripts/signoff.sh`: `signoff run` on each level and the project's own checks |
 | `python3 -m model cycles` | the model's load and frame cycle table |
 | `python3 tools/gen_cases.py` | the test cases in `tests/cases/`, regenerated |
 | `bash tb/unit/part/run.sh` | six-partition unit bench against the model |
