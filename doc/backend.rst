@@ -41,6 +41,26 @@ error on a failed check.
      - ``6_final.odb``, ``6_final.spef``
      - ``6_final.lef`` (from the SS run), ``6_final_<corner>.lib``
 
+Each stage is also a ``make`` target (``cts``, ``grt``, ``route``, ``final``,
+``gds`` and, for the partition, ``views``), which reruns a stage only when the
+content of its inputs changes. ``DRT_END_ITER`` stops the detailed route after
+that iteration, counted from 0; it is not among the hashed inputs, so a route
+with another end must start from a removed ``6_3_route.odb``. A route that
+leaves violations writes its checkpoint and their count
+(``6_3_route_violations.txt``), and the later stages go on, so that sign-off
+judges the layout. A clock tree over its insertion budget does the same, with
+the miss in ``6_1_cts_misses.txt``.
+
+The functional SDC holds ``scan_en`` at 0. The stages that repair (placement,
+clock tree and global route) lift that case analysis
+(``flow/scan_enable.tcl``), so that its net of 13,000 loads is buffered and
+hold is repaired on the chains; sign-off holds it in each mode.
+
+Before the partition is routed the top can read views written from the
+globally routed partition (``PART_VIEW=6_abstract``, ``flow/abstract.tcl``),
+whose built tree gives the top its insertion. Views written from the placed
+partition, with no tree, gave an insertion of 1.47 ns.
+
 Each OpenROAD stage also writes ``<stage>.metrics.json`` and
 ``<stage>.paths.rpt``, and the clock tree and final stages write the clock and
 SRAM reports named below.

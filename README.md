@@ -42,11 +42,11 @@ timing is not closed at either level. Open items are listed in
 | `ldpc_part` detailed route | no violation | 24,586 after iteration 0 (miss) | c32ccff, run 14 |
 | `ldpc_part` cells after synthesis | 69,000 (46,000 planned) | 45,668 | 6990376, partition synthesis |
 | `bicm_top` logic cells after synthesis | 54,000 (36,000 planned) | 51,867 | bde07aa, top synthesis |
-| partition utilization | 53% | 55.4% placed, 58.3% at global route | c32ccff, run 14 |
+| partition utilization | 53% | 55.4% placed, 58.3% routed (miss, floorplan check) | c32ccff, run 14 |
 | SLVT share | 32% | 8.7% (partition, global route) | c32ccff, run 14 |
-| spare cells per level, distance | 2%, 40 um | 2.84%, 20.5 um to the stop term (partition) | c32ccff, run 14 |
-| scan chains | 1,000 flops | 799 to 800 (partition, 16 chains) | c32ccff, run 14 |
-| B0 change sites, setup slack at SS | 100 ps | 228.3 ps (partition, global route); 414.3 ps at the top's limit event, status strobe not timed (miss) | af39884, `flow/eco_slack.tcl` |
+| spare cells per level, distance | 2%, 40 um | 2.84%, worst cell 25.3 um from a group (routed partition) | c32ccff, run 14, `scripts/check_spares.py` |
+| scan chains | 1,000 flops | 799 to 800 (routed partition, 16 chains, all 16 shift in `tests/scan`); top 16 `clk` chains and one `pclk` chain planned | c32ccff, run 14 |
+| B0 change sites, setup slack at SS | 100 ps | 244.9 ps (routed partition); 414.3 ps at the top's limit event (placed), status strobe not timed (miss) | c32ccff run 14 and af39884 run 15, `flow/eco_slack.tcl` |
 | line and branch coverage | 90% | 99.2% and 98.5% | af39884, `signoff --only coverage,mutants` (build/signoff/mut-top) |
 | mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | af39884, same run |
 | mutants, partition | 26 of 30, 14 of 20 | 25 of 30 (miss), 17 of 20 | 975fe7d, `signoff --only mutants` |
