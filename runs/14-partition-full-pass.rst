@@ -148,3 +148,66 @@ density on ASAP7. Where the 6,428 hold buffers stand was not looked at. The next
 needs a lower density target for the partition (so that the cells spread over
 the whole band), fewer hold buffers (a tree with less skew), or both. Iteration
 1 was not judged on this run.
+
+Fill, extraction and GDS
+------------------------
+
+Fill, extraction and the final reports took 2 min 8 s, the GDS 9 s and the
+three views 3 minutes. With extracted parasitics setup is -217.9 ps at SS
+(TNS -82.9 ns) and hold +0.4 ps at FF.
+
+Full sign-off
+-------------
+
+``signoff run signoff/ldpc_part.toml -j 8`` ran every check on this layout in
+34 minutes (``build/signoff/ldpc_part``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL ldpc_part (not signed off): 17 passed; failed: gatesim, rtl, structure, routing, drc, lvs, slack, clocks, electrical, record; open: mutants; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   figures: ... synth_cells=46452 die_area_um2=46711 core_area_um2=44860 cell_area_um2=9939.4 wire_length_um=6.8401e+05 power_mw=77.217 period_ns=0.88889 setup_slack_ns=-0.21794 hold_slack_ns=-0.030471
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``routing``, ``drc``, ``lvs``
+     - fail: the violations of the stopped route (1,132 shorts traced)
+   * - ``slack``
+     - fail: setup -217.9 ps at SS; hold -30.5 ps in shift at the spare
+       flops' scan enable
+   * - ``electrical``
+     - fail: about 100 pins over the 320 ps slew limit in each corner
+   * - ``clocks``
+     - fail: 16 register clock pins over 60 ps of slew at TT
+   * - ``gatesim``
+     - fail: with seed 3 the lockstep assertion of ``frame_sched`` fires at
+       the first edge, before the reset reaches ``srst_n``; with seed 2 the
+       synthesized netlist breaks the partitions' lockstep mid-run (first at
+       28,295 ns in ``bch``), so a register without reset changes behaviour
+   * - ``rtl``
+     - fail: 6 outputs (``ctl_iters``) and 525 register next states differ,
+       and 8,064 RTL registers have no partner, since the netlist's registers
+       carry synthesis names
+   * - ``structure``
+     - fail: ``test_mode`` is unread; it is now listed under ``[[allow]]``
+       with its reason
+   * - ``mutants``
+     - open: 25 of 30 (bar 26), control 17 of 20
+   * - ``record``
+     - error: no row in ``runs/signoff.csv`` yet
+   * - ``power``, ``ir``
+     - pass: 77.2 mW on the workload; static drop 0.24% on VDD and 0.32% on
+       VSS against 1%
+   * - the rest
+     - pass: lock, design, size, bench, placement, coverage, crossings,
+       grid, equiv, parasitics, corners, exceptions, constrained, sdc, macros
+
+Own checks on the routed partition (``build/signoff/own-part``): the scan
+shift simulation passes on all 16 chains; ``scripts/check_spares.py`` passes
+with every cell within 25.3 um of a group; ``flow/eco_slack.tcl`` gives
+244.9 ps at the stop term; ``scripts/check_floorplan.py`` fails on the
+utilization of 58.3% against 50 to 56% (the hold buffers). Flat timing and
+the IR sum need the routed top and did not run; ``scripts/ir_sum.py`` fails
+on the missing top report, as it should.

@@ -23,8 +23,9 @@ middle of the lane band where the cells are densest. The picture is
 
 The design is **not signed off**. RTL freeze is declared at commit d96dc90
 (see below). The partition has been taken through every stage of the flow to
-GDS with its router's violations left in, and the top through global routing;
-timing is not closed at either level. Open items are listed in
+GDS with its router's violations left in, and through a full `signoff run`
+(FAIL); the top has been placed and given a clock tree, and its global route
+was stopped with overflow left. Timing is not closed at either level. Open items are listed in
 `signoff/pending`, and the run records are in `runs/`.
 
 | Target | Limit | Measured | Commit, run |
@@ -50,7 +51,11 @@ timing is not closed at either level. Open items are listed in
 | line and branch coverage | 90% | 99.2% and 98.5% | af39884, `signoff --only coverage,mutants` (build/signoff/mut-top) |
 | mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | af39884, same run |
 | mutants, partition | 26 of 30, 14 of 20 | 25 of 30 (miss), 17 of 20 | 975fe7d, `signoff --only mutants` |
-| DRC, LVS, static IR drop, power, extracted timing | | see run 14 | |
+| `ldpc_part` full `signoff run` | SIGNOFF PASS | FAIL: 17 checks pass; gatesim, rtl, structure, routing, drc, lvs, slack, clocks, electrical and record fail, mutants open | c32ccff flow on RTL d96dc90, run 14 (build/signoff/ldpc_part) |
+| `ldpc_part` setup, hold with extracted parasitics | 0 ps | -217.9 ps at SS, -30.5 ps hold in shift (misses) | run 14, `signoff` slack |
+| `ldpc_part` power, static IR drop | 1% a rail | 77.2 mW; 0.24% VDD, 0.32% VSS | run 14, `signoff` power and ir |
+| `bicm_top` routing, GDS, full `signoff run` | | not reached: global route stopped with overflow left | af39884, run 15 |
+| flat timing, IR sum of both levels | 3% a rail | not run: the top is not routed | |
 
 ## RTL freeze
 
