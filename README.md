@@ -68,7 +68,11 @@ route) and the top's shifter select path (run 15, -114.7 ps at placement).
 At freeze the bench passes, coverage is over 90%, the top's mutant score
 meets its bars and the partition's misses its bar by one (listed in
 `signoff/pending`), and every review item from DR1 to DR18 has its test or
-run in `doc/design_review.rst`.
+run in `doc/design_review.rst`, with DR11 (QPSK load) and DR16 (the routed
+trial of the B0 changes) listed as misses. The full sign-off of the routed
+partition found two more questions for the RTL that are still open: a
+divergence of the partitions in a gate-level run from a random start, and the
+register pairing of the `rtl` check.
 
 ## Use
 
