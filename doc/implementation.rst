@@ -107,10 +107,10 @@ not name.
    * - schedule writes
      - ``cfg_sched_we``, ``cfg_sched_addr``, ``cfg_sched_data``
    * - lanes 0 to 6, one segment each
-     - ``sh_out_data``, ``sh_in_data``, ``ld_llr`` and ``ld_mask`` bits of the lane
+     - ``sh_out_data``, ``sh_in_data``, ``ld_llr``, ``ld_mask`` and ``sh_out_wrap`` bits of the lane
    * - sequencer, around ``clk``
      - ``srst_n``, ``ld_valid``, ``ld_half``, ``ld_addr``, ``ld_ready``,
-       ``ld_idle``, ``sh_out_valid``, ``sh_out_shift``, ``sh_in_valid``,
+       ``ld_idle``, ``sh_out_valid``, ``sh_out_group``, ``sh_in_valid``,
        ``cfg_lane0``, ``cfg_*`` frame parameters, ``ctl_*``, ``sch_*``
    * - lanes 7 to 14, one segment each
      - as lanes 0 to 6

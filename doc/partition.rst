@@ -37,10 +37,12 @@ Ports
    * - ``ld_idle``
      - out
      - 1 while no load write is held or in progress
-   * - ``sh_out_valid``, ``sh_out_shift[6:0]``, ``sh_out_data[119:0]``
+   * - ``sh_out_valid``, ``sh_out_group[5:0]``, ``sh_out_wrap[14:0]``, ``sh_out_data[119:0]``
      - out
-     - a sub-column read: δ, and the partition's 15 posteriors rotated by
-       ``β = δ mod 15`` (bits ``8j+7:8j`` hold physical slot ``(j + β) mod 15``)
+     - a sub-column read: the partition's 15 posteriors rotated by
+       ``β = δ mod 15`` (bits ``8j+7:8j`` hold physical slot ``(j + β) mod 15``),
+       ``α = δ div 15`` one-hot in ``sh_out_group``, and ``sh_out_wrap[j]`` set
+       where ``j + β ≥ 15``
    * - ``sh_in_valid``, ``sh_in_data[119:0]``
      - in
      - the shifted word: bits ``8j+7:8j`` hold the posterior for lane ``15d + j``

@@ -272,9 +272,11 @@ Shifter stage
 -------------
 
 ``shift_stage`` is exactly one register between ``sh_out`` and ``sh_in``.
-Destination ``d`` splits its own ``sh_out_shift`` into ``α = δ div 15`` and
-``β = δ mod 15`` and takes slot ``j`` from source ``(d + α) mod 6`` when
-``j + β < 15``, otherwise from ``(d + α + 1) mod 6``. ``sh_in_valid`` of ``d``
+Each partition splits δ into ``α = δ div 15`` and ``β = δ mod 15`` ahead of
+its output register, so the stage decodes nothing. Destination ``d`` takes
+slot ``j`` from source ``(d + α) mod 6``, or from ``(d + α + 1) mod 6`` where
+its own ``sh_out_wrap[j]`` is set. The one-hot ``sh_out_group`` of ``d``,
+rotated by ``d``, is the select itself. ``sh_in_valid`` of ``d``
 is ``sh_out_valid`` of ``d`` one cycle later. Each output bit is an AND-OR of
 six sources with a one-hot select.
 

@@ -134,14 +134,14 @@ proc lane_pins {lane} {
   for {set i 0} {$i < 6} {incr i} {
     lappend names "ld_llr\[[expr {6 * $lane + $i}]\]"
   }
-  lappend names "ld_mask\[$lane\]"
+  lappend names "ld_mask\[$lane\]" "sh_out_wrap\[$lane\]"
   return $names
 }
 
 set scan_pins [concat scan_en test_mode [bits scan_in 16] [bits scan_out 16]]
 set sched_pins [concat cfg_sched_we [bits cfg_sched_addr 9] [bits cfg_sched_data 64]]
 set control_pins [concat srst_n ld_valid ld_half [bits ld_addr 10] ld_ready ld_idle \
-  sh_out_valid [bits sh_out_shift 7] sh_in_valid \
+  sh_out_valid [bits sh_out_group 6] sh_in_valid \
   cfg_lane0 cfg_half [bits cfg_groups 8] [bits cfg_rows 7] [bits cfg_max_iter 6] cfg_early_stop \
   [bits cfg_offset 3] cfg_sched_src [bits cfg_sched_base 9] [bits cfg_sched_count 11] \
   ctl_start ctl_busy ctl_iter_end ctl_clean ctl_reply ctl_all_clean ctl_hd_grant \

@@ -16,7 +16,8 @@ module ldpc_part (
   output logic         ld_idle,
 
   output logic         sh_out_valid,
-  output logic [6:0]   sh_out_shift,
+  output logic [5:0]   sh_out_group,
+  output logic [14:0]  sh_out_wrap,
   output logic [119:0] sh_out_data,
   input  logic         sh_in_valid,
   input  logic [119:0] sh_in_data,
@@ -587,7 +588,8 @@ module ldpc_part (
     .mem_wdata    (post_wdata),
     .mem_rdata    (post_rdata),
     .sh_valid     (sh_out_valid),
-    .sh_shift     (sh_out_shift),
+    .sh_group     (sh_out_group),
+    .sh_wrap      (sh_out_wrap),
     .sh_data      (sh_out_data)
   );
 

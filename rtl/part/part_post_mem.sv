@@ -37,7 +37,8 @@ module part_post_mem #(
   input  logic [127:0]  mem_rdata [6],
 
   output logic          sh_valid,
-  output logic [6:0]    sh_shift,
+  output logic [5:0]    sh_group,
+  output logic [14:0]   sh_wrap,
   output logic [119:0]  sh_data
 );
 
@@ -74,7 +75,10 @@ module part_post_mem #(
   logic              a_valid;
   logic [119:0]      a_data;
   logic [6:0]        a_delta;
+  logic [2:0]        alpha;
   logic [3:0]        beta;
+  logic [5:0]        group_next;
+  logic [14:0]       wrap_next;
   logic [119:0]      rot1;
   logic [119:0]      rot2;
   logic [119:0]      rot4;
@@ -205,17 +209,33 @@ module part_post_mem #(
   // stage b: rotate the own fifteen slots by beta = delta mod 15
   always_comb begin
     if (a_delta >= 7'd75) begin
+      alpha = 3'd5;
       beta = 4'(a_delta - 7'd75);
     end else if (a_delta >= 7'd60) begin
+      alpha = 3'd4;
       beta = 4'(a_delta - 7'd60);
     end else if (a_delta >= 7'd45) begin
+      alpha = 3'd3;
       beta = 4'(a_delta - 7'd45);
     end else if (a_delta >= 7'd30) begin
+      alpha = 3'd2;
       beta = 4'(a_delta - 7'd30);
     end else if (a_delta >= 7'd15) begin
+      alpha = 3'd1;
       beta = 4'(a_delta - 7'd15);
     end else begin
+      alpha = 3'd0;
       beta = a_delta[3:0];
+    end
+  end
+
+  // group steps alpha one-hot, and the slots that wrap into group alpha + 1
+  always_comb begin
+    for (int g = 0; g < 6; g++) begin
+      group_next[g] = alpha == 3'(g);
+    end
+    for (int j = 0; j < 15; j++) begin
+      wrap_next[j] = (5'(j) + 5'(beta)) >= 5'd15;
     end
   end
 
@@ -227,7 +247,8 @@ module part_post_mem #(
   always_ff @(posedge clk) begin
     if (a_valid) begin
       sh_data <= rot8;
-      sh_shift <= a_delta;
+      sh_group <= group_next;
+      sh_wrap <= wrap_next;
     end
   end
 

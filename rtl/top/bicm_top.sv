@@ -108,7 +108,8 @@ module bicm_top (
   logic [5:0]    ld_ready;
   logic [5:0]    ld_idle;
   logic [5:0]    sh_out_valid;
-  logic [41:0]   sh_out_shift;
+  logic [35:0]   sh_out_group;
+  logic [89:0]   sh_out_wrap;
   logic [719:0]  sh_out_data;
   logic [5:0]    sh_in_valid;
   logic [719:0]  sh_in_data;
@@ -446,7 +447,8 @@ module bicm_top (
     .clk       (clk),
     .srst_n    (srst_n),
     .out_valid (sh_out_valid),
-    .out_shift (sh_out_shift),
+    .out_group (sh_out_group),
+    .out_wrap  (sh_out_wrap),
     .out_data  (sh_out_data),
     .in_valid  (sh_in_valid),
     .in_data   (sh_in_data)
@@ -582,7 +584,8 @@ module bicm_top (
     .ld_ready        (ld_ready[0]),
     .ld_idle         (ld_idle[0]),
     .sh_out_valid    (sh_out_valid[0]),
-    .sh_out_shift    (sh_out_shift[6:0]),
+    .sh_out_group    (sh_out_group[5:0]),
+    .sh_out_wrap     (sh_out_wrap[14:0]),
     .sh_out_data     (sh_out_data[119:0]),
     .sh_in_valid     (sh_in_valid[0]),
     .sh_in_data      (sh_in_data[119:0]),
@@ -634,7 +637,8 @@ module bicm_top (
     .ld_ready        (ld_ready[1]),
     .ld_idle         (ld_idle[1]),
     .sh_out_valid    (sh_out_valid[1]),
-    .sh_out_shift    (sh_out_shift[13:7]),
+    .sh_out_group    (sh_out_group[11:6]),
+    .sh_out_wrap     (sh_out_wrap[29:15]),
     .sh_out_data     (sh_out_data[239:120]),
     .sh_in_valid     (sh_in_valid[1]),
     .sh_in_data      (sh_in_data[239:120]),
@@ -686,7 +690,8 @@ module bicm_top (
     .ld_ready        (ld_ready[2]),
     .ld_idle         (ld_idle[2]),
     .sh_out_valid    (sh_out_valid[2]),
-    .sh_out_shift    (sh_out_shift[20:14]),
+    .sh_out_group    (sh_out_group[17:12]),
+    .sh_out_wrap     (sh_out_wrap[44:30]),
     .sh_out_data     (sh_out_data[359:240]),
     .sh_in_valid     (sh_in_valid[2]),
     .sh_in_data      (sh_in_data[359:240]),
@@ -738,7 +743,8 @@ module bicm_top (
     .ld_ready        (ld_ready[3]),
     .ld_idle         (ld_idle[3]),
     .sh_out_valid    (sh_out_valid[3]),
-    .sh_out_shift    (sh_out_shift[27:21]),
+    .sh_out_group    (sh_out_group[23:18]),
+    .sh_out_wrap     (sh_out_wrap[59:45]),
     .sh_out_data     (sh_out_data[479:360]),
     .sh_in_valid     (sh_in_valid[3]),
     .sh_in_data      (sh_in_data[479:360]),
@@ -790,7 +796,8 @@ module bicm_top (
     .ld_ready        (ld_ready[4]),
     .ld_idle         (ld_idle[4]),
     .sh_out_valid    (sh_out_valid[4]),
-    .sh_out_shift    (sh_out_shift[34:28]),
+    .sh_out_group    (sh_out_group[29:24]),
+    .sh_out_wrap     (sh_out_wrap[74:60]),
     .sh_out_data     (sh_out_data[599:480]),
     .sh_in_valid     (sh_in_valid[4]),
     .sh_in_data      (sh_in_data[599:480]),
@@ -842,7 +849,8 @@ module bicm_top (
     .ld_ready        (ld_ready[5]),
     .ld_idle         (ld_idle[5]),
     .sh_out_valid    (sh_out_valid[5]),
-    .sh_out_shift    (sh_out_shift[41:35]),
+    .sh_out_group    (sh_out_group[35:30]),
+    .sh_out_wrap     (sh_out_wrap[89:75]),
     .sh_out_data     (sh_out_data[719:600]),
     .sh_in_valid     (sh_in_valid[5]),
     .sh_in_data      (sh_in_data[719:600]),

@@ -42,7 +42,8 @@ module tb_part;
   logic         ld_ready [PARTS];
   logic         ld_idle [PARTS];
   logic         sh_out_valid [PARTS];
-  logic [6:0]   sh_out_shift [PARTS];
+  logic [5:0]   sh_out_group [PARTS];
+  logic [14:0]  sh_out_wrap [PARTS];
   logic [119:0] sh_out_data [PARTS];
   logic         sh_in_valid [PARTS];
   logic [119:0] sh_in_data [PARTS];
@@ -97,7 +98,8 @@ module tb_part;
       .ld_ready        (ld_ready[d]),
       .ld_idle         (ld_idle[d]),
       .sh_out_valid    (sh_out_valid[d]),
-      .sh_out_shift    (sh_out_shift[d]),
+      .sh_out_group    (sh_out_group[d]),
+      .sh_out_wrap     (sh_out_wrap[d]),
       .sh_out_data     (sh_out_data[d]),
       .sh_in_valid     (sh_in_valid[d]),
       .sh_in_data      (sh_in_data[d]),
@@ -139,8 +141,17 @@ module tb_part;
     for (int d = 0; d < PARTS; d++) begin
       int alpha;
       int beta;
-      alpha = int'(sh_out_shift[d]) / 15;
-      beta = int'(sh_out_shift[d]) % 15;
+      alpha = 0;
+      for (int g = 0; g < 6; g++) begin
+        if (sh_out_group[d][g]) begin
+          alpha = g;
+        end
+      end
+      beta = $countones(sh_out_wrap[d]);
+      if (sh_out_valid[d] && (!$onehot(sh_out_group[d]) || sh_out_wrap[d] != 15'((32'h7fff << (15 - beta)) & 32'h7fff))) begin
+        $display("FAIL: partition %0d group %b wrap %b not a split delta", d, sh_out_group[d], sh_out_wrap[d]);
+        errors++;
+      end
       sh_in_valid[d] <= sh_out_valid[d];
       for (int j = 0; j < 15; j++) begin
         int source;
@@ -179,7 +190,7 @@ module tb_part;
     if (srst_n) begin
       for (int d = 1; d < PARTS; d++) begin
         if (ctl_iter_end[d] !== ctl_iter_end[0] || ctl_done[d] !== ctl_done[0] || sh_out_valid[d] !== sh_out_valid[0]
-            || ctl_busy[d] !== ctl_busy[0] || sh_out_shift[d] !== sh_out_shift[0] && sh_out_valid[0]) begin
+            || ctl_busy[d] !== ctl_busy[0] || {sh_out_group[d], sh_out_wrap[d]} !== {sh_out_group[0], sh_out_wrap[0]} && sh_out_valid[0]) begin
           $display("FAIL: partition %0d out of lockstep at cycle %0d", d, cycle);
           errors++;
         end

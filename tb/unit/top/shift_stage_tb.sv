@@ -4,6 +4,8 @@ module shift_stage_tb;
   logic         srst_n = 1'b0;
   logic [5:0]   out_valid;
   logic [41:0]  out_shift;
+  logic [35:0]  out_group;
+  logic [89:0]  out_wrap;
   logic [719:0] out_data;
   logic [5:0]   in_valid;
   logic [719:0] in_data;
@@ -20,7 +22,8 @@ module shift_stage_tb;
     .clk       (clk),
     .srst_n    (srst_n),
     .out_valid (out_valid),
-    .out_shift (out_shift),
+    .out_group (out_group),
+    .out_wrap  (out_wrap),
     .out_data  (out_data),
     .in_valid  (in_valid),
     .in_data   (in_data)
@@ -43,6 +46,8 @@ module shift_stage_tb;
   initial begin
     out_valid = '0;
     out_shift = '0;
+    out_group = 6'd1;
+    out_wrap = '0;
     out_data = '0;
     repeat (4) @(negedge clk);
     srst_n = 1'b1;
@@ -71,6 +76,13 @@ module shift_stage_tb;
       end
       for (int w = 0; w < 24; w++) begin
         out_data[30*w +: 30] = 30'($urandom);
+      end
+      // partition split: alpha one-hot, wrap where slot + beta >= 15
+      for (int d = 0; d < 6; d++) begin
+        out_group[6*d +: 6] = 6'(1) << (int'(out_shift[7*d +: 7]) / 15);
+        for (int j = 0; j < 15; j++) begin
+          out_wrap[15*d + j] = j + int'(out_shift[7*d +: 7]) % 15 >= 15;
+        end
       end
       last_valid = out_valid;
       last_shift = out_shift;
