@@ -30,7 +30,8 @@ stall the decoder.
    * - ``part_sequencer``
      - issue, scoreboard, edge buffer, delta queue, write-phase control
    * - ``part_post_mem``
-     - bank arbitration, posted writes, rotation to ``sh_out``
+     - bank arbitration, posted writes, command register, rotation to
+       ``sh_out``
    * - ``part_lanes``
      - Q stage, two-minimum loop, Q buffer, results, write-back values
    * - ``part_check_read``, ``part_check_write``
@@ -41,8 +42,10 @@ stall the decoder.
 Pipeline
 --------
 
-The stages are counted from the cycle ``p0`` in which the read register
-drives the bank.
+The stages are counted from the cycle ``p0`` in which the SRAM is read. In
+the cycle before it, ``p-1``, the read register takes part in the bank
+arbitration, and the result is held in the command register in front of the
+macros.
 
 .. list-table::
    :header-rows: 1
@@ -50,9 +53,12 @@ drives the bank.
    * - Cycle
      - Register
      - Operation
+   * - p-1
+     - command register
+     - bank arbitration of the read
    * - p0
-     - read register
-     - SRAM read of the sub-column
+     - SRAM
+     - read of the sub-column
    * - p1
      - word register
      - bank select, ``δ = (σ - ρ) mod 90`` from the stored ρ
@@ -81,14 +87,25 @@ drives the bank.
      - write register
      - ``sat(Q + R_new)``, new ρ = σ
    * - p10
+     - command register
+     - bank arbitration of the write, directly or from the posted-write
+       buffer
+   * - p11
      - bank
-     - write, directly or from the posted-write buffer
+     - write of the word
 
 The word register at p1 is one stage more than the architecture's eight,
 because the SRAM's clock-to-output of about 220 ps leaves no room for the
-bank select, the subtraction of ρ and the rotation in one cycle. The first
-write-back of a sub-layer follows its last read by 10 cycles, within the 12
-that the architecture allows.
+bank select, the subtraction of ρ and the rotation in one cycle. The command
+register is a further stage. Every posterior macro input of the decoded half
+comes from it through one 2:1 select between the decoder and the load unit,
+so the bank arbitration ends at a register and not at the macro pins. The
+first write-back of a sub-layer follows its last read by 11 cycles, within
+the 12 that the architecture allows.
+
+The sequencer's token pipeline has nine stages (``STAGES``). Stage 0 is the
+read register at p-1, so stage ``s`` is cycle ``p(s-1)``, and the taps for
+p4, p5 and p6 and the result capture at p7 are stages 5 to 8.
 
 The two-minimum stage is a one-cycle loop. The first edge of a sub-layer
 loads it, and in the cycle after the last edge the result FIFO (three
@@ -141,8 +158,11 @@ Scoreboard and posted writes
 
 Every issued edge takes a tag in an edge buffer of 38 entries that holds its
 bank, row, σ and flags. The tag stays valid until the write of the edge has
-reached the bank, so a read of a word whose write waits in the posted-write
-buffer is stalled by the same comparison.
+won the bank arbitration, so a read of a word whose write waits in the
+posted-write buffer is stalled by the same comparison. The tag retires in the
+arbitration cycle, one cycle before the write reaches the macro. This is safe
+because every later read of the bank passes the same command register and so
+reaches the macro after the write.
 
 Reads always take their bank. The write register and a posted-write buffer
 of four words share the other two banks: each bank takes the oldest buffered
@@ -158,8 +178,8 @@ The W2 edge of a pair reads the old posterior in the normal order and skips
 the scoreboard. In the write phase it writes nothing. Its lanes keep R_old
 (from p4) and R_new (from p8), and its tag, bank, row and σ go to the delta
 queue. The delta pass is issued once no other valid tag holds the word, that
-is once the first edge's write has reached the bank. It reads the word again,
-rotates it with the W2 edge's own σ, and at p5 the lanes load
+is once the first edge's write has won the bank arbitration. It reads the
+word again, rotates it with the W2 edge's own σ, and at p5 the lanes load
 ``P'`` and ``R_new - R_old`` into the operand register, so the write register
 gets ``sat(P' + R_new - R_old)``. The write phase pauses for that cycle, and
 the word then stores ρ = σ of the W2 edge.
@@ -262,6 +282,13 @@ a two-stage merge: the word is read in the first stage, and in the second the
 masked slots take the sign-extended LLRs (-32 becomes -31), ρ becomes 0 and
 the word is written. An entry is held back while the previous one reads the
 same macro. ``ld_idle`` is 1 when nothing is queued or merging.
+
+The load unit may use a macro only while neither the frame nor the command
+register holds its half. At the end of a frame the half therefore passes to
+the load unit one cycle later, after a command still in the register has
+reached its macro. A decoder read carries its half and bank to the word
+select, so a read made just before the end of the frame still takes its word
+from its own macro.
 
 The merge keeps pace with the port, which carries one write a cycle, as long
 as successive writes use different banks. The input unit orders its writes

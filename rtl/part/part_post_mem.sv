@@ -62,10 +62,22 @@ module part_post_mem #(
   logic [1:0]        free_entry;
   logic [126:0]      wr_word;
 
+  // command register of the decoding side, and the half it belongs to
+  logic [2:0]        cmd_ce;
+  logic [2:0]        cmd_we;
+  logic [7:0]        cmd_addr [3];
+  logic [127:0]      cmd_wdata [3];
+  logic [1:0]        cmd_own;
+
   // read pipeline
   logic              rd_valid_d;
+  logic              rd_half_d;
   logic [1:0]        rd_bank_d;
   logic [6:0]        rd_sigma_d;
+  logic              rd_valid_d2;
+  logic              rd_half_d2;
+  logic [1:0]        rd_bank_d2;
+  logic [6:0]        rd_sigma_d2;
   logic [126:0]      half_word [2];
   logic [126:0]      rd_word;
   logic [6:0]        rho;
@@ -146,20 +158,49 @@ module part_post_mem #(
     end
   end
 
-  // macros of the decoded half belong to the sequencer, the others to the load unit
+  // command register
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      cmd_ce <= '0;
+      cmd_we <= '0;
+      cmd_own <= '0;
+    end else begin
+      for (int k = 0; k < 3; k++) begin
+        cmd_ce[k] <= bank_read[k] || bank_write[k];
+        cmd_we[k] <= bank_write[k];
+      end
+      for (int h = 0; h < 2; h++) begin
+        cmd_own[h] <= dec_active && dec_half == 1'(h);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      if (bank_read[k] || bank_write[k]) begin
+        cmd_addr[k] <= bank_addr[k];
+      end
+      if (bank_write[k]) begin
+        cmd_wdata[k] <= bank_wdata[k];
+      end
+    end
+  end
+
+  // macros of the decoded half belong to the command register, the others to the load unit.
+  // the half is handed to the load unit only once the register has drained after the frame.
   always_comb begin
     for (int m = 0; m < 6; m++) begin
-      load_free[m] = !(dec_active && dec_half == 1'(m / 3));
-      if (load_free[m]) begin
+      load_free[m] = !(dec_active && dec_half == 1'(m / 3)) && !cmd_own[m / 3];
+      if (cmd_own[m / 3]) begin
+        mem_ce[m] = cmd_ce[m % 3];
+        mem_we[m] = cmd_we[m % 3];
+        mem_addr[m] = cmd_addr[m % 3];
+        mem_wdata[m] = cmd_wdata[m % 3];
+      end else begin
         mem_ce[m] = load_ce[m];
         mem_we[m] = load_we[m];
         mem_addr[m] = load_addr[m];
         mem_wdata[m] = load_wdata[m];
-      end else begin
-        mem_ce[m] = bank_read[m % 3] || bank_write[m % 3];
-        mem_we[m] = bank_write[m % 3];
-        mem_addr[m] = bank_addr[m % 3];
-        mem_wdata[m] = bank_wdata[m % 3];
       end
     end
   end
@@ -168,39 +209,49 @@ module part_post_mem #(
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       rd_valid_d <= 1'b0;
+      rd_valid_d2 <= 1'b0;
       a_valid <= 1'b0;
       sh_valid <= 1'b0;
     end else begin
       rd_valid_d <= rd_valid;
-      a_valid <= rd_valid_d;
+      rd_valid_d2 <= rd_valid_d;
+      a_valid <= rd_valid_d2;
       sh_valid <= a_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rd_valid) begin
+      rd_half_d <= dec_half;
       rd_bank_d <= rd_bank;
       rd_sigma_d <= rd_sigma;
     end
+    if (rd_valid_d) begin
+      rd_half_d2 <= rd_half_d;
+      rd_bank_d2 <= rd_bank_d;
+      rd_sigma_d2 <= rd_sigma_d;
+    end
   end
 
-  // one bank select per half serves both the sequencer and the load unit
+  // one bank select per half serves both the sequencer and the load unit.
+  // the half and bank travel with the read, so a read made just before the end of the frame
+  // still selects its own macro.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       logic [1:0] bank;
-      bank = (dec_active && dec_half == 1'(h)) ? rd_bank_d : load_bank;
+      bank = (rd_valid_d2 && rd_half_d2 == 1'(h)) ? rd_bank_d2 : load_bank;
       half_word[h] = 127'(mem_rdata[3*h + int'(bank)]);
     end
   end
 
-  assign rd_word = half_word[dec_half];
+  assign rd_word = half_word[rd_half_d2];
   assign load_rdata = half_word[load_half][119:0];
   assign rho = rd_word[126:120];
-  assign delta_raw = {1'b0, rd_sigma_d} - {1'b0, rho};
+  assign delta_raw = {1'b0, rd_sigma_d2} - {1'b0, rho};
   assign delta_next = delta_raw[7] ? 7'(delta_raw + 8'd90) : delta_raw[6:0];
 
   always_ff @(posedge clk) begin
-    if (rd_valid_d) begin
+    if (rd_valid_d2) begin
       a_data <= rd_word[119:0];
       a_delta <= delta_next;
     end

@@ -78,7 +78,7 @@ module part_sequencer #(
   output logic          idle
 );
 
-  localparam int STAGES = 8;
+  localparam int STAGES = 9;
 
   // token kinds: edge, delta pass, hand-off read
   logic [2:0]    tok_kind [STAGES];
@@ -90,6 +90,7 @@ module part_sequencer #(
   logic [1:0]    tok_bank;
   logic [7:0]    tok_row;
   logic [6:0]    tok_sigma;
+  logic          tok_busy;
 
   // edges in flight, indexed by tag
   logic [ED-1:0] eb_valid;
@@ -273,19 +274,20 @@ module part_sequencer #(
   assign rd_row = tok_row;
   assign rd_sigma = tok_sigma;
 
-  assign p4_edge = tok_kind[4][0];
-  assign p4_first = tok_first[4];
-  assign p4_index = tok_index[4];
-  assign p5_edge = tok_kind[5][0];
-  assign p5_delta = tok_kind[5][1];
-  assign p5_handoff = tok_kind[5][2];
-  assign p5_masked = tok_masked[5];
-  assign p5_w2 = tok_w2[5];
-  assign p6_edge = tok_kind[6][0];
-  assign p6_first = tok_first[6];
-  assign p6_masked = tok_masked[6];
-  assign p6_index = tok_index[6];
-  assign capture = tok_kind[7][0] && tok_last[7];
+  // the command register in front of the posterior macros puts stage p0 at token stage 1
+  assign p4_edge = tok_kind[5][0];
+  assign p4_first = tok_first[5];
+  assign p4_index = tok_index[5];
+  assign p5_edge = tok_kind[6][0];
+  assign p5_delta = tok_kind[6][1];
+  assign p5_handoff = tok_kind[6][2];
+  assign p5_masked = tok_masked[6];
+  assign p5_w2 = tok_w2[6];
+  assign p6_edge = tok_kind[7][0];
+  assign p6_first = tok_first[7];
+  assign p6_masked = tok_masked[7];
+  assign p6_index = tok_index[7];
+  assign capture = tok_kind[8][0] && tok_last[8];
 
   // edge buffer
   always_ff @(posedge clk) begin
@@ -443,9 +445,13 @@ module part_sequencer #(
   assign chunk_valid = w0_adv;
   assign chunk_first = w0_first;
 
-  assign idle = eb_valid == '0 && dq_count == '0 && res_count == '0 && writes_pending == 3'd0
-                && tok_kind[0] == 3'd0 && tok_kind[1] == 3'd0 && tok_kind[2] == 3'd0
-                && tok_kind[3] == 3'd0 && tok_kind[4] == 3'd0 && tok_kind[5] == 3'd0
-                && tok_kind[6] == 3'd0 && tok_kind[7] == 3'd0;
+  always_comb begin
+    tok_busy = 1'b0;
+    for (int s = 0; s < STAGES; s++) begin
+      tok_busy = tok_busy || tok_kind[s] != 3'd0;
+    end
+  end
+
+  assign idle = eb_valid == '0 && dq_count == '0 && res_count == '0 && writes_pending == 3'd0 && !tok_busy;
 
 endmodule
