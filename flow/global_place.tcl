@@ -23,8 +23,13 @@ source flow/spares.tcl
 # The partition's SRAM row and channels cover over a third of its core. At
 # the default overflow of 0.10 about 200 cells were left over them, so the
 # placer runs on to 0.05 there. The top stalled at 0.066 while its wire
-# length grew, so it stops at the default.
-set density 0.60
+# length grew, so it stops at the default. At a density of 0.60 the
+# partition's lanes and sequencer were packed in the middle of a band 42%
+# full, and detailed routing left 24,586 violations there (run 14).
+# The top's band is about 16% full, but at 0.60 the placer packed the
+# register tables, the input unit and the shifter stage into the band's
+# centre, where global routing overflowed horizontally (run 15).
+set density [expr {$level eq "ldpc_part" ? 0.50 : 0.40}]
 set overflow [expr {$level eq "ldpc_part" ? 0.05 : 0.10}]
 global_placement -timing_driven -routability_driven -density $density -overflow $overflow
 

@@ -116,6 +116,33 @@ tapcell -distance 25 \
   -halo_width_y $halo \
   -row_min_width 14
 
+# The SRAM read data leaves each channel downward, and at a placement
+# density of 0.50 the cells at the channel mouths overflowed M5 there
+# (run 16). The rows just below each mouth stay empty. tapcell does not cut
+# rows at a blockage, so the taps that it put there are taken out again (the
+# next taps of those rows stand at most 60 um apart).
+set mouth_width 12.0
+set mouth_depth 8.0
+set mouth_taps 0
+foreach box $channels {
+  lassign $box x0 y0 x1 y1
+  if {$y0 <= $core_bottom} {
+    continue
+  }
+  set region [list [expr {$x0 - $mouth_width}] [expr {$y0 - $halo - $mouth_depth}] [expr {$x1 + $mouth_width}] [expr {$y0 - $halo}]]
+  create_blockage -region $region
+  lassign [lmap value $region {expr {round($value * $dbu)}}] left bottom right top
+  foreach inst [[ord::get_db_block] getInsts] {
+    set cell [$inst getBBox]
+    if {[string match TAPCELL* [[$inst getMaster] getName]] && [$cell xMax] > $left && [$cell xMin] < $right &&
+        [$cell yMax] > $bottom && [$cell yMin] < $top} {
+      odb::dbInst_destroy $inst
+      incr mouth_taps
+    }
+  }
+}
+puts "channel mouths: $mouth_taps taps removed"
+
 # pins, all on the south edge: scan under the schedule memories, then the
 # schedule writes, lanes 0 to 6, the sequencer's ports around the clock,
 # lanes 7 to 14 and the hard-decision reads next to their memory

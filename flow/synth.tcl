@@ -52,6 +52,11 @@ opt -purge
 # clock gates ahead of flop mapping
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
 
+# flops named after the register bit they hold, so that sign-off pairs
+# them with the RTL
+splitnets
+yosys rename -wire t:*DFF*
+
 # DFFHQx4 has no scan twin and DFFASRHQN no scan flop at all
 dfflibmap -liberty $seq_lib -dont_use DFFHQx4* -dont_use DFFASRHQN* -dont_use DFFL* -dont_use *LQ*
 opt

@@ -1,0 +1,212 @@
+set order_block [ord::get_db_block]
+set order_dbu [$order_block getDbUnitsPerMicron]
+
+proc order_fail {message} {
+  puts stderr "Error: scan order: $message"
+  exit 1
+}
+
+proc order_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc order_is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# the scan input on a net, looking through buffers that repair put on it
+proc order_next_si {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $iterm
+      } elseif {[order_is_buffer $inst]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc order_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc order_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# nearest neighbour from a start point through a list of {item x y}
+proc order_tour {items start} {
+  set tour {}
+  set here $start
+  while {[llength $items]} {
+    set best 0
+    set best_distance 1e18
+    set index 0
+    foreach item $items {
+      set distance [order_distance $here [lrange $item 1 2]]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set item [lindex $items $best]
+    lappend tour [lindex $item 0]
+    set here [lrange $item 1 2]
+    set items [lreplace $items $best $best]
+  }
+  return $tour
+}
+
+# Each chain keeps its flops, its ends and its first and last nets, and is
+# stitched again by leaf clock net: the flops of one leaf in a row, the leaves
+# in nearest order. Shift hold between flops of one leaf then needs no delay
+# cells, where the placement order crossed leaves at every few flops.
+set order_report [open $out/scan_order.txt w]
+set order_links 0
+set order_crossings_before 0
+set order_crossings_after 0
+foreach bterm [$order_block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> bit]} {
+    continue
+  }
+  set head [$bterm getNet]
+  if {$head eq "NULL"} {
+    continue
+  }
+
+  # walk the chain as stitched
+  set flops {}
+  set net $head
+  set head_net ""
+  while {1} {
+    set loads [order_next_si $net]
+    if {[llength $loads] == 0} {
+      break
+    }
+    if {[llength $loads] > 1} {
+      order_fail "net [$net getName] feeds [llength $loads] scan inputs"
+    }
+    set si [lindex $loads 0]
+    if {$head_net eq ""} {
+      set head_net [$si getNet]
+    }
+    set inst [$si getInst]
+    if {[lsearch -exact $flops $inst] >= 0} {
+      order_fail "chain of scan_in\[$bit\] loops at [$inst getName]"
+    }
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      order_fail "[$inst getName] has no output net"
+    }
+  }
+  if {[llength $flops] < 2} {
+    continue
+  }
+
+  # the load that carries the last flop's output on to scan_out
+  set tail ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [order_is_buffer [$iterm getInst]]} {
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [$output getBTerms]]} {
+        set tail $iterm
+      }
+    }
+  }
+  if {$tail eq ""} {
+    foreach port [$net getBTerms] {
+      if {[string match scan_out* [$port getName]]} {
+        set tail $port
+      }
+    }
+  }
+  if {$tail eq ""} {
+    order_fail "chain of scan_in\[$bit\] reaches no scan output"
+  }
+  set last [lindex $flops end]
+
+  # leaves in nearest order from the chain's first flop
+  set leaves [dict create]
+  foreach inst $flops {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set previous ""
+  foreach inst $flops {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr order_crossings_before
+    }
+    set previous $leaf
+  }
+  set points {}
+  dict for {leaf members} $leaves {
+    set x 0.0
+    set y 0.0
+    foreach inst $members {
+      lassign [order_centre $inst] cx cy
+      set x [expr {$x + $cx}]
+      set y [expr {$y + $cy}]
+    }
+    lappend points [list $leaf [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  }
+  set here [order_centre [lindex $flops 0]]
+  set order {}
+  foreach leaf [order_tour $points $here] {
+    set items {}
+    foreach inst [dict get $leaves $leaf] {
+      lappend items [concat [list $inst] [order_centre $inst]]
+    }
+    set members [order_tour $items $here]
+    set here [order_centre [lindex $members end]]
+    lappend order {*}$members
+  }
+
+  # the old last flop stays last, so no chain ends on a synchronizer
+  set position [lsearch -exact $order $last]
+  set order [concat [lreplace $order $position $position] [list $last]]
+
+  # links again
+  set source $head_net
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $source
+    set source [[$inst findITerm QN] getNet]
+    incr order_links
+  }
+  if {$source ne $net} {
+    order_fail "chain of scan_in\[$bit\] ends on another net"
+  }
+
+  set previous ""
+  foreach inst $order {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr order_crossings_after
+    }
+    set previous $leaf
+  }
+  puts $order_report "chain scan_in\[$bit\] [llength $order] flops, [dict size $leaves] leaf nets"
+}
+close $order_report
+puts "scan order: $order_links links, leaf changes along the chains $order_crossings_before before and $order_crossings_after after"
