@@ -33,10 +33,14 @@ if {$step eq "global"} {
   # 25,000 violations there with 0.25 and 0.10)
   set_global_routing_layer_adjustment M2 0.50
   set_global_routing_layer_adjustment M3 0.35
-  set_global_routing_layer_adjustment M4 0.25
   set_global_routing_layer_adjustment M5 0.15
-  set_global_routing_layer_adjustment M6 0.15
-  if {$level ne "ldpc_part"} {
+  if {$level eq "ldpc_part"} {
+    set_global_routing_layer_adjustment M4 0.25
+    set_global_routing_layer_adjustment M6 0.15
+  } else {
+    # the top's overflow was horizontal only, at the band's centre (run 15)
+    set_global_routing_layer_adjustment M4 0.15
+    set_global_routing_layer_adjustment M6 0.10
     set_global_routing_layer_adjustment M7 0.15
   }
 

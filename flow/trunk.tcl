@@ -1,0 +1,173 @@
+set trunk_block [ord::get_db_block]
+set trunk_dbu [$trunk_block getDbUnitsPerMicron]
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set trunk_span 80.0
+
+proc trunk_arrival {pin corner} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals clk $corner]} {
+    fail "no clk arrival at [get_full_name $pin]"
+  }
+  return [expr {1e12 * [dict get $arrivals clk $corner]}]
+}
+
+proc trunk_buffer {name source x y} {
+  global trunk_block trunk_master
+  set inst [odb::dbInst_create $trunk_block $trunk_master $name]
+  set net [odb::dbNet_create $trunk_block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $source
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# one more buffer at the head of a chain, next to the clock port
+proc trunk_pad {chain} {
+  global trunk_block trunk_root trunk_port_x trunk_port_y trunk_dbu trunk_pads
+  incr trunk_pads
+  set first [dict get $chain first]
+  set y [expr {$trunk_port_y + (2 + $trunk_pads % 20) * 0.27 * $trunk_dbu}]
+  set net [trunk_buffer trunk_pad_$trunk_pads $trunk_root $trunk_port_x $y]
+  set input [$first findITerm A]
+  $input disconnect
+  $input connect $net
+  dict set chain first [$trunk_block findInst trunk_pad_$trunk_pads]
+  dict incr chain buffers
+  return $chain
+}
+
+set clk_port [$trunk_block findBTerm clk]
+set trunk_root [$clk_port getNet]
+set box [[lindex [$clk_port getBPins] 0] getBBox]
+set trunk_port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+set trunk_port_y [$box yMax]
+set trunk_pads 0
+
+# The partitions leave the tree builder. Each clock pin gets a chain of its
+# own from the port, up to just below the partition row and then along it,
+# a buffer every trunk_span um, so that its arrival can be set by the length
+# of the chain alone.
+set trunk_chains {}
+foreach inst [$trunk_block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set row_y [expr {[$box yMin] - 4 * $trunk_dbu}]
+  $pin disconnect
+  set rise [expr {$row_y - $trunk_port_y}]
+  set run [expr {abs($pin_x - $trunk_port_x)}]
+  set length [expr {double($rise + $run) / $trunk_dbu}]
+  set count [expr {max(1, int(ceil($length / $trunk_span)))}]
+  set source $trunk_root
+  set first ""
+  for {set step 1} {$step <= $count} {incr step} {
+    set walk [expr {($rise + $run) * double($step) / $count}]
+    if {$walk <= $rise} {
+      set x $trunk_port_x
+      set y [expr {$trunk_port_y + $walk}]
+    } else {
+      set x [expr {$trunk_port_x + ($pin_x > $trunk_port_x ? 1 : -1) * ($walk - $rise)}]
+      set y $row_y
+    }
+    set name trunk_[$inst getName]_$step
+    set source [trunk_buffer $name $source $x $y]
+    if {$first eq ""} {
+      set first [$trunk_block findInst $name]
+    }
+  }
+  $pin connect $source
+  dict set trunk_chains [$inst getName] [dict create first $first buffers $count length $length]
+}
+
+# The top's registers and clock gates hang from a root of their own behind a
+# delay chain at the port, which puts them after the partition registers'
+# insertion; the tree builder works below that root only.
+set trunk_registers [odb::dbNet_create $trunk_block clk_registers]
+$trunk_registers setSigType CLOCK
+foreach iterm [$trunk_root getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && ![string match trunk_* [$inst getName]]} {
+    $iterm disconnect
+    $iterm connect $trunk_registers
+  }
+}
+set first_net [trunk_buffer trunk_registers_1 $trunk_root $trunk_port_x [expr {$trunk_port_y + 0.27 * $trunk_dbu}]]
+foreach iterm [$first_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    $iterm disconnect
+    $iterm connect $trunk_registers
+  }
+}
+odb::dbNet_destroy $first_net
+dict set trunk_chains registers [dict create first [$trunk_block findInst trunk_registers_1] buffers 1 length 0.0]
+
+# roots for the tree builder: the register root, the APB clock, and every
+# gated clock below them
+proc trunk_gated_nets {net} {
+  set nets [list $net]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]] &&
+          [[$iterm getMTerm] getName] eq "CLK"} {
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated ne "NULL"} {
+          lappend nets $gated
+        }
+      }
+    }
+  }
+  return $nets
+}
+set trunk_tree_nets [trunk_gated_nets $trunk_registers]
+set pclk_port [$trunk_block findBTerm pclk]
+if {$pclk_port ne "NULL" && [$pclk_port getNet] ne "NULL"} {
+  lappend trunk_tree_nets {*}[trunk_gated_nets [$pclk_port getNet]]
+}
+puts "trunk: [expr {[dict size $trunk_chains] - 1}] partition chains, [llength $trunk_tree_nets] roots for the tree builder"
+
+# chain lengths against the arrivals at SS: partition pins level with the
+# latest, and the top's registers at that arrival plus the partition's own
+# insertion from its view
+proc trunk_balance {insertion} {
+  global trunk_chains
+  set step 20.0
+  for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set arrivals {}
+    dict for {name chain} $trunk_chains {
+      if {$name ne "registers"} {
+        dict set arrivals $name [trunk_arrival [get_pins $name/clk] ss]
+      }
+    }
+    if {$round == 0} {
+      set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    }
+    set values {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+      lappend values [expr {1e12 * [dict get $corners ss]}]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set arrivals registers [expr {$mean - $insertion}]
+    set changed 0
+    set line "trunk round $round:"
+    dict for {name arrival} $arrivals {
+      append line [format " %s %.1f" $name $arrival]
+      set pads [expr {int(($latest - $arrival) / $step)}]
+      for {set i 0} {$i < $pads} {incr i} {
+        dict set trunk_chains $name [trunk_pad [dict get $trunk_chains $name]]
+        set changed 1
+      }
+    }
+    puts "$line, registers' mean [format %.1f $mean] ps"
+    if {!$changed} {
+      break
+    }
+  }
+}
