@@ -135,10 +135,11 @@ cycles.
 Candidates wait in a FIFO of six and then in a head register. The
 scoreboard result of the head is computed one cycle ahead, against the
 candidate that enters the head register and the edge that leaves it in the
-same cycle, so the issue decision works from flops. A write that retires
-counts as in flight for one more cycle. A pending delta pass goes first and
-uses the comparators while it waits. An edge is issued when all of the
-following hold:
+same cycle, so the issue decision works from flops. An empty head takes no
+part in that comparison, because its fields are not reset. A write that
+retires counts as in flight for one more cycle. A pending delta pass goes
+first and uses the comparators while it waits. An edge is issued when all of
+the following hold:
 
 * the scoreboard holds no edge with the same word, unless the edge is W2,
 * its tag is free in the edge buffer,

@@ -239,11 +239,12 @@ byte.
 The figures are also held to the cycle budget of the specification. Every
 ``LOAD_CYCLES`` must be at most 16,000, ``FRAME_CYCLES`` of the first frame
 (rate 2/3, 64800 bits, 25 iterations) at most the budget total of 86,300,
-and ``FRAME_INTERVAL`` at most 110,000. The measured 80,853 meets the total
+and ``FRAME_INTERVAL`` at most 110,000. The measured 81,776 meets the total
 only because the load takes 8,702 of its 16,000 cycles. Decoding and
-hand-off take the other 72,151, which is about 2,866 an iteration once some
+hand-off take the other 73,074, which is about 2,903 an iteration once some
 490 cycles of hand-off are taken out, against the 2,780 of the budget's
-iteration lines.
+iteration lines. The command register in front of the posterior SRAMs
+added 923 cycles, about 37 an iteration.
 
 Design review items
 -------------------
@@ -290,6 +291,23 @@ never X or Z counts as passed. The script prints one line per output, ends
 with ``N passed, N failed`` and exits non-zero on any unknown, or if the
 design cannot be built or the simulation does not finish. Other files can be
 given on the command line in place of the design list.
+
+Gate-level simulation
+---------------------
+
+The sign-off repeats every run with the synthesized and with the final
+partition netlist in place of the partition RTL, from three random starts and
+from all ones. A random start also fills the memories and every flip-flop
+without a reset. ``srst_n`` is itself a flip-flop output and can start high,
+so the lockstep assertions of ``frame_sched`` and ``bicm_top`` and the queue
+assertion of ``in_queue`` wait until it has been low for one cycle. The same starts are reached at RTL with Verilator's
+``+verilator+rand+reset+2`` and ``+verilator+seed+N``.
+
+One random start left the sequencer head of one partition at bank 0, row 0,
+which is the first edge of the first frame. That partition took the head as a
+hazard, issued its first edge one cycle late and stayed one cycle behind the
+other five until the lockstep assertion on ``ctl_iter_end`` failed. The head
+now takes part in the hazard check only while it holds a candidate.
 
 Simulation speed
 ----------------

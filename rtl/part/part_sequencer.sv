@@ -208,7 +208,8 @@ module part_sequencer #(
     end
   end
 
-  assign next_hit = |match_next || (cand_bank == h_bank && cand_row == h_row);
+  // an empty head holds stale fields, random after power-up, and must not count as a hit
+  assign next_hit = |match_next || (h_valid && cand_bank == h_bank && cand_row == h_row);
 
   always_ff @(posedge clk) begin
     h_hit <= cand_pop ? next_hit : |match;

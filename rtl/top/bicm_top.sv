@@ -464,13 +464,23 @@ module bicm_top (
     .in_entry  (sch_in_entry)
   );
 
+  // assertion-only flag, set by the first cycle of reset, because srst_n
+  // can start high before reset has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // hard decisions back to the BCH decoder, valid with partition 0
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       bch_hd_valid <= 1'b0;
     end else begin
       bch_hd_valid <= hd_valid[0];
-      assert ((hd_valid == 6'd0) || (hd_valid == 6'h3f));
+      assert (!reset_seen || (hd_valid == 6'd0) || (hd_valid == 6'h3f));
     end
   end
 

@@ -141,9 +141,19 @@ module frame_sched (
     iters_q <= part_iters;
   end
 
+  // assertion-only flag, set by the first cycle of reset, because srst_n
+  // can start high before reset has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the six sequencers run in lockstep, so partition 0 speaks for all
   always_ff @(posedge clk) begin
-    if (srst_n) begin
+    if (srst_n && reset_seen) begin
       assert ((iter_end_q == 6'd0) || (iter_end_q == 6'h3f));
       assert ((done_q == 6'd0) || (done_q == 6'h3f));
       assert (!done_q[0] || ((limit_q == 6'd0) || (limit_q == 6'h3f)));

@@ -190,8 +190,18 @@ module in_queue #(
     end
   end
 
+  // assertion-only flag, set by the first cycle of reset, because srst_n
+  // can start high before reset has acted
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (srst_n) begin
+    if (!srst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (srst_n && reset_seen) begin
       assert (!(take[SLOTS-1] && kept[SLOTS-1]));
     end
   end
