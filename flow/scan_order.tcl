@@ -16,7 +16,7 @@ proc order_driver {net} {
 }
 
 proc order_is_buffer {inst} {
-  return [string match BUF* [[$inst getMaster] getName]]
+  return [string match {[BH][UB]*} [[$inst getMaster] getName]]
 }
 
 # the scan input on a net, looking through buffers that repair put on it
@@ -81,6 +81,7 @@ proc order_tour {items start} {
 # in nearest order. Shift hold between flops of one leaf then needs no delay
 # cells, where the placement order crossed leaves at every few flops.
 set order_report [open $out/scan_order.txt w]
+set order_chains [dict create]
 set order_links 0
 set order_crossings_before 0
 set order_crossings_after 0
@@ -207,6 +208,28 @@ foreach bterm [$order_block getBTerms] {
     set previous $leaf
   }
   puts $order_report "chain scan_in\[$bit\] [llength $order] flops, [dict size $leaves] leaf nets"
+  dict set order_chains $bit $order
 }
 close $order_report
+
+# the chain list again, in the new order, for the shift simulation
+set channel [open $out/scan_chains.txt]
+set lines [split [string trimright [read $channel] "\n"] "\n"]
+close $channel
+set channel [open $out/scan_chains.txt w]
+set keep 1
+foreach line $lines {
+  if {[regexp {^chain \S+ \S+ scan_in\[([0-9]+)\]} $line -> bit]} {
+    puts $channel $line
+    set keep [expr {![dict exists $order_chains $bit]}]
+    if {!$keep} {
+      foreach inst [dict get $order_chains $bit] {
+        puts $channel "  [string map {\\ {}} [$inst getName]]"
+      }
+    }
+  } elseif {$keep} {
+    puts $channel $line
+  }
+}
+close $channel
 puts "scan order: $order_links links, leaf changes along the chains $order_crossings_before before and $order_crossings_after after"
