@@ -37,7 +37,7 @@ stall the decoder.
    * - ``part_check_read``, ``part_check_write``
      - check-message streams
    * - ``part_load``
-     - load queue and read-modify-write
+     - load queue, read-modify-write, load command register
 
 Pipeline
 --------
@@ -97,9 +97,9 @@ macros.
 The word register at p1 is one stage more than the architecture's eight,
 because the SRAM's clock-to-output of about 220 ps leaves no room for the
 bank select, the subtraction of ρ and the rotation in one cycle. The command
-register is a further stage. Every posterior macro input of the decoded half
-comes from it through one 2:1 select between the decoder and the load unit,
-so the bank arbitration ends at a register and not at the macro pins. The
+register is a further stage. Every posterior macro input comes from it or
+from the load unit's own command register through one 2:1 select, so neither
+the bank arbitration nor the load merge ends at the macro pins. The
 first write-back of a sub-layer follows its last read by 11 cycles, within
 the 12 that the architecture allows.
 
@@ -279,21 +279,58 @@ A load write goes from its input register into a queue of eight entries.
 Its bank is known at once and its row one cycle later, and an entry is not
 dispatched before its row is there. ``ld_ready`` is 1 while the queue and the
 input register hold at most four writes. The queue is dispatched in order to
-a two-stage merge: the word is read in the first stage, and in the second the
-masked slots take the sign-extended LLRs (-32 becomes -31), ρ becomes 0 and
-the word is written. An entry is held back while the previous one reads the
-same macro. ``ld_idle`` is 1 when nothing is queued or merging.
+a read-modify-write in three stages, counted from the dispatch in cycle
+``d``:
 
-The load unit may use a macro only while neither the frame nor the command
-register holds its half. At the end of a frame the half therefore passes to
-the load unit one cycle later, after a command still in the register has
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+     - Operation
+   * - d
+     - queue head
+     - dispatch, read command into the load command register
+   * - d+1
+     - load command register
+     - read of the word
+   * - d+2
+     - merge stage
+     - masked slots take the sign-extended LLRs (-32 becomes -31), ρ becomes
+       0, the word goes to the write register of its bank
+   * - d+3
+     - load command register
+     - write of the word, in d+4 when it is deferred
+
+The load command register holds ce, we and the address of each of the six
+macros and a write word for each bank. An entry is held back while the
+previous one reads the same macro. A macro takes one command a cycle, and a
+read goes first, so a dispatch to the macro of the word in the merge stage
+defers that write by one cycle. The deferred word stays in its bank's write
+register. A dispatch that would defer a write is therefore also held back
+while the read stage holds a word for the same bank of the other half, which
+would replace the deferred word one cycle too early. The read that defers a
+write sees the word as it was before the write. When both are for the same
+word, the merge takes the deferred word from the write register instead of
+the SRAM output. ``ld_idle`` is 1 when nothing is queued or in these stages.
+A write is deferred only while the read that deferred it is in the stages,
+so ``ld_idle`` rises only after the last write has reached its macro.
+
+The load unit may use a macro only while neither the frame nor the decoder's
+command register holds its half. At the end of a frame the half therefore
+passes to the load unit one cycle later, after a command still in the register has
 reached its macro. A decoder read carries its half and bank to the word
 select, so a read made just before the end of the frame still takes its word
-from its own macro.
+from its own macro. A load write reaches its macro up to four cycles after
+its dispatch. The decoder takes a half only after ``ld_idle`` of every
+partition, so no load write for that half is left in the load unit.
 
 The merge keeps pace with the port, which carries one write a cycle, as long
 as successive writes use different banks. The input unit orders its writes
-that way, and a faster merge would therefore not shorten the load.
+that way, and a faster merge would therefore not shorten the load. About two
+fifths of the load writes follow a write to the same macro two cycles earlier
+and defer it. Holding back their dispatch instead would lengthen the 64-QAM
+load from 15820 to 23257 cycles.
 
 Sizes
 -----
