@@ -139,11 +139,27 @@ foreach bterm [$::scan_block getBTerms] {
   }
   set net [$bterm getNet]
   set free 1
-  if {$net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {$kind eq "in" || [[$iterm getInst] isBlock]} {
-        set free 0
+  if {$net ne "NULL" && $kind eq "in"} {
+    if {[llength [$net getITerms]]} {
+      set free 0
+    }
+  } elseif {$net ne "NULL"} {
+    # timing-driven placement can buffer a block's scan output on its way
+    # to the port
+    while {1} {
+      set driver [scan_driver $net]
+      if {$driver eq ""} {
+        break
       }
+      set inst [$driver getInst]
+      if {[$inst isBlock]} {
+        set free 0
+        break
+      }
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        break
+      }
+      set net [[$inst findITerm A] getNet]
     }
   }
   if {$free && $kind eq "in"} {
