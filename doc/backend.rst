@@ -88,15 +88,15 @@ nothing. Each SRAM then gets a branch of its own:
   clock gate, with a ``BUFx12`` repeater every 70 um.
 
 The feeding net is the one whose arrival puts the SRAM clock ``lead_target``
-(20 ps) ahead of the earliest register that launches into the SRAM, at FF and
+(50 ps) ahead of the earliest register that launches into the SRAM, at FF and
 midway between early and late arrival. Three rounds of measurement and
 reconnection settle each branch. ``6_1_cts_sram_clock.rpt`` lists each SRAM's
 lead at FF and SS and its feeding net, and a lead under the 45 ps of the clock
 plan is printed as a warning.
 
-The lead is set below the clock plan's 45 ps because every SRAM input of the
-partition is driven through logic after its register, which meets the macros'
-50 ps hold without a lead. A branch is mostly wire, which slows less at SS
+Every posterior SRAM input comes from a command register through the select
+between decoding and load only, so the lead costs no logic path its margin.
+A branch is mostly wire, which slows less at SS
 than the cells of the register tree, so the SRAM clock comes out 15 to 55 ps
 further ahead at SS than at FF, and that lead is lost on the write data paths,
 the partition's critical paths. In the north row the clock pin lies at the far
@@ -115,8 +115,17 @@ the ``HB1xp67`` to ``HB4xp67`` delay cells allowed. The stage stops when:
 * hold at FF is missed at an SRAM input (``6_1_cts_sram_hold.rpt`` lists every
   SRAM input pin);
 * more than one delay cell stands in front of an SRAM input;
-* the latest register clock arrives more than 550 ps after the clock pin at
-  SS.
+
+A tree whose latest register clock arrives more than 550 ps after the clock
+pin at SS is written to ``6_1_cts_misses.txt`` and goes on to routing, so
+that the rest of the flow can be judged.
+
+Before repair the scan chains are stitched again (``flow/scan_order.tcl``).
+Each chain keeps its flops, its ends and its last flop, and takes its flops
+leaf net by leaf net, the leaves in nearest order. A shift hop between two
+flops of one leaf needs no delay cell, and the hops that crossed leaves at
+placement had taken over 90% of the hold cells. ``scan_chains.txt`` is
+written again in the new order.
 
 ``6_1_cts_clock.rpt`` gives the latency of the register clock pins at both
 corners as sign-off counts them, without the clock gates and SRAM pins that

@@ -23,22 +23,19 @@ foreach inst [block_instances] {
 # clock tree; dummy loads are left out, since the builder stops when it looks
 # for their inverter's master (CTS-0118)
 set tree_start [clock seconds]
-set tree_roots {}
 if {$level eq "bicm_top"} {
   source flow/trunk.tcl
-  # the builder splits the names at spaces, so a Tcl list would bring braces
-  set tree_roots [list -clk_nets [join [lmap net $trunk_tree_nets {$net getName}] " "]]
 }
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
   -dont_use_dummy_load \
-  -repair_clock_nets \
-  {*}$tree_roots
+  -repair_clock_nets
 puts "clock tree built in [expr {[clock seconds] - $tree_start}] s"
 set_propagated_clock [all_clocks]
 if {$level eq "bicm_top"} {
+  trunk_build
   set view [open $part_dir/${part_view}_ss.lib]
   regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view] -> part_insertion
   close $view

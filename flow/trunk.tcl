@@ -45,91 +45,74 @@ set trunk_port_x [expr {([$box xMin] + [$box xMax]) / 2}]
 set trunk_port_y [$box yMax]
 set trunk_pads 0
 
-# The partitions leave the tree builder. Each clock pin gets a chain of its
-# own from the port, up to just below the partition row and then along it,
-# a buffer every trunk_span um, so that its arrival can be set by the length
-# of the chain alone.
-set trunk_chains {}
+# The partitions leave the tree builder, which then builds the stock tree
+# for the top's registers and clock gates alone.
+set trunk_pins {}
 foreach inst [$trunk_block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    dict set trunk_pins [$inst getName] $pin
+    $pin disconnect
   }
-  set pin [$inst findITerm clk]
-  set box [$pin getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set row_y [expr {[$box yMin] - 4 * $trunk_dbu}]
-  $pin disconnect
-  set rise [expr {$row_y - $trunk_port_y}]
-  set run [expr {abs($pin_x - $trunk_port_x)}]
-  set length [expr {double($rise + $run) / $trunk_dbu}]
-  set count [expr {max(1, int(ceil($length / $trunk_span)))}]
-  set source $trunk_root
-  set first ""
-  for {set step 1} {$step <= $count} {incr step} {
-    set walk [expr {($rise + $run) * double($step) / $count}]
-    if {$walk <= $rise} {
-      set x $trunk_port_x
-      set y [expr {$trunk_port_y + $walk}]
-    } else {
-      set x [expr {$trunk_port_x + ($pin_x > $trunk_port_x ? 1 : -1) * ($walk - $rise)}]
-      set y $row_y
-    }
-    set name trunk_[$inst getName]_$step
-    set source [trunk_buffer $name $source $x $y]
-    if {$first eq ""} {
-      set first [$trunk_block findInst $name]
-    }
-  }
-  $pin connect $source
-  dict set trunk_chains [$inst getName] [dict create first $first buffers $count length $length]
 }
 
-# The top's registers and clock gates hang from a root of their own behind a
-# delay chain at the port, which puts them after the partition registers'
-# insertion; the tree builder works below that root only.
-set trunk_registers [odb::dbNet_create $trunk_block clk_registers]
-$trunk_registers setSigType CLOCK
-foreach iterm [$trunk_root getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && ![string match trunk_* [$inst getName]]} {
-    $iterm disconnect
-    $iterm connect $trunk_registers
-  }
-}
-set first_net [trunk_buffer trunk_registers_1 $trunk_root $trunk_port_x [expr {$trunk_port_y + 0.27 * $trunk_dbu}]]
-foreach iterm [$first_net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    $iterm disconnect
-    $iterm connect $trunk_registers
-  }
-}
-odb::dbNet_destroy $first_net
-dict set trunk_chains registers [dict create first [$trunk_block findInst trunk_registers_1] buffers 1 length 0.0]
-
-# roots for the tree builder: the register root, the APB clock, and every
-# gated clock below them
-proc trunk_gated_nets {net} {
-  set nets [list $net]
-  for {set i 0} {$i < [llength $nets]} {incr i} {
-    foreach iterm [[lindex $nets $i] getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]] &&
-          [[$iterm getMTerm] getName] eq "CLK"} {
-        set gated [[$inst findITerm GCLK] getNet]
-        if {$gated ne "NULL"} {
-          lappend nets $gated
-        }
+# After the tree, each partition clock pin gets a chain of its own from the
+# port, up to just below the partition row and then along it, a buffer every
+# trunk_span um, so that its arrival is set by the length of the chain alone.
+# The tree's root buffer goes behind a delay chain at the port, which puts
+# the top's registers after the partition registers' insertion.
+proc trunk_build {} {
+  global trunk_block trunk_dbu trunk_span trunk_root trunk_port_x trunk_port_y trunk_pins trunk_chains
+  set trunk_chains {}
+  dict for {name pin} $trunk_pins {
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set row_y [expr {[$box yMin] - 4 * $trunk_dbu}]
+    set rise [expr {$row_y - $trunk_port_y}]
+    set run [expr {abs($pin_x - $trunk_port_x)}]
+    set length [expr {double($rise + $run) / $trunk_dbu}]
+    set count [expr {max(1, int(ceil($length / $trunk_span)))}]
+    set source $trunk_root
+    set first ""
+    for {set step 1} {$step <= $count} {incr step} {
+      set walk [expr {($rise + $run) * double($step) / $count}]
+      if {$walk <= $rise} {
+        set x $trunk_port_x
+        set y [expr {$trunk_port_y + $walk}]
+      } else {
+        set x [expr {$trunk_port_x + ($pin_x > $trunk_port_x ? 1 : -1) * ($walk - $rise)}]
+        set y $row_y
+      }
+      set label trunk_${name}_$step
+      set source [trunk_buffer $label $source $x $y]
+      if {$first eq ""} {
+        set first [$trunk_block findInst $label]
       }
     }
+    $pin connect $source
+    dict set trunk_chains $name [dict create first $first buffers $count length $length]
   }
-  return $nets
+
+  set registers [odb::dbNet_create $trunk_block clk_registers]
+  $registers setSigType CLOCK
+  foreach iterm [$trunk_root getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![string match trunk_* [$inst getName]]} {
+      $iterm disconnect
+      $iterm connect $registers
+    }
+  }
+  set first_net [trunk_buffer trunk_registers_1 $trunk_root $trunk_port_x [expr {$trunk_port_y + 0.27 * $trunk_dbu}]]
+  foreach iterm [$first_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $registers
+    }
+  }
+  odb::dbNet_destroy $first_net
+  dict set trunk_chains registers [dict create first [$trunk_block findInst trunk_registers_1] buffers 1 length 0.0]
+  puts "trunk: [dict size $trunk_pins] partition chains"
 }
-set trunk_tree_nets [trunk_gated_nets $trunk_registers]
-set pclk_port [$trunk_block findBTerm pclk]
-if {$pclk_port ne "NULL" && [$pclk_port getNet] ne "NULL"} {
-  lappend trunk_tree_nets {*}[trunk_gated_nets [$pclk_port getNet]]
-}
-puts "trunk: [expr {[dict size $trunk_chains] - 1}] partition chains, [llength $trunk_tree_nets] roots for the tree builder"
 
 # chain lengths against the arrivals at SS: partition pins level with the
 # latest, and the top's registers at that arrival plus the partition's own
