@@ -159,15 +159,23 @@ gate, against which the free-running registers are delayed by a chain of
 buffers. The same depth puts a clock gate's clock up to 175 ps at SS ahead of
 the registers that drive its enable, which that enable path loses.
 
-At the top the six partition clock pins stay with the tree builder, which
-balances them against the insertion that the partition views give. The
-partition's registers sit 349 ps (mean) to 389 ps (latest) behind its clock
-pin at SS, so a partition pin must be reached within about 160 ps at SS, over
-up to 600 um from the clock pin at the south centre. The tree builder reached
-them at about 300 ps at FF and put the top's registers at up to 988 ps at SS,
-so the stage stops on its 550 ps check. The budget needs the partition pins
-fed from a buffered trunk of their own along the band, as the SRAM pins are
-in the partition, and a partition tree without the chain of delay buffers.
+At the top the six partition clock pins leave the tree builder
+(``flow/trunk.tcl``), which builds the stock tree for the top's registers and
+clock gates alone. Each partition pin then gets a chain of its own from the
+clock port, a ``BUFx16f`` every 80 um up to just below the partition row and
+along it. The tree's root buffer goes behind a delay chain at the port.
+Buffers are added at the head of the shorter chains until every partition
+pin arrives with the latest, and at the head of the register chain until the
+top registers' mean arrival is the pins' arrival plus the partition's
+insertion from its SS view (``max_clock_tree_path``).
+
+The clock plan's 550 ps of insertion does not hold at the top. The outer
+partition pins lie about 650 um from the clock port, which the chains cover
+in about 415 ps at SS, and the partition's own registers sit another 390 ps
+behind the pin. The stock tree alone puts the top's registers at a mean of
+667 ps, since the band is 1.4 mm long. Building the tree below each gated
+net instead (``clock_tree_synthesis -clk_nets``) left the gated branches
+unbalanced, with 566 ps of skew.
 
 Routing
 -------
