@@ -106,6 +106,47 @@ foreach box $channels {
   create_blockage -region [list $x0 [expr {$y0 - ($y0 > $core_bottom ? $halo : 0)}] $x1 [expr {$y1 + ($y1 < $core_top ? $halo : 0)}]]
 }
 
+# The SRAM read data leaves each channel downward, and at a placement
+# density of 0.50 the cells at the channel mouths overflowed M5 there
+# (run 16). The rows just below each mouth are cut and kept free of cells,
+# so that the taps come at the ends of the row pieces.
+set mouth_width 12.0
+set mouth_depth 8.0
+set mouth_rows 0
+foreach box $channels {
+  lassign $box x0 y0 x1 y1
+  if {$y0 <= $core_bottom} {
+    continue
+  }
+  set region [list [expr {$x0 - $mouth_width}] [expr {$y0 - $halo - $mouth_depth}] [expr {$x1 + $mouth_width}] [expr {$y0 - $halo}]]
+  create_blockage -region $region
+  lassign [lmap value $region {expr {round($value * $dbu)}}] left bottom right top
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $bottom || [$row_box yMin] >= $top || [$row_box xMax] <= $left || [$row_box xMin] >= $right} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$site getWidth]
+    lassign [$row getOrigin] row_x row_y
+    set name [$row getName]
+    set orient [$row getOrient]
+    set end [$row_box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($left - $row_x) / $step}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $west_sites $step
+    }
+    set east_x [expr {$row_x + (($right - $row_x + $step - 1) / $step) * $step}]
+    set east_sites [expr {($end - $east_x) / $step}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $step
+    }
+    incr mouth_rows
+  }
+}
+puts "channel mouths: $mouth_rows rows cut"
+
 # taps, with the rows cut around the SRAMs; row pieces under 14 um (those in
 # the pin channels) are removed, since they would get no tap and the placer
 # would fill them anyway
@@ -115,33 +156,6 @@ tapcell -distance 25 \
   -halo_width_x $halo \
   -halo_width_y $halo \
   -row_min_width 14
-
-# The SRAM read data leaves each channel downward, and at a placement
-# density of 0.50 the cells at the channel mouths overflowed M5 there
-# (run 16). The rows just below each mouth stay empty. tapcell does not cut
-# rows at a blockage, so the taps that it put there are taken out again (the
-# next taps of those rows stand at most 60 um apart).
-set mouth_width 12.0
-set mouth_depth 8.0
-set mouth_taps 0
-foreach box $channels {
-  lassign $box x0 y0 x1 y1
-  if {$y0 <= $core_bottom} {
-    continue
-  }
-  set region [list [expr {$x0 - $mouth_width}] [expr {$y0 - $halo - $mouth_depth}] [expr {$x1 + $mouth_width}] [expr {$y0 - $halo}]]
-  create_blockage -region $region
-  lassign [lmap value $region {expr {round($value * $dbu)}}] left bottom right top
-  foreach inst [[ord::get_db_block] getInsts] {
-    set cell [$inst getBBox]
-    if {[string match TAPCELL* [[$inst getMaster] getName]] && [$cell xMax] > $left && [$cell xMin] < $right &&
-        [$cell yMax] > $bottom && [$cell yMin] < $top} {
-      odb::dbInst_destroy $inst
-      incr mouth_taps
-    }
-  }
-}
-puts "channel mouths: $mouth_taps taps removed"
 
 # pins, all on the south edge: scan under the schedule memories, then the
 # schedule writes, lanes 0 to 6, the sequencer's ports around the clock,
