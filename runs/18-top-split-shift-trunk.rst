@@ -84,5 +84,23 @@ The worst endpoint after the tree is a scan input in the register tables
 see), then the schedule window's ``cfg_sched_*`` into ``u_part4`` and
 ``u_part5`` (-345 ps), which travel from the register file at the centre to
 the east end of the band. Insertion is far over the plan's 550 ps (see the
-back-end chapter). Global route and later stages of this top are in the
-table when they have run.
+back-end chapter).
+
+Global route
+------------
+
+Global route with 85 to 90% of M4 and M6 kept had not removed its overflow
+after 19 of its 50 extra iterations (27 minutes) and was stopped. A
+diagnostic route of five iterations with congestion allowed did not end
+either: it kept disabling the double-width rule of clock nets in the
+register tables at the band's centre, one net at a time, and starting its
+iterations again.
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_regbank\/u_reg_file\/u_tables\/_07222_
+
+The register tables, the input unit and the shifter stage still crowd the
+centre at a density of 0.40. The top was not routed in this run. Building
+the top's tree without the rule (``-apply_ndr none``) and moving the
+register tables out of the centre are the next things to try.
