@@ -321,8 +321,8 @@ run at the period given by ``+period_ns``. Each access then takes about 20
 ``clk`` cycles instead of 84, and a slower clock saves nothing more because
 the bridge's own cycles grow.
 
-Partition unit bench and hand-off watch
----------------------------------------
+Partition unit bench and watches
+--------------------------------
 
 ``tb/unit/part/run.sh`` builds the six partitions with a model of the top's
 shifter stage, relay and replies, and runs vector sets from
@@ -341,6 +341,22 @@ having written it, and no partition may write it without the grant. The
 script fails unless the run passes, no such event occurs and some hand-off
 waited for the grant longer than the 5,400 cycles of a 64800-bit syndrome
 pass, which shows that the case builds the conflict.
+
+``tb/unit/part/reset_watch.sh`` runs ``reset_core`` and ``reset_apb`` with
+``reset_watch`` bound into every partition. After every ``clk`` edge with
+``srst_n`` low, ``ctl_busy``, ``ctl_iter_end``, ``ctl_clean``,
+``ctl_done``, ``ctl_limit``, ``ctl_iters``, ``sh_out_valid``, ``hd_valid``,
+``sch_out_valid`` and ``sch_out_entry`` must be 0 and ``ld_idle`` must be 1,
+because each of these outputs comes from a register that the reset clears
+and no load write is then held. The script fails unless both runs pass,
+every partition was checked in reset and no value differs. Files given on
+the command line replace ``rtl/part/*.sv`` and arguments starting with ``+``
+go to the bench, so the sign-off's mutant netlist can be run with
+``+signoff_mutant=N``. The sign-off's design check rejects a bench that
+names anything inside ``dut``, so this watch does not count in the mutants
+check. With mutant 28 of the partition draw both runs of ``bicm_tb`` pass,
+and the watch reports ``ctl_iters`` = 4 in every checked cycle (2,100 and
+37,896, the six partitions together).
 
 Coverage and mutants
 --------------------
@@ -377,55 +393,59 @@ confirmed by a run:
      - the extra read it causes changes nothing that leaves the partition
 
 ``signoff run signoff/ldpc_part.toml --only mutants`` draws 30 mutants over
-the partition's modules and 20 in its control logic, places them in
-``u_part0`` and runs this bench. The runs caught 22 and 17 on fb229e3, and
-25 and 17 (bars 26 and 14) with the ``handoff`` run and the cycle budget
-of the ``workload`` figures. Mutant 4 (bit 10 of the schedule stream's
-entry count stuck at 0) hangs on the schedule of 1,040 entries, and mutant
-23 (the scoreboard matching on the bank alone) raises ``FRAME_CYCLES`` to
-87,074, over the budget. The five survivors of the first draw and the
-three of the control draw are given below, again with the likely reason.
-Every one of them also passes the ``handoff`` run.
+the partition's modules and 20 in its control logic, places each in all six
+partitions, which share the module, and runs this bench. The runs caught 22
+and 17 on fb229e3, and 25 and 17 (bars 26 and 14) with the ``handoff`` run
+and the cycle budget of the ``workload`` figures. On 07f3641 the draw has
+moved and the same bench catches 26 and 17. Mutant 4 (bit 10 of the
+schedule stream's entry count stuck at 0) corrupts the frame with the
+schedule of 1,040 entries, and mutant 24 (the scoreboard matching on the
+bank alone) raises ``FRAME_CYCLES`` to 88,326, over the budget. Mutants 97
+and 98 of the control draw were proved to change no output. The four
+survivors of the first draw and the three of the control draw are given
+below. The outputs of ``u_part0`` in all ten runs, compared cycle by cycle
+with those of the design (data words while valid), differ only for
+mutants 5 and 28, so the other five change nothing at the partition's pins
+in these runs.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Place
-     - Likely reason
-   * - 2
-     - ``part_sequencer``, ``idle`` ignores a delta pass in stage 4
-     - the tag of the W2 edge stays valid until the delta write, so
-       ``idle`` cannot rise earlier
+     - Reason
    * - 5
      - ``part_edge_gen``, the second parity edge waits for an entry in the
        FIFO
-     - the next entries are already there, and the frame takes one cycle
-       more (80,854)
-   * - 6
-     - ``part_load``, every macro write-enabled on a load write
-     - the word read in that cycle is overwritten, but its own merge
-       writes it again in full before anything reads it
-   * - 8
+     - a second parity edge waits where the FIFO is empty, and the frame
+       takes one cycle more (``FRAME_CYCLES`` 81,777, ``FRAME_INTERVAL``
+       73,076). The specification gives only the cycle budget.
+   * - 7
      - check macro 0, write enable stuck at 1
      - a read writes its row, which the writer fills again before the next
        iteration reads it
-   * - 25
+   * - 27
+     - ``part_sequencer``, ``tok_busy`` looks at token stage 7 in place of
+       stage 3
+     - in ``RUN`` every token also holds a tag in the edge buffer or a
+       count in ``writes_pending``, so ``idle`` cannot rise earlier
+   * - 28
      - ``part_frame_ctl``, reset value of ``ctl_iters`` 4 instead of 0
-     - the top samples ``ctl_iters`` only with ``ctl_done``
+     - the top samples ``ctl_iters`` only with ``ctl_done``.
+       ``reset_watch`` catches it.
    * - 90
      - ``part_frame_ctl``, ``decode_run`` stuck at 1
-     - the sequencer has no edge to issue outside ``RUN``
-   * - 107
-     - ``ldpc_part``, bit 4 of ``hd_group`` inverted in cycles without a
-       hand-off word
-     - the hand-off words arrive in every cycle, so the bit is inverted an
-       even number of times at every write
-   * - 111
-     - ``part_check_read``, ``active`` follows ``read_enable`` one cycle
-       later
-     - the reader still has its first rows before the first sub-layer needs
-       them
+     - the sequencer has no edge or delta pass to issue outside ``RUN``
+   * - 96
+     - ``part_load``, a load read also writes the merge stage's word into
+       the row it reads
+     - the macro returns the old word, and the read's own merge writes
+       the row again in full before anything reads it
+   * - 108
+     - ``part_load``, ``bank_clash`` holds a dispatch for any macro of the
+       bank
+     - the extra hold needs two successive load writes in the same bank,
+       for which the merge is not required to keep pace
 
 Not covered
 -----------
