@@ -112,8 +112,11 @@ DRC count. Area is the die and the standard-cell area, taps left out.
 RTL freeze
 ----------
 
-The RTL is frozen at commit d96dc90. Runs 14 and 15 are built from it, and
-``rtl/`` has not changed since. After freeze an RTL change needs a reason from
-a report, a review or a failing test, named in its commit. Run 14 gives one
-for the partition's SRAM input paths and run 15 one for the top's shifter
-select path. The back-end runs are listed in ``backend_table.rst``.
+The RTL was frozen at commit d96dc90, from which runs 14 and 15 are built.
+After freeze an RTL change needs a reason from a report, a review or a
+failing test, named in its commit. Four changes followed, each with its
+reason: the shift split (3394e55, run 15), the posterior command register
+of the decoding side (f87353c, run 14), the sequencer head fix and the
+assertions' reset guard (4b70ae9, sign-off gatesim of run 14) and the load
+command register (1573e21, run 17). Run 21 is built from the RTL with all
+four. The back-end runs are listed in ``backend_table.rst``.

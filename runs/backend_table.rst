@@ -60,3 +60,48 @@ routing's.
      - not reached
      - not routed
      - 1,407.7 x 266.5 um, 12,730 um²
+   * - `16 <16-partition-scan-order.rst>`_
+     - ``ldpc_part``
+     - clock tree; global route stopped with overflow at the SRAM channel mouths
+     - -126.5 ps
+     - -45.9 ns
+     - -12.8 ps
+     - 0
+     - not routed
+     - 225.6 x 207.4 um, 9,574 um²
+   * - `17 <17-partition-command-register.rst>`_
+     - ``ldpc_part``
+     - detailed route stopped in iteration 1
+     - -179.0 ps (global route)
+     - -54.1 ns
+     - +10.0 ps
+     - 0
+     - 22,894 after iteration 0
+     - 225.6 x 208.4 um, 9,755 um²
+   * - `18 <18-top-split-shift-trunk.rst>`_
+     - ``bicm_top``
+     - clock tree; global route stopped with overflow left
+     - -682.4 ps
+     - -307.6 ns
+     - -25.0 ps
+     - not reached
+     - not routed
+     - 1,407.7 x 267.8 um, 12,274 um²
+   * - `19, 20 <19-partition-rtl-fixes.rst>`_
+     - ``ldpc_part``
+     - global route; detailed route stopped
+     - -34.3 ps (global route)
+     - -0.32 ns
+     - -21.4 ps
+     - 0
+     - not finished
+     - 225.6 x 210.3 um, 10,007 um²
+   * - `21 <21-partition-full-pass.rst>`_
+     - ``ldpc_part``
+     - GDS and full sign-off, route stopped after iteration 0
+     - -98.5 ps (extracted)
+     - -2.76 ns
+     - +2.7 ps
+     - 0
+     - 22,951 after iteration 0
+     - 225.6 x 210.3 um, 9,956 um²

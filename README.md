@@ -11,68 +11,74 @@ the slow corner. The specification is in `doc/`, starting at
 
 ![routed ldpc_part](runs/images/ldpc_part_route_small.png)
 
-The partition routed in run 14: ten 256x128 SRAMs along the north edge in
+The partition routed in run 21: ten 256x128 SRAMs along the north edge in
 mirrored pairs around their pin channels, the schedule SRAMs in the
 south-west corner, the hard-decision SRAM in the south-east corner, and the
-lanes between them. The route still has violations, most of them in the
-middle of the lane band where the cells are densest. The picture is
-`runs/images/14-part-route.png` reduced with ImageMagick
+lanes between them. The route still has the violations that its first
+iteration left. The picture is `runs/images/21-part-route.png` (the flow's
+`6_final.png` reduced to 1000 pixels) reduced again with ImageMagick
 (`convert -resize 480x -colors 64`).
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared at commit d96dc90
-(see below). The partition has been taken through every stage of the flow to
-GDS with its router's violations left in, and through a full `signoff run`
-(FAIL); the top has been placed and given a clock tree, and its global route
-was stopped with overflow left. Timing is not closed at either level. Open items are listed in
-`signoff/pending`, and the run records are in `runs/`.
+The design is **not signed off**. The partition of commit 07f3641, with the
+RTL changes listed under RTL freeze, has been taken through every stage of
+the flow to GDS with the detailed route stopped after its first iteration
+(run 21), and through a full `signoff run` (FAIL, see the table). The top
+has been placed and given a clock tree with the partition pins on chains of
+their own (run 18); its global route did not remove its overflow, so the
+top has no route, GDS or full sign-off. Timing is not closed at either
+level. Open items are listed in `signoff/pending`, and the run records are
+in `runs/`.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| frame cycles, rate 2/3, 64800 bits, 25 iterations | 110,000 | 80,853 | af39884, `signoff --only lock,design,bench,goals` (build/signoff/bench-top) |
-| frame interval, back-to-back frames | 110,000 | 72,152 | af39884, same run |
-| load of a 64800-bit frame, 16/64/256-QAM | 16,000 cycles | 8,689 / 15,820 / 8,702 | af39884, same run |
+| frame cycles, rate 2/3, 64800 bits, 25 iterations | 110,000 | 81,776 | 309c8c5, `signoff --only lock,design,bench,goals` (build/signoff/bench-top) |
+| frame interval, back-to-back frames | 110,000 | 73,075 | 309c8c5, same run |
+| load of a 64800-bit frame, 16/64/256-QAM | 16,000 cycles | 8,689 / 15,820 / 8,702 | 309c8c5, same run |
 | load of a 64800-bit QPSK frame | 16,000 cycles | 36,366 (miss, DR11) | df279ac, input unit bench |
-| frame cycles against the model's figure | model 74,560 | 80,853 (miss) | 975fe7d, bench `workload` |
-| `ldpc_part` setup at SS, placed (ideal clock) | 0 ps | +4.6 ps | c32ccff, run 14 |
-| `ldpc_part` setup at SS, global route | 0 ps | -200.9 ps (miss) | c32ccff, run 14 |
-| `bicm_top` setup at SS, placed (ideal clock) | goal -45 ps | -114.7 ps (miss) with the views of the routed-globally partition | af39884, run 15 |
-| `ldpc_part` clock insertion, skew at SS | 550 ps, 30 ps | 388.6 ps, 91.2 ps (skew miss) | c32ccff, run 14 |
-| `bicm_top` clock insertion, skew at SS | 550 ps, 30 ps | 1,113.7 ps, 290.7 ps (misses) | af39884, run 15 |
-| `ldpc_part` detailed route | no violation | 24,586 after iteration 0 (miss) | c32ccff, run 14 |
-| `ldpc_part` cells after synthesis | 69,000 (46,000 planned) | 45,668 | 6990376, partition synthesis |
+| frame cycles against the model's figure | model 74,560 | 81,776 (miss) | 309c8c5, bench `workload` |
+| `ldpc_part` setup at SS, placed (ideal clock) | goal -45 ps | +10.7 ps | 07f3641, run 21 |
+| `ldpc_part` setup at SS, clock tree / global route | 0 ps | -31.2 ps / -42.8 ps (miss; run 14 -200.9 ps) | 07f3641, run 21 |
+| `bicm_top` setup at SS, placed (ideal clock) | goal -45 ps | -167.7 ps (miss) with the views of run 17's global route | f6bdb94, run 18 |
+| `bicm_top` setup at SS after the tree | 0 ps | -682.4 ps at a scan input, -345 ps functional (miss) | 20aaffb, run 18 |
+| `ldpc_part` clock insertion, skew at SS | 550 ps, 30 ps | 374.6 ps, 51.7 ps (skew miss) | 07f3641, run 21 |
+| `bicm_top` clock insertion, skew at SS | 550 ps, 30 ps | 1,086.4 ps, 331.3 ps (misses) | 20aaffb, run 18 |
+| SRAM clock lead at FF (DR9) | 45 ps | -18.1 to +70.9 ps (miss for 10 of 13); hold at every SRAM input met, 35.4 ps, no delay cell | 07f3641, run 21 |
+| hold cells after the tree | | 2,620 (run 14: 6,428), chains stitched by clock leaf | 18148f1, run 17 |
+| `ldpc_part` detailed route | no violation | 22,951 after iteration 0 (miss); iteration 1 not judged | 07f3641, run 21 |
+| `ldpc_part` cells after synthesis | 69,000 (46,000 planned) | 48,490 | 07f3641, run 21 synthesis |
 | `bicm_top` logic cells after synthesis | 54,000 (36,000 planned) | 51,867 | bde07aa, top synthesis |
-| partition utilization | 53% | 55.4% placed, 58.3% routed (miss, floorplan check) | c32ccff, run 14 |
-| SLVT share | 32% | 8.7% (partition, global route) | c32ccff, run 14 |
-| spare cells per level, distance | 2%, 40 um | 2.84%, worst cell 25.3 um from a group (routed partition) | c32ccff, run 14, `scripts/check_spares.py` |
-| scan chains | 1,000 flops | 799 to 800 (routed partition, 16 chains, all 16 shift in `tests/scan`); top 16 `clk` chains and one `pclk` chain planned | c32ccff, run 14 |
-| B0 change sites, setup slack at SS | 100 ps | 244.9 ps (routed partition); 414.3 ps at the top's limit event (placed), status strobe not timed (miss) | c32ccff run 14 and af39884 run 15, `flow/eco_slack.tcl` |
-| line and branch coverage | 90% | 99.2% and 98.5% | af39884, `signoff --only coverage,mutants` (build/signoff/mut-top) |
-| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | af39884, same run |
-| mutants, partition | 26 of 30, 14 of 20 | 25 of 30 (miss), 17 of 20 | 975fe7d, `signoff --only mutants` |
-| `ldpc_part` full `signoff run` | SIGNOFF PASS | FAIL: 17 checks pass; gatesim, rtl, structure, routing, drc, lvs, slack, clocks, electrical and record fail, mutants open | c32ccff flow on RTL d96dc90, run 14 (build/signoff/ldpc_part) |
-| `ldpc_part` setup, hold with extracted parasitics | 0 ps | -217.9 ps at SS, -30.5 ps hold in shift (misses) | run 14, `signoff` slack |
-| `ldpc_part` power, static IR drop | 1% a rail | 77.2 mW; 0.24% VDD, 0.32% VSS | run 14, `signoff` power and ir |
-| `bicm_top` routing, GDS, full `signoff run` | | not reached: global route stopped with overflow left | af39884, run 15 |
+| partition utilization | 53% | 55.0% placed, 57.5% routed (floorplan check: 50 to 56% at placement) | 07f3641, run 21 |
+| SLVT share | 32% | 3.8% (partition, global route) | 07f3641, run 21 |
+| spare cells per level | 2%, 40 um | 2.60%, 50 groups (partition) | 07f3641, run 21 |
+| scan chains | 1,000 flops | 854 to 855 (partition, 16 chains); top 16 `clk` chains and one `pclk` chain | 07f3641, run 21 |
+| line and branch coverage | 90% | 99.2% and 98.5% | 07f3641, CI (`signoff --only ...,coverage,mutants`) |
+| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 07f3641, same run |
+| mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 07f3641, CI (`signoff --only lock,design,bench,mutants`) |
+| `ldpc_part` full `signoff run` | SIGNOFF PASS | FAIL: 18 checks pass, among them gatesim (every run, both netlists, all starts), equiv, clocks, crossings, placement, mutants, power and ir; rtl, routing, drc, lvs, slack and electrical open; mutants, gatesim, clocks and record failed only because their pending rows were no longer needed (removed since) | 07f3641, run 21, `signoff run signoff/ldpc_part.toml --record` |
+| `ldpc_part` setup, hold with extracted parasitics | 0 ps | -98.5 ps setup at SS (miss); hold met in every mode and corner, +2.7 ps at FF | 07f3641, run 21, `signoff` slack |
+| `ldpc_part` power, static IR drop | 1% a rail | 75.5 mW; 0.24% | 07f3641, run 21, `signoff` power and ir |
+| `bicm_top` routing, GDS, full `signoff run` | | not reached: global route stopped with overflow left | 20aaffb, run 18 |
 | flat timing, IR sum of both levels | 3% a rail | not run: the top is not routed | |
 
 ## RTL freeze
 
-The RTL is frozen at commit d96dc90: `rtl/` has not changed since, and the
-routed partition and the top of runs 14 and 15 are built from it. From here on
-an RTL change needs a reason from a report, a review or a failing test, named
-in its commit message. The runs have already given two such reasons for the
-next netlist: the partition's SRAM input paths (run 14, -200.9 ps at global
-route) and the top's shifter select path (run 15, -114.7 ps at placement).
-At freeze the bench passes, coverage is over 90%, the top's mutant score
-meets its bars and the partition's misses its bar by one (listed in
-`signoff/pending`), and every review item from DR1 to DR18 has its test or
-run in `doc/design_review.rst`, with DR11 (QPSK load) and DR16 (the routed
-trial of the B0 changes) listed as misses. The full sign-off of the routed
-partition found two more questions for the RTL that are still open: a
-divergence of the partitions in a gate-level run from a random start, and the
-register pairing of the `rtl` check.
+RTL freeze was declared at commit d96dc90. Since then every RTL change has
+named its reason in its commit message:
+
+| Commit | Change | Reason |
+|---|---|---|
+| 3394e55 | the partition splits the shift into `sh_out_group` and `sh_out_wrap` | run 15, the top's shifter select path at -114.7 ps |
+| f87353c | command register in front of the posterior SRAMs, decoding side | run 14, SRAM write data paths at -200.9 ps after global route |
+| 4b70ae9 | an empty sequencer head takes no part in the hazard check; assertions wait for the first reset | sign-off gatesim of run 14: one partition out of lockstep from a random start (seed 2), assertions at 0 ns (seed 3) |
+| 1573e21 | load command register in front of the posterior SRAMs | run 17, load paths into the SRAM write data at -148.1 ps after the tree |
+
+The bench passes on each of them with the figures in the table above, and
+coverage and the mutant bars are met on 07f3641 (26 of 30 and 17 of 20 at the
+partition). Every review item from DR1 to DR18 has its test or run in
+`doc/design_review.rst`, with DR11 (QPSK load) and DR16 (the routed trial of
+the B0 changes) listed as misses.
 
 ## Use
 
