@@ -113,5 +113,6 @@ Other commands:
 | `python3 -m model cycles` | the model's load and frame cycle table |
 | `python3 tools/gen_cases.py` | the test cases in `tests/cases/`, regenerated |
 | `bash tb/unit/part/run.sh` | six-partition unit bench against the model |
+| `bash tb/unit/part/reset_watch.sh` | the reset runs of the top bench with every partition's outputs watched during reset |
 
 `build/` holds every result and is not committed.
