@@ -91,5 +91,19 @@ The open checks:
   passes, so the question lies between the RTL and the synthesized netlist
   as the check pairs them. It was not analysed in this run.
 
-Not run on this partition: the project's own scripts (scan shift, spares,
-floorplan, ECO slack), which ``scripts/signoff.sh`` runs with the top.
+Own checks
+----------
+
+The project's own scripts that ``scripts/signoff.sh`` runs for a level were
+run by hand on this partition, since the top was not routed:
+
+.. code-block:: text
+
+   16 passed, 0 failed                                   (tests/scan/run.py, 64 bits a chain)
+   worst distance from a standard cell to a spare cell 29.3 um over 55510 cells
+   check_spares ldpc_part: PASS (0 misses)
+   FAIL: utilization 0.575 is outside 0.5 to 0.56        (scripts/check_floorplan.py)
+   stop_term: 1 nets, worst setup slack 216.7 ps at u_sched_stream/_1266_/ENA, reserve 100 ps
+
+The scan shift passes on the chains as stitched again at the tree, with the
+list that ``flow/scan_order.tcl`` wrote.

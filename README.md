@@ -49,10 +49,11 @@ in `runs/`.
 | `ldpc_part` detailed route | no violation | 22,951 after iteration 0 (miss); iteration 1 not judged | 07f3641, run 21 |
 | `ldpc_part` cells after synthesis | 69,000 (46,000 planned) | 48,490 | 07f3641, run 21 synthesis |
 | `bicm_top` logic cells after synthesis | 54,000 (36,000 planned) | 51,867 | bde07aa, top synthesis |
-| partition utilization | 53% | 55.0% placed, 57.5% routed (floorplan check: 50 to 56% at placement) | 07f3641, run 21 |
+| partition utilization | 53% | 55.0% placed, 57.5% routed (miss: `scripts/check_floorplan.py` on the routed partition FAIL, 50 to 56%) | 07f3641, run 21 |
 | SLVT share | 32% | 3.8% (partition, global route) | 07f3641, run 21 |
-| spare cells per level | 2%, 40 um | 2.60%, 50 groups (partition) | 07f3641, run 21 |
-| scan chains | 1,000 flops | 854 to 855 (partition, 16 chains); top 16 `clk` chains and one `pclk` chain | 07f3641, run 21 |
+| spare cells per level | 2%, 40 um | 2.60% at placement (2.29% of the routed cells), worst cell 29.3 um from a spare | 07f3641, run 21, `scripts/check_spares.py` PASS |
+| scan chains | 1,000 flops | 854 to 855 (partition, 16 chains, all 16 shift in `tests/scan/run.py` on the routed netlist); top 16 `clk` chains and one `pclk` chain | 07f3641, run 21 |
+| B0 change sites, setup slack at SS | 100 ps | 216.7 ps at the partition's stop term (routed); 414.3 ps at the top's limit event (placed, run 15), status strobe not timed (miss) | 07f3641 run 21 and af39884 run 15, `flow/eco_slack.tcl` |
 | line and branch coverage | 90% | 99.2% and 98.5% | 07f3641, CI (`signoff --only ...,coverage,mutants`) |
 | mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 07f3641, same run |
 | mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 07f3641, CI (`signoff --only lock,design,bench,mutants`) |
