@@ -11,6 +11,11 @@ set_dont_use_cells
 # a cell left over the north SRAM row can be 85 um from the nearest row
 set displacement {100 100}
 
+# a buffer at every input port, so that the logic behind a port sees one load
+# and the level above sees the buffer's pin (run 21: 24 input ports met logic
+# directly)
+buffer_ports -inputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement -max_displacement $displacement

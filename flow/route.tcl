@@ -48,8 +48,11 @@ if {$step eq "global"} {
   global_route -congestion_iterations 50 -congestion_report_file $out/6_2_congestion.rpt -verbose
 
   # repair against the routed estimates
+  # the margins cover the detailed route's detours over the global route's
+  # estimates: run 21 left 125 pins over the 320 ps slew limit after
+  # extraction with no margin
   estimate_parasitics -global_routing
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 10
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/6_2_congestion_repair.rpt

@@ -62,12 +62,14 @@ module part_post_mem #(
   logic [1:0]        free_entry;
   logic [126:0]      wr_word;
 
-  // command register of the decoding side, and the half it belongs to
-  logic [2:0]        cmd_ce;
-  logic [2:0]        cmd_we;
-  logic [7:0]        cmd_addr [3];
-  logic [127:0]      cmd_wdata [3];
-  logic [1:0]        cmd_own;
+  // command register of the decoding side, one copy per macro so that each
+  // copy can be placed at its macro's pins; the halves stand at opposite
+  // ends of the SRAM row
+  logic [5:0]        cmd_ce;
+  logic [5:0]        cmd_we;
+  logic [7:0]        cmd_addr [6];
+  logic [127:0]      cmd_wdata [6];
+  logic [5:0]        cmd_own;
 
   // read pipeline
   logic              rd_valid_d;
@@ -165,23 +167,24 @@ module part_post_mem #(
       cmd_we <= '0;
       cmd_own <= '0;
     end else begin
-      for (int k = 0; k < 3; k++) begin
-        cmd_ce[k] <= bank_read[k] || bank_write[k];
-        cmd_we[k] <= bank_write[k];
-      end
-      for (int h = 0; h < 2; h++) begin
-        cmd_own[h] <= dec_active && dec_half == 1'(h);
+      for (int m = 0; m < 6; m++) begin
+        cmd_ce[m] <= dec_half == 1'(m / 3) && (bank_read[m % 3] || bank_write[m % 3]);
+        cmd_we[m] <= dec_half == 1'(m / 3) && bank_write[m % 3];
+        cmd_own[m] <= dec_active && dec_half == 1'(m / 3);
       end
     end
   end
 
+  // a copy loads only while its half is decoded, the only time it drives its macro
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) begin
-      if (bank_read[k] || bank_write[k]) begin
-        cmd_addr[k] <= bank_addr[k];
-      end
-      if (bank_write[k]) begin
-        cmd_wdata[k] <= bank_wdata[k];
+    for (int m = 0; m < 6; m++) begin
+      if (dec_half == 1'(m / 3)) begin
+        if (bank_read[m % 3] || bank_write[m % 3]) begin
+          cmd_addr[m] <= bank_addr[m % 3];
+        end
+        if (bank_write[m % 3]) begin
+          cmd_wdata[m] <= bank_wdata[m % 3];
+        end
       end
     end
   end
@@ -190,12 +193,12 @@ module part_post_mem #(
   // the half is handed to the load unit only once the register has drained after the frame.
   always_comb begin
     for (int m = 0; m < 6; m++) begin
-      load_free[m] = !(dec_active && dec_half == 1'(m / 3)) && !cmd_own[m / 3];
-      if (cmd_own[m / 3]) begin
-        mem_ce[m] = cmd_ce[m % 3];
-        mem_we[m] = cmd_we[m % 3];
-        mem_addr[m] = cmd_addr[m % 3];
-        mem_wdata[m] = cmd_wdata[m % 3];
+      load_free[m] = !(dec_active && dec_half == 1'(m / 3)) && !cmd_own[m];
+      if (cmd_own[m]) begin
+        mem_ce[m] = cmd_ce[m];
+        mem_we[m] = cmd_we[m];
+        mem_addr[m] = cmd_addr[m];
+        mem_wdata[m] = cmd_wdata[m];
       end else begin
         mem_ce[m] = load_ce[m];
         mem_we[m] = load_we[m];
