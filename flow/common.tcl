@@ -75,6 +75,14 @@ proc set_layers {} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# one site each side of every cell, in global and detailed placement, for pin
+# access on M1 and M2: run 21 left 5,085 M2 end-of-line keep-out violations
+# after the first routing iteration, most where the lanes sat at 60 to 75%
+# local density
+proc set_padding {} {
+  set_placement_padding -global -left 1 -right 1
+}
+
 # reads the level's SDC and stops on any object that it names but that does
 # not exist
 proc read_constraints {{sdc ""}} {

@@ -7,6 +7,7 @@ source flow/scan_enable.tcl
 set_rc
 set_layers
 set_dont_use_cells
+set_padding
 set block [ord::get_db_block]
 
 # SRAM clock pins leave the tree builder, which would put them on a macro

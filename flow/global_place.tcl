@@ -6,6 +6,7 @@ read_constraints
 set_rc
 set_layers
 set_dont_use_cells
+set_padding
 
 # synthesis leaves one tie cell a module; each load gets its own instead
 foreach {cell port} {TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H} {
@@ -28,8 +29,10 @@ source flow/spares.tcl
 # full, and detailed routing left 24,586 violations there (run 14).
 # The top's band is about 16% full, but at 0.60 the placer packed the
 # register tables, the input unit and the shifter stage into the band's
-# centre, where global routing overflowed horizontally (run 15).
-set density [expr {$level eq "ldpc_part" ? 0.50 : 0.40}]
+# centre, where global routing overflowed horizontally (run 15). At 0.50
+# the lanes still ended at 60 to 75% once the tree and repair had added
+# their cells (run 21), so the partition now places at 0.45 with padding.
+set density [expr {$level eq "ldpc_part" ? 0.45 : 0.40}]
 set overflow [expr {$level eq "ldpc_part" ? 0.05 : 0.10}]
 global_placement -timing_driven -routability_driven -density $density -overflow $overflow
 

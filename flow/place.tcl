@@ -7,6 +7,7 @@ source flow/scan_enable.tcl
 set_rc
 set_layers
 set_dont_use_cells
+set_padding
 
 # a cell left over the north SRAM row can be 85 um from the nearest row
 set displacement {100 100}

@@ -17,11 +17,9 @@ set halo 1.08
 set margin 2.16
 set target_utilization 0.53
 # cell area from synthesis to the routed database: scan, the tree, hold and
-# timing repair took it from 1.10 times the synthesized area to 57.5%
-# utilization against the 53% target in run 21, and that run's logic band
-# stood at 60 to 75% local density, where the detailed route left 22,951
-# violations after its first iteration
-set growth 1.20
+# timing repair took the cells from 7,405 to about 10,050 um2 in run 21,
+# which ended at 57.5% utilization against the 53% target
+set growth 1.36
 
 set macro_area 0.0
 set cell_area 0.0

@@ -16,6 +16,7 @@ set_propagated_clock [all_clocks]
 set_rc
 set_layers
 set_dont_use_cells
+set_padding
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # ASAP7 has no antenna rules and no diode cell, so the check passes on every
