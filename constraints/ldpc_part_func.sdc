@@ -10,9 +10,12 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
+# The partition's timing views are written without driving cells, since
+# write_timing_model counts a port's driver into every arc of that port and
+# the top then reads hold from the view as better than flat timing.
 set data_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
 if {![info exists ::timing_model] || !$::timing_model} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 }
 set_load 5 [all_outputs]

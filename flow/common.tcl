@@ -83,6 +83,22 @@ proc set_padding {} {
   set_placement_padding -global -left 1 -right 1
 }
 
+# Setup is repaired with scan_en held at 0, as sign-off's functional mode
+# holds it: a chain's hop across the top's band was otherwise timed at the
+# functional clock (-682.4 ps at a scan input in run 18) and drew repair
+# buffers. The shift paths are timed at the shift clock's 10 ns, and hold
+# repair still sees them, since the enable is free again afterwards.
+proc repair_setup {args} {
+  set scan_enable [get_ports -quiet scan_en]
+  if {[llength $scan_enable]} {
+    set_case_analysis 0 $scan_enable
+  }
+  repair_timing -setup {*}$args
+  if {[llength $scan_enable]} {
+    unset_case_analysis $scan_enable
+  }
+}
+
 # reads the level's SDC and stops on any object that it names but that does
 # not exist
 proc read_constraints {{sdc ""}} {

@@ -353,7 +353,7 @@ sta::redirect_file_end
 
 # timing repair
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-repair_timing -setup -setup_margin 10 -repair_tns 20 -max_passes 5
+repair_setup -setup_margin 10 -repair_tns 20 -max_passes 5
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

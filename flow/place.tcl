@@ -22,7 +22,7 @@ repair_design
 detailed_placement -max_displacement $displacement
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10
+repair_setup -setup_margin 10
 detailed_placement -max_displacement $displacement
 optimize_mirroring
 check_placement -verbose

@@ -59,7 +59,7 @@ if {$step eq "global"} {
   global_route -end_incremental -congestion_report_file $out/6_2_congestion_repair.rpt
 
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 5
+  repair_setup -setup_margin 0 -repair_tns 20 -max_passes 5
   repair_timing -hold -hold_margin 10
   global_route -start_incremental
   detailed_placement

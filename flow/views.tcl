@@ -23,7 +23,7 @@ if {$corner eq "tt"} {
   read_libraries [list $corner]
 }
 
-# the clock port has no driving cell here, since the top's tree drives it
+# no driving cells on the ports here, see the SDC
 set timing_model 1
 set ::clock_tree_built 1
 read_constraints
