@@ -99,7 +99,10 @@ because the SRAM's clock-to-output of about 220 ps leaves no room for the
 bank select, the subtraction of ρ and the rotation in one cycle. The command
 register is a further stage. Every posterior macro input comes from it or
 from the load unit's own command register through one 2:1 select, so neither
-the bank arbitration nor the load merge ends at the macro pins. The
+the bank arbitration nor the load merge ends at the macro pins. The command
+register has a copy for each posterior macro, loaded only while that macro's
+half is decoded, because the two halves stand at opposite ends of the SRAM
+row and a shared copy drove both across the partition. The
 first write-back of a sub-layer follows its last read by 11 cycles, within
 the 12 that the architecture allows.
 
