@@ -81,6 +81,12 @@ proc set_layers {} {
 # local density
 proc set_padding {} {
   set_placement_padding -global -left 1 -right 1
+
+  # spare groups stand abutted on their grid and never move
+  set spares [get_cells -quiet spare_*]
+  if {[llength $spares]} {
+    set_placement_padding -instances $spares -left 0 -right 0
+  }
 }
 
 # Setup is repaired with scan_en held at 0, as sign-off's functional mode
