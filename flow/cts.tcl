@@ -27,7 +27,14 @@ set tree_start [clock seconds]
 if {$level eq "bicm_top"} {
   source flow/trunk.tcl
 }
-clock_tree_synthesis \
+# At the top, global route gave up the tree's double-spacing rule net by net
+# in the crowded band centre and restarted its iterations each time (run 18),
+# so the top's tree has no rule.
+set tree_options {}
+if {$level eq "bicm_top"} {
+  lappend tree_options -apply_ndr none
+}
+clock_tree_synthesis {*}$tree_options \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \

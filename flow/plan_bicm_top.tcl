@@ -15,7 +15,11 @@ set halo 1.08
 set margin 2.16
 set target_utilization 0.55
 set growth 1.25
-set min_band 55.0
+# Run 18's global route overflowed horizontally across the whole band at
+# 555 to 600 um, the west edge of the centre cluster, by one or two tracks
+# a gcell (595 in all, without the tree's non-default rules), so the band is
+# 70 um in place of the planned 55.
+set min_band 70.0
 
 # partitions on the M5 pitch, so that their south pins stay on track
 set pitch 0.048
