@@ -83,8 +83,7 @@ proc set_padding {} {
   set_placement_padding -global -left 1 -right 1
 
   # spare groups and taps stand abutted and never move
-  set_placement_padding -masters [get_lib_cells */TAPCELL_ASAP7_75t_R] -left 0 -right 0
-  set spares [get_cells -quiet spare_*]
+  set spares [get_cells -quiet {spare_* TAP_*}]
   if {[llength $spares]} {
     set_placement_padding -instances $spares -left 0 -right 0
   }
