@@ -46,7 +46,21 @@ foreach module $::env(BLACK_BOXES) {
 chformal -remove
 delete {t:$print}
 
-synth -top $level -noabc
+# Arrays are mapped to flops word by word ahead of synth. Its own memory pass
+# would widen the words and take the read registers into the array, and the
+# flops would then no longer carry the RTL's reg[word][bit] names. Reads past
+# the last word of an array are left undefined, as in the RTL.
+yosys proc
+memory -nowiden -nordff
+setundef -undriven -undef w:*rdmux*
+
+# state machines keep the RTL's encoding, since sign-off pairs their state
+# bits by name
+synth -top $level -noabc -nofsm
+
+# named before the purge, which keeps only the port where a port and an array
+# word carry the same bit
+yosys rename -wire t:*DFF*
 opt -purge
 
 # clock gates ahead of flop mapping
