@@ -390,8 +390,10 @@ threads in every stage.
    * - ``synth``
      - ``flow/synth.tcl``
      - ``1_synth.v``
-     - ``read_slang`` with the hierarchy kept, clock gates, flops to
-       ``DFFHQN``, ABC on LVT, RVT and SLVT at SS with a 888.889 ps target
+     - ``read_slang`` with the hierarchy kept, arrays mapped word by word,
+       state machines in the RTL's encoding, clock gates, flops to
+       ``DFFHQN`` named after their register bits, ABC on LVT, RVT and SLVT
+       at SS with a 888.889 ps target
    * - ``floorplan``
      - ``flow/floorplan.tcl``, ``flow/plan_<level>.tcl``
      - ``2_floorplan.odb``
@@ -404,12 +406,14 @@ threads in every stage.
      - ``flow/global_place.tcl``
      - ``4_global_place.odb``
      - one tie cell a load, ABC's buffers removed, timing- and
-       routability-driven global placement at density 0.60 to an overflow
-       of 0.05 (partition) or 0.10 (top)
+       routability-driven global placement at density 0.45 to an overflow
+       of 0.05 (partition) or at 0.40 to 0.10 (top), one site of padding
+       each side of every cell
    * - ``place``
      - ``flow/place.tcl``
      - ``5_place.odb``
-     - ``repair_design``, detailed placement, ``repair_timing``, detailed
+     - a buffer at each input port, ``repair_design``, detailed
+       placement, ``repair_timing`` with ``scan_en`` held at 0, detailed
        placement
    * - ``abstract`` (partition)
      - ``flow/abstract.tcl``
@@ -430,6 +434,14 @@ threads in every stage.
      - ``scripts/check_floorplan.py``
      - none
      - floorplan check of the placed level
+
+Sign-off compares the final netlist with the RTL register by register and
+pairs flops by name. Arrays are therefore mapped to flops one word at a time
+ahead of Yosys's own memory pass, which would widen the words, pad arrays to
+a power of two and fold read registers into them. Flops are named after their
+register bits before the netlist is purged, and state machines keep the RTL's
+encoding, because a one-hot recoding of a state register leaves its bits
+without partners.
 
 Synthesis maps flops to ``DFFHQNx1`` to ``DFFHQNx3``. ``DFFHQx4`` has no scan
 twin and is excluded, as are flops with asynchronous set or reset. Later,
