@@ -105,3 +105,12 @@ routing's.
      - 0
      - 22,951 after iteration 0
      - 225.6 x 210.3 um, 9,956 um²
+   * - `22 <22-partition-density-padding.rst>`_
+     - ``ldpc_part``
+     - global route; detailed route stopped in iteration 0
+     - -24.8 ps (global route)
+     - -1.35 ns
+     - +10.0 ps
+     - 0
+     - not finished
+     - 225.6 x 228.2 um, 10,160 um²
