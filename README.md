@@ -74,6 +74,7 @@ named its reason in its commit message:
 | f87353c | command register in front of the posterior SRAMs, decoding side | run 14, SRAM write data paths at -200.9 ps after global route |
 | 4b70ae9 | an empty sequencer head takes no part in the hazard check; assertions wait for the first reset | sign-off gatesim of run 14: one partition out of lockstep from a random start (seed 2), assertions at 0 ns (seed 3) |
 | 1573e21 | load command register in front of the posterior SRAMs | run 17, load paths into the SRAM write data at -148.1 ps after the tree |
+| 8786630 | one command register copy per posterior macro, loaded only while its half decodes | run 21, `u_post_mem/cmd_own` through a 120-load tree to `u_post4` at -98.5 ps (extracted) |
 
 The bench passes on each of them with the figures in the table above, and
 coverage and the mutant bars are met on 07f3641 (26 of 30 and 17 of 20 at the
