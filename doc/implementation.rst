@@ -46,9 +46,11 @@ and macros over the core:
 
 .. math::
 
-   H = \frac{A_\mathrm{macros} + 1.10\,A_\mathrm{cells}}{0.53\,W}
+   H = \frac{A_\mathrm{macros} + 1.36\,A_\mathrm{cells}}{0.53\,W}
 
-The factor 1.10 allows for taps and the buffers of timing repair. The core
+The factor 1.36 allows for taps, scan flops, the clock tree, hold cells and
+the buffers of timing repair, which took the cells of run 21 from 7,405 um²
+after synthesis to about 10,050 um² routed. The core
 height is rounded up to whole rows and is at least 84 + 42 + 14 um, so that
 rows remain between the two SRAM groups. A margin of 2.16 um separates the
 core from the die on every side and keeps the M5 straps clear of the pins.
@@ -67,13 +69,13 @@ core from the die on every side and keeps the M5 straps clear of the pins.
    * - core width
      - 221.238 um
    * - standard-cell area after synthesis
-     - 6,925 um²
+     - 7,353.6 um² (run 23)
    * - core height
-     - 202.770 um
+     - 223.290 um
    * - die
-     - 225.558 x 207.090 um
+     - 225.558 x 227.610 um
    * - utilization after placement
-     - 52.6%
+     - 50.9%
 
 The pin channels are hard placement blockages from the macro row to the core
 edge, so that no standard cell sits among the SRAM pins, and the row pieces
@@ -158,7 +160,7 @@ Top floorplan
 -------------
 
 The six partitions stand in a row along the north edge of the top, 10 um
-apart and in instance order from west to east. A band of about 55 um along
+apart and in instance order from west to east. A band of 70 um along
 the south edge holds all of the top's logic: the input unit, the shifter
 stage, the frame scheduler, the BCH decoder and the APB registers. The
 channels between partitions are placement blockages, since rows of 10 um
@@ -168,7 +170,7 @@ between ``u_part2`` and ``u_part3`` and runs south to the input unit.
 .. math::
 
    W_\mathrm{core} = 6\,W_\mathrm{part} + 5 \times 10\ \mathrm{um}, \qquad
-   H_\mathrm{core} = H_\mathrm{part} + 55\ \mathrm{um}
+   H_\mathrm{core} = H_\mathrm{part} + 70\ \mathrm{um}
 
 The partitions sit on the 0.048 um M5 pitch, so that their south pins stay
 on track, and the core is rounded up to the site grid and to whole rows.
@@ -180,13 +182,13 @@ The core margin is 2.16 um, as in the partition.
    * - Item
      - Value
    * - partition (die)
-     - 225.558 x 207.090 um
+     - 225.558 x 227.610 um
    * - core
-     - 1,403.406 x 262.170 um
+     - 1,403.406 x 297.810 um
    * - die
-     - 1,407.726 x 266.490 um
+     - 1,407.726 x 302.130 um
    * - south band
-     - 55.0 um
+     - 70.0 um
    * - channel between partitions
      - 10.0 um
 
