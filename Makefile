@@ -46,7 +46,7 @@ export PART_DIR := $(BUILD)/ldpc_part
 export PART_VIEW
 
 .PHONY: all synth floorplan pdn global_place place abstract image check modes ci-flow clean-level FORCE \
-  cts grt route final gds views signoff
+  cts grt route eco final gds views signoff
 all: place
 
 synth: $(B)/1_synth.v
@@ -151,7 +151,14 @@ $(B)/6_3_route.inputs: flow/route.tcl $(COMMON) $(B)/6_2_grt.odb FORCE
 $(B)/6_3_route.odb: $(B)/6_3_route.inputs
 	$(call run,ROUTE_STEP=detail $(OPENROAD) flow/route.tcl,6_3_route)
 
-$(B)/6_final.inputs: flow/finish.tcl $(COMMON) $(SDC) $(B)/6_3_route.odb $(BLOCK_VIEWS) FORCE
+# timing and slew repair against the extracted wires, with the changed nets
+# routed again
+$(B)/6_4_eco.inputs: flow/eco.tcl flow/scan_enable.tcl $(COMMON) $(SDC) $(B)/6_3_route.odb $(BLOCK_VIEWS) FORCE
+	$(stamp)
+$(B)/6_4_eco.odb: $(B)/6_4_eco.inputs
+	$(call run,$(OPENROAD) flow/eco.tcl,6_4_eco)
+
+$(B)/6_final.inputs: flow/finish.tcl $(COMMON) $(SDC) $(B)/6_4_eco.odb $(BLOCK_VIEWS) FORCE
 	$(stamp)
 $(B)/6_final.odb: $(B)/6_final.inputs
 	$(call run,$(OPENROAD) flow/finish.tcl,6_final)
@@ -179,6 +186,7 @@ $(B)/6_final_ss.lib $(B)/6_final_tt.lib $(B)/6_final_ff.lib: $(B)/6_final.lef
 cts: $(B)/6_1_cts.odb
 grt: $(B)/6_2_grt.odb
 route: $(B)/6_3_route.odb
+eco: $(B)/6_4_eco.odb
 final: $(B)/6_final.odb
 gds: $(B)/6_final.gds
 views: $(B)/6_final.lef
