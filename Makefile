@@ -152,13 +152,14 @@ $(B)/6_3_route.odb: $(B)/6_3_route.inputs
 	$(call run,ROUTE_STEP=detail $(OPENROAD) flow/route.tcl,6_3_route)
 
 # timing and slew repair against the extracted wires, with the changed nets
-# routed again
+# routed again; not yet part of the chain to the final database, since its
+# detailed route did not finish on run 23's partition (35 minutes, 26 GB)
 $(B)/6_4_eco.inputs: flow/eco.tcl flow/scan_enable.tcl $(COMMON) $(SDC) $(B)/6_3_route.odb $(BLOCK_VIEWS) FORCE
 	$(stamp)
 $(B)/6_4_eco.odb: $(B)/6_4_eco.inputs
 	$(call run,$(OPENROAD) flow/eco.tcl,6_4_eco)
 
-$(B)/6_final.inputs: flow/finish.tcl $(COMMON) $(SDC) $(B)/6_4_eco.odb $(BLOCK_VIEWS) FORCE
+$(B)/6_final.inputs: flow/finish.tcl $(COMMON) $(SDC) $(B)/6_3_route.odb $(BLOCK_VIEWS) FORCE
 	$(stamp)
 $(B)/6_final.odb: $(B)/6_final.inputs
 	$(call run,$(OPENROAD) flow/finish.tcl,6_final)
