@@ -3,8 +3,8 @@ Runs
 
 Each row is one run of the flow. Figures are at SS with placement parasitics
 for setup, and at FF with an ideal clock for hold. Overflow is the global
-placement's final overflow. No level has been routed yet, so there is no
-DRC count. Area is the die and the standard-cell area, taps left out.
+placement's final overflow. These runs were not routed, so there is no DRC
+count; the back-end runs from run 11 on are in ``backend_table.rst``. Area is the die and the standard-cell area, taps left out.
 
 .. list-table::
    :header-rows: 1
@@ -114,9 +114,11 @@ RTL freeze
 
 The RTL was frozen at commit d96dc90, from which runs 14 and 15 are built.
 After freeze an RTL change needs a reason from a report, a review or a
-failing test, named in its commit. Four changes followed, each with its
+failing test, named in its commit. Five changes followed, each with its
 reason: the shift split (3394e55, run 15), the posterior command register
 of the decoding side (f87353c, run 14), the sequencer head fix and the
-assertions' reset guard (4b70ae9, sign-off gatesim of run 14) and the load
-command register (1573e21, run 17). Run 21 is built from the RTL with all
-four. The back-end runs are listed in ``backend_table.rst``.
+assertions' reset guard (4b70ae9, sign-off gatesim of run 14), the load
+command register (1573e21, run 17) and the command register's copy per
+posterior macro (8786630, run 21). Run 21 is built from the RTL with the
+first four, runs 22 to 24 with all five. The back-end runs are listed in
+``backend_table.rst``.

@@ -114,3 +114,21 @@ routing's.
      - 0
      - not finished
      - 225.6 x 228.2 um, 10,160 um²
+   * - `23 <23-partition-routed-clean.rst>`_
+     - ``ldpc_part``
+     - GDS and full sign-off, route to its 64th iteration
+     - -17.1 ps (extracted)
+     - -0.42 ns
+     - +2.5 ps
+     - 0
+     - 6 (rect-only, one SRAM clock branch)
+     - 225.6 x 227.6 um, 10,013 um²
+   * - `24 <24-top-band-70.rst>`_
+     - ``bicm_top``
+     - global route; detailed route stopped at 10% of iteration 0
+     - -742.9 ps (global route)
+     - -857.0 ns
+     - -159.2 ps
+     - 0
+     - not routed
+     - 1,407.7 x 302.1 um, 12,836 um²
