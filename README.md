@@ -11,25 +11,27 @@ the slow corner. The specification is in `doc/`, starting at
 
 ![routed ldpc_part](runs/images/ldpc_part_route_small.png)
 
-The partition routed in run 21: ten 256x128 SRAMs along the north edge in
+The partition routed in run 23: ten 256x128 SRAMs along the north edge in
 mirrored pairs around their pin channels, the schedule SRAMs in the
 south-west corner, the hard-decision SRAM in the south-east corner, and the
-lanes between them. The route still has the violations that its first
-iteration left. The picture is `runs/images/21-part-route.png` (the flow's
-`6_final.png` reduced to 1000 pixels) reduced again with ImageMagick
+lanes between them. The picture is `runs/images/23-part-route.png` (the
+flow's `6_final.png` reduced to 1000 pixels) reduced again with ImageMagick
 (`convert -resize 480x -colors 64`).
 
 ## Status
 
-The design is **not signed off**. The partition of commit 07f3641, with the
-RTL changes listed under RTL freeze, has been taken through every stage of
-the flow to GDS with the detailed route stopped after its first iteration
-(run 21), and through a full `signoff run` (FAIL, see the table). The top
-has been placed and given a clock tree with the partition pins on chains of
-their own (run 18); its global route did not remove its overflow, so the
-top has no route, GDS or full sign-off. Timing is not closed at either
-level. Open items are listed in `signoff/pending`, and the run records are
-in `runs/`.
+The design is **not signed off**. The partition of commit a1187a2 has been
+taken through every stage of the flow to GDS, with the detailed route run to
+its end (run 23, six markers left), and through a full `signoff run`: FAIL,
+with 20 checks passing, among them rtl, equiv, gatesim, clocks, crossings,
+power and ir, and drc and lvs, which fail only on stale pending rows that
+this commit removes. Partition mutants (25 of 30), setup (-17.1 ps at SS),
+routing (six markers on one SRAM clock branch) and port buffers on the scan
+outputs stay open. The top has been placed, given a clock tree and globally
+routed without overflow on the views of run 23's global route (run 24); its
+detailed route, GDS and sign-off were not reached, and its timing is far
+from closed (-742.9 ps after global route). Open items are listed in
+`signoff/pending`, and the run records are in `runs/`.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
@@ -38,29 +40,29 @@ in `runs/`.
 | load of a 64800-bit frame, 16/64/256-QAM | 16,000 cycles | 8,689 / 15,820 / 8,702 | 309c8c5, same run |
 | load of a 64800-bit QPSK frame | 16,000 cycles | 36,366 (miss, DR11) | df279ac, input unit bench |
 | frame cycles against the model's figure | model 74,560 | 81,776 (miss) | 309c8c5, bench `workload` |
-| `ldpc_part` setup at SS, placed (ideal clock) | goal -45 ps | +10.7 ps | 07f3641, run 21 |
-| `ldpc_part` setup at SS, clock tree / global route | 0 ps | -31.2 ps / -42.8 ps (miss; run 14 -200.9 ps) | 07f3641, run 21 |
-| `bicm_top` setup at SS, placed (ideal clock) | goal -45 ps | -167.7 ps (miss) with the views of run 17's global route | f6bdb94, run 18 |
-| `bicm_top` setup at SS after the tree | 0 ps | -682.4 ps at a scan input, -345 ps functional (miss) | 20aaffb, run 18 |
-| `ldpc_part` clock insertion, skew at SS | 550 ps, 30 ps | 374.6 ps, 51.7 ps (skew miss) | 07f3641, run 21 |
-| `bicm_top` clock insertion, skew at SS | 550 ps, 30 ps | 1,086.4 ps, 331.3 ps (misses) | 20aaffb, run 18 |
-| SRAM clock lead at FF (DR9) | 45 ps | -18.1 to +70.9 ps (miss for 10 of 13); hold at every SRAM input met, 35.4 ps, no delay cell | 07f3641, run 21 |
-| hold cells after the tree | | 2,620 (run 14: 6,428), chains stitched by clock leaf | 18148f1, run 17 |
-| `ldpc_part` detailed route | no violation | 22,951 after iteration 0 (miss); iteration 1 not judged | 07f3641, run 21 |
-| `ldpc_part` cells after synthesis | 69,000 (46,000 planned) | 48,490 | 07f3641, run 21 synthesis |
-| `bicm_top` logic cells after synthesis | 54,000 (36,000 planned) | 51,867 | bde07aa, top synthesis |
-| partition utilization | 53% | 55.0% placed, 57.5% routed (miss: `scripts/check_floorplan.py` on the routed partition FAIL, 50 to 56%) | 07f3641, run 21 |
-| SLVT share | 32% | 3.8% (partition, global route) | 07f3641, run 21 |
-| spare cells per level | 2%, 40 um | 2.60% at placement (2.29% of the routed cells), worst cell 29.3 um from a spare | 07f3641, run 21, `scripts/check_spares.py` PASS |
-| scan chains | 1,000 flops | 854 to 855 (partition, 16 chains, all 16 shift in `tests/scan/run.py` on the routed netlist); top 16 `clk` chains and one `pclk` chain | 07f3641, run 21 |
-| B0 change sites, setup slack at SS | 100 ps | 216.7 ps at the partition's stop term (routed); 414.3 ps at the top's limit event (placed, run 15), status strobe not timed (miss) | 07f3641 run 21 and af39884 run 15, `flow/eco_slack.tcl` |
-| line and branch coverage | 90% | 99.2% and 98.5% | 07f3641, CI (`signoff --only ...,coverage,mutants`) |
+| `ldpc_part` setup at SS, placed (ideal clock) | goal -45 ps | +9.9 ps | a1187a2, run 23 |
+| `ldpc_part` setup at SS, clock tree / global route | 0 ps | -22.1 ps / -23.4 ps (miss; run 21 -31.2 / -42.8 ps) | a1187a2, run 23 |
+| `bicm_top` setup at SS, placed (ideal clock) | goal -45 ps | -157.5 ps (miss) with the views of run 23's global route | a1187a2, run 24 |
+| `bicm_top` setup at SS after the tree / global route | 0 ps | -247.1 ps functional after the tree (shifter stage; -822.7 ps at a scan input in shift), -742.9 ps and -159.2 ps hold after global route (misses) | a1187a2, run 24 |
+| `ldpc_part` clock insertion, skew at SS | 550 ps, 30 ps | 382.8 ps, 64.9 ps routed (skew miss) | a1187a2, run 23 |
+| `bicm_top` clock insertion, skew at SS | 550 ps, 30 ps | 996.2 ps, 259.6 ps (misses) | a1187a2, run 24 |
+| SRAM clock lead at FF (DR9) | 45 ps | -14.6 to +63.6 ps after the tree (miss for 11 of 13); hold met at every SRAM input | a1187a2, run 23 |
+| hold cells after the tree | | 216 (run 17: 2,620, run 14: 6,428) | a1187a2, run 23 |
+| `ldpc_part` detailed route | no violation | 6 after 64 iterations, rect-only on M5 of one SRAM clock branch (miss); 21,789 after iteration 0, 2,585 after 1, 85 after 3 | a1187a2, run 23 |
+| `ldpc_part` cells after synthesis | 69,000 (46,000 planned) | 44,651 logic cells, 48,672 in all | a1187a2, run 23, `signoff` size |
+| `bicm_top` cells after synthesis | 54,000 (36,000 planned) | 51,185 logic cells, 55,461 in all, partitions left out | a1187a2, `signoff --only size` on run 24's synthesis |
+| partition utilization | 53% | 50.9% placed, 53.1% routed; `scripts/check_floorplan.py` on the routed partition FAIL on its thread settings only (placed on 6 threads, not 8) | a1187a2, run 23 |
+| SLVT share | 32% | 4.5% (partition, routed) | a1187a2, run 23 |
+| spare cells per level | 2%, 40 um | 2.55% at placement, worst cell 30.9 um from a spare | a1187a2, run 23, `scripts/check_spares.py` PASS |
+| scan chains | 1,000 flops | 862 to 863 (partition, 16 chains, all 16 shift in `tests/scan/run.py` on the routed netlist); top 16 `clk` chains and one `pclk` chain | a1187a2, run 23 |
+| B0 change sites, setup slack at SS | 100 ps | 182.0 ps at the partition's stop term (routed); 414.3 ps at the top's limit event (placed, run 15), status strobe not timed (miss) | a1187a2 run 23 and af39884 run 15, `flow/eco_slack.tcl` |
+| line and branch coverage | 90% | top 99.2% and 98.5% (07f3641, CI); partition 99.8% and 99.6% | a1187a2, run 23 sign-off |
 | mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 07f3641, same run |
-| mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 07f3641, CI (`signoff --only lock,design,bench,mutants`) |
-| `ldpc_part` full `signoff run` | SIGNOFF PASS | FAIL: 18 checks pass, among them gatesim (every run, both netlists, all starts), equiv, clocks, crossings, placement, mutants, power and ir; rtl, routing, drc, lvs, slack and electrical open; mutants, gatesim, clocks and record failed only because their pending rows were no longer needed (removed since) | 07f3641, run 21, `signoff run signoff/ldpc_part.toml --record` |
-| `ldpc_part` setup, hold with extracted parasitics | 0 ps | -98.5 ps setup at SS (miss); hold met in every mode and corner, +2.7 ps at FF | 07f3641, run 21, `signoff` slack |
-| `ldpc_part` power, static IR drop | 1% a rail | 75.5 mW; 0.24% | 07f3641, run 21, `signoff` power and ir |
-| `bicm_top` routing, GDS, full `signoff run` | | not reached: global route stopped with overflow left | 20aaffb, run 18 |
+| mutants, partition | 26 of 30, 14 of 20 | 25 of 30 (miss), 17 of 20, on the draw of a1187a2 | a1187a2, run 23 sign-off |
+| `ldpc_part` full `signoff run` | SIGNOFF PASS | FAIL: 20 checks pass, among them rtl (one register of 43,144 compare points on random cycles), equiv, gatesim (every run, both netlists, all starts), clocks, crossings, placement, power and ir; drc and lvs fail only on their pending rows, removed since; mutants fail (25 of 30); routing, slack and electrical open | a1187a2, run 23, `signoff run signoff/ldpc_part.toml --record` |
+| `ldpc_part` setup, hold with extracted parasitics | 0 ps | -17.1 ps setup at SS, 90 of 29,369 endpoints (miss); hold met in every mode and corner, +2.5 ps at FF | a1187a2, run 23, `signoff` slack |
+| `ldpc_part` power, static IR drop | 1% a rail | 75.9 mW; 0.37% (VDD), 0.34% (VSS) | a1187a2, run 23, `signoff` power and ir |
+| `bicm_top` routing, GDS, full `signoff run` | | not reached: detailed route stopped at 10% of its first iteration | a1187a2, run 24 |
 | flat timing, IR sum of both levels | 3% a rail | not run: the top is not routed | |
 
 ## RTL freeze
@@ -76,9 +78,10 @@ named its reason in its commit message:
 | 1573e21 | load command register in front of the posterior SRAMs | run 17, load paths into the SRAM write data at -148.1 ps after the tree |
 | 8786630 | one command register copy per posterior macro, loaded only while its half decodes | run 21, `u_post_mem/cmd_own` through a 120-load tree to `u_post4` at -98.5 ps (extracted) |
 
-The bench passes on each of them with the figures in the table above, and
-coverage and the mutant bars are met on 07f3641 (26 of 30 and 17 of 20 at the
-partition). Every review item from DR1 to DR18 has its test or run in
+The bench passes on each of them with the figures in the table above.
+Coverage and the mutant bars were met on 07f3641 (26 of 30 and 17 of 20 at
+the partition). The draw changes with the RTL, and on a1187a2 the partition's
+full draw is at 25 of 30, a miss listed in `signoff/pending`. Every review item from DR1 to DR18 has its test or run in
 `doc/design_review.rst`, with DR11 (QPSK load) and DR16 (the routed trial of
 the B0 changes) listed as misses.
 
@@ -111,6 +114,7 @@ Other commands:
 | `make views LEVEL=ldpc_part` | routed partition views for the top, one corner per session |
 | `make place LEVEL=bicm_top PART_VIEW=6_abstract` | the top with views of the globally routed partition, before the partition is routed |
 | `DRT_END_ITER=N make route` | detailed route stopped after iteration N (default 64) |
+| `make eco` (with `LEVEL`) | repair of the routed database against its extracted wires, with the changed nets routed again; not yet part of the chain to `final`, since its route did not finish on run 23 |
 | `make signoff` | both levels to GDS, then `scripts/signoff.sh`: `signoff run` on each level and the project's own checks |
 | `python3 -m model cycles` | the model's load and frame cycle table |
 | `python3 tools/gen_cases.py` | the test cases in `tests/cases/`, regenerated |
