@@ -54,7 +54,19 @@ the miss in ``6_1_cts_misses.txt``.
 The functional SDC holds ``scan_en`` at 0. The stages that repair (placement,
 clock tree and global route) lift that case analysis
 (``flow/scan_enable.tcl``), so that its net of 13,000 loads is buffered and
-hold is repaired on the chains; sign-off holds it in each mode.
+hold is repaired on the chains; sign-off holds it in each mode. Setup
+repair holds it at 0 again for its own run, so that a chain's hop across a
+level is not repaired to the functional clock, since shift is timed at
+10 ns.
+
+``flow/eco.tcl`` (``make eco``) repairs the routed database against its
+extracted wires. Cells that the repair leaves alone are locked during
+legalization, and the nets whose pins changed or moved, together with those
+that the router left with violations (without their non-default rule), lose
+their wires and are routed again. The stage writes ``6_4_eco.odb`` but is not
+yet in the chain to ``6_final``: on run 23's partition its repair reached
+-13.8 ps on 4 endpoints in its own estimate, and its detailed route was
+stopped after 35 minutes at 10% of the first iteration and 26 GB.
 
 Before the partition is routed the top can read views written from the
 globally routed partition (``PART_VIEW=6_abstract``, ``flow/abstract.tcl``),
