@@ -23,9 +23,9 @@ flow's `6_final.png` reduced to 1000 pixels) reduced again with ImageMagick
 The design is **not signed off**. The partition of commit a1187a2 has been
 taken through every stage of the flow to GDS, with the detailed route run to
 its end (run 23, six markers left), and through a full `signoff run`: FAIL,
-with 20 checks passing, among them rtl, equiv, gatesim, clocks, crossings,
-power and ir, and drc and lvs, which fail only on stale pending rows that
-this commit removes. Partition mutants (25 of 30), setup (-17.1 ps at SS),
+with 20 checks passing, among them equiv, gatesim, clocks, crossings, power
+and ir. rtl, drc and lvs failed only because their pending rows were no
+longer needed, and the rows are removed. Partition mutants (25 of 30), setup (-17.1 ps at SS),
 routing (six markers on one SRAM clock branch) and port buffers on the scan
 outputs stay open. The top has been placed, given a clock tree and globally
 routed without overflow on the views of run 23's global route (run 24); its
@@ -59,7 +59,7 @@ from closed (-742.9 ps after global route). Open items are listed in
 | line and branch coverage | 90% | top 99.2% and 98.5% (07f3641, CI); partition 99.8% and 99.6% | a1187a2, run 23 sign-off |
 | mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 07f3641, same run |
 | mutants, partition | 26 of 30, 14 of 20 | 25 of 30 (miss), 17 of 20, on the draw of a1187a2 | a1187a2, run 23 sign-off |
-| `ldpc_part` full `signoff run` | SIGNOFF PASS | FAIL: 20 checks pass, among them rtl (one register of 43,144 compare points on random cycles), equiv, gatesim (every run, both netlists, all starts), clocks, crossings, placement, power and ir; drc and lvs fail only on their pending rows, removed since; mutants fail (25 of 30); routing, slack and electrical open | a1187a2, run 23, `signoff run signoff/ldpc_part.toml --record` |
+| `ldpc_part` full `signoff run` | SIGNOFF PASS | FAIL: 20 checks pass, among them equiv, gatesim (every run, both netlists, all starts), clocks, crossings, placement, power and ir; rtl (every item proved but one register of 43,144 compare points, on random cycles), drc and lvs fail only on their pending rows, removed since; mutants fail (25 of 30); routing, slack and electrical open | a1187a2, run 23, `signoff run signoff/ldpc_part.toml --record` |
 | `ldpc_part` setup, hold with extracted parasitics | 0 ps | -17.1 ps setup at SS, 90 of 29,369 endpoints (miss); hold met in every mode and corner, +2.5 ps at FF | a1187a2, run 23, `signoff` slack |
 | `ldpc_part` power, static IR drop | 1% a rail | 75.9 mW; 0.37% (VDD), 0.34% (VSS) | a1187a2, run 23, `signoff` power and ir |
 | `bicm_top` routing, GDS, full `signoff run` | | not reached: detailed route stopped at 10% of its first iteration | a1187a2, run 24 |
