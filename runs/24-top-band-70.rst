@@ -96,8 +96,11 @@ the stage's report still frees the enable and lists it.
 What was not done
 -----------------
 
-The detailed route was started after the partition's route had ended. Its
-outcome, the GDS and the top's sign-off are recorded in the README. Region
+The detailed route was started on four threads after the partition's route
+had ended, and stopped after 17 minutes at 10% of its first iteration (424
+violations so far, 8 GB), to leave memory for the partition's ECO. The top
+has no GDS and no sign-off in this run, and flat timing and the IR sum of
+both levels were not run. Region
 constraints for the side banks and the shifter's registers, clock latencies
 in place of ideal clocks at placement, and a pipelined shifter stage were
 not tried.
