@@ -56,8 +56,8 @@ from closed (-742.9 ps after global route). Open items are listed in
 | spare cells per level | 2%, 40 um | 2.55% at placement, worst cell 30.9 um from a spare | a1187a2, run 23, `scripts/check_spares.py` PASS |
 | scan chains | 1,000 flops | 862 to 863 (partition, 16 chains, all 16 shift in `tests/scan/run.py` on the routed netlist); top 16 `clk` chains and one `pclk` chain | a1187a2, run 23 |
 | B0 change sites, setup slack at SS | 100 ps | 182.0 ps at the partition's stop term (routed); 414.3 ps at the top's limit event (placed, run 15), status strobe not timed (miss) | a1187a2 run 23 and af39884 run 15, `flow/eco_slack.tcl` |
-| line and branch coverage | 90% | top 99.2% and 98.5% (07f3641, CI); partition 99.8% and 99.6% | a1187a2, run 23 sign-off |
-| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 07f3641, same run |
+| line and branch coverage | 90% | top 99.2% and 98.5%; partition 99.8% and 99.6% | a1187a2, CI run of this landing (top) and run 23 sign-off (partition) |
+| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 47da528 (RTL of a1187a2), CI run of this landing |
 | mutants, partition | 26 of 30, 14 of 20 | 25 of 30 (miss), 17 of 20, on the draw of a1187a2 | a1187a2, run 23 sign-off |
 | `ldpc_part` full `signoff run` | SIGNOFF PASS | FAIL: 20 checks pass, among them equiv, gatesim (every run, both netlists, all starts), clocks, crossings, placement, power and ir; rtl (every item proved but one register of 43,144 compare points, on random cycles), drc and lvs fail only on their pending rows, removed since; mutants fail (25 of 30); routing, slack and electrical open | a1187a2, run 23, `signoff run signoff/ldpc_part.toml --record` |
 | `ldpc_part` setup, hold with extracted parasitics | 0 ps | -17.1 ps setup at SS, 90 of 29,369 endpoints (miss); hold met in every mode and corner, +2.5 ps at FF | a1187a2, run 23, `signoff` slack |
