@@ -100,7 +100,7 @@ It runs the model checks, the four-state check, `signoff run --only
 lock,design,bench,goals,coverage,mutants` on the top and `--only
 lock,design,bench,mutants` on the partition, the flow through global
 placement of `ldpc_part` with the floorplan check, and `signoff run --early`
-on both levels. It took 45 minutes on 15 cores at the last landing.
+on both levels. It took 22 minutes on 15 cores in a local run on a clean checkout of commit 47da528, with an empty HOME (7 steps passed; the partition's mutants are open on their pending row).
 
 Other commands:
 
