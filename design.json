@@ -51,7 +51,8 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=handoff"
+      "+test=handoff",
+      "+test=check_rows"
     ]
   },
   "spec": "doc/specification.rst",

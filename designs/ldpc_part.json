@@ -40,7 +40,8 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=handoff"
+      "+test=handoff",
+      "+test=check_rows"
     ]
   },
   "spec": "doc/partition.rst",

@@ -83,6 +83,20 @@ chapter on the reference model.
        frame cannot be handed off, so ``ITERATIONS``,
        ``FRAMES_LIMIT``, ``FRAMES_OUT`` and ``FRAMES_FAILED`` are read for
        that frame alone. Bytes of every frame.
+   * - ``check_rows``
+     - ``check_rows``
+     - A synthetic 64800-bit code of G = 90 and q = 90 with 458 information
+       entries, whose check records take all 256 rows of the check-message
+       memory (180 header and 76 sign rows), sent one frame at a time. The
+       first frame stops at its limit of 8 and leaves with ``out_err``, so
+       its bytes are the hard decisions as decoded, and the second stops
+       after 9 iterations. Bytes, ``ITERATIONS`` and all counters after each
+       frame.
+
+The ``check_rows`` code puts 12 entries in its last block row, so the
+partition reads the row after the last header row, which is then the last
+sign row, before it reads that row for the last signs of the iteration. A
+read that changed the row would change these signs.
 
 The ``handoff`` case puts a noiseless frame, which stops after one
 iteration, right behind a frame that runs to its limit of 6 and leaves
@@ -394,18 +408,14 @@ confirmed by a run:
 
 ``signoff run signoff/ldpc_part.toml --only mutants`` draws 30 mutants over
 the partition's modules and 20 in its control logic, places each in all six
-partitions, which share the module, and runs this bench. The runs caught 22
-and 17 on fb229e3, and 25 and 17 (bars 26 and 14) with the ``handoff`` run
-and the cycle budget of the ``workload`` figures. On 07f3641 the draw has
-moved and the same bench catches 26 and 17. Mutant 4 (bit 10 of the
-schedule stream's entry count stuck at 0) corrupts the frame with the
-schedule of 1,040 entries, and mutant 24 (the scoreboard matching on the
-bank alone) raises ``FRAME_CYCLES`` to 88,326, over the budget. Mutants 97
-and 98 of the control draw were proved to change no output. The four
-survivors of the first draw and the three of the control draw are given
-below. The outputs of ``u_part0`` in all ten runs, compared cycle by cycle
-with those of the design (data words while valid), differ only for
-mutants 5 and 28, so the other five change nothing at the partition's pins
+partitions, which share the module, and runs this bench. The draw moves with
+the RTL. On a1187a2, with one command register per posterior macro, the
+bench caught 25 and 17 (bars 26 and 14). With the ``check_rows`` run added,
+it catches 26 and 17, since mutant 7 now changes the bytes of that run's
+first frame. Two mutants of the control draw were proved by the sign-off to
+change no output. The outputs of all six partitions in all eleven runs,
+compared cycle by cycle with those of the design, differ only for mutants 5
+and 27, so the other five survivors change nothing at the partition's pins
 in these runs.
 
 .. list-table::
@@ -417,20 +427,21 @@ in these runs.
    * - 5
      - ``part_edge_gen``, the second parity edge waits for an entry in the
        FIFO
-     - a second parity edge waits where the FIFO is empty, and the frame
-       takes one cycle more (``FRAME_CYCLES`` 81,777, ``FRAME_INTERVAL``
-       73,076). The specification gives only the cycle budget.
-   * - 7
-     - check macro 0, write enable stuck at 1
-     - a read writes its row, which the writer fills again before the next
-       iteration reads it
-   * - 27
+     - the frame takes one cycle more, and the specification gives only
+       the cycle budget
+   * - 19
+     - ``part_post_mem``, the load's free test ignores the command
+       register's owner
+     - the load can then take a macro only in the cycle after the decode
+       releases it, and a write waiting there would have to be sent while
+       ``ctl_busy`` is still high, which the partition's interface forbids
+   * - 26
      - ``part_sequencer``, ``tok_busy`` looks at token stage 7 in place of
        stage 3
-     - in ``RUN`` every token also holds a tag in the edge buffer or a
-       count in ``writes_pending``, so ``idle`` cannot rise earlier
-   * - 28
-     - ``part_frame_ctl``, reset value of ``ctl_iters`` 4 instead of 0
+     - ``tok_busy`` feeds only ``idle``, and a token at stage 3 also holds
+       an edge-buffer tag or a count in ``writes_pending``
+   * - 27
+     - ``part_frame_ctl``, reset value of the iteration count 4 instead of 0
      - the top samples ``ctl_iters`` only with ``ctl_done``.
        ``reset_watch`` catches it.
    * - 90
@@ -445,7 +456,7 @@ in these runs.
      - ``part_load``, ``bank_clash`` holds a dispatch for any macro of the
        bank
      - the extra hold needs two successive load writes in the same bank,
-       for which the merge is not required to keep pace
+       and it did not occur in any run
 
 Not covered
 -----------

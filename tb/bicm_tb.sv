@@ -1691,7 +1691,7 @@ module bicm_tb;
 
     case (run_name)
       "workload": run_workload();
-      "short", "bch": run_spaced();
+      "short", "bch", "check_rows": run_spaced();
       "w2", "capacity": run_streamed(0, 1'b0);
       "twochan": run_streamed(35, 1'b1);
       "registers": run_registers();

@@ -487,6 +487,58 @@ def case_handoff():
     return case
 
 
+class FullRowsCode(codes.Code):
+    @property
+    def name(self):
+        return f"{self.n}-full"
+
+
+def full_rows_code():
+    # the rate 1/2 shape with 458 information circulants, so that 180 header rows and 76 sign rows
+    # fill all 256 rows of the check memory. With 12 entries in the last block row, the fetch of
+    # header row 180, which is the last sign row, comes before that row is read for its signs.
+    groups, q = 90, 90
+    degrees = [9] * 8 + [8] * 28 + [3] * 54
+    target = np.full(q, 5)
+    target[q - 1] = 12
+    target[0] += sum(degrees) - target.sum()
+    rng = np.random.default_rng(codes.SYNTHETIC_SEED + 98)
+    load = np.zeros(q, dtype=int)
+    rows = []
+    for d in degrees:
+        take = np.lexsort((rng.random(q), load - target))[:d]
+        load[take] += 1
+        rows.append([int(r + q * rng.integers(0, 360)) for r in take])
+    k = 360 * groups
+    code = FullRowsCode(1, 0, 64800, k, q, 12, k - 16 * 12, rows, f"synthetic, seed {codes.SYNTHETIC_SEED + 98}",
+                        False)
+    signs = 4 * (code.edge_count() + 2 * q)
+    if (load != target).any() or 2 * q + (signs + 33) // 34 != 256:
+        raise ValueError("check records of the full code do not take 256 rows")
+    return code
+
+
+def case_check_rows():
+    case = Case("check_rows", "a code whose check records fill all 256 rows of the check memory",
+                early_stop=True, iter_limits=[8, 25, 25, 25, 25, 25, 25, 25])
+    full = full_rows_code()
+    case.load(plan_at([full], [40]))
+    case.map(1, 0, 1, slot=0)
+    pick_seed(case, lambda seed: Frame(1, 0, 1, 0, 6.0, seed, note="limit 8, left with errors", code=full),
+              range(1100, 1120), lambda r: r.limit and r.failed and r.bit_errors >= 200)
+    pick_seed(case, lambda seed: Frame(1, 0, 1, 1, 8.0, seed, code=full),
+              range(1120, 1140), lambda r: 4 <= r.iterations <= 10 and not r.limit and not r.failed)
+    case.run_model()
+    signs = 4 * (full.edge_count() + 2 * full.q)
+    case.notes.append(f"Slot 0 holds {full.label}, a code of G = {full.groups} and q = {full.q} with "
+                      f"{full.edge_count()} information entries, mapped to the 64800-bit rate 1/2 descriptor of "
+                      "16-QAM.")
+    case.notes.append(f"Its check records take {2 * full.q} header rows and {(signs + 33) // 34} sign rows of "
+                      f"{signs} signs, all 256 rows of the check memory, and the last block row holds "
+                      f"{len(full.block_rows()[-1])} entries.")
+    return case
+
+
 def load_map(directory):
     path = os.path.join(directory, "load_map")
     if os.path.isdir(path):
@@ -526,6 +578,7 @@ CASES = {
     "bch": case_bch,
     "unmapped": case_unmapped,
     "handoff": case_handoff,
+    "check_rows": case_check_rows,
 }
 
 
