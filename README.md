@@ -25,7 +25,7 @@ taken through every stage of the flow to GDS, with the detailed route run to
 its end (run 23, six markers left), and through a full `signoff run`: FAIL,
 with 20 checks passing, among them equiv, gatesim, clocks, crossings, power
 and ir. rtl, drc and lvs failed only because their pending rows were no
-longer needed, and the rows are removed. Partition mutants (25 of 30), setup (-17.1 ps at SS),
+longer needed, and the rows are removed. Partition mutants now meet their bar (26 of 30). Setup (-17.1 ps at SS),
 routing (six markers on one SRAM clock branch) and port buffers on the scan
 outputs stay open. The top has been placed, given a clock tree and globally
 routed without overflow on the views of run 23's global route (run 24); its
@@ -58,7 +58,7 @@ from closed (-742.9 ps after global route). Open items are listed in
 | B0 change sites, setup slack at SS | 100 ps | 182.0 ps at the partition's stop term (routed); 414.3 ps at the top's limit event (placed, run 15), status strobe not timed (miss) | a1187a2 run 23 and af39884 run 15, `flow/eco_slack.tcl` |
 | line and branch coverage | 90% | top 99.2% and 98.5%; partition 99.8% and 99.6% | a1187a2, CI run of this landing (top) and run 23 sign-off (partition) |
 | mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 47da528 (RTL of a1187a2), CI run of this landing |
-| mutants, partition | 26 of 30, 14 of 20 | 25 of 30 (miss), 17 of 20, on the draw of a1187a2 | a1187a2, run 23 sign-off |
+| mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 17 of 20, on the draw of a1187a2 with the `check_rows` run (run 23 sign-off: 25 of 30 without it) | dc4ad1e, `signoff run signoff/ldpc_part.toml --only lock,design,bench,mutants` |
 | `ldpc_part` full `signoff run` | SIGNOFF PASS | FAIL: 20 checks pass, among them equiv, gatesim (every run, both netlists, all starts), clocks, crossings, placement, power and ir; rtl (every item proved but one register of 43,144 compare points, on random cycles), drc and lvs fail only on their pending rows, removed since; mutants fail (25 of 30); routing, slack and electrical open | a1187a2, run 23, `signoff run signoff/ldpc_part.toml --record` |
 | `ldpc_part` setup, hold with extracted parasitics | 0 ps | -17.1 ps setup at SS, 90 of 29,369 endpoints (miss); hold met in every mode and corner, +2.5 ps at FF | a1187a2, run 23, `signoff` slack |
 | `ldpc_part` power, static IR drop | 1% a rail | 75.9 mW; 0.37% (VDD), 0.34% (VSS) | a1187a2, run 23, `signoff` power and ir |
@@ -80,8 +80,8 @@ named its reason in its commit message:
 
 The bench passes on each of them with the figures in the table above.
 Coverage and the mutant bars were met on 07f3641 (26 of 30 and 17 of 20 at
-the partition). The draw changes with the RTL, and on a1187a2 the partition's
-full draw is at 25 of 30, a miss listed in `signoff/pending`. Every review item from DR1 to DR18 has its test or run in
+the partition). The draw changes with the RTL. On a1187a2 the partition's
+full draw caught 25 of 30, and 26 of 30 with the `check_rows` run of dc4ad1e. Every review item from DR1 to DR18 has its test or run in
 `doc/design_review.rst`, with DR11 (QPSK load) and DR16 (the routed trial of
 the B0 changes) listed as misses.
 
