@@ -80,6 +80,123 @@ tapcell -distance 25 \
   -halo_width_y $halo \
   -row_min_width 14
 
+# Register arrays. The placer put the shifter stage's destination registers
+# towards their destination partitions, so that each source leg ran about
+# 600 um to the select at the band's centre and back (run 24, -157.5 ps
+# placed), and both side banks west of the centre. Its fence regions made
+# the placer diverge (GPL-0304), so the registers are placed here instead,
+# firm, in bit order: the shifter stage's at the band's centre with one
+# column pair per destination partition, and each side bank under the middle
+# partition of its three. Their logic is placed around them.
+# The flops become scan flops here, since the spare groups placed around
+# them ahead of the scan step would otherwise take the room that the wider
+# scan flops need.
+proc scan_twin {inst} {
+  global block
+  if {![regexp {^DFFHQNx([0-9]+)_(.*)$} [[$inst getMaster] getName] -> drive suffix]} {
+    fail "[$inst getName] is a [[$inst getMaster] getName], not a flop with a scan twin"
+  }
+  set name [$inst getName]
+  set flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx${drive}_$suffix] array_swap]
+  foreach pin {D CLK QN} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      [$flop findITerm $pin] connect $net
+    }
+  }
+  # scan.tcl stitches the chains later; until then the scan input follows
+  # the data input, so that no pin is left unconstrained
+  [$flop findITerm SE] connect [[$block findBTerm scan_en] getNet]
+  [$flop findITerm SI] connect [[$flop findITerm D] getNet]
+  odb::dbInst_destroy $inst
+  $flop rename $name
+  return $flop
+}
+set rows_by_y [lsort -integer -index 0 [lmap row [$block getRows] {list [[$row getBBox] yMin] $row}]]
+set taps_by_y [dict create]
+foreach {y row} [concat {*}$rows_by_y] {
+  dict set taps_by_y $y {}
+}
+foreach inst [$block getInsts] {
+  if {[string match TAP* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    dict lappend taps_by_y [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+proc register_array {prefix x_centre y_centre rows} {
+  global block dbu rows_by_y taps_by_y
+  set flops {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match "${prefix}*" $name] && [[$inst getMaster] isSequential]} {
+      set inst [scan_twin $inst]
+      if {![regexp {^(.*?)\\?\[([0-9]+)\\?\]} $name -> base index]} {
+        set base $name
+        set index 0
+      }
+      lappend flops [list $base $index $inst]
+    }
+  }
+  if {![llength $flops]} {
+    fail "register array $prefix: no flops"
+  }
+  set flops [lsort -integer -index 1 $flops]
+  set width [tcl::mathfunc::max {*}[lmap flop $flops {[[lindex $flop 2] getMaster] getWidth}]]
+  set flops [lsort -index 0 $flops]
+  # two sites between flops meet both paddings and leave no room for a cell
+  set site [expr {round($::site_width * $dbu)}]
+  set pitch [expr {$width + 2 * $site}]
+  set columns [expr {int(ceil([llength $flops] / double($rows)))}]
+  set x0 [expr {round($x_centre * $dbu) - $columns * $pitch / 2}]
+  set first [lsearch -integer -sorted -bisect -index 0 $rows_by_y [expr {round($y_centre * $dbu)}]]
+  set first [expr {$first - $rows / 2}]
+  set next_free [dict create]
+  set row_left [dict create]
+  set row_top [dict create]
+  set i 0
+  foreach flop $flops {
+    set inst [lindex $flop 2]
+    set row [lindex $rows_by_y [expr {$first + $i % $rows}] 1]
+    set y [[$row getBBox] yMin]
+    set x [expr {($x0 + ($i / $rows) * $pitch) / $site * $site}]
+    if {[dict exists $next_free $y]} {
+      set x [expr {max($x, [dict get $next_free $y])}]
+    }
+    foreach tap [dict get $taps_by_y $y] {
+      lassign $tap left right
+      if {$x - $site < $right && $x + $width + $site > $left} {
+        set x [expr {($right + $site - 1) / $site * $site + $site}]
+      }
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    if {![dict exists $next_free $y]} {
+      dict set row_top $y [[$row getBBox] yMax]
+      dict set row_left $y $x
+    }
+    dict set next_free $y [expr {$x + [[$inst getMaster] getWidth] + 2 * $site}]
+    incr i
+  }
+
+  # a site kept free at each end of each row of the array, since the spare
+  # groups are placed abutting fixed cells and the flops are padded
+  dict for {y left} $row_left {
+    set right [expr {[dict get $next_free $y] - 2 * $site}]
+    foreach {from to} [list [expr {$left - $site}] $left $right [expr {$right + $site}]] {
+      create_blockage -region [lmap value [list $from $y $to [dict get $row_top $y]] {expr {$value / double($dbu)}}]
+    }
+  }
+
+  puts [format "register array %s: %d flops, %d columns of %d rows from x %.2f um" \
+    $prefix [llength $flops] $columns $rows [expr {$x0 / double($dbu)}]]
+}
+set centre_x [expr {([lindex $lefts 2] + $part_width + [lindex $lefts 3]) / 2}]
+set band_top [expr {$part_bottom - $halo}]
+register_array u_shift/ $centre_x [expr {($core_bottom + $band_top) / 2}] 60
+register_array u_west_ [expr {[lindex $lefts 1] + $part_width / 2}] [expr {$band_top - 8.0}] 20
+register_array u_east_ [expr {[lindex $lefts 4] + $part_width / 2}] [expr {$band_top - 8.0}] 20
+
 # pins: the LLR input north above the channel between u_part2 and u_part3,
 # the rest south, nothing on the short edges
 proc bits {name width {from 0}} {
