@@ -34,6 +34,7 @@ TAP_REACH_UM = 30.0
 SLVT_SHARE = 0.32
 EDGE_TOLERANCE_UM = 0.05
 PASS_THROUGH = ("BUF", "INV", "HB", "DLL", "DHL")
+MAX_CHAIN = 1000
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 failures = []
@@ -304,12 +305,31 @@ def next_scan_flop(net, seen):
     return None
 
 
+def clock_port(inst):
+    # the clock port behind a flop, through buffers and clock gates
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(64):
+        if net is None:
+            return None
+        ports = [b.getName() for b in net.getBTerms() if b.getIoType() == "INPUT"]
+        if ports:
+            return ports[0]
+        drivers = [i for i in net.getITerms() if i.isOutputSignal()]
+        if not drivers:
+            return None
+        driver = drivers[0].getInst()
+        source = driver.findITerm("CLK") or driver.findITerm("A")
+        net = source.getNet() if source else None
+    return None
+
+
 def check_scan(level, block):
     scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
     if not scan_flops:
         notes.append("scan is not stitched yet (no scan flops), so chain limits were not applied")
         return
     chains = []
+    domains = {}
     for bterm in block.getBTerms():
         base, index = bit(bterm.getName())
         if base != "scan_in" or index not in TARGETS[level]["scan_chains"]:
@@ -317,23 +337,31 @@ def check_scan(level, block):
         length = 0
         net = bterm.getNet()
         seen = set()
+        domain = None
         while net is not None:
             step = next_scan_flop(net, seen)
             if step is None:
                 break
+            if domain is None:
+                domain = clock_port(step)
             seen.add(step.getName())
             length += 1
             out = step.findITerm("QN")
             net = out.getNet() if out else None
         chains.append(length)
+        domains.setdefault(domain, []).append(length)
     expected = len(TARGETS[level]["scan_chains"])
     check(len(chains) == expected, f"{len(chains)} scan chains, not {expected}")
     check(sum(chains) == len(scan_flops), f"chains hold {sum(chains)} of {len(scan_flops)} scan flops")
     if chains:
         print(f"scan: {len(chains)} chains, {sum(chains)} of {len(scan_flops)} scan flops, "
               f"{min(chains)} to {max(chains)} a chain")
-        limit = math.ceil(len(scan_flops) / len(chains)) + 1
-        check(max(chains) <= limit, f"longest chain {max(chains)} is over {limit}")
+        check(max(chains) <= MAX_CHAIN, f"longest chain {max(chains)} is over {MAX_CHAIN}")
+        # chains of one clock domain are balanced to within one flop
+        for domain, lengths in sorted(domains.items(), key=lambda item: str(item[0])):
+            limit = math.ceil(sum(lengths) / len(lengths)) + 1
+            check(max(lengths) <= limit,
+                  f"longest {domain} chain {max(lengths)} is over {limit} ({len(lengths)} chains)")
 
 
 def check_part(block, macros, cells, core, die, settings):
