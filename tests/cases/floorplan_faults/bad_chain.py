@@ -5,6 +5,7 @@
 import os
 
 import odb
+
 chains = []
 for line in open("build/flow/bicm_top/scan_chains.txt"):
     if line.startswith("chain"):
