@@ -167,6 +167,41 @@ channels between partitions are placement blockages, since rows of 10 um
 would get no taps. The LLR input enters from the north through the channel
 between ``u_part2`` and ``u_part3`` and runs south to the input unit.
 
+The registers of the shifter stage and of the two side banks are placed in
+the floorplan as firm arrays, and the placer puts their logic around them.
+Left to the placer, the shifter stage's destination registers moved towards
+their destination partitions, so that a source leg ran to the select at the
+band's centre and back again (run 24). The shifter stage's 726 registers
+form 13 columns of 60 rows at the band's centre, below the channel between
+``u_part2`` and ``u_part3``, with two columns for each destination partition
+from west to east. The 138 registers of each side bank form 7 columns of 20
+rows under the middle partition of its three, 8 um below the partitions.
+Flops in an array are two sites apart, which meets the padding of both
+neighbours and leaves no room for another cell, and a site at each end of
+each array row is a placement blockage, since the spare groups are placed
+abutting fixed cells. The array flops become scan flops in the floorplan
+already, so that the spare groups leave room for their width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Array
+     - Registers
+     - Columns x rows
+     - West edge
+   * - ``u_shift``
+     - 726
+     - 13 x 60
+     - 694.37 um
+   * - ``u_west_*``
+     - 138
+     - 7 x 20
+     - 345.42 um
+   * - ``u_east_*``
+     - 138
+     - 7 x 20
+     - 1,052.08 um
+
 .. math::
 
    W_\mathrm{core} = 6\,W_\mathrm{part} + 5 \times 10\ \mathrm{um}, \qquad
