@@ -66,12 +66,18 @@ set_max_delay [expr {5000 + $period}] -ignore_clock_latency -from [get_clocks cl
 # The resets are asserted asynchronously and released through two-stage
 # synchronizers. Each is timed from its own clock with the budget of that
 # clock's interface (the stream's 400 ps, the APB's 5 ns), and keeps its hold
-# check. The path of rst_n into the pclk synchronizer falls under the
-# crossing bound above.
+# check.
 set_input_delay {*}$core -max 400 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$apb -max 5000 [get_ports presetn]
 set_input_delay {*}$apb -min 0 [get_ports presetn]
+
+# rst_n also reaches the pclk synchronizer. Its arrival there counts from
+# the mean clk arrival at the registers, which -ignore_clock_latency does not
+# take off, so the crossing bound above failed by 424 ps once the tree was
+# built (run 25). The synchronizer takes the release asynchronously, so the
+# path is cut.
+set_false_path -from [get_ports rst_n] -to [get_clocks pclk]
 
 # presetn also reaches a clk synchronizer, and the crossing bound above would
 # leave its 5 ns budget no room. Its bound is that budget plus one clk period.
