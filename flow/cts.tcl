@@ -273,9 +273,11 @@ if {[dict size $srams]} {
   set taps [candidate_taps [[$block findBTerm clk] getNet]]
   puts "[llength $taps] ungated clock nets can feed an SRAM branch"
 
-  # the branch's double width and spacing halve the resistance of the climb
-  # from the buffer to the pin, which can sit at the far end of its channel
-  create_ndr -name sram_clock -width {M4:M6 *2} -spacing {M4:M6 *2}
+  # Double width on M4 halves the resistance of the run along the pin
+  # channel to a pin at its far end. On M5 it left jogs that the router could
+  # not make rectangular (run 23, six markers on one branch), so M5 and M6
+  # keep the default width with double spacing.
+  create_ndr -name sram_clock -width {M4 *2} -spacing {M4:M6 *2}
 
   set branches {}
   set index 0

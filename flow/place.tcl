@@ -12,10 +12,11 @@ set_padding
 # a cell left over the north SRAM row can be 85 um from the nearest row
 set displacement {100 100}
 
-# a buffer at every input port, so that the logic behind a port sees one load
-# and the level above sees the buffer's pin (run 21: 24 input ports met logic
-# directly)
-buffer_ports -inputs
+# a buffer at every port, so that the logic behind an input sees one load,
+# no flop drives an output directly, and the level above sees the buffer's
+# pin (run 21: 24 input ports met logic directly; run 23: 15 scan outputs
+# driven by their last flop)
+buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
 repair_design
