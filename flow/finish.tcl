@@ -14,11 +14,24 @@ global_connect
 check_placement -verbose
 check_supplies
 
-# every site of every row is taken once the cells cover the rows' area
+# every site of every row is taken once the cells cover the rows' area,
+# less the parts of rows under placement blockages, where no filler goes
+# (the sites kept free at the ends of the top's register array rows)
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
   set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
+    set blocked [$blockage getBBox]
+    set dx [expr {min([$box xMax], [$blocked xMax]) - max([$box xMin], [$blocked xMin])}]
+    set dy [expr {min([$box yMax], [$blocked yMax]) - max([$box yMin], [$blocked yMin])}]
+    if {$dx > 0 && $dy > 0} {
+      set row_area [expr {$row_area - double($dx) * $dy}]
+    }
+  }
 }
 set cell_area 0.0
 foreach inst [$block getInsts] {
