@@ -132,3 +132,21 @@ routing's.
      - 0
      - not routed
      - 1,407.7 x 302.1 um, 12,836 um²
+   * - `25 <25-top-register-arrays.rst>`_
+     - ``bicm_top``
+     - GDS; final stage and GDS run by hand; layout checks of the sign-off
+     - -573.6 ps (extracted, flow report)
+     - -447.4 ns
+     - -105.9 ps
+     - 0
+     - 0 after 8 iterations
+     - 1,407.7 x 302.1 um, 12,370 um²
+   * - `26 <26-partition-clock-rule-outputs.rst>`_
+     - ``ldpc_part``
+     - GDS and full sign-off, route to its 64th iteration
+     - -29.1 ps (extracted)
+     - -1.01 ns
+     - +1.2 ps
+     - 0
+     - 1 (metal spacing on M2, one SRAM clock pin)
+     - 225.6 x 227.6 um, 10,022 um²

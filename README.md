@@ -20,18 +20,19 @@ flow's `6_final.png` reduced to 1000 pixels) reduced again with ImageMagick
 
 ## Status
 
-The design is **not signed off**. The partition of commit a1187a2 has been
-taken through every stage of the flow to GDS, with the detailed route run to
-its end (run 23, six markers left), and through a full `signoff run`: FAIL,
-with 20 checks passing, among them equiv, gatesim, clocks, crossings, power
-and ir. rtl, drc and lvs failed only because their pending rows were no
-longer needed, and the rows are removed. Partition mutants now meet their bar (26 of 30). Setup (-17.1 ps at SS),
-routing (six markers on one SRAM clock branch) and port buffers on the scan
-outputs stay open. The top has been placed, given a clock tree and globally
-routed without overflow on the views of run 23's global route (run 24); its
-detailed route, GDS and sign-off were not reached, and its timing is far
-from closed (-742.9 ps after global route). Open items are listed in
-`signoff/pending`, and the run records are in `runs/`.
+The design is **not signed off**. Both levels now have a routed database
+and GDS. The top of commit 27d99f5 went through every stage on the views of
+run 23's routed partition (run 25): its shifter stage and side banks are
+placed as register arrays, so the top now places at +10.3 ps, and its
+detailed route ended with no violation. Its timing is far from closed once
+the tree is built: -772.5 ps after global route and -573.6 ps after
+extraction, on long partition legs driven by single buffers, with 304.5 ps
+of clock skew. Its full `signoff run` was not made; a run of the layout
+checks without drc is described below. The partition was run again from
+synthesis with buffered outputs, a narrower SRAM clock rule and placement on
+eight threads (run 26): one router marker is left, electrical passes, and
+setup is -29.1 ps extracted. Open items are listed in `signoff/pending`, and
+the run records are in `runs/`.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
@@ -42,10 +43,10 @@ from closed (-742.9 ps after global route). Open items are listed in
 | frame cycles against the model's figure | model 74,560 | 81,776 (miss) | 309c8c5, bench `workload` |
 | `ldpc_part` setup at SS, placed (ideal clock) | goal -45 ps | +9.9 ps | a1187a2, run 23 |
 | `ldpc_part` setup at SS, clock tree / global route | 0 ps | -22.1 ps / -23.4 ps (miss; run 21 -31.2 / -42.8 ps) | a1187a2, run 23 |
-| `bicm_top` setup at SS, placed (ideal clock) | goal -45 ps | -157.5 ps (miss) with the views of run 23's global route | a1187a2, run 24 |
-| `bicm_top` setup at SS after the tree / global route | 0 ps | -247.1 ps functional after the tree (shifter stage; -822.7 ps at a scan input in shift), -742.9 ps and -159.2 ps hold after global route (misses) | a1187a2, run 24 |
+| `bicm_top` setup at SS, placed (ideal clock) | goal -45 ps | +10.3 ps, hold -0.9 ps (run 24: -157.5 ps) | 27d99f5, run 25 |
+| `bicm_top` setup at SS after the tree / global route / extracted | 0 ps | -186.7 ps functional after the tree; -772.5 ps setup and -54.1 ps hold after global route; -573.6 ps setup and -105.9 ps hold extracted, flow report (misses) | 27d99f5, run 25 |
 | `ldpc_part` clock insertion, skew at SS | 550 ps, 30 ps | 382.8 ps, 64.9 ps routed (skew miss) | a1187a2, run 23 |
-| `bicm_top` clock insertion, skew at SS | 550 ps, 30 ps | 996.2 ps, 259.6 ps (misses) | a1187a2, run 24 |
+| `bicm_top` clock insertion, skew at SS | 550 ps, 30 ps | 989.0 ps, 304.5 ps (misses; 1% to 99% 688.9 to 839.1 ps) | 27d99f5, run 25 |
 | SRAM clock lead at FF (DR9) | 45 ps | -14.6 to +63.6 ps after the tree (miss for 11 of 13); hold met at every SRAM input | a1187a2, run 23 |
 | hold cells after the tree | | 216 (run 17: 2,620, run 14: 6,428) | a1187a2, run 23 |
 | `ldpc_part` detailed route | no violation | 6 after 64 iterations, rect-only on M5 of one SRAM clock branch (miss); 21,789 after iteration 0, 2,585 after 1, 85 after 3 | a1187a2, run 23 |
@@ -62,7 +63,7 @@ from closed (-742.9 ps after global route). Open items are listed in
 | `ldpc_part` full `signoff run` | SIGNOFF PASS | FAIL: 20 checks pass, among them equiv, gatesim (every run, both netlists, all starts), clocks, crossings, placement, power and ir; rtl (every item proved but one register of 43,144 compare points, on random cycles), drc and lvs fail only on their pending rows, removed since; mutants fail (25 of 30); routing, slack and electrical open | a1187a2, run 23, `signoff run signoff/ldpc_part.toml --record` |
 | `ldpc_part` setup, hold with extracted parasitics | 0 ps | -17.1 ps setup at SS, 90 of 29,369 endpoints (miss); hold met in every mode and corner, +2.5 ps at FF | a1187a2, run 23, `signoff` slack |
 | `ldpc_part` power, static IR drop | 1% a rail | 75.9 mW; 0.37% (VDD), 0.34% (VSS) | a1187a2, run 23, `signoff` power and ir |
-| `bicm_top` routing, GDS, full `signoff run` | | not reached: detailed route stopped at 10% of its first iteration | a1187a2, run 24 |
+| `bicm_top` routing, GDS, full `signoff run` | | detailed route 0 violations after 8 iterations (45 min); GDS streamed; full sign-off not run | 27d99f5, run 25 |
 | flat timing, IR sum of both levels | 3% a rail | not run: the top is not routed | |
 
 ## RTL freeze
