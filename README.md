@@ -41,30 +41,30 @@ the run records are in `runs/`.
 | load of a 64800-bit frame, 16/64/256-QAM | 16,000 cycles | 8,689 / 15,820 / 8,702 | 309c8c5, same run |
 | load of a 64800-bit QPSK frame | 16,000 cycles | 36,366 (miss, DR11) | df279ac, input unit bench |
 | frame cycles against the model's figure | model 74,560 | 81,776 (miss) | 309c8c5, bench `workload` |
-| `ldpc_part` setup at SS, placed (ideal clock) | goal -45 ps | +9.9 ps | a1187a2, run 23 |
-| `ldpc_part` setup at SS, clock tree / global route | 0 ps | -22.1 ps / -23.4 ps (miss; run 21 -31.2 / -42.8 ps) | a1187a2, run 23 |
+| `ldpc_part` setup at SS, placed (ideal clock) | goal -45 ps | +9.9 ps | 0d3ebb3, run 26 (run 23 the same) |
+| `ldpc_part` setup at SS, clock tree / global route | 0 ps | -41.9 ps / -21.8 ps (miss; run 23 -22.1 / -23.4 ps) | 0d3ebb3, run 26 |
 | `bicm_top` setup at SS, placed (ideal clock) | goal -45 ps | +10.3 ps, hold -0.9 ps (run 24: -157.5 ps) | 27d99f5, run 25 |
 | `bicm_top` setup at SS after the tree / global route / extracted | 0 ps | -186.7 ps functional after the tree; -772.5 ps setup and -54.1 ps hold after global route; -573.6 ps setup and -105.9 ps hold extracted, flow report (misses) | 27d99f5, run 25 |
 | `ldpc_part` clock insertion, skew at SS | 550 ps, 30 ps | 382.8 ps, 64.9 ps routed (skew miss) | a1187a2, run 23 |
 | `bicm_top` clock insertion, skew at SS | 550 ps, 30 ps | 989.0 ps, 304.5 ps (misses; 1% to 99% 688.9 to 839.1 ps) | 27d99f5, run 25 |
 | SRAM clock lead at FF (DR9) | 45 ps | -14.6 to +63.6 ps after the tree (miss for 11 of 13); hold met at every SRAM input | a1187a2, run 23 |
 | hold cells after the tree | | 216 (run 17: 2,620, run 14: 6,428) | a1187a2, run 23 |
-| `ldpc_part` detailed route | no violation | 6 after 64 iterations, rect-only on M5 of one SRAM clock branch (miss); 21,789 after iteration 0, 2,585 after 1, 85 after 3 | a1187a2, run 23 |
+| `ldpc_part` detailed route | no violation | 1 after 64 iterations, a metal spacing on M2 at one SRAM clock pin (miss); 22,082 after iteration 0, 2,536 after 1, 56 after 3 (run 23: 6 rect-only markers on M5) | 0d3ebb3, run 26 |
 | `ldpc_part` cells after synthesis | 69,000 (46,000 planned) | 44,651 logic cells, 48,672 in all | a1187a2, run 23, `signoff` size |
 | `bicm_top` cells after synthesis | 54,000 (36,000 planned) | 51,185 logic cells, 55,461 in all, partitions left out | a1187a2, `signoff --only size` on run 24's synthesis |
-| partition utilization | 53% | 50.9% placed, 53.1% routed; `scripts/check_floorplan.py` on the routed partition FAIL on its thread settings only (placed on 6 threads, not 8) | a1187a2, run 23 |
+| partition utilization | 53% | 51.0% placed, 53.2% routed; `scripts/check_floorplan.py` PASS on the placed partition (placement stages on 8 threads) | 0d3ebb3, run 26 |
 | SLVT share | 32% | 4.5% (partition, routed) | a1187a2, run 23 |
-| spare cells per level | 2%, 40 um | 2.55% at placement, worst cell 30.9 um from a spare | a1187a2, run 23, `scripts/check_spares.py` PASS |
+| spare cells per level | 2%, 40 um | partition 2.55% at placement, worst cell 30.9 um from a spare (run 23); top 3.75%, worst cell 29.6 um, routed | a1187a2 run 23 and 27d99f5 run 25, `scripts/check_spares.py` PASS |
 | scan chains | 1,000 flops | 862 to 863 (partition, 16 chains, all 16 shift in `tests/scan/run.py` on the routed netlist); top 16 `clk` chains and one `pclk` chain | a1187a2, run 23 |
 | B0 change sites, setup slack at SS | 100 ps | 182.0 ps at the partition's stop term (routed); 414.3 ps at the top's limit event (placed, run 15), status strobe not timed (miss) | a1187a2 run 23 and af39884 run 15, `flow/eco_slack.tcl` |
 | line and branch coverage | 90% | top 99.2% and 98.5%; partition 99.8% and 99.6% | a1187a2, CI run of this landing (top) and run 23 sign-off (partition) |
 | mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 47da528 (RTL of a1187a2), CI run of this landing |
 | mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 17 of 20, on the draw of a1187a2 with the `check_rows` run (run 23 sign-off: 25 of 30 without it) | dc4ad1e, `signoff run signoff/ldpc_part.toml --only lock,design,bench,mutants` |
 | `ldpc_part` full `signoff run` | SIGNOFF PASS | FAIL: 20 checks pass, among them equiv, gatesim (every run, both netlists, all starts), clocks, crossings, placement, power and ir; rtl (every item proved but one register of 43,144 compare points, on random cycles), drc and lvs fail only on their pending rows, removed since; mutants fail (25 of 30); routing, slack and electrical open | a1187a2, run 23, `signoff run signoff/ldpc_part.toml --record` |
-| `ldpc_part` setup, hold with extracted parasitics | 0 ps | -17.1 ps setup at SS, 90 of 29,369 endpoints (miss); hold met in every mode and corner, +2.5 ps at FF | a1187a2, run 23, `signoff` slack |
+| `ldpc_part` setup, hold with extracted parasitics | 0 ps | -29.1 ps setup at SS, 161 of 29,369 endpoints (miss; run 23 -17.1 ps); hold met in every mode and corner | 0d3ebb3, run 26, `signoff` slack |
 | `ldpc_part` power, static IR drop | 1% a rail | 75.9 mW; 0.37% (VDD), 0.34% (VSS) | a1187a2, run 23, `signoff` power and ir |
 | `bicm_top` routing, GDS, full `signoff run` | | detailed route 0 violations after 8 iterations (45 min); GDS streamed; full sign-off not run | 27d99f5, run 25 |
-| flat timing, IR sum of both levels | 3% a rail | not run: the top is not routed | |
+| flat timing, IR sum of both levels | 3% a rail | not run | |
 
 ## RTL freeze
 
