@@ -74,10 +74,10 @@ set_input_delay {*}$apb -min 0 [get_ports presetn]
 
 # rst_n also reaches the pclk synchronizer. Its arrival there counts from
 # the mean clk arrival at the registers, which -ignore_clock_latency does not
-# take off, so the crossing bound above failed by 424 ps once the tree was
-# built (run 25). The synchronizer takes the release asynchronously, so the
-# path is cut.
-set_false_path -from [get_ports rst_n] -to [get_clocks pclk]
+# take off, so the one-period crossing bound above failed by 424 ps once the
+# tree was built (run 25). The synchronizer samples it with pclk, so its
+# bound is one pclk period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks pclk]
 
 # presetn also reaches a clk synchronizer, and the crossing bound above would
 # leave its 5 ns budget no room. Its bound is that budget plus one clk period.
