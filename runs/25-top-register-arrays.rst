@@ -102,8 +102,8 @@ from spare flops, since that report leaves ``scan_en`` free; the worst
 functional path is given above. The path from ``rst_n`` into the pclk
 reset synchronizer failed by 424.2 ps after the tree: the port's arrival
 counts from the mean clk arrival at the registers, which the clk-to-pclk
-bound's ``-ignore_clock_latency`` does not take off. That path is cut in
-b89a69f; run 25 keeps the earlier SDC.
+bound's ``-ignore_clock_latency`` does not take off. In 9f42d18 that path
+is bounded by one pclk period; run 25 keeps the earlier SDC.
 
 After global route the worst paths are the long legs from the top's
 register arrays and the schedule relay into the partitions, for example:
