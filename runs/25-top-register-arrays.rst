@@ -180,6 +180,15 @@ Own checks on the routed top
    worst distance from a standard cell to a spare cell 29.6 um over 70040 cells
    check_spares bicm_top: PASS (0 misses)
 
+The scan shift simulation (``tests/scan/run.py``) on the routed top netlist,
+with the partition's routed netlist under its six instances, shifted all
+113 chains, the top's 17 and the partitions' 96:
+
+.. code-block:: text
+
+   ok u_part5 chain 15: scan_in[95] to scan_out[95], 862 flops, 64 of 64 bits
+   113 passed, 0 failed
+
 What was not done
 -----------------
 

@@ -55,7 +55,7 @@ the run records are in `runs/`.
 | partition utilization | 53% | 51.0% placed, 53.2% routed; `scripts/check_floorplan.py` PASS on the placed partition (placement stages on 8 threads) | 0d3ebb3, run 26 |
 | SLVT share | 32% | 4.5% (partition, routed) | a1187a2, run 23 |
 | spare cells per level | 2%, 40 um | partition 2.55% at placement, worst cell 30.9 um from a spare (run 23); top 3.75%, worst cell 29.6 um, routed | a1187a2 run 23 and 27d99f5 run 25, `scripts/check_spares.py` PASS |
-| scan chains | 1,000 flops | 862 to 863 (partition, 16 chains, all 16 shift in `tests/scan/run.py` on the routed netlist); top 16 `clk` chains and one `pclk` chain | a1187a2, run 23 |
+| scan chains | 1,000 flops | partition 862 to 863 (16 chains, all 16 shift in `tests/scan/run.py` on run 23's routed netlist); top 16 `clk` chains of 949 to 950 and one `pclk` chain of 122, which with the six partitions' 96 chains all 113 shift on run 25's routed netlists | a1187a2 run 23, 27d99f5 run 25 |
 | B0 change sites, setup slack at SS | 100 ps | 182.0 ps at the partition's stop term (routed); 414.3 ps at the top's limit event (placed, run 15), status strobe not timed (miss) | a1187a2 run 23 and af39884 run 15, `flow/eco_slack.tcl` |
 | line and branch coverage | 90% | top 99.2% and 98.5%; partition 99.8% and 99.6% | a1187a2, CI run of this landing (top) and run 23 sign-off (partition) |
 | mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 47da528 (RTL of a1187a2), CI run of this landing |
