@@ -57,12 +57,12 @@ the run records are in `runs/`.
 | spare cells per level | 2%, 40 um | partition 2.55% at placement, worst cell 30.9 um from a spare (run 23); top 3.75%, worst cell 29.6 um, routed | a1187a2 run 23 and 27d99f5 run 25, `scripts/check_spares.py` PASS |
 | scan chains | 1,000 flops | partition 862 to 863 (16 chains, all 16 shift in `tests/scan/run.py` on run 23's routed netlist); top 16 `clk` chains of 949 to 950 and one `pclk` chain of 122, which with the six partitions' 96 chains all 113 shift on run 25's routed netlists | a1187a2 run 23, 27d99f5 run 25 |
 | B0 change sites, setup slack at SS | 100 ps | 182.0 ps at the partition's stop term (routed); 414.3 ps at the top's limit event (placed, run 15), status strobe not timed (miss) | a1187a2 run 23 and af39884 run 15, `flow/eco_slack.tcl` |
-| line and branch coverage | 90% | top 99.2% and 98.5%; partition 99.8% and 99.6% | a1187a2, CI run of this landing (top) and run 23 sign-off (partition) |
+| line and branch coverage | 90% | top 99.2% and 98.5%; partition 99.8% and 99.6% | 47da528 CI run (top) and 0d3ebb3 run 26 sign-off (partition) |
 | mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 47da528 (RTL of a1187a2), CI run of this landing |
-| mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 17 of 20, on the draw of a1187a2 with the `check_rows` run (run 23 sign-off: 25 of 30 without it) | dc4ad1e, `signoff run signoff/ldpc_part.toml --only lock,design,bench,mutants` |
-| `ldpc_part` full `signoff run` | SIGNOFF PASS | FAIL: 20 checks pass, among them equiv, gatesim (every run, both netlists, all starts), clocks, crossings, placement, power and ir; rtl (every item proved but one register of 43,144 compare points, on random cycles), drc and lvs fail only on their pending rows, removed since; mutants fail (25 of 30); routing, slack and electrical open | a1187a2, run 23, `signoff run signoff/ldpc_part.toml --record` |
+| mutants, partition | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 17 of 20, with the `check_rows` run (run 23 sign-off: 25 of 30 without it) | 0d3ebb3, run 26 sign-off |
+| `ldpc_part` full `signoff run` | SIGNOFF PASS | FAIL: 24 checks pass, among them rtl (every item proved), equiv, gatesim (every run, both netlists, all starts), drc (0), lvs, mutants (26 of 30, 17 of 20), coverage (99.8% and 99.6%), clocks, crossings, power and ir; electrical failed only on its pending row, removed since; routing (one marker) and slack (-29.1 ps) open | 0d3ebb3, run 26, `signoff run signoff/ldpc_part.toml -j 7 --record` |
 | `ldpc_part` setup, hold with extracted parasitics | 0 ps | -29.1 ps setup at SS, 161 of 29,369 endpoints (miss; run 23 -17.1 ps); hold met in every mode and corner | 0d3ebb3, run 26, `signoff` slack |
-| `ldpc_part` power, static IR drop | 1% a rail | 75.9 mW; 0.37% (VDD), 0.34% (VSS) | a1187a2, run 23, `signoff` power and ir |
+| `ldpc_part` power, static IR drop | 1% a rail | 75.9 mW; 0.37% | 0d3ebb3, run 26, `signoff` power and ir |
 | `bicm_top` routing, GDS, full `signoff run` | | detailed route 0 violations after 8 iterations (45 min); GDS streamed; full sign-off not run | 27d99f5, run 25 |
 | flat timing, IR sum of both levels | 3% a rail | not run | |
 
