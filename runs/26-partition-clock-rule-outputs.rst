@@ -78,10 +78,24 @@ Sign-off
 --------
 
 ``signoff run signoff/ldpc_part.toml -j 7 --record`` on this run's
-databases: electrical passes now, and fails only because its pending row is
-no longer needed (the row is removed). Slack is open at -29.1 ps at SS, from
+databases ended in SIGNOFF FAIL with 24 checks passing, among them rtl
+(every item proved), equiv, gatesim, drc (0 violations), lvs, mutants (26
+of 30 and 17 of 20), coverage (99.8% of lines, 99.6% of branches), clocks,
+crossings, power (75.9 mW) and ir (0.37%). Electrical passes now, and failed
+only because its pending row was no longer needed (the row is removed).
+Routing is open on the one marker, and slack at -29.1 ps at SS, from
 ``u_post_mem/cmd_own[3]`` to ``u_post5/u_macro/wd_in[4]``, 161 of 29,369
-endpoints. The floorplan check passes on the placed partition, whose
-placement stages ran on eight threads.
+endpoints (hold +1.2 ps at FF). The floorplan check passes on the placed
+partition, whose placement stages ran on eight threads.
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 541 s
+   OPEN  slack        35 of 36 items passed, 542 s
+   PASS  drc          3 of 3 items passed, 1408 s
+   OPEN  routing      5 of 6 items passed, 1423 s
+   PASS  mutants      2 of 2 items passed, 1501 s
+   PASS  rtl          7 of 7 items passed, 1580 s
+   SIGNOFF FAIL ldpc_part (not signed off): 24 passed; failed: electrical; open: routing, slack
 
 The top of run 25 reads run 23's partition, not this one.
