@@ -192,7 +192,12 @@ with the partition's routed netlist under its six instances, shifted all
 What was not done
 -----------------
 
-The full ``signoff run`` of the top was not made. Flat timing and the IR
+The full ``signoff run`` of the top was not made. ``signoff run
+signoff/bicm_top.toml -j 7 --only lock,design,placement,routing,lvs,grid,
+parasitics,corners,slack,electrical,clocks,power,ir`` on this run's
+databases passed lock, design, grid (679 s) and placement (1,791 s); its
+other checks had not finished after 30 minutes and were stopped with the
+session. Flat timing and the IR
 sum of both levels were not run. The long partition legs need repeaters
 placed along the band, or a pipeline stage, and layer assignment on M4 to
 M7; the top's tree needs balancing of its gated branches. None of these was

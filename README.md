@@ -27,8 +27,9 @@ placed as register arrays, so the top now places at +10.3 ps, and its
 detailed route ended with no violation. Its timing is far from closed once
 the tree is built: -772.5 ps after global route and -573.6 ps after
 extraction, on long partition legs driven by single buffers, with 304.5 ps
-of clock skew. Its full `signoff run` was not made; a run of the layout
-checks without drc is described below. The partition was run again from
+of clock skew. Its full `signoff run` was not made. A run of its layout checks without
+drc passed grid and placement, and its other checks had not finished at
+this landing. The partition was run again from
 synthesis with buffered outputs, a narrower SRAM clock rule and placement on
 eight threads (run 26): one router marker is left, electrical passes, and
 setup is -29.1 ps extracted. Open items are listed in `signoff/pending`, and
@@ -63,7 +64,7 @@ the run records are in `runs/`.
 | `ldpc_part` full `signoff run` | SIGNOFF PASS | FAIL: 24 checks pass, among them rtl (every item proved), equiv, gatesim (every run, both netlists, all starts), drc (0), lvs, mutants (26 of 30, 17 of 20), coverage (99.8% and 99.6%), clocks, crossings, power and ir; electrical failed only on its pending row, removed since; routing (one marker) and slack (-29.1 ps) open | 0d3ebb3, run 26, `signoff run signoff/ldpc_part.toml -j 7 --record` |
 | `ldpc_part` setup, hold with extracted parasitics | 0 ps | -29.1 ps setup at SS, 161 of 29,369 endpoints (miss; run 23 -17.1 ps); hold met in every mode and corner | 0d3ebb3, run 26, `signoff` slack |
 | `ldpc_part` power, static IR drop | 1% a rail | 75.9 mW; 0.37% | 0d3ebb3, run 26, `signoff` power and ir |
-| `bicm_top` routing, GDS, full `signoff run` | | detailed route 0 violations after 8 iterations (45 min); GDS streamed; full sign-off not run | 27d99f5, run 25 |
+| `bicm_top` routing, GDS, full `signoff run` | | detailed route 0 violations after 8 iterations (45 min); GDS streamed; full sign-off not run; `signoff run --only` of the layout checks without drc: grid and placement PASS, the rest (routing, lvs, parasitics, slack, electrical, clocks, power, ir) not finished at this landing | 27d99f5, run 25 |
 | flat timing, IR sum of both levels | 3% a rail | not run | |
 
 ## RTL freeze
