@@ -20,6 +20,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_ports
 set_load 5 [all_outputs]
 
+# The partition's timing views carry no transition limit on their pins, so
+# the 320 ps that the standard cell library gives every cell pin is set on
+# the whole design: without it, repair left the legs of about 600 um into
+# the partitions with one buffer each and slews over 3 ns (run 25).
+set_max_transition 320 [current_design]
+
 # derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
