@@ -107,3 +107,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched and clock-gate test enables tied to scan_en after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "the registers are 32-bit words at word addresses, so the byte address bits are not decoded (interface specification, APB register map); the bridge takes its request in the APB setup phase, on psel, and ends the transfer with pready, so the access phase's penable carries nothing that the bridge does not already know"
