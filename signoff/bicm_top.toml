@@ -97,10 +97,13 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
-# the partition's views are named here once it is routed; until then the
-# early run takes its ports from the RTL
+# the routed partition's views, which the top's flow reads; its timing
+# views are written one corner per session (make views LEVEL=ldpc_part)
 [[macro]]
 name = "ldpc_part"
+lef = "build/flow/ldpc_part/6_final.lef"
+gds = "build/flow/ldpc_part/6_final.gds"
+lib = { slow = "build/flow/ldpc_part/6_final_ss.lib", typical = "build/flow/ldpc_part/6_final_tt.lib", fast = "build/flow/ldpc_part/6_final_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
