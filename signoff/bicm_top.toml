@@ -111,6 +111,50 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched and clock-gate test enables tied to scan_en after placement"
 
+
+# Clock domain crossings of the APB bridge (top-level design, register
+# bridge) and of the resets; they are the same in both modes.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regbank.u_bridge_clk.ack", "u_regbank.u_bridge_pclk.req"]
+reason = "the bridge's four-phase handshake: the pclk half's request level and the clk half's acknowledge level each enter a two-stage synchroniser (sync_2ff) of the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_regbank.u_core_reset_sync.stage1"]
+reason = "rst_n is asserted asynchronously and released through a two-stage reset synchroniser in the pclk domain, so that the pclk half of the bridge sees the core in reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_regbank.u_bridge_reset_sync.srst_n", "u_regbank.u_bridge_reset_sync.stage1"]
+reason = "presetn is asserted asynchronously and released through a two-stage reset synchroniser in the clk domain, which resets the clk half of the bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regbank.u_bridge_pclk.req_addr", "u_regbank.u_bridge_pclk.req_wdata", "u_regbank.u_bridge_pclk.req_write"]
+to = ["u_regbank.u_bridge_clk.cmd_addr", "u_regbank.u_bridge_clk.cmd_wdata", "u_regbank.u_bridge_clk.cmd_write"]
+reason = "held data: the pclk half loads the request word before it raises req and keeps it until the acknowledge returns; the clk half loads it only once its request synchroniser is set"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regbank.u_bridge_clk.ack_rdata", "u_regbank.u_bridge_clk.ack_err"]
+to = ["u_regbank.u_bridge_pclk.result_data", "u_regbank.u_bridge_pclk.result_err"]
+reason = "held data: the clk half sets the read data and error before it raises ack and keeps them until req falls; the pclk half loads them only in its request state once its acknowledge synchroniser is set"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regbank.u_reg_file.irq"]
+to = ["apb_irq"]
+reason = "the interrupt is a level that stays set until a register write clears it, and the host samples it asynchronously (interface specification, interrupt status and enable); the SDC bounds its path to the host's 5 ns plus one clk period"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regbank.u_bridge_pclk.prdata"]
+to = ["scan_out"]
+reason = "the last register of the pclk scan chain drives scan_out[112]: the port carries scan data only in shift mode, where the tester drives clk and pclk from one source (shift mode SDC), and nothing in functional mode"
+
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
