@@ -7,6 +7,21 @@ read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# The one-site blockages at the ends of the top's register array rows have
+# served placement; they are taken out so that fill closes the rows there,
+# since an open site cuts the n-well between an array row and its taps
+# (sign-off lvs on run 25: 10 n-wells reach no tap). The wider blockages of
+# the channels between partitions stay.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set removed 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [[$blockage getBBox] getDX] <= $site_width} {
+    odb::dbBlockage_destroy $blockage
+    incr removed
+  }
+}
+puts "placement blockages of one site taken out before fill: $removed"
+
 # fill; the fillers carry no metal above the rails, so the routed wires
 # stay clean
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
@@ -15,8 +30,8 @@ check_placement -verbose
 check_supplies
 
 # every site of every row is taken once the cells cover the rows' area,
-# less the parts of rows under placement blockages, where no filler goes
-# (the sites kept free at the ends of the top's register array rows)
+# less the parts of rows under the remaining placement blockages, where no
+# filler goes
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
