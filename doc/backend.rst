@@ -293,10 +293,13 @@ Flat timing
 
 Sign-off times the top against the partition's Liberty view. That view leaves
 out the paths inside the partition and cannot show whether the port budgets
-of the two levels fit together. The flat run reads the top's ``6_final.v`` and
-the partition's ``6_final.v``, whose ``ldpc_part`` module links under each of
-``u_part0`` to ``u_part5``, and reads the partition's SPEF under each
-instance with ``read_spef -path``. Only the top's SDC is read, because the
+of the two levels fit together. The flat run reads the netlists that each
+level's sign-off run exported (``build/signoff/LEVEL/layout/final.v``), of
+which the partition's ``ldpc_part`` module links under each of ``u_part0`` to
+``u_part5``, and for each corner the SPEF that sign-off extracted at that
+corner (``build/signoff/LEVEL/parasitics/SS.spef``, ``TT.spef``,
+``FF.spef``), the partition's under each instance with ``read_spef -path``.
+Both levels' sign-off runs therefore come first. Only the top's SDC is read, because the
 flat design is clocked from the top's ports. The 10% derate on the SRAMs'
 typical view, which the partition's SDC carries, is set by the script. Each
 mode (``func``, ``shift``) and corner (SS, TT, FF) is timed in an ``sta``
@@ -333,7 +336,8 @@ delay is zero. ``--ideal-clocks`` leaves the clocks ideal, as the flow does
 before the tree is built. The summary then says ``without parasitics
 (--no-spef)`` or ``with ideal clocks (--ideal-clocks)``.
 ``--top-netlist``, ``--part-netlist``, ``--top-spef`` and ``--part-spef``
-replace the default files under ``build/flow``.
+replace the default files under ``build/signoff``; in a SPEF path,
+``{corner}`` stands for ``SS``, ``TT`` or ``FF``.
 
 IR sum
 ~~~~~~

@@ -3,6 +3,11 @@
 
     python3 scripts/flat_timing.py --out DIR [--strict] [--no-spef] [--corners ss,tt,ff] [--modes func,shift]
 
+By default it reads what sign-off exported and extracted for each level:
+build/signoff/LEVEL/layout/final.v and build/signoff/LEVEL/parasitics/CORNER.spef,
+so that each corner is timed with its own extraction. A SPEF path may hold
+{corner}, which is replaced by SS, TT or FF.
+
 Each mode and corner is an sta session of scripts/flat_timing.tcl. Exits 1
 when a session cannot read, link, annotate or report, and, with --strict,
 on any setup or hold violation.
@@ -17,7 +22,12 @@ from concurrent.futures import ThreadPoolExecutor
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 SCRIPT = os.path.join(ROOT, "scripts", "flat_timing.tcl")
+SIGNOFF = os.path.join(ROOT, "build", "signoff")
 BUILD = os.path.join(ROOT, "build", "flow")
+
+
+def spef(path, corner):
+    return path.replace("{corner}", corner.upper())
 
 
 def session(args, mode, corner):
@@ -25,7 +35,8 @@ def session(args, mode, corner):
     log = os.path.join(args.out, f"{name}.log")
     env = dict(os.environ, CORNER=corner, MODE=mode, REPORT=os.path.join(args.out, f"{name}.rpt"),
                LIB_DIR=args.lib_dir, TOP_NETLIST=args.top_netlist, PART_NETLIST=args.part_netlist,
-               TOP_SPEF="" if args.no_spef else args.top_spef, PART_SPEF="" if args.no_spef else args.part_spef,
+               TOP_SPEF="" if args.no_spef else spef(args.top_spef, corner),
+               PART_SPEF="" if args.no_spef else spef(args.part_spef, corner),
                PATH_COUNT=str(args.paths), IDEAL_CLOCKS="1" if args.ideal_clocks else "0")
     with open(log, "w") as handle:
         try:
@@ -62,10 +73,10 @@ def describe(entry, unit="ps"):
 def main():
     parser = argparse.ArgumentParser(description="Flat timing of bicm_top across the partition boundary.")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--top-netlist", default=os.path.join(BUILD, "bicm_top", "6_final.v"))
-    parser.add_argument("--part-netlist", default=os.path.join(BUILD, "ldpc_part", "6_final.v"))
-    parser.add_argument("--top-spef", default=os.path.join(BUILD, "bicm_top", "6_final.spef"))
-    parser.add_argument("--part-spef", default=os.path.join(BUILD, "ldpc_part", "6_final.spef"))
+    parser.add_argument("--top-netlist", default=os.path.join(SIGNOFF, "bicm_top", "layout", "final.v"))
+    parser.add_argument("--part-netlist", default=os.path.join(SIGNOFF, "ldpc_part", "layout", "final.v"))
+    parser.add_argument("--top-spef", default=os.path.join(SIGNOFF, "bicm_top", "parasitics", "{corner}.spef"))
+    parser.add_argument("--part-spef", default=os.path.join(SIGNOFF, "ldpc_part", "parasitics", "{corner}.spef"))
     parser.add_argument("--lib-dir", default=os.path.join(BUILD, "lib"))
     parser.add_argument("--no-spef", action="store_true", help="time without parasitics, for netlists before routing")
     parser.add_argument("--ideal-clocks", action="store_true", help="leave the clocks ideal, for netlists before the tree")
@@ -79,12 +90,14 @@ def main():
     for key in ("out", "top_netlist", "part_netlist", "top_spef", "part_spef", "lib_dir"):
         setattr(args, key, os.path.abspath(getattr(args, key)))
     os.makedirs(args.out, exist_ok=True)
-    corners = args.corners.split(",")
     modes = args.modes.split(",")
     if not os.environ.get("FLOW_HOME"):
         print("flat timing: FLOW_HOME is not set")
         return 1
-    needed = [args.top_netlist, args.part_netlist] + ([] if args.no_spef else [args.top_spef, args.part_spef])
+    corners = args.corners.split(",")
+    needed = [args.top_netlist, args.part_netlist]
+    if not args.no_spef:
+        needed += sorted({spef(path, corner) for path in (args.top_spef, args.part_spef) for corner in corners})
     absent = [path for path in needed if not os.path.exists(path)]
     if absent:
         print(f"flat timing FAIL: {', '.join(absent)} missing")
