@@ -174,7 +174,9 @@ covers it. The last column states what has run so far.
        released
      - ``flow/eco_slack.tcl``, on every stage from placement on: 366.7 ps
        through the stop term's all-clean input on the placed partition. It
-       fails (-102.2 ps) with a 420 ps clock. The B0 change scripts are not
+       fails (-102.2 ps) with a 420 ps clock. On the routed levels of run 27:
+       the top's limit event 227.7 ps, its four status strobe nets 171.8 ps,
+       the partition's stop term 175.9 ps. The B0 change scripts are not
        written yet, so their routed trial on the A0 database has not run.
    * - DR17
      - A short core reset between two ``pclk`` edges is missed by a flag

@@ -150,3 +150,12 @@ routing's.
      - 0
      - 1 (metal spacing on M2, one SRAM clock pin)
      - 225.6 x 227.6 um, 10,022 um²
+   * - `27 <27-top-make-signoff.rst>`_
+     - ``bicm_top``
+     - GDS under ``make signoff``; partition sign-off OPEN; top sign-off killed for memory before routing and drc ended
+     - -542.2 ps (extracted, flow report)
+     - -476.3 ns
+     - -92.8 ps
+     - 0
+     - 0 after 7 iterations
+     - 1,407.7 x 302.1 um, 12,661 um²

@@ -20,20 +20,18 @@ flow's `6_final.png` reduced to 1000 pixels) reduced again with ImageMagick
 
 ## Status
 
-The design is **not signed off**. Both levels now have a routed database
-and GDS. The top of commit 27d99f5 went through every stage on the views of
-run 23's routed partition (run 25): its shifter stage and side banks are
-placed as register arrays, so the top now places at +10.3 ps, and its
-detailed route ended with no violation. Its timing is far from closed once
-the tree is built: -772.5 ps after global route and -573.6 ps after
-extraction, on long partition legs driven by single buffers, with 304.5 ps
-of clock skew. Its full `signoff run` was not made. A run of its layout checks without
-drc passed grid and placement, and its other checks had not finished at
-this landing. The partition was run again from
-synthesis with buffered outputs, a narrower SRAM clock rule and placement on
-eight threads (run 26): one router marker is left, electrical passes, and
-setup is -29.1 ps extracted. Open items are listed in `signoff/pending`, and
-the run records are in `runs/`.
+The design is **not signed off**. Both levels are routed and streamed to
+GDS under `make signoff` (run 27, commit 2cfeba0; the top reads run 26's
+routed partition). The partition's full `signoff run` on it says SIGNOFF
+OPEN: 26 checks pass, and routing (one marker) and slack (-29.1 ps) are on
+the pending list. The top's full run on run 27 was killed by the
+out-of-memory killer before its routing and drc checks ended: 21 checks had
+passed, and slack, clocks and electrical were open on their pending rows.
+The last full top run that ended is run 25's: FAIL, with 21 checks passed.
+The top's timing is far from closed: -542.2 ps setup at SS, with long legs
+into the partitions left with one driver, and a clock tree of 1,034 ps
+insertion and 238 ps skew. Open items are listed in
+`signoff/pending`, and the run records are in `runs/`.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
@@ -44,28 +42,28 @@ the run records are in `runs/`.
 | frame cycles against the model's figure | model 74,560 | 81,776 (miss) | 309c8c5, bench `workload` |
 | `ldpc_part` setup at SS, placed (ideal clock) | goal -45 ps | +9.9 ps | 0d3ebb3, run 26 (run 23 the same) |
 | `ldpc_part` setup at SS, clock tree / global route | 0 ps | -41.9 ps / -21.8 ps (miss; run 23 -22.1 / -23.4 ps) | 0d3ebb3, run 26 |
-| `bicm_top` setup at SS, placed (ideal clock) | goal -45 ps | +10.3 ps, hold -0.9 ps (run 24: -157.5 ps) | 27d99f5, run 25 |
-| `bicm_top` setup at SS after the tree / global route / extracted | 0 ps | -186.7 ps functional after the tree; -772.5 ps setup and -54.1 ps hold after global route; -573.6 ps setup and -105.9 ps hold extracted, flow report (misses) | 27d99f5, run 25 |
+| `bicm_top` setup at SS, placed (ideal clock) | goal -45 ps | +11.7 ps, hold -0.5 ps (run 25: +10.3 ps; run 24: -157.5 ps) | 2cfeba0, run 27 |
+| `bicm_top` setup at SS after global route / extracted | 0 ps | -825.5 ps setup and -44.6 ps hold after global route; -542.2 ps setup and -92.8 ps hold extracted, flow report; sign-off: -542.2 ps setup at SS, 4,449 of 33,177 endpoints, hold -472.8 ps at SS (misses; run 25: -573.6 ps) | 2cfeba0, run 27 |
 | `ldpc_part` clock insertion, skew at SS | 550 ps, 30 ps | 382.8 ps, 64.9 ps routed (skew miss) | a1187a2, run 23 |
-| `bicm_top` clock insertion, skew at SS | 550 ps, 30 ps | 989.0 ps, 304.5 ps (misses; 1% to 99% 688.9 to 839.1 ps) | 27d99f5, run 25 |
+| `bicm_top` clock insertion, skew at SS | 550 ps, 30 ps | 1,034.4 ps, 238.2 ps routed (misses; 1% to 99% 813.8 to 988.5 ps, mean 875.1 ps) | 2cfeba0, run 27 |
 | SRAM clock lead at FF (DR9) | 45 ps | -14.6 to +63.6 ps after the tree (miss for 11 of 13); hold met at every SRAM input | a1187a2, run 23 |
 | hold cells after the tree | | 216 (run 17: 2,620, run 14: 6,428) | a1187a2, run 23 |
 | `ldpc_part` detailed route | no violation | 1 after 64 iterations, a metal spacing on M2 at one SRAM clock pin (miss); 22,082 after iteration 0, 2,536 after 1, 56 after 3 (run 23: 6 rect-only markers on M5) | 0d3ebb3, run 26 |
 | `ldpc_part` cells after synthesis | 69,000 (46,000 planned) | 44,651 logic cells, 48,672 in all | a1187a2, run 23, `signoff` size |
 | `bicm_top` cells after synthesis | 54,000 (36,000 planned) | 51,185 logic cells, 55,461 in all, partitions left out | a1187a2, `signoff --only size` on run 24's synthesis |
-| partition utilization | 53% | 51.0% placed, 53.2% routed; `scripts/check_floorplan.py` PASS on the placed partition (placement stages on 8 threads) | 0d3ebb3, run 26 |
-| SLVT share | 32% | 4.5% (partition, routed) | a1187a2, run 23 |
-| spare cells per level | 2%, 40 um | partition 2.55% at placement, worst cell 30.9 um from a spare (run 23); top 3.75%, worst cell 29.6 um, routed | a1187a2 run 23 and 27d99f5 run 25, `scripts/check_spares.py` PASS |
-| scan chains | 1,000 flops | partition 862 to 863 (16 chains, all 16 shift in `tests/scan/run.py` on run 23's routed netlist); top 16 `clk` chains of 949 to 950 and one `pclk` chain of 122, which with the six partitions' 96 chains all 113 shift on run 25's routed netlists | a1187a2 run 23, 27d99f5 run 25 |
-| B0 change sites, setup slack at SS | 100 ps | 182.0 ps at the partition's stop term (routed); 414.3 ps at the top's limit event (placed, run 15), status strobe not timed (miss) | a1187a2 run 23 and af39884 run 15, `flow/eco_slack.tcl` |
+| partition utilization | 53% | 53.2% routed; `scripts/check_floorplan.py` PASS on both routed levels (top 76.8%) | run 26 database, run 27 own checks (`scripts/signoff.sh --own`) |
+| SLVT share | 32% | partition 4.2%, top 6.2% (routed) | run 27 own checks |
+| spare cells per level | 2%, 40 um | partition 2.25% of 57,756 cells, worst cell 31.0 um from a spare; top 3.62% of 75,338, worst 29.5 um; `scripts/check_spares.py` PASS | run 27 own checks |
+| scan chains | 1,000 flops | partition 16 chains of 862 to 863; top 16 `clk` chains of up to 950 and one `pclk` chain of 122; all 16 partition chains and all 113 chains of the routed top with six routed partitions shift in `tests/scan/run.py` | run 27 own checks |
+| B0 change sites, setup slack at SS | 100 ps | top limit event 227.7 ps, status strobe (4 nets) 171.8 ps; partition stop term 175.9 ps (routed, flow SPEF); the B0 change scripts are not written (miss, DR16) | run 27 own checks, `flow/eco_slack.tcl` |
 | line and branch coverage | 90% | top 99.2% and 98.5%; partition 99.8% and 99.6% | 47da528 CI run (top) and 0d3ebb3 run 26 sign-off (partition) |
-| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 47da528 (RTL of a1187a2), CI run of this landing |
+| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 2cfeba0 (RTL of a1187a2), run 27 top sign-off |
 | mutants, partition | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 17 of 20, with the `check_rows` run (run 23 sign-off: 25 of 30 without it) | 0d3ebb3, run 26 sign-off |
-| `ldpc_part` full `signoff run` | SIGNOFF PASS | FAIL: 24 checks pass, among them rtl (every item proved), equiv, gatesim (every run, both netlists, all starts), drc (0), lvs, mutants (26 of 30, 17 of 20), coverage (99.8% and 99.6%), clocks, crossings, power and ir; electrical failed only on its pending row, removed since; routing (one marker) and slack (-29.1 ps) open | 0d3ebb3, run 26, `signoff run signoff/ldpc_part.toml -j 7 --record` |
-| `ldpc_part` setup, hold with extracted parasitics | 0 ps | -29.1 ps setup at SS, 161 of 29,369 endpoints (miss; run 23 -17.1 ps); hold met in every mode and corner | 0d3ebb3, run 26, `signoff` slack |
-| `ldpc_part` power, static IR drop | 1% a rail | 75.9 mW; 0.37% | 0d3ebb3, run 26, `signoff` power and ir |
-| `bicm_top` routing, GDS, full `signoff run` | | detailed route 0 violations after 8 iterations (45 min); GDS streamed; full sign-off not run; `signoff run --only` of the layout checks without drc: grid and placement PASS, the rest (routing, lvs, parasitics, slack, electrical, clocks, power, ir) not finished at this landing | 27d99f5, run 25 |
-| flat timing, IR sum of both levels | 3% a rail | not run | |
+| `ldpc_part` full `signoff run` | SIGNOFF PASS | OPEN: 26 checks pass, among them rtl (1 of 43,144 points on random runs), equiv, gatesim, drc (0), lvs, electrical, mutants (26 of 30, 17 of 20), coverage (99.8% and 99.6%), clocks, crossings, power and ir; routing (one marker) and slack (-29.1 ps) open on their pending rows | run 26 database (0d3ebb3), run 27 sign-off at 5143644, `signoff run signoff/ldpc_part.toml -j 5` |
+| `ldpc_part` setup, hold with extracted parasitics | 0 ps | -29.1 ps setup at SS, 161 of 29,369 endpoints (miss; run 23 -17.1 ps); hold +1.2 ps, met in every mode and corner | run 26 database, run 27 sign-off |
+| `ldpc_part` power, static IR drop | 1% a rail | 75.9 mW; 0.37% | run 26 database, run 27 sign-off |
+| `bicm_top` routing, GDS, full `signoff run` | SIGNOFF PASS | detailed route 0 violations after 7 iterations; GDS streamed. The full run was killed by the kernel's out-of-memory killer after 80 minutes, with its routing and drc checks unfinished, while flat timing ran beside it. By then 21 checks had passed (among them bench, coverage, mutants 29 of 30 and 18 of 20, rtl, equiv, gatesim, crossings, lvs, grid, parasitics, corners, macros, sdc, constrained, exceptions, placement), slack (-542.2 ps setup, -472.8 ps hold at SS), clocks (leaf slew 224.6 ps against 60 ps, port skew 62.2 ps against 44.4 ps) and electrical (884 pins over 320 ps at SS) were open on their pending rows, and ir had read 0.58% without the partitions' power, since the partition's report was absent then. A run of power, ir, routing, drc, levels and goals had not finished at this landing. Run 25 in full: FAIL, 21 passed; routing PASS, drc 10 markers, ir 2.48% | 2cfeba0, run 27; 853275c, run 25 |
+| flat timing, IR sum of both levels | 0 ps; 3% a rail | flat: setup -1,313.0 ps at SS in func, -1,396.7 ps in shift; hold -95.8 ps at SS in func, -745.0 ps in shift; clk insertion 1,034.4 ps and skew 423.3 ps over both levels (misses); IR sum PASS on run 25 with run 23's partition: VDD 2.85%, VSS 2.75% (top 2.48% and 2.41% over its own 2%, miss); not made on run 27, whose top run lost its power figures (see the `bicm_top` row) | run 27 own checks (flat); `scripts/ir_sum.py` on run 25's top and run 23's partition reports (IR sum) |
 
 ## RTL freeze
 
@@ -102,7 +100,7 @@ It runs the model checks, the four-state check, `signoff run --only
 lock,design,bench,goals,coverage,mutants` on the top and `--only
 lock,design,bench,mutants` on the partition, the flow through global
 placement of `ldpc_part` with the floorplan check, and `signoff run --early`
-on both levels. It took 22 minutes on 15 cores in a local run on a clean checkout of commit 47da528, with an empty HOME (7 steps passed; the partition's mutants are open on their pending row).
+on both levels. A local run on a clean checkout of commit 5143644, with an empty HOME, passed its 7 steps while the run 27 flow held 8 of the 15 cores.
 
 Other commands:
 
