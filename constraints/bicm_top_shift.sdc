@@ -64,3 +64,10 @@ set_input_delay {*}$core -max 400 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$apb -max 5000 [get_ports presetn]
 set_input_delay {*}$apb -min 0 [get_ports presetn]
+
+# presetn also reaches the clk reset synchroniser (u_bridge_reset_sync),
+# whose first stage samples it asynchronously, as in functional mode: the
+# tester holds it steady through shift, and with its input delay counted from
+# pclk its hold check against the clk registers read -745 ps at SS in run 27.
+# It keeps its setup check and its hold check into the pclk registers.
+set_false_path -hold -from [get_ports presetn] -to [get_clocks clk]
