@@ -211,11 +211,14 @@ module reg_file (
 
   // cycles since the last hand-off, the same as the difference of two
   // readings of a free-running count but without a 32-bit subtractor
+  // count is srst_n, high whenever the counter counts: a constant 1 there
+  // reached the enable of the first segment's clock gate, which then passed
+  // no clock edge in timing, so the flow left that segment untimed
   reg_counter u_since_handoff (
     .clk     (clk),
     .srst_n  (srst_n),
     .restart (ev_handoff),
-    .count   (1'b1),
+    .count   (srst_n),
     .value   (since_handoff)
   );
 
