@@ -95,7 +95,8 @@ that the tree builder does not put them on a macro tree balanced against
 nothing. Each SRAM then gets a branch of its own:
 
 * a ``BUFx12`` at the edge of the core nearest to the clock pin, which drives
-  the pin over a net of double width and spacing on M4 to M6;
+  the pin over a net of double spacing on M4 to M6, at the default width, since
+  ASAP7 forbids wires of an even multiple of the minimum width;
 * a feed from a net of the free-running part of the tree, never from behind a
   clock gate, with a ``BUFx12`` repeater every 70 um.
 

@@ -273,11 +273,12 @@ if {[dict size $srams]} {
   set taps [candidate_taps [[$block findBTerm clk] getNet]]
   puts "[llength $taps] ungated clock nets can feed an SRAM branch"
 
-  # Double width on M4 halves the resistance of the run along the pin
-  # channel to a pin at its far end. On M5 it left jogs that the router could
-  # not make rectangular (run 23, six markers on one branch), so M5 and M6
-  # keep the default width with double spacing.
-  create_ndr -name sram_clock -width {M4 *2} -spacing {M4:M6 *2}
+  # Double spacing only: ASAP7 forbids wires of an even multiple of the
+  # minimum width, and double width left short M4 and M5 pieces of 48 nm
+  # (M4.W.3, M5.W.3) and bent M5 ends at the vias (M5.AUX.3) on these
+  # branches, which the top's sign-off found in every partition copy (run 25,
+  # 10 markers in its sampled windows) and the partition's sample missed.
+  create_ndr -name sram_clock -spacing {M4:M6 *2}
 
   set branches {}
   set index 0

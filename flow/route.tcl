@@ -19,6 +19,22 @@ set_dont_use_cells
 set_padding
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
+# Slew and capacitance repair with test_mode free: repair_design leaves a net
+# alone while case analysis holds it constant, so test_mode reached the six
+# partitions from its port with one driver and a slew of 4.0 ns after global
+# route (run 27). The flow reads the functional SDC, which holds it at 0;
+# sign-off holds it by case analysis in each mode.
+proc repair_design_free {args} {
+  set test_mode [get_ports -quiet test_mode]
+  if {[llength $test_mode]} {
+    unset_case_analysis $test_mode
+  }
+  repair_design {*}$args
+  if {[llength $test_mode]} {
+    set_case_analysis 0 $test_mode
+  }
+}
+
 # ASAP7 has no antenna rules and no diode cell, so the check passes on every
 # net; it stays here so that a kit with rules fails at this step
 proc check_antenna_rules {} {
@@ -53,13 +69,18 @@ if {$step eq "global"} {
   # estimates: run 21 left 125 pins over the 320 ps slew limit after
   # extraction with no margin
   estimate_parasitics -global_routing
-  repair_design -slew_margin 20 -cap_margin 10
+  repair_design_free -slew_margin 20 -cap_margin 10
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/6_2_congestion_repair.rpt
 
+  # The setup repair keeps the slew repair's buffers: in run 27 it took out
+  # 363 of the 2,383 that the slew repair had put on the top's legs into the
+  # partitions, and its worst slack went from -476.9 to -808.8 ps. A second
+  # slew repair then catches what its resizing left over the limits.
   estimate_parasitics -global_routing
-  repair_setup -setup_margin 0 -repair_tns 20 -max_passes 5
+  repair_setup -setup_margin 0 -repair_tns 20 -max_passes 5 -skip_buffer_removal
+  repair_design_free -slew_margin 20 -cap_margin 10
   repair_timing -hold -hold_margin 10
   global_route -start_incremental
   detailed_placement
