@@ -36,11 +36,19 @@ set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
 # scan
-set scan_inputs [get_ports {scan_en scan_in[*]}]
+# The pclk chain's pair, scan_in[112] and scan_out[112], counts from pclk:
+# from clk's mean arrival, about 0.7 ns later than pclk's, its output hold into
+# scan_out[112] read -505 ps at SS in run 27.
+set scan_inputs [lsearch -all -inline -not -exact [get_ports {scan_en scan_in[*]}] [get_ports {scan_in[112]}]]
+set scan_outputs [lsearch -all -inline -not -exact [get_ports {scan_out[*]}] [get_ports {scan_out[112]}]]
 set_input_delay {*}$core -max 5000 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
-set_output_delay {*}$core -max 5000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 5000 $scan_outputs
+set_output_delay {*}$core -min 0 $scan_outputs
+set_input_delay {*}$apb -max 5000 [get_ports {scan_in[112]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[112]}]
+set_output_delay {*}$apb -max 5000 [get_ports {scan_out[112]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[112]}]
 
 # functional ports keep their functional budgets
 set stream_inputs [get_ports {in_valid in_llr[*] in_first in_chan[*] in_size in_rate[*] in_mod[*] out_ready}]

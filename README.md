@@ -77,6 +77,7 @@ named its reason in its commit message:
 | 4b70ae9 | an empty sequencer head takes no part in the hazard check; assertions wait for the first reset | sign-off gatesim of run 14: one partition out of lockstep from a random start (seed 2), assertions at 0 ns (seed 3) |
 | 1573e21 | load command register in front of the posterior SRAMs | run 17, load paths into the SRAM write data at -148.1 ps after the tree |
 | 8786630 | one command register copy per posterior macro, loaded only while its half decodes | run 21, `u_post_mem/cmd_own` through a 120-load tree to `u_post4` at -98.5 ps (extracted) |
+| 763949f | the hand-off cycle counter counts on `srst_n` in place of a constant 1 | run 27, the constant reached the enable of a clock gate, which then passed no clock edge in timing (CTS-0179, 23 delay buffers ahead of the gate); sign-off hold -472.8 ps at SS into `u_since_handoff/segment[0][0]/SI` |
 
 The bench passes on each of them with the figures in the table above.
 Coverage and the mutant bars were met on 07f3641 (26 of 30 and 17 of 20 at
