@@ -221,11 +221,70 @@ together, ``scripts/ir_sum.py`` gives:
    VSS       0.343%     2.405%   2.748%    19.20  698 mV
    ir sum PASS: every rail within 3% of the supply
 
+Top sign-off in full
+--------------------
+
+The top's full run was made again on the same databases, beside the flow
+runs of run 28 and other scratch runs but with no flat timing, with the
+partition's report of this run in place (worktree of 5143644 with the pending list of
+0d91849):
+
+.. code-block:: text
+
+   signoff run signoff/bicm_top.toml --out build/signoff/bicm_top -j 10 --record
+
+It took 7,456 s and said **SIGNOFF OPEN**, with 23 checks passed; open:
+ir, drc, slack, clocks, electrical and levels, each on its pending row.
+Its figures are the rows of ``bicm_top`` in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  lock, design, bench, coverage, size, structure, equiv, placement,
+         gatesim, rtl, mutants, lvs, grid, macros, crossings (11 of 11),
+         parasitics, corners, power (480.6 mW), exceptions, constrained,
+         sdc, routing (5 of 5), goals
+   OPEN  electrical  slew over 320 ps: 884 pins at SS, worst
+                     u_part0/test_mode 2.406 ns
+   OPEN  slack       setup -0.54223 ns at SS (u_shift/in_data[82] to
+                     u_part0/sh_in_data[82]), 4,449 of 33,177 endpoints;
+                     hold -0.47279 ns at SS into
+                     u_since_handoff/segment[0][0]/SI; shift hold
+                     -0.74498 ns at SS from presetn, output hold
+                     -0.50514 ns at SS into scan_out[112]
+   OPEN  drc         rule/M4.W.3: 2 at (1287.77, 297.18) and (1287.57, 297.18)
+   OPEN  clocks      port skew 62.2 ps at SS (61 of 110 port registers
+                     over 44.4 ps); leaf slew 224.64 ps at TT at
+                     u_input/u_port/beat_chan[1] (261 of 15,308 pins)
+   OPEN  ir          drop/VDD 2.4789 %, drop/VSS 2.4054 % at u_part4
+   OPEN  levels      ldpc_part's report says OPEN
+
+With both reports of this run, ``scripts/ir_sum.py`` gives VDD 0.367% +
+2.479% = 2.845% and VSS 0.340% + 2.405% = 2.746%, within the 3% of the sum.
+
+The two M4.W.3 markers, and the ten of run 25 (M4.W.3, M5.W.3 and
+M5.AUX.3), are all shapes of the partition's own SRAM clock branches, found
+by placing the partition's GDS at each instance and comparing the shapes
+around each marker. The rule of those branches gave M4 double width (48 nm,
+an even multiple of the 24 nm minimum, which ASAP7 forbids), which leaves
+short pieces between vias that the deck's width probe flags. Run on the
+partition's M4 to M6 layers in full, the deck finds six such pieces in run
+26's partition, in every copy, while the partition's own sign-off sampled
+106 of its 529 windows and found none. Commit 9b04149 keeps the default
+width with double spacing.
+
+The shift mode's two hold misses come from the constraints. presetn's
+input delay counts from pclk and its path into the clk reset synchroniser
+was timed for hold as a synchronous path (ca5aa2b makes it false for hold,
+as in func), and scan_out[112], which the last register of the pclk chain
+drives, was timed from clk's mean arrival (c1008a1 times that pair from
+pclk).
+
 What comes next
 ---------------
 
-None of these was tried in this run. Each needs a change to a script that
-both levels read, so the partition runs again with it:
+None of these was tried in this run; run 28 takes up the first two, the delay buffers of the third and the fourth. Each
+needs a change to a script that both levels read, so the partition runs
+again with it:
 
 * a slew repair after the global-route stage's setup repair, and a setup
   repair that keeps the repeaters of the legs;

@@ -22,16 +22,16 @@ flow's `6_final.png` reduced to 1000 pixels) reduced again with ImageMagick
 
 The design is **not signed off**. Both levels are routed and streamed to
 GDS under `make signoff` (run 27, commit 2cfeba0; the top reads run 26's
-routed partition). The partition's full `signoff run` on it says SIGNOFF
-OPEN: 26 checks pass, and routing (one marker) and slack (-29.1 ps) are on
-the pending list. The top's full run on run 27 was killed by the
-out-of-memory killer before its routing and drc checks ended: 21 checks had
-passed, and slack, clocks and electrical were open on their pending rows.
-The last full top run that ended is run 25's: FAIL, with 21 checks passed.
-The top's timing is far from closed: -542.2 ps setup at SS, with long legs
-into the partitions left with one driver, and a clock tree of 1,034 ps
-insertion and 238 ps skew. Open items are listed in
-`signoff/pending`, and the run records are in `runs/`.
+routed partition). The full `signoff run` on them says SIGNOFF OPEN at both
+levels: the partition passes 26 checks, with routing (one marker) and slack
+(-29.1 ps) on the pending list, and the top passes 23, with ir (2.48%),
+drc (two markers from the partition's SRAM clock rule), slack, clocks,
+electrical and levels on the pending list. The top's timing is far from
+closed: -542.2 ps setup at SS, with long legs into the partitions left with
+one driver, and a clock tree of 1,034 ps insertion and 238 ps skew. Run 28
+(commits 9b04149 and 763949f) changes the global-route repair, the SRAM
+clock rule and one clock gate's enable, and is in progress. Open items are
+listed in `signoff/pending`, and the run records are in `runs/`.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
@@ -59,11 +59,11 @@ insertion and 238 ps skew. Open items are listed in
 | line and branch coverage | 90% | top 99.2% and 98.5%; partition 99.8% and 99.6% | 47da528 CI run (top) and 0d3ebb3 run 26 sign-off (partition) |
 | mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 2cfeba0 (RTL of a1187a2), run 27 top sign-off |
 | mutants, partition | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 17 of 20, with the `check_rows` run (run 23 sign-off: 25 of 30 without it) | 0d3ebb3, run 26 sign-off |
-| `ldpc_part` full `signoff run` | SIGNOFF PASS | OPEN: 26 checks pass, among them rtl (1 of 43,144 points on random runs), equiv, gatesim, drc (0), lvs, electrical, mutants (26 of 30, 17 of 20), coverage (99.8% and 99.6%), clocks, crossings, power and ir; routing (one marker) and slack (-29.1 ps) open on their pending rows | run 26 database (0d3ebb3), run 27 sign-off at 5143644, `signoff run signoff/ldpc_part.toml -j 5` |
+| `ldpc_part` full `signoff run` | SIGNOFF PASS | OPEN: 26 checks pass, among them rtl (1 of 43,144 points on random runs), equiv, gatesim, drc (0 markers in its sample of 106 of 529 windows; the deck on the whole of M4 to M6 finds 6 M4.W.3 shapes, pending row `part_drc_sample`), lvs, electrical, mutants (26 of 30, 17 of 20), coverage (99.8% and 99.6%), clocks, crossings, power and ir; routing (one marker) and slack (-29.1 ps) open on their pending rows | run 26 database (0d3ebb3), run 27 sign-off at 5143644, `signoff run signoff/ldpc_part.toml -j 5` |
 | `ldpc_part` setup, hold with extracted parasitics | 0 ps | -29.1 ps setup at SS, 161 of 29,369 endpoints (miss; run 23 -17.1 ps); hold +1.2 ps, met in every mode and corner | run 26 database, run 27 sign-off |
 | `ldpc_part` power, static IR drop | 1% a rail | 75.9 mW; 0.37% | run 26 database, run 27 sign-off |
-| `bicm_top` routing, GDS, full `signoff run` | SIGNOFF PASS | detailed route 0 violations after 7 iterations; GDS streamed. The full run was killed by the kernel's out-of-memory killer after 80 minutes, with its routing and drc checks unfinished, while flat timing ran beside it. By then 21 checks had passed (among them bench, coverage, mutants 29 of 30 and 18 of 20, rtl, equiv, gatesim, crossings, lvs, grid, parasitics, corners, macros, sdc, constrained, exceptions, placement), slack (-542.2 ps setup, -472.8 ps hold at SS), clocks (leaf slew 224.6 ps against 60 ps, port skew 62.2 ps against 44.4 ps) and electrical (884 pins over 320 ps at SS) were open on their pending rows, and ir had read 0.58% without the partitions' power, since the partition's report was absent then. A run of power, ir, routing, drc, levels and goals had not finished at this landing. Run 25 in full: FAIL, 21 passed; routing PASS, drc 10 markers, ir 2.48% | 2cfeba0, run 27; 853275c, run 25 |
-| flat timing, IR sum of both levels | 0 ps; 3% a rail | flat: setup -1,313.0 ps at SS in func, -1,396.7 ps in shift; hold -95.8 ps at SS in func, -745.0 ps in shift; clk insertion 1,034.4 ps and skew 423.3 ps over both levels (misses); IR sum PASS on run 25 with run 23's partition: VDD 2.85%, VSS 2.75% (top 2.48% and 2.41% over its own 2%, miss); not made on run 27, whose top run lost its power figures (see the `bicm_top` row) | run 27 own checks (flat); `scripts/ir_sum.py` on run 25's top and run 23's partition reports (IR sum) |
+| `bicm_top` routing, GDS, full `signoff run` | SIGNOFF PASS | detailed route 0 violations after 7 iterations; GDS streamed. Full run: SIGNOFF OPEN, 23 checks pass (among them bench, coverage, mutants 29 of 30 and 18 of 20, rtl, equiv, gatesim, crossings 11 of 11, lvs, routing, grid, parasitics, corners, macros, power 480.6 mW, sdc, constrained, exceptions, placement, goals); open: slack (-542.2 ps setup, -472.8 ps hold at SS; shift hold -745.0 ps and output hold -505.1 ps), clocks (leaf slew 224.6 ps against 60 ps, port skew 62.2 ps against 44.4 ps), electrical (884 pins over 320 ps at SS), ir (2.48% and 2.41% against 2%), drc (2 M4.W.3 markers from the partition's SRAM clock rule) and levels | 2cfeba0, run 27 databases; sign-off at 5143644, `signoff run signoff/bicm_top.toml -j 10 --record` |
+| flat timing, IR sum of both levels | 0 ps; 3% a rail | flat: setup -1,313.0 ps at SS in func, -1,396.7 ps in shift; hold -95.8 ps at SS in func, -745.0 ps in shift; clk insertion 1,034.4 ps and skew 423.3 ps over both levels (misses); IR sum PASS: VDD 0.367% + 2.479% = 2.845%, VSS 0.340% + 2.405% = 2.746% (the top's own 2.48% and 2.41% over its 2%, miss) | run 27 own checks (flat); `scripts/ir_sum.py` on run 27's two sign-off reports (IR sum) |
 
 ## RTL freeze
 
