@@ -136,7 +136,11 @@ $(BUILD)/ldpc_part/$(PART_VIEW)_ss.lib $(BUILD)/ldpc_part/$(PART_VIEW)_ff.lib: $
 endif
 
 # back end: clock tree, global and detailed route, fill and extraction, GDS
-$(B)/6_1_cts.inputs: flow/cts.tcl flow/scan_order.tcl flow/trunk.tcl flow/scan_enable.tcl $(COMMON) $(SDC) $(B)/5_place.odb $(BLOCK_VIEWS) FORCE
+# the top's own trunk and tap moves are inputs of the top's tree only
+ifeq ($(LEVEL),bicm_top)
+CTS_LEVEL := flow/trunk.tcl flow/retap.tcl
+endif
+$(B)/6_1_cts.inputs: flow/cts.tcl flow/scan_order.tcl $(CTS_LEVEL) flow/scan_enable.tcl $(COMMON) $(SDC) $(B)/5_place.odb $(BLOCK_VIEWS) FORCE
 	$(stamp)
 $(B)/6_1_cts.odb: $(B)/6_1_cts.inputs
 	$(call run,$(OPENROAD) flow/cts.tcl,6_1_cts)

@@ -182,6 +182,19 @@ pin arrives with the latest, and at the head of the register chain until the
 top registers' mean arrival is the pins' arrival plus the partition's
 insertion from its SS view (``max_clock_tree_path``).
 
+On this thin band the stock tree hangs some leaf clusters on far branches:
+in run 27 the shifter stage's register arrays at x = 735 um were fed from a
+branch at x = 1,079 um and arrived at 1,033 ps at SS against a mean of 797 ps.
+After the balance, ``flow/retap.tcl`` moves such subtrees. It takes the
+registers' mean arrival at SS and FF as the target, picks the largest
+subtrees more than 30 ps off it at either corner, and feeds each from the
+nearby free-running net whose arrival puts it nearest the target, with a
+``BUFx12`` repeater every 100 um. It moves only buffers on free-running
+nets, so a gated branch moves whole with the buffer that feeds its gate, and
+it runs up to six rounds. On run 27's placement it brought the spread at SS
+from 299.9 ps to 83.6 ps and at FF from 234.8 ps to 73.5 ps, with 124 buffers
+moved and 60 repeaters added.
+
 The clock plan's 550 ps of insertion does not hold at the top. The outer
 partition pins lie about 650 um from the clock port, which the chains cover
 in about 415 ps at SS, and the partition's own registers sit another 390 ps
