@@ -27,10 +27,11 @@ levels: the partition passes 26 checks, with routing (one marker) and slack
 (-29.1 ps) on the pending list, and the top passes 23, with ir (2.48%),
 drc (two markers from the partition's SRAM clock rule), slack, clocks,
 electrical and levels on the pending list. The top's timing is far from
-closed: -542.2 ps setup at SS, with long legs into the partitions left with
-one driver, and a clock tree of 1,034 ps insertion and 238 ps skew. Run 28
-(commits 9b04149 and 763949f) changes the global-route repair, the SRAM
-clock rule and one clock gate's enable, and is in progress. Open items are
+closed: -542.2 ps setup at SS in run 27's sign-off. Run 28 (9b04149, with
+the RTL change 763949f) keeps the global-route stage's leg buffers and reads
+-335.5 ps in the flow's extracted report, not yet signed off; its worst legs
+launch from registers whose clock comes about 250 ps after the mean, which
+`flow/retap.tcl` (dbce260) addresses for the next run. Open items are
 listed in `signoff/pending`, and the run records are in `runs/`.
 
 | Target | Limit | Measured | Commit, run |
@@ -42,10 +43,10 @@ listed in `signoff/pending`, and the run records are in `runs/`.
 | frame cycles against the model's figure | model 74,560 | 81,776 (miss) | 309c8c5, bench `workload` |
 | `ldpc_part` setup at SS, placed (ideal clock) | goal -45 ps | +9.9 ps | 0d3ebb3, run 26 (run 23 the same) |
 | `ldpc_part` setup at SS, clock tree / global route | 0 ps | -41.9 ps / -21.8 ps (miss; run 23 -22.1 / -23.4 ps) | 0d3ebb3, run 26 |
-| `bicm_top` setup at SS, placed (ideal clock) | goal -45 ps | +11.7 ps, hold -0.5 ps (run 25: +10.3 ps; run 24: -157.5 ps) | 2cfeba0, run 27 |
-| `bicm_top` setup at SS after global route / extracted | 0 ps | -825.5 ps setup and -44.6 ps hold after global route; -542.2 ps setup and -92.8 ps hold extracted, flow report; sign-off: -542.2 ps setup at SS, 4,449 of 33,177 endpoints, hold -472.8 ps at SS (misses; run 25: -573.6 ps) | 2cfeba0, run 27 |
+| `bicm_top` setup at SS, placed (ideal clock) | goal -45 ps | +12.8 ps, hold +0.2 ps (run 27: +11.7 ps; run 25: +10.3 ps) | 9b04149, run 28 |
+| `bicm_top` setup at SS after global route / extracted | 0 ps | run 28: -338.1 ps setup and -62.5 ps hold after global route, -335.5 ps setup (-664.4 ns in all) and -74.4 ps hold extracted in the flow's report, not yet signed off; run 27: -825.5 / -44.6 ps after global route, sign-off -542.2 ps setup at SS (4,449 of 33,177 endpoints) and -472.8 ps hold (misses) | 9b04149, run 28 (top on run 26's partition); 2cfeba0, run 27 |
 | `ldpc_part` clock insertion, skew at SS | 550 ps, 30 ps | 382.8 ps, 64.9 ps routed (skew miss) | a1187a2, run 23 |
-| `bicm_top` clock insertion, skew at SS | 550 ps, 30 ps | 1,034.4 ps, 238.2 ps routed (misses; 1% to 99% 813.8 to 988.5 ps, mean 875.1 ps) | 2cfeba0, run 27 |
+| `bicm_top` clock insertion, skew at SS | 550 ps, 30 ps | run 28 routed: 1,017.1 ps, 256.6 ps (1% to 99% 772.7 to 966.7 ps, mean 841.3 ps); run 27: 1,034.4 ps, 238.2 ps (misses). `flow/retap.tcl` (dbce260, in no routed run yet) took the spread after the tree on run 27's placement from 299.9 to 83.6 ps at SS | 9b04149, run 28; 2cfeba0, run 27 |
 | SRAM clock lead at FF (DR9) | 45 ps | -14.6 to +63.6 ps after the tree (miss for 11 of 13); hold met at every SRAM input | a1187a2, run 23 |
 | hold cells after the tree | | 216 (run 17: 2,620, run 14: 6,428) | a1187a2, run 23 |
 | `ldpc_part` detailed route | no violation | 1 after 64 iterations, a metal spacing on M2 at one SRAM clock pin (miss); 22,082 after iteration 0, 2,536 after 1, 56 after 3 (run 23: 6 rect-only markers on M5) | 0d3ebb3, run 26 |
