@@ -123,3 +123,46 @@ slack grew from -476.3 to -664.4 ns although the worst slack improved by
 .. image:: images/28-top-route.png
 
 .. image:: images/28-top-route-band.png
+
+The partition at 9b04149
+------------------------
+
+Beside the top, the partition ran again from its tree with the scripts of
+9b04149 (``make LEVEL=ldpc_part THREADS=6 gds views`` in a build folder that
+held run 26's partition): the SRAM clock rule with double spacing at the
+default width, and the global-route stage's new repair order. Its first
+detailed route was killed by the out-of-memory killer at 21.6 GB while
+other jobs ran; the second ran alone among the large jobs. The detailed
+router peaks at about 28 GB on this block (26.1 GB in run 26).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 26
+     - Run 28
+   * - SRAM clock lead at FF after the tree
+     - -14.6 to +60.1 ps
+     - the same (the placement estimate does not see the rule's width)
+   * - setup / hold after global route
+     - -21.8 / -3.6 ps
+     - -33.4 / +8.1 ps
+   * - global-route repair
+     - 
+     - 37 slew misses, 87 buffers; setup -59.4 to -33.1 ps, no buffer
+       removed; hold 484 endpoints, -40.9 ps to +8.2 ps
+   * - detailed route
+     - 1 marker after 64 iterations, 9,367 s
+     - 1 marker after 64 iterations (14,563, 1,718, 1,016, 27, 8, then 1
+       from the 58th on), 10,170 s
+   * - final stage, flow report (extracted)
+     - -29.1 ps setup, +1.2 ps hold
+     - -29.7 ps setup (-1.07 ns in all), +2.8 ps hold
+   * - clock latency at SS, routed (registers)
+     - 324.6 to 390.2 ps, skew 65.6 ps
+     - 323.7 to 390.4 ps, skew 66.7 ps
+
+The marker left is the same metal spacing on M2 at the clock pin of
+``u_post3/u_macro`` (net ``sram_clock_8``), so the double width of the old
+rule was not its cause. The top of run 28 does not read this partition: it
+reads run 26's, as said above.
