@@ -132,7 +132,7 @@ Beside the top, the partition ran again from its tree with the scripts of
 held run 26's partition): the SRAM clock rule with double spacing at the
 default width, and the global-route stage's new repair order. Its first
 detailed route was killed by the out-of-memory killer at 21.6 GB while
-other jobs ran; the second ran alone among the large jobs. The detailed
+other jobs ran; the second ran beside the top's global and detailed route. The detailed
 router peaks at about 28 GB on this block (26.1 GB in run 26).
 
 .. list-table::
