@@ -28,7 +28,10 @@ if {$level eq "ldpc_part"} {
 } else {
   # upper mesh over the whole die; the V6 and V8 cuts are spread to the
   # deck's spacing, which pdngen's default arrays break
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+  # M7 at the partitions' 5.4 um pin pitch: sign-off draws each partition
+  # pin's current at the pin's middle, and at 10.8 um the M6 pin's run to
+  # the nearest strap held most of the top's drop
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
   add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
