@@ -124,6 +124,35 @@ slack grew from -476.3 to -664.4 ns although the worst slack improved by
 
 .. image:: images/28-top-route-band.png
 
+Sign-off's timing checks on the top
+-----------------------------------
+
+``signoff run signoff/bicm_top.toml --only slack,clocks,electrical -j 2``
+(no sign-off, since it is a partial run) on this top, with the SDCs of
+c1008a1:
+
+.. code-block:: text
+
+   OPEN  slack       setup/func/SS -0.33555 ns, cmd_addr[4] to
+                     u_tables/_12114_/ENA, 5,146 of 33,178 endpoints,
+                     661.4 ns in all (run 27: -0.54223 ns, 4,449, 474.9 ns)
+                     setup/func/TT -0.13278 ns, setup/func/FF -0.018056 ns
+                     hold/func/SS -0.064098 ns (in_llr[15] into
+                     u_input/u_port/beat_llr[15], 21 endpoints);
+                     hold/func/FF -0.074449 ns (380 endpoints)
+                     output_setup/func/SS -0.084675 ns into in_ready
+                     hold/shift/SS -0.75722 ns, u_bridge_pclk/req into
+                     u_bridge_clk/u_req_sync/stage1
+   OPEN  electrical  slew/func/SS 505 pins over 320 ps (run 27: 884),
+                     worst wire39135/A 0.7124 ns and in_ready 0.7017 ns
+
+The hold miss into ``u_since_handoff`` and the two shift misses of run 27
+(presetn, ``scan_out[112]``) are gone. ``test_mode`` is no longer among the
+slew misses (8 lines in run 27's SS report, none here). The shift mode's
+worst hold is now the bridge's request into its clk synchroniser, which the
+shift SDC times as a synchronous path between clk and pclk. The clocks
+check had not ended when this record was written.
+
 The partition at 9b04149
 ------------------------
 
