@@ -64,6 +64,7 @@ listed in `signoff/pending`, and the run records are in `runs/`.
 | `ldpc_part` setup, hold with extracted parasitics | 0 ps | -29.1 ps setup at SS, 161 of 29,369 endpoints (miss; run 23 -17.1 ps); hold +1.2 ps, met in every mode and corner | run 26 database, run 27 sign-off |
 | `ldpc_part` power, static IR drop | 1% a rail | 75.9 mW; 0.37% | run 26 database, run 27 sign-off |
 | `bicm_top` routing, GDS, full `signoff run` | SIGNOFF PASS | detailed route 0 violations after 7 iterations; GDS streamed. Full run: SIGNOFF OPEN, 23 checks pass (among them bench, coverage, mutants 29 of 30 and 18 of 20, rtl, equiv, gatesim, crossings 11 of 11, lvs, routing, grid, parasitics, corners, macros, power 480.6 mW, sdc, constrained, exceptions, placement, goals); open: slack (-542.2 ps setup, -472.8 ps hold at SS; shift hold -745.0 ps and output hold -505.1 ps), clocks (leaf slew 224.6 ps against 60 ps, port skew 62.2 ps against 44.4 ps), electrical (884 pins over 320 ps at SS), ir (2.48% and 2.41% against 2%), drc (2 M4.W.3 markers from the partition's SRAM clock rule) and levels | 2cfeba0, run 27 databases; sign-off at 5143644, `signoff run signoff/bicm_top.toml -j 10 --record` |
+| `bicm_top` static IR drop | 2% a rail | run 27: VDD 2.48%, VSS 2.41% (miss); with M7 straps at 5.4 um rebuilt on run 27's routed top: 1.77% and 1.83% (`signoff --only ir,power`; the unchanged rebuild gives run 27's figures exactly), not yet in a routed run | f67446e, trial on run 27's database |
 | flat timing, IR sum of both levels | 0 ps; 3% a rail | flat: setup -1,313.0 ps at SS in func, -1,396.7 ps in shift; hold -95.8 ps at SS in func, -745.0 ps in shift; clk insertion 1,034.4 ps and skew 423.3 ps over both levels (misses); IR sum PASS: VDD 0.367% + 2.479% = 2.845%, VSS 0.340% + 2.405% = 2.746% (the top's own 2.48% and 2.41% over its 2%, miss) | run 27 own checks (flat); `scripts/ir_sum.py` on run 27's two sign-off reports (IR sum) |
 
 ## RTL freeze
