@@ -150,8 +150,20 @@ The hold miss into ``u_since_handoff`` and the two shift misses of run 27
 (presetn, ``scan_out[112]``) are gone. ``test_mode`` is no longer among the
 slew misses (8 lines in run 27's SS report, none here). The shift mode's
 worst hold is now the bridge's request into its clk synchroniser, which the
-shift SDC times as a synchronous path between clk and pclk. The clocks
-check had not ended when this record was written.
+shift SDC times as a synchronous path between clk and pclk.
+
+.. code-block:: text
+
+   OPEN  clocks      port_skew/func/SS/clk 0.15935 ns (at most 0.044444),
+                     u_input/u_port/beat_llr[25] at 1.001 ns, mean 0.8414;
+                     47 of 111 port registers over (run 27: 62.2 ps)
+                     slew/func/TT 249.71 ps (at most 60) at
+                     u_regbank/u_bridge_reset_sync/srst_n; 173 of 15,308
+                     pins over (run 27: 224.64 ps, 261 pins)
+
+The port registers spread further than in run 27, with the input port's
+registers up to 160 ps after the mean: the late leaf clusters that the
+retap addresses.
 
 The partition at 9b04149
 ------------------------
@@ -195,3 +207,10 @@ The marker left is the same metal spacing on M2 at the clock pin of
 ``u_post3/u_macro`` (net ``sram_clock_8``), so the double width of the old
 rule was not its cause. The top of run 28 does not read this partition: it
 reads run 26's, as said above.
+
+``signoff run signoff/ldpc_part.toml -j 8`` on this partition (with the
+pending list of 5d0e83b): **SIGNOFF OPEN**, 26 checks passed; open: routing
+(the M2 marker) and slack (setup -32.5 ps at SS, ``srst_n`` to
+``u_sched_stream/_1262_/ENA``, 169 of 29,369 endpoints). drc passed on its
+sample of 106 of 529 windows, as in run 26; hold, electrical, clocks, power
+and ir passed.
