@@ -118,7 +118,13 @@ proc repair_hold_at_loads {margin} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
   }
-  set_dont_use {HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+  # The partition's input port registers drew two HB4 cells each onto their
+  # setup paths, so the partition repairs with the two smallest. At the top
+  # those alone ran over two hours without finishing a pass (run 29).
+  global level
+  if {$level eq "ldpc_part"} {
+    set_dont_use {HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+  }
   repair_timing -hold -hold_margin $margin
 
   set moved 0

@@ -32,7 +32,7 @@ if {$level eq "bicm_top"} {
 # so the top's tree has no rule.
 set tree_options {}
 if {$level eq "bicm_top"} {
-  lappend tree_options -apply_ndr none
+  lappend tree_options -apply_ndr none -clk_nets [join $trunk_clk_nets " "]
 }
 clock_tree_synthesis {*}$tree_options \
   -root_buf BUFx16f_ASAP7_75t_L \
@@ -44,12 +44,12 @@ puts "clock tree built in [expr {[clock seconds] - $tree_start}] s"
 set_propagated_clock [all_clocks]
 if {$level eq "bicm_top"} {
   trunk_build
+  source flow/leaf_split.tcl
+  spine_balance
   set view [open $part_dir/${part_view}_ss.lib]
   regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view] -> part_insertion
   close $view
   trunk_balance $part_insertion
-  source flow/leaf_split.tcl
-  source flow/retap.tcl
   trunk_feed_north
 }
 detailed_placement

@@ -62,7 +62,14 @@ if {$step eq "global"} {
   }
 
   # global route; it stops with an error while any overflow is left
-  global_route -congestion_iterations 50 -congestion_report_file $out/6_2_congestion.rpt -verbose
+  # Layer assignment by resistance at the top: the legs into the far
+  # partitions, about 600 um, lost 340 ps of setup between the placement and
+  # the global-route estimates in run 29.
+  set layer_options {}
+  if {$level eq "bicm_top"} {
+    set layer_options {-resistance_aware -critical_nets_percentage 10}
+  }
+  global_route -congestion_iterations 50 -congestion_report_file $out/6_2_congestion.rpt -verbose {*}$layer_options
 
   # repair against the routed estimates
   # the margins cover the detailed route's detours over the global route's

@@ -70,6 +70,245 @@ foreach inst [$trunk_block getInsts] {
   }
 }
 
+# The top's registers hang on a spine along the band: a binary tree of
+# equal branches from the band's centre, so that every tap sees the same
+# wire and the same number of buffers, with a repeater every spine_span um.
+# The stock tree, given the whole band at once, chained up to seven buffers
+# on each branch and reached the registers through 25 stages (run 29); its
+# arrivals moved by up to 280 ps between the placement and the global-route
+# estimates. The tree builder then works on each tap's nets alone, over at
+# most a tap's width of the band.
+set spine_span 90.0
+set spine_levels 4
+set spine_taps {}
+set core [$trunk_block getCoreArea]
+set spine_y [expr {([$core yMin] + $trunk_band_top) / 2}]
+
+proc spine_run {source x0 y0 x1 y1 name} {
+  global trunk_dbu spine_span
+  set length [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $trunk_dbu}]
+  set count [expr {max(1, int(ceil($length / $spine_span)))}]
+  for {set step 1} {$step <= $count} {incr step} {
+    set x [expr {$x0 + ($x1 - $x0) * double($step) / $count}]
+    set y [expr {$y0 + ($y1 - $y0) * double($step) / $count}]
+    set source [trunk_buffer ${name}_$step $source $x $y]
+  }
+  return $source
+}
+
+# Each tap has a net for its registers and one for its clock gates. A gate
+# adds 78 to 145 ps down to its registers (run 32's first tree), so the
+# gates need a tree of their own that reaches them earlier than the
+# registers' leaves.
+proc spine_node {source x width level name} {
+  global spine_levels spine_y spine_taps
+  if {$level == $spine_levels} {
+    set registers [trunk_buffer ${name}_r $source $x $spine_y]
+    set gates [trunk_buffer ${name}_g $source $x [expr {$spine_y + 270}]]
+    lappend spine_taps [list $x $registers $gates]
+    return
+  }
+  foreach side {0 1} {
+    set child [expr {$x + ($side ? 1 : -1) * $width / 4.0}]
+    set net [spine_run $source $x $spine_y $child $spine_y ${name}$side]
+    spine_node $net $child [expr {$width / 2.0}] [expr {$level + 1}] ${name}$side
+  }
+}
+
+set registers [trunk_buffer trunk_registers_1 $trunk_root $trunk_port_x [expr {$trunk_port_y + 0.27 * $trunk_dbu}]]
+$registers rename clk_registers
+set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+set spine_root [spine_run $registers $trunk_port_x $trunk_port_y $centre $spine_y trunk_spine_r]
+spine_node $spine_root $centre [expr {[$core xMax] - [$core xMin]}] 0 trunk_spine_
+set spine_taps [lsort -real -index 0 $spine_taps]
+
+# every register and gate left on the port's net goes to the tap nearest
+# in x
+set moved 0
+foreach iterm [$trunk_root getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || [string match trunk_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set best ""
+  foreach tap $spine_taps {
+    if {$best eq "" || abs([lindex $tap 0] - $x) < abs([lindex $best 0] - $x)} {
+      set best $tap
+    }
+  }
+  $iterm disconnect
+  $iterm connect [lindex $best [expr {[string match ICG* [[$inst getMaster] getName]] ? 2 : 1}]]
+  incr moved
+}
+
+# the tree builder works below each tap and each clock gate, and on pclk
+set trunk_clk_nets {}
+foreach tap $spine_taps {
+  foreach net [lrange $tap 1 2] {
+    if {[llength [$net getITerms]] > 1} {
+      lappend trunk_clk_nets [$net getName]
+    }
+  }
+}
+set gated 0
+foreach inst [$trunk_block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend trunk_clk_nets [$net getName]
+      incr gated
+    }
+  }
+}
+lappend trunk_clk_nets [[[$trunk_block findBTerm pclk] getNet] getName]
+puts "trunk: spine of [llength $spine_taps] taps at y [expr {double($spine_y) / $trunk_dbu}] um, $moved sinks moved to them, $gated gated nets"
+
+# Balance: each tap's ungated registers and each gate's registers come level
+# with the latest of them at SS, by buffers ahead of the tap's register net
+# or of the gate's clock pin. The step of a pad is measured in each round,
+# since a pad ahead of a tap drives the tap's whole tree.
+set spine_pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set spine_pads 0
+
+proc spine_registers {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        continue
+      }
+      if {[[$inst getMaster] isSequential]} {
+        lappend found [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# gates below a tap's gate net, through buffers and pads
+proc spine_gates {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend found $inst
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc spine_mean {pins} {
+  if {![llength $pins]} {
+    return ""
+  }
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [trunk_arrival $pin ss]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# one pad ahead of an input pin
+proc spine_pad {iterm location} {
+  global trunk_block spine_pad_master
+  set name spine_pad_[incr ::spine_pads]
+  set pad [odb::dbInst_create $trunk_block $spine_pad_master $name]
+  set feed [odb::dbNet_create $trunk_block ${name}_net]
+  $feed setSigType CLOCK
+  set source [$iterm getNet]
+  $iterm disconnect
+  [$pad findITerm A] connect $source
+  [$pad findITerm Y] connect $feed
+  $iterm connect $feed
+  $pad setLocation {*}$location
+  $pad setPlacementStatus PLACED
+}
+
+proc spine_balance {} {
+  global spine_taps trunk_block
+  set steps {}
+  set counts {}
+  for {set round 0} {$round < 5} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set means {}
+    foreach tap $spine_taps {
+      set buffer [[lindex $tap 1] getName]
+      set inst [$trunk_block findInst [regsub {_net$} $buffer {}]]
+      set mean [spine_mean [spine_registers [lindex $tap 1]]]
+      if {$mean ne ""} {
+        dict set means $inst $mean
+      }
+      foreach gate [spine_gates [lindex $tap 2]] {
+        set mean [spine_mean [spine_registers [[$gate findITerm GCLK] getNet]]]
+        if {$mean ne ""} {
+          dict set means $gate $mean
+        }
+      }
+    }
+    # the target leaves out the latest 2% of the units, gates with trees
+    # deeper than the rest
+    if {$round == 0} {
+      set sorted [lsort -real [dict values $means]]
+      set target [lindex $sorted [expr {int(0.98 * ([llength $sorted] - 1))}]]
+    } else {
+      dict for {inst mean} $means {
+        if {[dict exists $counts $inst] && [dict get $counts $inst] > 0} {
+          dict set steps $inst [expr {max(5.0, ($mean - [dict get $previous $inst]) / [dict get $counts $inst])}]
+        }
+      }
+    }
+    set previous $means
+    set counts {}
+    set padded 0
+    set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
+    dict for {inst mean} $means {
+      set step [expr {[dict exists $steps $inst] ? [dict get $steps $inst] :
+        ([string match ICG* [[$inst getMaster] getName]] ? 20.0 : 25.0)}]
+      set pads [expr {int(round(($target - $mean) / $step))}]
+      set input [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+      for {set i 0} {$i < $pads} {incr i} {
+        spine_pad $input [$inst getLocation]
+      }
+      dict set counts $inst [expr {max(0, $pads)}]
+      incr padded [expr {max(0, $pads)}]
+    }
+    puts [format "spine round %d: %d units, target %.1f ps, means %.1f to %.1f, %d pads added" $round \
+      [dict size $means] $target [tcl::mathfunc::min {*}[dict values $means]] \
+      [tcl::mathfunc::max {*}[dict values $means]] $padded]
+    if {!$padded} {
+      break
+    }
+  }
+}
+
 # After the tree, each partition clock pin gets a chain of its own from the
 # port, up to just below the partition row and then along it, a buffer every
 # trunk_span um, so that its arrival is set by the length of the chain alone.
@@ -107,23 +346,6 @@ proc trunk_build {} {
     dict set trunk_chains $name [dict create first $first buffers $count length $length]
   }
 
-  set registers [odb::dbNet_create $trunk_block clk_registers]
-  $registers setSigType CLOCK
-  foreach iterm [$trunk_root getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && ![string match trunk_* [$inst getName]]} {
-      $iterm disconnect
-      $iterm connect $registers
-    }
-  }
-  set first_net [trunk_buffer trunk_registers_1 $trunk_root $trunk_port_x [expr {$trunk_port_y + 0.27 * $trunk_dbu}]]
-  foreach iterm [$first_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      $iterm disconnect
-      $iterm connect $registers
-    }
-  }
-  odb::dbNet_destroy $first_net
   dict set trunk_chains registers [dict create first [$trunk_block findInst trunk_registers_1] buffers 1 length 0.0]
   puts "trunk: [dict size $trunk_pins] partition chains"
 }
