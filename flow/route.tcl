@@ -86,7 +86,18 @@ if {$step eq "global"} {
   read_constraints
   source flow/scan_enable.tcl
   set_propagated_clock [all_clocks]
-  repair_design_free -slew_margin 20 -cap_margin 10
+
+  # Repeaters at most 150 um apart at the top. The slew repair alone left the
+  # legs into the far partitions on single drivers of up to 118 fF (run 32's
+  # tree), and the setup repair did not rebuffer them. On that tree with
+  # placement estimates this pitch took the worst leg from -150.9 to -28.8 ps
+  # and TNS from -10.4 to -7.7 ns for 1,822 buffers; an 80 um pitch put
+  # 8,957 buffers on the BCH's spread logic as well and lost 150 ps there.
+  set wire_options {}
+  if {$level eq "bicm_top"} {
+    set wire_options {-max_wire_length 150}
+  }
+  repair_design_free -slew_margin 20 -cap_margin 10 {*}$wire_options
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/6_2_congestion_repair.rpt
@@ -97,7 +108,7 @@ if {$step eq "global"} {
   # slew repair then catches what its resizing left over the limits.
   estimate_parasitics -global_routing
   repair_setup -setup_margin 0 -repair_tns 20 -max_passes 5 -skip_buffer_removal
-  repair_design_free -slew_margin 20 -cap_margin 10
+  repair_design_free -slew_margin 20 -cap_margin 10 {*}$wire_options
   repair_hold_at_loads 10
   global_route -start_incremental
   detailed_placement
