@@ -268,29 +268,63 @@ buffers. The same depth puts a clock gate's clock up to 175 ps at SS ahead of
 the registers that drive its enable, which that enable path loses.
 
 At the top the six partition clock pins leave the tree builder
-(``flow/trunk.tcl``), which builds the stock tree for the top's registers and
-clock gates alone. Each partition pin then gets a chain of its own from the
+(``flow/trunk.tcl``). Each partition pin gets a chain of its own from the
 clock port, a ``BUFx16f`` every 80 um up to just below the partition row and
-along it. The tree's root buffer goes behind a delay chain at the port.
-Buffers are added at the head of the shorter chains until every partition
-pin arrives with the latest, and at the head of the register chain until the
-top registers' mean arrival is the pins' arrival plus the partition's
-insertion from its SS view (``max_clock_tree_path``).
+along it. Buffers are added at the head of the shorter chains until every
+partition pin arrives with the latest, and at the head of the register chain
+until the top registers' mean arrival is the pins' arrival plus the
+partition's insertion from its SS view (``max_clock_tree_path``).
 
-On this thin band the stock tree hangs some leaf clusters on far branches:
-in run 27 the shifter stage's register arrays at x = 735 um were fed from a
-branch at x = 1,079 um and arrived at 1,033 ps at SS against a mean of 797 ps.
-After the balance, ``flow/retap.tcl`` moves such subtrees. It takes the
-registers' mean arrival at SS and FF as the target, picks the largest
-subtrees more than 30 ps off it at either corner, and feeds each from the
-nearby free-running net whose arrival puts it nearest the target, with a
-``BUFx12`` repeater every 100 um. It moves only buffers on free-running
-nets, so a gated branch moves whole with the buffer that feeds its gate, and
-it runs up to six rounds. On run 27's placement it brought the spread at SS
-from 299.9 ps to 83.6 ps and at FF from 234.8 ps to 73.5 ps, with 124 buffers
-moved and 60 repeaters added.
+The top's registers and clock gates hang on a spine along the band. From a
+``BUFx16f`` at the port the spine rises to the band's centre line and splits
+there into a binary tree of four levels whose branches halve at each level
+(352, 176, 88 and 44 um), with a ``BUFx16f`` at most every 90 um. Every one
+of its 16 taps, 88 um apart, therefore sees the same wire and the same eight
+buffers. Each tap drives two nets, one for the registers and one for the
+clock gates within 44 um of it in x, and the tree builder works on each of
+those nets and on each gate's output net alone (``clock_tree_synthesis
+-clk_nets``). A gate adds 78 to 145 ps from its clock pin to its registers,
+so the gates need the earlier tree of their own.
 
-Ahead of the retap, ``flow/leaf_split.tcl`` rebuilds the clock nets whose
+The taps differ in load, from 12 registers at the band's ends to 1,504 at
+its centre, and so do the trees below them. The balance treats each tap's
+register net and each gate as a unit, measures the mean arrival of its
+registers at SS, and adds ``BUFx4`` pads ahead of the tap's register buffer
+or the gate's clock pin until the unit comes level with the target, the
+98th percentile of the units' means. The pad's step is measured in each
+round, since a pad ahead of a tap drives the tap's whole tree. The clock
+nets that span more than 50 um are split first (``flow/leaf_split.tcl``,
+below), so that the balance includes the added stage.
+
+.. list-table:: Top register clock arrival after the tree at SS, placement estimates
+   :header-rows: 1
+
+   * - Tree
+     - Mean
+     - 1% to 99%
+     - Spread, 1% to 99%
+     - FF spread, 1% to 99%
+   * - stock tree with retap (run 29)
+     - 795.1 ps
+     - 
+     - 83.2 ps
+     - 59.6 ps
+   * - spine (run 32)
+     - 797.4 ps
+     - 778.0 to 826.4 ps
+     - 48.4 ps
+     - 28.5 ps
+
+The registers beyond the 99th percentile are those of one gate whose own
+tree is five stages deep (926 to 960 ps) and the repeater channel's spare
+flops. The stock tree, given the whole band at once, reached the registers
+through up to 25 stages, with chains of seven buffers on its upper branches,
+and its arrivals moved by up to 280 ps between the placement and the
+global-route estimates (run 29, ``u_shift/in_data[710]``: 839 to 1,065 ps at
+SS). Its moves of whole subtrees to other nets (``flow/retap.tcl``, up to 300
+um of new wire each) are no longer needed and are gone.
+
+Ahead of the balance, ``flow/leaf_split.tcl`` rebuilds the clock nets whose
 loads include registers or gates and which span more than 50 um from their
 driver. The stock tree gathers stragglers into clusters of a few registers
 spread over up to 290 um, and in run 28 all 193 register clock pins over the
@@ -298,23 +332,25 @@ spread over up to 290 um, and in run 28 all 193 register clock pins over the
 gets a ``BUFx4`` (a ``BUFx8`` from ten loads) at its centre, fed from the
 old driver. On run 28's tree, with placement parasitics, the worst register
 clock slew at SS went from 199.4 ps to 42.4 ps with 442 buffers on 147 nets.
-The retap then balances the added stage with the rest.
+Below the spine it splits 56 nets with 185 buffers.
 
 The repeater channel's spare flops leave the tree builder with the
 partition pins. As sinks up to 228 um north of the band they stretched the
 stock tree over the channel and raised the registers' mean arrival before
-the balance from 661 to 932 ps at SS (run 29). After the retap they hang on
+the balance from 661 to 932 ps at SS (run 29). After the balance they hang on
 a chain of ``BUFx4`` up the channel, one every 60 um, from the leaf of the
 band register nearest the channel's mouth, and arrive 62 to 223 ps after
 the registers' mean.
 
 The clock plan's 550 ps of insertion does not hold at the top. The outer
 partition pins lie about 650 um from the clock port, which the chains cover
-in about 415 ps at SS, and the partition's own registers sit another 390 ps
-behind the pin. The stock tree alone puts the top's registers at a mean of
-667 ps, since the band is 1.4 mm long. Building the tree below each gated
-net instead (``clock_tree_synthesis -clk_nets``) left the gated branches
-unbalanced, with 566 ps of skew.
+in about 415 ps at SS, and the partition's own registers sit another 375 ps
+behind the pin, so the top's registers are balanced to a mean of about 780
+to 800 ps. The spine itself takes about 520 ps to a tap, whose tree below
+takes another 70 to 130 ps, which leaves room to spare for the pads. With the
+SDC's 5% derates for early and late delays, two registers on taps that part
+at the spine's root differ by about 70 ps more in a setup or hold check than
+their arrivals show, since the common part of their clock paths ends there.
 
 Routing
 -------
@@ -324,18 +360,26 @@ top, clock nets on M4 and above. Global routing keeps 90% of M3, M5 and M7,
 80% of M4 and M6 and 75% of M2. The vertical layers keep more because the SRAM
 read data leaves the macro row downward and crowds them along the row's south
 edge, where the platform's uniform 25% left 38 overflows. ``global_route``
-stops with an error while any overflow is left. Design rules and timing are
+stops with an error while any overflow is left. At the top it assigns
+layers by resistance (``-resistance_aware``, with the worst 10% of nets by
+slack first), which took M6 from 28.6 to 38.7% of its capacity and M7 from
+0.9 to 7.9% in run 34. Design rules and timing are
 then repaired against the routed parasitics, with the same limits as after the
 tree and no setup margin, and the changed nets are routed again incrementally.
 The SDC is read again once the routed estimates are in, because the port
 budgets count from the register nearest the mean clock arrival, chosen as
 the SDC is read; read before them it took a register 5.7 ps early at SS.
-Hold is repaired here to its 10 ps margin, with the same two delay cells
-moved onto their loads. On run 29's placed partition this took global route
+At the top the slew repair also puts a repeater at least every 150 um
+(``-max_wire_length``). The slew limit alone left legs of about 700 um into
+the far partitions on one ``BUFx8``, and the setup repair did not rebuffer
+them. Hold is repaired here to its 10 ps margin, in the partition with the
+same two delay cells moved onto their loads. On run 29's placed partition this took global route
 from -21.8 to -1.5 ps of setup at SS (TNS -835.4 to -2.6 ps) with 3,292
 ``HB2`` in place of 2,892 ``HB4``. At the top, with 3,735 hold endpoints and
 a worst of -120.3 ps, the repair with the small cells ran single-threaded
-for over two hours in run 29 without finishing its first pass.
+for over two hours in run 29 without finishing its first pass, so the top
+repairs with ``HB1`` to ``HB4``. On the spine of run 34 it met 1,444
+endpoints from -25.7 ps.
 
 The kit has no antenna rules and no diode cell, so ``check_antennas`` finds
 nothing. The check is kept so that the stage stops when a technology with

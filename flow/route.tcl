@@ -88,7 +88,7 @@ if {$step eq "global"} {
   set_propagated_clock [all_clocks]
 
   # Repeaters at most 150 um apart at the top. The slew repair alone left the
-  # legs into the far partitions on single drivers of up to 118 fF (run 32's
+  # legs into the far partitions on single drivers of up to 118 fF (run 34's
   # tree), and the setup repair did not rebuffer them. On that tree with
   # placement estimates this pitch took the worst leg from -150.9 to -28.8 ps
   # and TNS from -10.4 to -7.7 ns for 1,822 buffers; an 80 um pitch put

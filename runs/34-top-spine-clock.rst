@@ -1,0 +1,124 @@
+Top clock on a spine, with layer assignment by resistance and a repeater pitch
+=============================================================================
+
+Runs 34 and 35 build the top's clock tree anew on run 29's placement and
+read run 31's routed partition views (``make -o`` on the partition's LEF and
+Liberty). Both start from the same tree.
+
+Diagnosis
+---------
+
+Run 29's hold repair at global route met 3,735 endpoints from -120.3 ps and
+had not finished its first pass after two hours. After the tree the same
+database had no hold miss at SS and 42 at FF. The misses came with the
+global-route estimates: on a probe of run 29's tree, the arrival at
+``u_shift/in_data[710]`` went from 839 ps (placement estimates) to 1,065 ps
+(global route), while the register that launches into it moved from 725 to
+788 ps. Its clock passed 25 buffers. The stock tree, given the whole 1.4 mm
+band at once, chained seven ``BUFx12`` on each upper branch, and one net of
+the retap (``clknet_5_14_0_clk_regs``) took 284 um of routed wire, which the
+placement estimate put at about half. Across the band the arrivals moved by
+up to 280 ps between the two estimates, far more than any repair can follow.
+
+.. code-block:: text
+
+   global_routing estimate, run 29's tree, capture clock of u_shift/in_data[710]
+     3   51.8   55.3   38.2  854.1 ^ clkbuf_5_14_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
+     1   20.7   42.5  142.7  996.8 ^ retap_145_1/Y (BUFx12_ASAP7_75t_L)
+    15    9.7   26.5   66.0 1062.8 ^ clkbuf_leaf_134_clk_regs/Y (BUFx8_ASAP7_75t_L)
+
+Spine
+-----
+
+The register tree is replaced by a spine of equal branches along the band
+with 16 taps, a register net and a gate net at each, the tree builder below
+each of those nets, and pads that balance each tap and each gate
+(``flow/trunk.tcl``, described in the backend chapter). The first version
+gave all sinks of a tap one net. Its gated registers arrived 78 to 145 ps
+after their gate's clock pin, 100 ps or more after the free-running
+registers of the same tap, and the taps themselves spread from 522 to 657
+ps before their pads. A fixed pad step of 15 ps also overshot, since a
+``BUFx4`` pad ahead of a tap adds about 25 ps. With a gate net of its own at
+each tap and the step measured in each round, the tree is:
+
+.. list-table:: Top registers' clock arrival after the tree, placement estimates
+   :header-rows: 1
+
+   * - Figure
+     - Run 29 (stock tree, retap)
+     - Spine, one net a tap
+     - Run 34 (spine)
+   * - SS, min to max
+     - 716.3 to 1,018.4 ps
+     - 723.7 to 1,016.0 ps
+     - 761.2 to 1,000.1 ps
+   * - SS, mean
+     - 795.1 ps
+     - 806.8 ps
+     - 797.4 ps
+   * - SS, 1% to 99%
+     - 83.2 ps
+     - 249.1 ps
+     - 48.4 ps (778.0 to 826.4)
+   * - FF, 1% to 99%
+     - 59.6 ps
+     - 146.1 ps
+     - 28.5 ps (492.1 to 520.6)
+
+The 82 registers above 835 ps at SS are the 50 of one gate whose own tree is
+five stages deep (926 to 960 ps), the eight spare flops of the repeater
+channel, and 24 others. A try that fed every gate later than the taps'
+latest straight from its tap's gate net, judged before the balance, moved
+322 of 331 gates onto those nets and was stopped.
+
+With the SDC's 5% early and late derates, a path between two taps that part
+at the spine's root loses about 70 ps to the derates, because the common part
+of the two clock paths ends there. The BCH's ``live_byte`` to
+``byte_select`` path is one (taps 1001 and 0010, 570 um apart): -36.2 ps after
+the tree, of which 21.8 ps is the pessimism credited back.
+
+Global route
+------------
+
+Run 34 routes with layer assignment by resistance at the top
+(``global_route -resistance_aware -critical_nets_percentage 10``) and repairs
+hold with ``HB1`` to ``HB4`` at the top, since ``HB1`` and ``HB2`` alone had
+not finished a pass in two hours in run 29.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 29
+     - Run 34
+   * - global route, time
+     - 7 min 25 s
+     - 14 min 58 s
+   * - M6 / M7 usage
+     - 28.6% / 0.9%
+     - 38.7% / 7.9%
+   * - setup before repair
+     - -511.9 ps, TNS -386.6 ns, 4,001 endpoints
+     - -448.8 ps, TNS -127.9 ns, 2,746 endpoints
+   * - setup after repair
+     - -341.0 ps, TNS -166.7 ns, 2,833 endpoints
+     - -252.4 ps, TNS -29.5 ns, 1,161 endpoints
+   * - hold before repair (margin 10 ps)
+     - -120.3 ps, 3,735 endpoints
+     - -25.7 ps, TNS -0.18 ns, 1,444 endpoints
+   * - end of the stage
+     - not reached in over 2 hours
+     - setup -298.3 ps, TNS -75.5 ns, hold -32.2 ps
+
+Run 34's stage ended with an error after its last report, before writing its
+database: its ``flow/route.tcl`` had been edited in the same worktree while
+it ran, and the run read the new text at its end. It is not routed.
+
+The worst leg after run 34's tree still drove 117.7 fF of wire from one
+``BUFx8`` (``u_relay/in_entry[7]`` into ``u_part5/sch_in_entry[7]``,
+-150.9 ps with placement estimates). On that tree, ``repair_design
+-max_wire_length 150`` took it to -28.8 ps, and the worst slack and TNS of
+the top from -1,051.1 ps (a scan input) and -10.4 ns to -80.7 ps and -7.7 ns,
+for 1,822 buffers. A pitch of 80 um put 8,957 buffers in, also on the BCH's
+spread logic, and its worst slack was -228.6 ps. Run 35 takes run 34's tree
+with the 150 um pitch in the global-route stage's slew repairs.
