@@ -157,15 +157,21 @@ $(B)/6_3_route.inputs: flow/route.tcl $(COMMON) $(B)/6_2_grt.odb FORCE
 $(B)/6_3_route.odb: $(B)/6_3_route.inputs
 	$(call run,ROUTE_STEP=detail $(OPENROAD) flow/route.tcl,6_3_route)
 
-# timing and slew repair against the extracted wires, with the changed nets
-# routed again; not yet part of the chain to the final database, since its
-# detailed route did not finish on run 23's partition (35 minutes, 26 GB)
-$(B)/6_4_eco.inputs: flow/eco.tcl flow/scan_enable.tcl $(COMMON) $(SDC) $(B)/6_3_route.odb $(BLOCK_VIEWS) FORCE
+# timing, slew and clock-pin slew repair against the extracted wires, with
+# only the changed nets routed again; the partition's final stage starts
+# from it, and the top's from its detailed route until the top closes
+# closer to its targets
+$(B)/6_4_eco.inputs: flow/eco.tcl flow/held_route.tcl flow/scan_enable.tcl $(COMMON) $(SDC) $(B)/6_3_route.odb $(BLOCK_VIEWS) $(LIB_STAMP) FORCE
 	$(stamp)
 $(B)/6_4_eco.odb: $(B)/6_4_eco.inputs
 	$(call run,$(OPENROAD) flow/eco.tcl,6_4_eco)
 
-$(B)/6_final.inputs: flow/finish.tcl $(COMMON) $(SDC) $(B)/6_3_route.odb $(BLOCK_VIEWS) FORCE
+ifeq ($(LEVEL),ldpc_part)
+export FINAL_FROM := 6_4_eco
+else
+export FINAL_FROM := 6_3_route
+endif
+$(B)/6_final.inputs: flow/finish.tcl $(COMMON) $(SDC) $(B)/$(FINAL_FROM).odb $(BLOCK_VIEWS) FORCE
 	$(stamp)
 $(B)/6_final.odb: $(B)/6_final.inputs
 	$(call run,$(OPENROAD) flow/finish.tcl,6_final)

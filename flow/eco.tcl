@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/held_route.tcl
 
 # Extraction rewrites every wire of the block in memory and drops the
 # router's patches, which the detailed route and the database written here
@@ -16,8 +17,9 @@ set ::env(ECO_EXTRACT) 1
 exec openroad -no_init -exit -threads $::env(THREADS) [info script] >@ stdout 2>@ stderr
 unset ::env(ECO_EXTRACT)
 
+# the typical corner is loaded for the clock pins' slew
 read_db $out/6_3_route.odb
-read_libraries
+read_libraries {ss tt ff}
 set ::clock_tree_built 1
 read_constraints
 source flow/scan_enable.tcl
@@ -29,9 +31,59 @@ set_padding
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set block [ord::get_db_block]
 
-# worst slack and failing endpoints of each check at each corner
+# the port budgets count from the mean clock arrival, so the SDC is read
+# again once the extracted wires are in, as in the final stage
+proc read_extracted {spef} {
+  foreach corner {ss tt ff} {
+    read_spef -corner $corner $spef
+  }
+  read_constraints
+  source flow/scan_enable.tcl
+  set_propagated_clock [all_clocks]
+}
+
+# worst slew at a pin in a set of scenes, in ps
+proc pin_slew {pin scenes} {
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 3])}]
+    }
+  }
+  return $worst
+}
+
+# register clock pins at TT: the worst slew, the pins over a limit and
+# their nets
+proc clock_pin_slew {limit} {
+  set scenes [sta::find_scenes tt]
+  set worst 0.0
+  set over 0
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isClocked] || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set slew [pin_slew [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $scenes]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $limit} {
+        incr over
+        dict set nets [[$iterm getNet] getName] [$iterm getNet]
+      }
+    }
+  }
+  return [list $worst $over $nets]
+}
+
+# worst slack and failing endpoints of each check at each corner, and the
+# register clock pins' slew at TT
 proc report_slack {stage} {
-  global out
+  global out clock_slew_limit
   set channel [open $out/${stage}_slack.rpt w]
   foreach {check delay} {setup max hold min} {
     foreach corner {ss ff} {
@@ -48,12 +100,23 @@ proc report_slack {stage} {
       puts $channel $line
     }
   }
+  lassign [clock_pin_slew $clock_slew_limit] worst over
+  set line [format "%s register clock pin slew at tt: worst %.1f ps, %d pins over %.0f ps" $stage $worst $over \
+    $clock_slew_limit]
+  puts $line
+  puts $channel $line
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set violators [regexp -all {VIOLATED} [sta::redirect_string_end]]
+  set line "$stage max slew and capacitance: $violators pins over their limits"
+  puts $line
+  puts $channel $line
   close $channel
 }
 
-foreach corner {ss ff} {
-  read_spef -corner $corner $spef_before
-}
+# sign-off's limit is 60 ps; the margin covers the route of the split nets
+set clock_slew_limit 50.0
+read_extracted $spef_before
 report_metrics 6_4_eco_before
 report_slack 6_4_eco_before
 
@@ -74,12 +137,17 @@ foreach net [$block getNets] {
 }
 set before_cells [dict create]
 foreach inst [$block getInsts] {
-  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+    [$inst getOrient] [$inst getPlacementStatus]]
 }
 
 # outline, pins and obstructions on the routing layers; masters that differ
 # in threshold voltage only have the same
 proc footprint {name} {
+  global footprints
+  if {[dict exists $footprints $name]} {
+    return [dict get $footprints $name]
+  }
   set master [[ord::get_db] findMaster $name]
   set shapes [list [$master getWidth] [$master getHeight]]
   foreach mterm [$master getMTerms] {
@@ -96,12 +164,117 @@ proc footprint {name} {
       lappend shapes [list obs [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  return [lsort $shapes]
+  dict set footprints $name [lsort $shapes]
+  return [dict get $footprints $name]
+}
+set footprints [dict create]
+
+# Nets that the repair changes are estimated from placement; every other
+# net keeps its extracted wires.
+est::set_parasitics_src placement
+global_route -start_incremental
+
+proc center {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# repair against the extracted wires
-global_route -start_incremental
-repair_design
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# The far half of a slow leaf's sinks moves to a copy of its driver, fed
+# from the driver's own input and placed at their centre. The sinks keep
+# their number of stages, so the skew changes little, where a buffer below
+# the leaf would delay them by a stage. On run 31 every slow leaf spread
+# eight or nine registers over about 77 um from a BUFx16f whose own output
+# slew was 13 to 23 ps at TT.
+proc split_leaf {net index} {
+  set block [ord::get_db_block]
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 2 || [llength [$net getBTerms]]} {
+    return {}
+  }
+  set buffer [$driver getInst]
+  set input ""
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set input $iterm
+    }
+  }
+  if {$input eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+    return {}
+  }
+
+  # two groups, seeded at the ends of the longer side
+  set points [lmap iterm $sinks {center [$iterm getInst]}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set order [lsort -integer -indices [lmap point $points {lindex $point $axis}]]
+  set centres [list [lindex $points [lindex $order 0]] [lindex $points [lindex $order end]]]
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set groups {{} {}}
+    foreach point $points {
+      set side [expr {[distance $point [lindex $centres 0]] <= [distance $point [lindex $centres 1]] ? 0 : 1}]
+      lset groups $side [concat [lindex $groups $side] [list $point]]
+    }
+    if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} {
+      return {}
+    }
+    set centres [lmap group $groups {
+      list [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / [llength $group]}] \
+        [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+    }]
+  }
+  set origin [center $buffer]
+  set far [expr {[distance $origin [lindex $centres 0]] > [distance $origin [lindex $centres 1]] ? 0 : 1}]
+  set near [expr {1 - $far}]
+
+  set copy [odb::dbInst_create $block [$buffer getMaster] eco_leaf_$index]
+  set leaf [odb::dbNet_create $block eco_leaf_${index}_net]
+  $leaf setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $leaf setNonDefaultRule [$net getNonDefaultRule]
+  }
+  [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  [$copy findITerm [[$driver getMTerm] getName]] connect $leaf
+  set moved 0
+  foreach iterm $sinks point $points {
+    if {[distance $point [lindex $centres $far]] < [distance $point [lindex $centres $near]]} {
+      $iterm disconnect
+      $iterm connect $leaf
+      incr moved
+    }
+  }
+  $copy setLocation {*}[lindex $centres $far]
+  $copy setPlacementStatus PLACED
+  puts "leaf [$net getName]: $moved of [llength $sinks] sinks to [$copy getName]"
+  return [list $net $leaf [$input getNet]]
+}
+
+# leaf nets with a register clock pin over the limit at TT
+set split_nets {}
+set index 0
+dict for {name net} [lindex [clock_pin_slew $clock_slew_limit] 2] {
+  lappend split_nets {*}[split_leaf $net [incr index]]
+}
+foreach net [lsort -unique $split_nets] {
+  est::estimate_parasitic_net [get_nets [$net getName]]
+}
+puts "slow leaves split: [llength $split_nets] nets changed"
+
+# slew and capacitance against the extracted wires
+repair_design -slew_margin 5 -cap_margin 5
 
 # The clock gates are dont-use cells, so the repair leaves them alone. A gate
 # whose enable misses setup takes the SLVT cell of its size, which keeps its
@@ -162,193 +335,82 @@ set hold_cells [get_cells $hold_cells]
 set hold_masters {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set_dont_touch $hold_cells
 set_dont_use $hold_masters
-repair_setup -setup_margin $setup_margin -repair_tns 20 -max_passes 5
+repair_setup -setup_margin $setup_margin -repair_tns 100 -max_passes 5
 unset_dont_use $hold_masters
 unset_dont_touch $hold_cells
-repair_timing -hold -hold_margin 5
+repair_hold_at_loads 5
 
-# Only new cells and cells that changed footprint are placed and routed
-# again. A cell that changed threshold voltage only keeps its place and its
-# wires.
-set footprints [dict create]
-set moving {}
+# Only new cells and cells that changed footprint are placed again; the
+# others are locked while detailed placement runs. A cell that changed
+# threshold voltage only keeps its place and its wires.
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[dict exists $before_cells $name]} {
-    lassign [dict get $before_cells $name] old_master location status
-    foreach cell [list $old_master $master] {
-      if {![dict exists $footprints $cell]} {
-        dict set footprints $cell [footprint $cell]
-      }
-    }
-    if {[dict get $footprints $old_master] eq [dict get $footprints $master]} {
-      if {$status eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-      }
-      continue
-    }
+  if {![dict exists $before_cells $name]} {
+    continue
   }
-  lappend moving $name
+  lassign [dict get $before_cells $name] old_master location orient status
+  if {$status eq "PLACED" && [footprint $old_master] eq [footprint [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
 }
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 2] eq "PLACED" &&
+  if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 3] eq "PLACED" &&
       [$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
 check_placement -verbose
+
+# cells new, moved or swapped in place
+set new_cells 0
+set moved_cells {}
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName] &&
-      $name ni $moving} {
+  if {![dict exists $before_cells $name]} {
+    incr new_cells
+    dict set moved_cells $name 1
+    continue
+  }
+  lassign [dict get $before_cells $name] old_master location orient
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient] ||
+      [footprint $old_master] ne [footprint [[$inst getMaster] getName]]} {
+    dict set moved_cells $name 1
+  } elseif {$old_master ne [[$inst getMaster] getName]} {
     incr swapped
   }
 }
+set removed [expr {[dict size $before_cells] + $new_cells - [llength [$block getInsts]]}]
 
-# wires of every net whose pins changed or moved are taken out for the router
-proc take_out_wire {net} {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-set moved [dict create]
-foreach name $moving {
-  dict set moved $name 1
-}
-set changed_nets 0
+# nets whose pins changed or moved
+set changed [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  set changed [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]}]
-  if {!$changed} {
+  set touched [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]}]
+  if {!$touched} {
     foreach iterm [$net getITerms] {
-      if {[dict exists $moved [[$iterm getInst] getName]]} {
-        set changed 1
+      if {[dict exists $moved_cells [[$iterm getInst] getName]]} {
+        set touched 1
         break
       }
     }
   }
-  if {$changed} {
-    take_out_wire $net
-    incr changed_nets
+  if {$touched} {
+    dict set changed $name $net
   }
 }
+puts "eco: $new_cells cells new, [expr {[dict size $moved_cells] - $new_cells}] moved or resized,\
+  $swapped swapped in place, $removed removed, [dict size $changed] nets to route"
+puts "nets to route: [lsort [dict keys $changed]]"
 
-# Nets that the router left with violations are routed again without their
-# non-default rule: run 23 left 12 rect-only markers on M5 on one SRAM clock
-# branch, whose double-width jogs the router could not make rectangular.
-set channel [open $out/6_3_route_drc.rpt]
-set report [read $channel]
-close $channel
-set marked [dict create]
-foreach line [split $report "\n"] {
-  if {[regexp {^\s*srcs:} $line]} {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      dict set marked $name 1
-    }
-  }
-}
-foreach name [dict keys $marked] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {\\ {}} $name]]
-  }
-  if {$net eq "NULL" || [$net isSpecial]} {
-    continue
-  }
-  $net setNonDefaultRule NULL
-  take_out_wire $net
-}
-
-# The global route takes the wires off every net that it routes again,
-# which includes the nets of cells swapped in place (420 on run 26's
-# partition), so the wires that stay are held aside while it runs.
-set kept_wires {}
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {![$net isSpecial] && $wire ne "NULL"} {
-    $wire detach
-    lappend kept_wires $net $wire
-  }
-}
-global_route -end_incremental
-foreach {net wire} $kept_wires {
-  $wire attach $net
-}
+route_changes_globally $changed
 global_connect
-
-# Nets that keep their wires give up their guides, since the router would
-# otherwise assign tracks to all 654,555 guides of the block again, next to
-# the wires (293,312 vertical track wires, as in the full route). They are
-# kept aside for a net that has to be routed again.
-set guides [dict create]
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL" && [llength [$net getGuides]]} {
-    set saved {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested]]
-    }
-    dict set guides [$net getName] $saved
-    $net clearGuides
-  }
-}
-
-proc unrouted_nets {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
-        [$net getWire] eq "NULL"} {
-      incr count
-    }
-  }
-  return $count
-}
-puts "eco: [llength $moving] cells new or moved, $swapped swapped in place, $changed_nets nets changed,\
-  [dict size $marked] nets with router violations, [unrouted_nets] nets to route"
-
-# A detailed route on a routed block can stop with DRT-1231 at a pin of a
-# net that the repair did not touch, whose wires then end where the new pin
-# access finds no access point. Those nets lose their wires too and the
-# route runs again.
-set attempts 0
-set route [list detailed_route -output_drc $out/6_4_eco_drc.rpt -verbose 1]
-while {[catch {tee -variable route_log $route} failure]} {
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {![llength $pins] || [incr attempts] > 3} {
-    fail "detailed route: $failure"
-  }
-  foreach {match pin} $pins {
-    set pin [string map {\\ {}} $pin]
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      fail "detailed route: no net at $pin"
-    }
-    set net [$iterm getNet]
-    puts "no access point at $pin, net [$net getName] routed again"
-    take_out_wire $net
-    if {[dict exists $guides [$net getName]]} {
-      foreach guide [dict get $guides [$net getName]] {
-        lassign $guide layer via_layer x1 y1 x2 y2 congested
-        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
-      }
-      dict unset guides [$net getName]
-    }
-  }
-}
-
-set channel [open $out/6_4_eco_drc.rpt]
-set markers [regexp -all -line {^violation type} [read $channel]]
-close $channel
-puts "router violations after the repair: $markers"
+route_changes_in_detail $changed $out/6_4_eco_drc.rpt
 
 # the database goes out before extraction, as in the final stage
 write_db $out/6_4_eco.odb
@@ -356,9 +418,7 @@ write_db $out/6_4_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/6_4_eco.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $out/6_4_eco.spef
-}
+read_extracted $out/6_4_eco.spef
 report_metrics 6_4_eco
 report_paths 6_4_eco
 report_slack 6_4_eco

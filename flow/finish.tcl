@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-read_db $out/6_3_route.odb
+read_db $out/$::env(FINAL_FROM).odb
 read_libraries
 set ::clock_tree_built 1
 read_constraints

@@ -1,3 +1,5 @@
+source flow/held_route.tcl
+
 set spare_limit 30
 set a0_db $::env(A0_DB)
 set dbu 1
@@ -199,13 +201,6 @@ proc drive {inst term name} {
   return $net
 }
 
-proc take_out_wire {net} {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-
 proc check_spare_count {} {
   global used spare_limit
   puts "spares used: [llength $used] of at most $spare_limit: [lsort $used]"
@@ -214,222 +209,17 @@ proc check_spare_count {} {
   }
 }
 
-proc overlaps {a b} {
-  lassign $a ax0 ay0 ax1 ay1
-  lassign $b bx0 by0 bx1 by1
-  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
-}
-
-proc grow {box x0 y0 x1 y1} {
-  if {$box eq ""} {
-    return [list $x0 $y0 $x1 $y1]
-  }
-  lassign $box bx0 by0 bx1 by1
-  return [list [expr {min($bx0, $x0)}] [expr {min($by0, $y0)}] [expr {max($bx1, $x1)}] [expr {max($by1, $y1)}]]
-}
-
-proc pin_box {net} {
-  set box ""
-  foreach iterm [$net getITerms] {
-    set b [[$iterm getInst] getBBox]
-    set box [grow $box [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
-  }
-  foreach bterm [$net getBTerms] {
-    set b [$bterm getBBox]
-    set box [grow $box [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
-  }
-  return $box
-}
-
-# On the whole routed partition the detailed router passed 16 GB in its
-# first iteration (run 28). Every other signal net is therefore held as a
-# special net while it runs: its wire and guides are set aside, and its
-# shapes near the changed nets' guides stand in as special wiring, which the
-# router reads as fixed. Special nets are not routed, but their guides stop
-# the router (DRT-0218).
-proc hold_others {} {
-  global block touched dbu
-  set window ""
-  dict for {name net} $touched {
-    foreach guide [$net getGuides] {
-      set b [$guide getBox]
-      set window [grow $window [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
-    }
-    set pins [pin_box $net]
-    if {$pins ne ""} {
-      set window [grow $window {*}$pins]
-    }
-  }
-  set margin [expr {3 * $dbu}]
-  lassign $window x0 y0 x1 y1
-  set window [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-
-  set paths [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
-  set held {}
-  set ::held_guides [dict create]
-  set ::held_wires [dict create]
-  set boxes 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
-      continue
-    }
-    set wire [$net getWire]
-    set shapes {}
-    if {$wire ne "NULL"} {
-      $paths begin $wire
-      while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $path_shape]} {
-          set shape [$path_shape cget -shape]
-          set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-          if {![overlaps $box $window]} {
-            continue
-          }
-          if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-              set via [$shape getVia]
-            }
-            set dx [expr {[$shape xMin] - [[$via getBBox] xMin]}]
-            set dy [expr {[$shape yMin] - [[$via getBBox] yMin]}]
-            foreach part [$via getBoxes] {
-              lappend shapes [$part getTechLayer] [expr {[$part xMin] + $dx}] [expr {[$part yMin] + $dy}] \
-                [expr {[$part xMax] + $dx}] [expr {[$part yMax] + $dy}]
-            }
-          } else {
-            lappend shapes [$shape getTechLayer] {*}$box
-          }
-        }
-      }
-    }
-    if {$wire ne "NULL"} {
-      dict set ::held_wires [$net getName] [list $wire [$wire length]]
-      $wire detach
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-      set b [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$b xMin] [$b yMin] [$b xMax] [$b yMax] \
-        [$guide isCongested]]
-    }
-    dict set ::held_guides [$net getName] $guides
-    $net clearGuides
-    $net setSpecial
-    if {[llength $shapes]} {
-      set swire [odb::dbSWire_create $net ROUTED]
-      foreach {layer x0 y0 x1 y1} $shapes {
-        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
-        incr boxes
-      }
-    }
-    lappend held $net $wire
-  }
-  puts [format "held %d nets, %d shapes within %s um of the change" [expr {[llength $held] / 2}] $boxes \
-    [lmap value $window {um $value}]]
-  return $held
-}
-
-# The A0 database holds the original route's pin access catalog, and the
-# fillers placed after that route have none; the detailed router then crashes
-# in dbITerm::setAccessPoint as it writes its own catalog after routing. The
-# catalog is cleared so that pin access is computed afresh for every cell.
-proc clear_pin_access {} {
-  global block
-  set indices [dict create]
-  foreach inst [$block getInsts] {
-    if {[$inst getPinAccessIdx] >= 0} {
-      dict set indices [$inst getPinAccessIdx] 1
-      $inst setPinAccessIdx -1
-    }
-  }
-  foreach library [[ord::get_db] getLibs] {
-    foreach master [$library getMasters] {
-      foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] {
-          foreach index [dict keys $indices] {
-            $mpin clearPinAccess $index
-          }
-        }
-      }
-    }
-  }
-  foreach point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $point
-  }
-}
-
-# Only the changed nets are routed. Their wires are taken out, and every
-# other wire is held aside while the incremental global route runs, since it
-# takes the wires off any net that it routes again.
+# Only the changed nets are routed, with every other net held
 proc route_changes {} {
-  global block out touched
-  set instances [llength [$block getInsts]]
-  dict for {name net} $touched {
-    take_out_wire $net
-  }
+  global out touched
   puts "nets changed: [dict size $touched]: [lsort [dict keys $touched]]"
-
-  set kept {}
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
-      $wire detach
-      lappend kept $net $wire
-    }
-  }
-  global_route -end_incremental
-  foreach {net wire} $kept {
-    $wire attach $net
-  }
-
+  route_changes_globally $touched
   write_db $out/6_b0_grt.odb
   if {[info exists ::env(B0_STOP)] && $::env(B0_STOP) eq "global"} {
     puts "stopped after the incremental global route (B0_STOP=global)"
     exit
   }
-
-  set held [hold_others]
-  clear_pin_access
-  detailed_route -output_drc $out/6_b0_drc.rpt -verbose 1
-  set altered 0
-  foreach {net wire} $held {
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    foreach guide [dict get $::held_guides [$net getName]] {
-      lassign $guide layer via_layer x0 y0 x1 y1 congested
-      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
-    }
-    if {$wire ne "NULL"} {
-      $wire attach $net
-      if {[list [$net getWire] [[$net getWire] length]] ne [dict get $::held_wires [$net getName]]} {
-        incr altered
-      }
-    }
-  }
-  if {$altered} {
-    fail "$altered held nets came back with other wires"
-  }
-  puts "held nets back with their own wires: [dict size $::held_wires]"
-  set channel [open $out/6_b0_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $channel]]
-  close $channel
-  puts "router violations: $markers"
-
-  set unrouted {}
-  dict for {name net} $touched {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-      lappend unrouted $name
-    }
-  }
-  if {[llength $unrouted]} {
-    fail "changed nets without wires: $unrouted"
-  }
-  if {[llength [$block getInsts]] != $instances} {
-    fail "the instance count changed from $instances to [llength [$block getInsts]]"
-  }
+  route_changes_in_detail $touched $out/6_b0_drc.rpt
 }
 
 proc write_b0 {} {
