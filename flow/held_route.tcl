@@ -5,50 +5,109 @@ proc take_out_wire {net} {
   }
 }
 
-proc overlaps {a b} {
-  lassign $a ax0 ay0 ax1 ay1
-  lassign $b bx0 by0 bx1 by1
-  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
-}
-
-proc grow {box x0 y0 x1 y1} {
-  if {$box eq ""} {
-    return [list $x0 $y0 $x1 $y1]
-  }
-  lassign $box bx0 by0 bx1 by1
-  return [list [expr {min($bx0, $x0)}] [expr {min($by0, $y0)}] [expr {max($bx1, $x1)}] [expr {max($by1, $y1)}]]
-}
-
-proc pin_box {net} {
-  set box ""
-  foreach iterm [$net getITerms] {
-    set b [[$iterm getInst] getBBox]
-    set box [grow $box [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
-  }
-  foreach bterm [$net getBTerms] {
-    set b [$bterm getBBox]
-    set box [grow $box [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
-  }
-  return $box
-}
-
-# one window for each changed net: its guides and pins, 3 um wider all round
+# Windows round every guide and pin of the changed nets, 3 um wider all
+# round, filed by 10 um bins. A window for each whole net covered more than
+# the partition's area on run 31's repair, whose changed nets include scan
+# and clock nets that cross the block, and the router passed 14 GB.
 proc change_windows {changed} {
-  set margin [expr {3 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  set windows {}
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set margin [expr {3 * $dbu}]
+  set ::window_bin [expr {10 * $dbu}]
+  set ::windows [dict create]
+  set count 0
+  set area 0.0
   dict for {name net} $changed {
-    set window [pin_box $net]
+    set boxes {}
     foreach guide [$net getGuides] {
-      set b [$guide getBox]
-      set window [grow $window [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+      lappend boxes [$guide getBox]
     }
-    if {$window eq ""} {
+    foreach iterm [$net getITerms] {
+      lappend boxes [[$iterm getInst] getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend boxes [$bterm getBBox]
+    }
+    foreach b $boxes {
+      set window [list [expr {[$b xMin] - $margin}] [expr {[$b yMin] - $margin}] \
+        [expr {[$b xMax] + $margin}] [expr {[$b yMax] + $margin}]]
+      foreach key [bins $window] {
+        dict lappend ::windows $key $window
+      }
+      incr count
+      lassign $window x0 y0 x1 y1
+      set area [expr {$area + double($x1 - $x0) * ($y1 - $y0)}]
+    }
+  }
+  return [list $count [expr {$area / $dbu / $dbu}]]
+}
+
+proc bins {box} {
+  lassign $box x0 y0 x1 y1
+  set keys {}
+  for {set i [expr {$x0 / $::window_bin}]} {$i <= $x1 / $::window_bin} {incr i} {
+    for {set j [expr {$y0 / $::window_bin}]} {$j <= $y1 / $::window_bin} {incr j} {
+      lappend keys "$i $j"
+    }
+  }
+  return $keys
+}
+
+proc in_window {box} {
+  lassign $box x0 y0 x1 y1
+  foreach key [bins $box] {
+    if {![dict exists $::windows $key]} {
       continue
     }
-    lassign $window x0 y0 x1 y1
-    lappend windows [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    foreach window [dict get $::windows $key] {
+      lassign $window wx0 wy0 wx1 wy1
+      if {$x0 < $wx1 && $wx0 < $x1 && $y0 < $wy1 && $wy0 < $y1} {
+        return 1
+      }
+    }
   }
-  return $windows
+  return 0
+}
+
+# whether every corner of a box lies inside a window
+proc covered {box} {
+  lassign $box x0 y0 x1 y1
+  foreach {x y} [list $x0 $y0 $x0 $y1 $x1 $y0 $x1 $y1] {
+    if {![in_window [list $x $y $x $y]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# the shapes of a wire as layer and box, vias by their layers' boxes
+set wire_paths [odb::new_dbWirePathItr]
+set wire_path [odb::new_dbWirePath]
+set wire_path_shape [odb::new_dbWirePathShape]
+
+proc wire_shapes {wire} {
+  global wire_paths wire_path wire_path_shape
+  set shapes {}
+  $wire_paths begin $wire
+  while {[$wire_paths getNextPath $wire_path]} {
+    while {[$wire_paths getNextShape $wire_path_shape]} {
+      set shape [$wire_path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set dx [expr {[$shape xMin] - [[$via getBBox] xMin]}]
+        set dy [expr {[$shape yMin] - [[$via getBBox] yMin]}]
+        foreach part [$via getBoxes] {
+          lappend shapes [list [$part getTechLayer] [expr {[$part xMin] + $dx}] [expr {[$part yMin] + $dy}] \
+            [expr {[$part xMax] + $dx}] [expr {[$part yMax] + $dy}]]
+        }
+      } else {
+        lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $shapes
 }
 
 # On the whole routed partition the detailed router passed 16 GB in its
@@ -59,16 +118,7 @@ proc change_windows {changed} {
 # stop the router (DRT-0218).
 proc hold_others {changed} {
   set block [ord::get_db_block]
-  set windows [change_windows $changed]
-  set area 0.0
-  foreach window $windows {
-    lassign $window x0 y0 x1 y1
-    set area [expr {$area + double($x1 - $x0) * ($y1 - $y0)}]
-  }
-
-  set paths [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
+  lassign [change_windows $changed] windows area
   set held {}
   set ::held_guides [dict create]
   set ::held_wires [dict create]
@@ -78,56 +128,13 @@ proc hold_others {changed} {
       continue
     }
     set wire [$net getWire]
-
-    # every shape of the wire first, then those inside a window that the
-    # wire's extent reaches
-    set shapes {}
-    set extent ""
-    if {$wire ne "NULL"} {
-      $paths begin $wire
-      while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $path_shape]} {
-          set shape [$path_shape cget -shape]
-          set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-          set extent [grow $extent {*}$box]
-          if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-              set via [$shape getVia]
-            }
-            set dx [expr {[$shape xMin] - [[$via getBBox] xMin]}]
-            set dy [expr {[$shape yMin] - [[$via getBBox] yMin]}]
-            foreach part [$via getBoxes] {
-              lappend shapes [list [$part getTechLayer] [expr {[$part xMin] + $dx}] [expr {[$part yMin] + $dy}] \
-                [expr {[$part xMax] + $dx}] [expr {[$part yMax] + $dy}]]
-            }
-          } else {
-            lappend shapes [list [$shape getTechLayer] {*}$box]
-          }
-        }
-      }
-    }
-    set near {}
-    if {$extent ne ""} {
-      foreach window $windows {
-        if {[overlaps $extent $window]} {
-          lappend near $window
-        }
-      }
-    }
     set kept {}
-    if {[llength $near]} {
-      foreach shape $shapes {
-        foreach window $near {
-          if {[overlaps [lrange $shape 1 4] $window]} {
-            lappend kept $shape
-            break
-          }
+    if {$wire ne "NULL"} {
+      foreach shape [wire_shapes $wire] {
+        if {[in_window [lrange $shape 1 4]]} {
+          lappend kept $shape
         }
       }
-    }
-
-    if {$wire ne "NULL"} {
       dict set ::held_wires [$net getName] [list $wire [$wire length]]
       $wire detach
     }
@@ -150,9 +157,8 @@ proc hold_others {changed} {
     }
     lappend held $net $wire
   }
-  set dbu [$block getDbUnitsPerMicron]
   puts [format "held %d nets, %d shapes in %d windows of %.1f um2 in all" [expr {[llength $held] / 2}] $boxes \
-    [llength $windows] [expr {$area / $dbu / $dbu}]]
+    $windows $area]
   return $held
 }
 
@@ -255,14 +261,29 @@ proc route_changes_in_detail {changed report} {
     fail "$markers router violations left, see $report"
   }
 
+  # Shapes of other nets outside the windows were not seen by the router,
+  # so a changed net's wire must stay inside them.
   set unrouted {}
+  set outside {}
   dict for {name net} $changed {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-      lappend unrouted $name
+    if {[$net getWire] eq "NULL"} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unrouted $name
+      }
+      continue
+    }
+    foreach shape [wire_shapes [$net getWire]] {
+      if {![covered [lrange $shape 1 4]]} {
+        lappend outside $name
+        break
+      }
     }
   }
   if {[llength $unrouted]} {
     fail "[llength $unrouted] changed nets without wires: [lrange $unrouted 0 9]"
+  }
+  if {[llength $outside]} {
+    fail "[llength $outside] changed nets routed outside their held windows: [lrange $outside 0 9]"
   }
   if {[llength [$block getInsts]] != $instances} {
     fail "the instance count changed from $instances to [llength [$block getInsts]]"
