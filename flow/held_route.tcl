@@ -235,9 +235,7 @@ proc route_changes_globally {changed} {
   }
 }
 
-# Only the changed nets are routed in detail, with the others held. The
-# route fails on any violation left, any changed net without wires and any
-# held net that comes back with another wire.
+# Only the changed nets are routed in detail, with the others held
 proc route_changes_in_detail {changed report} {
   set block [ord::get_db_block]
   set instances [llength [$block getInsts]]
@@ -249,7 +247,16 @@ proc route_changes_in_detail {changed report} {
     fail "[llength $altered] held nets came back with other wires: [lrange $altered 0 9]"
   }
   puts "held nets back with their own wires: [dict size $::held_wires]"
+  if {[llength [$block getInsts]] != $instances} {
+    fail "the instance count changed from $instances to [llength [$block getInsts]]"
+  }
+  check_changed_routes $changed $report
+}
 
+# The route fails on any violation left and any changed net without wires.
+# Shapes of other nets outside the windows were not seen by the router, so
+# a changed net's wire must also stay inside them.
+proc check_changed_routes {changed report} {
   if {![file exists $report]} {
     fail "the router wrote no violation report"
   }
@@ -261,8 +268,6 @@ proc route_changes_in_detail {changed report} {
     fail "$markers router violations left, see $report"
   }
 
-  # Shapes of other nets outside the windows were not seen by the router,
-  # so a changed net's wire must stay inside them.
   set unrouted {}
   set outside {}
   dict for {name net} $changed {
@@ -284,9 +289,6 @@ proc route_changes_in_detail {changed report} {
   }
   if {[llength $outside]} {
     fail "[llength $outside] changed nets routed outside their held windows: [lrange $outside 0 9]"
-  }
-  if {[llength [$block getInsts]] != $instances} {
-    fail "the instance count changed from $instances to [llength [$block getInsts]]"
   }
   puts "changed nets routed: [dict size $changed]"
 }
