@@ -142,7 +142,7 @@ proc hold_others {changed} {
     foreach guide [$net getGuides] {
       set b [$guide getBox]
       lappend guides [list [$guide getLayer] [$guide getViaLayer] [$b xMin] [$b yMin] [$b xMax] [$b yMax] \
-        [$guide isCongested]]
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
     }
     dict set ::held_guides [$net getName] $guides
     $net clearGuides
@@ -171,8 +171,10 @@ proc release_held {held} {
     }
     $net clearSpecial
     foreach guide [dict get $::held_guides [$net getName]] {
-      lassign $guide layer via_layer x0 y0 x1 y1 congested
-      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+      lassign $guide layer via_layer x0 y0 x1 y1 congested jumper on_term
+      set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $restored setIsJumper $jumper
+      $restored setIsConnectedToTerm $on_term
     }
     if {$wire ne "NULL"} {
       $wire attach $net
@@ -270,7 +272,7 @@ proc route_changes_in_detail {changed report} {
   for {set round 1} {$round <= 3} {incr round} {
     set held [hold_others $changed]
     clear_pin_access
-    set iterations [expr {$round < 3 ? 10 : 64}]
+    set iterations [expr {$round < 3 ? 10 : 20}]
     detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
     set altered [release_held $held]
     if {[llength $altered]} {
