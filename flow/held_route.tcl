@@ -237,6 +237,27 @@ proc route_changes_globally {changed} {
   }
 }
 
+# A held net's own guides, put back, do not pass as connected to its pins
+# (DRT-0218 on run 31's repair, with their pin flags too), so each net to
+# route again gets new guides from an incremental global route. One pin is
+# connected afresh for the global router to take the net up.
+proc reroute_globally {nets} {
+  global_route -start_incremental
+  dict for {name net} $nets {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set fixed [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $fixed
+  }
+  route_changes_globally $nets
+}
+
 # held nets among the sources of the router's violations
 proc held_sources {report changed} {
   set block [ord::get_db_block]
@@ -287,10 +308,8 @@ proc route_changes_in_detail {changed report} {
       break
     }
     puts "round $round: held nets among the violations' sources, routed again: [lsort [dict keys $sources]]"
-    dict for {name net} $sources {
-      take_out_wire $net
-      dict set changed $name $net
-    }
+    reroute_globally $sources
+    set changed [dict merge $changed $sources]
   }
   if {[llength [$block getInsts]] != $instances} {
     fail "the instance count changed from $instances to [llength [$block getInsts]]"
