@@ -237,80 +237,21 @@ proc route_changes_globally {changed} {
   }
 }
 
-# A held net's own guides, put back, do not pass as connected to its pins
-# (DRT-0218 on run 31's repair, with their pin flags too), so each net to
-# route again gets new guides from an incremental global route. One pin is
-# connected afresh for the global router to take the net up.
-proc reroute_globally {nets} {
-  global_route -start_incremental
-  dict for {name net} $nets {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set fixed [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $inst setDoNotTouch $fixed
-  }
-  route_changes_globally $nets
-}
-
-# held nets among the sources of the router's violations
-proc held_sources {report changed} {
-  set block [ord::get_db_block]
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set sources [dict create]
-  foreach line [split $text "\n"] {
-    if {![regexp {^\s*srcs:} $line]} {
-      continue
-    }
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed [$net getName]]} {
-        dict set sources [$net getName] $net
-      }
-    }
-  }
-  return $sources
-}
-
-# Only the changed nets are routed in detail, with the others held. A held
-# wire can stand where a new or moved cell needs its pin access, which the
-# router cannot clear (run 31's repair kept 4 violations from the seventh
-# iteration to the 25th), so the held nets among the violations' sources
-# join the changed nets and the route runs again, up to three rounds.
+# Only the changed nets are routed in detail, with the others held. The
+# router keeps its design between calls in one session, so the held nets
+# that a first route leaves violations against cannot be routed again in
+# the same session: run 31's repair stopped with DRT-0218 on each of them.
 proc route_changes_in_detail {changed report} {
   set block [ord::get_db_block]
   set instances [llength [$block getInsts]]
-  for {set round 1} {$round <= 3} {incr round} {
-    set held [hold_others $changed]
-    clear_pin_access
-    set iterations [expr {$round < 3 ? 10 : 20}]
-    detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
-    set altered [release_held $held]
-    if {[llength $altered]} {
-      fail "[llength $altered] held nets came back with other wires: [lrange $altered 0 9]"
-    }
-    puts "held nets back with their own wires: [dict size $::held_wires]"
-    if {![file exists $report]} {
-      break
-    }
-    set sources [held_sources $report $changed]
-    if {![dict size $sources] || $round == 3} {
-      break
-    }
-    puts "round $round: held nets among the violations' sources, routed again: [lsort [dict keys $sources]]"
-    reroute_globally $sources
-    set changed [dict merge $changed $sources]
+  set held [hold_others $changed]
+  clear_pin_access
+  detailed_route -output_drc $report -verbose 1
+  set altered [release_held $held]
+  if {[llength $altered]} {
+    fail "[llength $altered] held nets came back with other wires: [lrange $altered 0 9]"
   }
+  puts "held nets back with their own wires: [dict size $::held_wires]"
   if {[llength [$block getInsts]] != $instances} {
     fail "the instance count changed from $instances to [llength [$block getInsts]]"
   }
