@@ -28,9 +28,13 @@ error on a failed check.
      - ``ROUTE_STEP=detail openroad flow/route.tcl``
      - ``6_2_grt.odb``
      - ``6_3_route.odb``, ``6_3_route_drc.rpt``
+   * - repair on the extracted wires (partition)
+     - ``openroad flow/eco.tcl``
+     - ``6_3_route.odb``
+     - ``6_4_eco.odb``, ``6_4_eco_drc.rpt``, ``6_4_eco_before_slack.rpt``, ``6_4_eco_slack.rpt``
    * - fill and final checkpoint
      - ``openroad flow/finish.tcl``
-     - ``6_3_route.odb``
+     - ``6_4_eco.odb`` (partition), ``6_3_route.odb`` (top)
      - ``6_final.odb``, ``.def``, ``.v``, ``.spef``
    * - GDS
      - ``$PYTHON_EXE flow/gds.py``
@@ -41,7 +45,7 @@ error on a failed check.
      - ``6_final.odb``, ``6_final.spef``
      - ``6_final.lef`` (from the SS run), ``6_final_<corner>.lib``
 
-Each stage is also a ``make`` target (``cts``, ``grt``, ``route``, ``final``,
+Each stage is also a ``make`` target (``cts``, ``grt``, ``route``, ``eco``, ``final``,
 ``gds`` and, for the partition, ``views``), which reruns a stage only when the
 content of its inputs changes. ``DRT_END_ITER`` stops the detailed route after
 that iteration, counted from 0; it is not among the hashed inputs, so a route
@@ -59,14 +63,37 @@ repair holds it at 0 again for its own run, so that a chain's hop across a
 level is not repaired to the functional clock, since shift is timed at
 10 ns.
 
-``flow/eco.tcl`` (``make eco``) repairs the routed database against its
-extracted wires. Cells that the repair leaves alone are locked during
-legalization, and the nets whose pins changed or moved, together with those
-that the router left with violations (without their non-default rule), lose
-their wires and are routed again. The stage writes ``6_4_eco.odb`` but is not
-yet in the chain to ``6_final``: on run 23's partition its repair reached
--13.8 ps on 4 endpoints in its own estimate, and its detailed route was
-stopped after 35 minutes at 10% of the first iteration and 26 GB.
+``flow/eco.tcl`` (``make eco``) repairs the routed partition against its
+extracted wires, which a session of its own extracts first. The typical
+corner is loaded beside the slow and fast ones for the register clock pins'
+slew, which sign-off judges at TT. A leaf net with a clock pin over 50 ps
+there is split: the half of its sinks farther from the driver moves to a
+copy of the driver, fed from the same net and placed at their centre, so
+that the sinks keep their number of stages. Slew and capacitance are then
+repaired with 5% of margin, setup at SS to 5 ps and hold to 5 ps with
+``HB1`` and ``HB2`` on their loads, as at global route. Nets that the
+repair changes are estimated from placement, and every other net keeps its
+extracted wires. Cells that the repair leaves in place are locked during
+legalization.
+
+Only the nets whose pins changed or moved are routed again
+(``flow/held_route.tcl``, shared with the B0 scripts). Each other signal
+net is held as a special net while the router runs, with its wire and
+guides set aside. Its shapes within 3 um of a changed net's guides and
+pins stand in as special wiring, which the router reads as fixed. A held
+wire can stand where a new cell needs its pin access, and the router cannot
+move it, so the nets with a wire on M1 to M3 over a new or moved cell are
+routed again as well. The route runs once: the router keeps its design
+between calls in a session, and a second route there stopped with DRT-0218
+on every net that the first had held. The stage fails on any router
+violation left, on a changed net without wires
+or with a shape outside those windows, and on a held net that comes back
+with another wire. ``tests/eco/route_faults.tcl`` shows each of these
+checks failing on a database that the held route wrote, with one fault
+each (``ECO_DB``, ``ECO_NET``, a changed net of it, and ``OTHER_NET``, a
+net far from it; run 32 used the partition's B0 database). The top's final stage
+still reads ``6_3_route.odb``, since the top misses setup by over 300 ps,
+which is beyond the reach of a repair of this kind.
 
 Before the partition is routed the top can read views written from the
 globally routed partition (``PART_VIEW=6_abstract``, ``flow/abstract.tcl``),

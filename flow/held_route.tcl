@@ -162,10 +162,13 @@ proc hold_others {changed} {
   return $held
 }
 
-# every held net gets its own wire and guides back
+# Every held net gets its own wire and guides back. A wire that the router
+# gave a held net would be replaced unseen as the held one is attached, so
+# it is looked for first.
 proc release_held {held} {
   set altered {}
   foreach {net wire} $held {
+    set added [expr {[$net getWire] ne "NULL"}]
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
@@ -179,8 +182,11 @@ proc release_held {held} {
     if {$wire ne "NULL"} {
       $wire attach $net
       if {[list [$net getWire] [[$net getWire] length]] ne [dict get $::held_wires [$net getName]]} {
-        lappend altered [$net getName]
+        set added 1
       }
+    }
+    if {$added} {
+      lappend altered [$net getName]
     }
   }
   return $altered
