@@ -82,7 +82,7 @@ net is held as a special net while the router runs, with its wire and
 guides set aside. Its shapes within 3 um of a changed net's guides and
 pins stand in as special wiring, which the router reads as fixed. A held
 wire can stand where a new cell needs its pin access, and the router cannot
-move it, so the nets with a wire on M1 to M3 over a new or moved cell are
+move it, so the nets with a wire on M1 or M2 over a new or moved cell are
 routed again as well. The route runs once: the router keeps its design
 between calls in a session, and a second route there stopped with DRT-0218
 on every net that the first had held. The stage fails on any router

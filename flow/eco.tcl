@@ -404,7 +404,7 @@ foreach net [$block getNets] {
     dict set changed $name $net
   }
 }
-# Held wires on M1 to M3 over a new or moved cell can block its pin access,
+# Held wires on M1 and M2 over a new or moved cell can block its pin access,
 # and the router cannot move them: run 31's repair kept 4 violations against
 # such nets from the seventh iteration on. Those nets are routed again too,
 # each with one pin connected afresh for the global router to take it up.
@@ -423,7 +423,7 @@ foreach net [$block getNets] {
     continue
   }
   foreach shape [wire_shapes [$net getWire]] {
-    if {[[lindex $shape 0] getRoutingLevel] <= 3 && [in_window [lrange $shape 1 4]]} {
+    if {[[lindex $shape 0] getRoutingLevel] <= 2 && [in_window [lrange $shape 1 4]]} {
       set iterm [lindex [$net getITerms] 0]
       if {$iterm ne ""} {
         set inst [$iterm getInst]
