@@ -80,13 +80,10 @@ Only the nets whose pins changed or moved are routed again
 (``flow/held_route.tcl``, shared with the B0 scripts). Each other signal
 net is held as a special net while the router runs, with its wire and
 guides set aside. Its shapes within 3 um of a changed net's guides and
-pins stand in as special wiring, which the router reads as fixed. A held
-wire can stand where a new cell needs its pin access, and the router cannot
-move it, so the nets with a wire on M1 or M2 over a new or moved cell are
-routed again as well. The route runs once: the router keeps its design
-between calls in a session, and a second route there stopped with DRT-0218
-on every net that the first had held. The stage fails on any router
-violation left, on a changed net without wires
+pins stand in as special wiring, which the router reads as fixed. The
+route runs once: the router keeps its design between calls in a session,
+and a second route there stopped with DRT-0218 on every net that the first
+had held. The stage fails on any router violation left, on a changed net without wires
 or with a shape outside those windows, and on a held net that comes back
 with another wire. ``tests/eco/route_faults.tcl`` shows each of these
 checks failing on a database that the held route wrote, with one fault
@@ -94,6 +91,12 @@ each (``ECO_DB``, ``ECO_NET``, a changed net of it, and ``OTHER_NET``, a
 net far from it; run 32 used the partition's B0 database). The top's final stage
 still reads ``6_3_route.odb``, since the top misses setup by over 300 ps,
 which is beyond the reach of a repair of this kind.
+
+On run 31's partition the stage does not finish yet (``runs/32-partition-eco.rst``):
+4 violations against held wires stay from the seventh iteration on, and
+the router's peak is close to 16 GB. Until it closes, ``make
+FINAL_FROM=6_3_route`` builds the partition's final stage from the
+detailed route, as before.
 
 Before the partition is routed the top can read views written from the
 globally routed partition (``PART_VIEW=6_abstract``, ``flow/abstract.tcl``),

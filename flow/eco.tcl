@@ -404,43 +404,6 @@ foreach net [$block getNets] {
     dict set changed $name $net
   }
 }
-# Held wires on M1 and M2 over a new or moved cell can block its pin access,
-# and the router cannot move them: run 31's repair kept 4 violations against
-# such nets from the seventh iteration on. Those nets are routed again too,
-# each with one pin connected afresh for the global router to take it up.
-set ::window_bin [expr {10 * [$block getDbUnitsPerMicron]}]
-set ::windows [dict create]
-dict for {name flag} $moved_cells {
-  set box [[$block findInst $name] getBBox]
-  set window [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  foreach key [bins $window] {
-    dict lappend ::windows $key $window
-  }
-}
-set over_cells 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $changed [$net getName]] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  foreach shape [wire_shapes [$net getWire]] {
-    if {[[lindex $shape 0] getRoutingLevel] <= 2 && [in_window [lrange $shape 1 4]]} {
-      set iterm [lindex [$net getITerms] 0]
-      if {$iterm ne ""} {
-        set inst [$iterm getInst]
-        set fixed [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $net
-        $inst setDoNotTouch $fixed
-      }
-      dict set changed [$net getName] $net
-      incr over_cells
-      break
-    }
-  }
-}
-puts "nets with wires over new or moved cells: $over_cells"
-
 puts "eco: $new_cells cells new, [expr {[dict size $moved_cells] - $new_cells}] moved or resized,\
   $swapped swapped in place, $removed removed, [dict size $changed] nets to route"
 puts "nets to route: [lsort [dict keys $changed]]"
