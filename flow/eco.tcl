@@ -187,7 +187,7 @@ proc distance {a b} {
 # from the driver's own input and placed at their centre. The sinks keep
 # their number of stages, so the skew changes little, where a buffer below
 # the leaf would delay them by a stage. On run 31 every slow leaf spread
-# eight or nine registers over about 77 um from a BUFx16f whose own output
+# six to nine registers over up to 78 um from a BUFx16f whose own output
 # slew was 13 to 23 ps at TT.
 proc split_leaf {net index} {
   set block [ord::get_db_block]
