@@ -1,35 +1,15 @@
 source flow/common.tcl
 source flow/held_route.tcl
 
-# Extraction rewrites every wire of the block in memory and drops the
-# router's patches, which the detailed route and the database written here
-# would then lack. The routed database is therefore extracted in a session of
-# its own, and this one reads its SPEF.
-set spef_before $out/6_4_eco_before.spef
-if {[info exists ::env(ECO_EXTRACT)]} {
-  read_db $out/6_3_route.odb
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef_before
-  exit
-}
-set ::env(ECO_EXTRACT) 1
-exec openroad -no_init -exit -threads $::env(THREADS) [info script] >@ stdout 2>@ stderr
-unset ::env(ECO_EXTRACT)
-
 # the typical corner is loaded for the clock pins' slew
-read_db $out/6_3_route.odb
-read_libraries {ss tt ff}
-set ::clock_tree_built 1
-read_constraints
-source flow/scan_enable.tcl
-set_propagated_clock [all_clocks]
-set_rc
-set_layers
-set_dont_use_cells
-set_padding
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-set block [ord::get_db_block]
+proc load_timing {} {
+  read_libraries {ss tt ff}
+  set ::clock_tree_built 1
+  read_constraints
+  source flow/scan_enable.tcl
+  set_propagated_clock [all_clocks]
+  set_rc
+}
 
 # the port budgets count from the mean clock arrival, so the SDC is read
 # again once the extracted wires are in, as in the final stage
@@ -116,6 +96,103 @@ proc report_slack {stage} {
 
 # sign-off's limit is 60 ps; the margin covers the route of the split nets
 set clock_slew_limit 50.0
+
+# the database goes out before extraction, as in the final stage
+proc finish_eco {} {
+  global out platform
+  write_db $out/6_4_eco.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/6_4_eco.spef
+  read_extracted $out/6_4_eco.spef
+  report_metrics 6_4_eco
+  report_paths 6_4_eco
+  report_slack 6_4_eco
+}
+
+# Violations left after a round are taken up by the next round in a session
+# of its own, which reads this round's database and routes the nets named
+# in the violations again. The held nets among them need new guides there,
+# since their own, put back after a route, stop the router.
+set last_round 3
+proc route_round_or_stop {round changed} {
+  global out last_round
+  set report $out/6_4_eco_round${round}_drc.rpt
+  set markers [route_round $changed $report [expr {$round < $last_round ? 10 : 64}]]
+  if {!$markers} {
+    puts "round $round: no router violations"
+    return
+  }
+  if {$round == $last_round} {
+    fail "$markers router violations left after round $round, see $report"
+  }
+  set nets [violation_nets $report $changed]
+  write_db $out/6_4_eco_round$round.odb
+  set channel [open $out/6_4_eco_round${round}_nets.txt w]
+  puts $channel [join [lsort [dict keys $nets]] "\n"]
+  close $channel
+  puts "round $round: $markers router violations left, [dict size $nets] nets for round [incr round]:\
+    [lsort [dict keys $nets]]"
+  exit
+}
+
+if {[info exists ::env(ECO_ROUND)]} {
+  set round $::env(ECO_ROUND)
+  if {[file exists $out/6_4_eco.odb]} {
+    puts "round $round: not needed, 6_4_eco.odb written by an earlier round"
+    exit
+  }
+  set previous $out/6_4_eco_round[expr {$round - 1}]
+  if {![file exists $previous.odb] || ![file exists ${previous}_nets.txt]} {
+    fail "round $round: neither 6_4_eco.odb nor the database and nets of round [expr {$round - 1}]"
+  }
+  read_db $previous.odb
+  set_layers
+  global_route -start_incremental
+  set block [ord::get_db_block]
+  set changed [dict create]
+  set channel [open ${previous}_nets.txt]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      fail "round $round: no net $name"
+    }
+    dict set changed $name $net
+  }
+  close $channel
+  puts "round $round: nets to route: [lsort [dict keys $changed]]"
+  reroute_globally $changed
+  route_round_or_stop $round $changed
+  load_timing
+  finish_eco
+  exit
+}
+
+# Extraction rewrites every wire of the block in memory and drops the
+# router's patches, which the detailed route and the database written here
+# would then lack. The routed database is therefore extracted in a session of
+# its own, and this one reads its SPEF.
+set spef_before $out/6_4_eco_before.spef
+if {[info exists ::env(ECO_EXTRACT)]} {
+  read_db $out/6_3_route.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef_before
+  exit
+}
+set ::env(ECO_EXTRACT) 1
+exec openroad -no_init -exit -threads $::env(THREADS) [info script] >@ stdout 2>@ stderr
+unset ::env(ECO_EXTRACT)
+
+# the typical corner is loaded for the clock pins' slew
+read_db $out/6_3_route.odb
+load_timing
+set_layers
+set_dont_use_cells
+set_padding
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set block [ord::get_db_block]
+
 read_extracted $spef_before
 report_metrics 6_4_eco_before
 report_slack 6_4_eco_before
@@ -410,15 +487,5 @@ puts "nets to route: [lsort [dict keys $changed]]"
 
 route_changes_globally $changed
 global_connect
-route_changes_in_detail $changed $out/6_4_eco_drc.rpt
-
-# the database goes out before extraction, as in the final stage
-write_db $out/6_4_eco.odb
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/6_4_eco.spef
-read_extracted $out/6_4_eco.spef
-report_metrics 6_4_eco
-report_paths 6_4_eco
-report_slack 6_4_eco
+route_round_or_stop 1 $changed
+finish_eco

@@ -244,15 +244,16 @@ proc route_changes_globally {changed} {
 }
 
 # Only the changed nets are routed in detail, with the others held. The
-# router keeps its design between calls in one session, so the held nets
-# that a first route leaves violations against cannot be routed again in
-# the same session: run 31's repair stopped with DRT-0218 on each of them.
-proc route_changes_in_detail {changed report} {
+# router keeps its design between calls in one session, so a route with
+# violations left is taken up again in a session of its own (the ECO
+# stage's rounds): a second route in the same session stopped with DRT-0218
+# on every net that the first had held.
+proc route_round {changed report iterations} {
   set block [ord::get_db_block]
   set instances [llength [$block getInsts]]
   set held [hold_others $changed]
   clear_pin_access
-  detailed_route -output_drc $report -verbose 1
+  detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
   set altered [release_held $held]
   if {[llength $altered]} {
     fail "[llength $altered] held nets came back with other wires: [lrange $altered 0 9]"
@@ -261,13 +262,18 @@ proc route_changes_in_detail {changed report} {
   if {[llength [$block getInsts]] != $instances} {
     fail "the instance count changed from $instances to [llength [$block getInsts]]"
   }
-  check_changed_routes $changed $report
+  check_changed_wires $changed
+  return [router_violations $report]
 }
 
-# The route fails on any violation left and any changed net without wires.
-# Shapes of other nets outside the windows were not seen by the router, so
-# a changed net's wire must also stay inside them.
-proc check_changed_routes {changed report} {
+proc route_changes_in_detail {changed report} {
+  set markers [route_round $changed $report 64]
+  if {$markers} {
+    fail "$markers router violations left, see $report"
+  }
+}
+
+proc router_violations {report} {
   if {![file exists $report]} {
     fail "the router wrote no violation report"
   }
@@ -275,10 +281,21 @@ proc check_changed_routes {changed report} {
   set markers [regexp -all -line {^violation type} [read $channel]]
   close $channel
   puts "router violations: $markers"
+  return $markers
+}
+
+# The route fails on any violation left and any changed net without wires.
+# Shapes of other nets outside the windows were not seen by the router, so
+# a changed net's wire must also stay inside them.
+proc check_changed_routes {changed report} {
+  set markers [router_violations $report]
   if {$markers} {
     fail "$markers router violations left, see $report"
   }
+  check_changed_wires $changed
+}
 
+proc check_changed_wires {changed} {
   set unrouted {}
   set outside {}
   dict for {name net} $changed {
@@ -302,4 +319,77 @@ proc check_changed_routes {changed report} {
     fail "[llength $outside] changed nets routed outside their held windows: [lrange $outside 0 9]"
   }
   puts "changed nets routed: [dict size $changed]"
+}
+
+# Nets to route in the next round: every signal net among the sources of a
+# violation, and every changed net with a shape within 1 um of one.
+proc violation_nets {report changed} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set channel [open $report]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set nets [dict create]
+  set boxes {}
+  foreach line $lines {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+          fail "no net $name of a violation in $report"
+        }
+        if {![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
+        -> x0 y0 x1 y1 layer]} {
+      lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    }
+  }
+  if {![dict size $nets] || ![llength $boxes]} {
+    fail "no nets or boxes read from the violations in $report"
+  }
+  set reach $dbu
+  dict for {name net} $changed {
+    if {[dict exists $nets $name] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach shape [wire_shapes [$net getWire]] {
+      lassign $shape layer sx0 sy0 sx1 sy1
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$sx0 < $x1 + $reach && $x0 - $reach < $sx1 && $sy0 < $y1 + $reach && $y0 - $reach < $sy1} {
+          dict set nets $name $net
+          break
+        }
+      }
+      if {[dict exists $nets $name]} {
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# Nets routed before get new guides from an incremental global route, which
+# takes up a net once one of its pins is connected afresh.
+# global_route -start_incremental must have run before.
+proc reroute_globally {nets} {
+  dict for {name net} $nets {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} {
+      fail "net $name has no instance pin for the global router to take it up"
+    }
+    set inst [$iterm getInst]
+    set fixed [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $fixed
+  }
+  route_changes_globally $nets
 }

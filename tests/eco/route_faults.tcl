@@ -56,6 +56,21 @@ expect "no violation report" fails {check_changed_routes $changed $report}
 write_report ""
 expect "changed net outside its windows" fails {check_changed_routes [dict create [$other getName] $other] $report}
 
+# nets for the next round, read from the violations
+write_report "violation type: Short\n  srcs: net:[$routed getName] net:[$other getName]\n  bbox = (1.0, 1.0) - (1.1, 1.1) on Layer M2\n"
+expect "violation nets read" passes {
+  set nets [violation_nets $report $changed]
+  if {[lsort [dict keys $nets]] ne [lsort [list [$routed getName] [$other getName]]]} {
+    fail "read [dict keys $nets]"
+  }
+}
+
+write_report "violation type: Short\n"
+expect "violation without sources" fails {violation_nets $report $changed}
+
+write_report "violation type: Short\n  srcs: net:no_such_net\n  bbox = (1.0, 1.0) - (1.1, 1.1) on Layer M2\n"
+expect "violation on an unknown net" fails {violation_nets $report $changed}
+
 # a held net that the router gave a wire of its own
 set held [hold_others $changed]
 set extra [odb::dbWire_create $other]
