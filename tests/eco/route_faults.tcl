@@ -81,6 +81,7 @@ expect "held net back with another wire" fails {
   }
 }
 
+write_report ""
 take_out_wire $routed
 expect "changed net without wires" fails {check_changed_routes $changed $report}
 
