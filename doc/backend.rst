@@ -80,23 +80,40 @@ Only the nets whose pins changed or moved are routed again
 (``flow/held_route.tcl``, shared with the B0 scripts). Each other signal
 net is held as a special net while the router runs, with its wire and
 guides set aside. Its shapes within 3 um of a changed net's guides and
-pins stand in as special wiring, which the router reads as fixed. The
-route runs once: the router keeps its design between calls in a session,
-and a second route there stopped with DRT-0218 on every net that the first
-had held. The stage fails on any router violation left, on a changed net without wires
-or with a shape outside those windows, and on a held net that comes back
-with another wire. ``tests/eco/route_faults.tcl`` shows each of these
-checks failing on a database that the held route wrote, with one fault
-each (``ECO_DB``, ``ECO_NET``, a changed net of it, and ``OTHER_NET``, a
-net far from it; run 32 used the partition's B0 database). The top's final stage
-still reads ``6_3_route.odb``, since the top misses setup by over 300 ps,
-which is beyond the reach of a repair of this kind.
+pins stand in as special wiring, which the router reads as fixed. The B0
+changes are routed once and fail on any violation left.
 
-On run 31's partition the stage does not finish yet (``runs/32-partition-eco.rst``):
-4 violations against held wires stay from the seventh iteration on, and
-the router's peak is close to 16 GB. Until it closes, ``make
-FINAL_FROM=6_3_route`` builds the partition's final stage from the
-detailed route, as before.
+A held wire can stand where a new cell's pins or a changed net need the
+tracks, and the router cannot move it. The route therefore runs in rounds,
+each in an OpenROAD session of its own, since the router keeps its design
+between calls in a session and a second route there stopped with DRT-0218
+on every net that the first had held. A round that leaves violations after
+10 iterations writes its database (``6_4_eco_round<n>.odb``) and the nets
+to route next (``6_4_eco_round<n>_nets.txt``): every signal net among the
+violations' sources and every changed net with a shape within 1 um of a
+violation. The next round reads both, gives those nets new guides by an
+incremental global route and routes them with all the others held. The
+third round runs up to 64 iterations, and the stage fails if it leaves a
+violation. The round that routes clean writes ``6_4_eco.odb`` and the
+stage's extracted reports, and any later round ends at once.
+
+Each round fails on a changed net without wires or with a shape outside
+the windows, and on a held net that comes back with another wire.
+``tests/eco/route_faults.tcl`` shows each of these checks failing on a
+database that the held route wrote, with one fault each (``ECO_DB``,
+``ECO_NET``, a changed net of it, and ``OTHER_NET``, a net far from it;
+run 32 used the partition's B0 database), and the reading of the nets for
+the next round failing on a report without sources or with an unknown
+net. The top's final stage still reads ``6_3_route.odb``, since the top
+misses setup by over 300 ps, which is beyond the reach of a repair of this
+kind.
+
+On run 31's partition the first round leaves 4 violations and the second
+routes clean (``runs/32-partition-eco.rst``). The router does not count
+corner spacing against the held wires, and sign-off found 26 such markers
+on M2 and M3 between the nets that the stage routed and those it held. ``make
+FINAL_FROM=6_3_route`` still builds the partition's final stage from the
+detailed route.
 
 Before the partition is routed the top can read views written from the
 globally routed partition (``PART_VIEW=6_abstract``, ``flow/abstract.tcl``),

@@ -4,9 +4,11 @@ Partition ECO stage on run 31's routed partition
 Run 32 puts the ECO stage (``flow/eco.tcl``) into the partition's chain and
 runs it on a copy of run 31's routed partition, whose flow files are those of
 main. Each attempt ran ``make LEVEL=ldpc_part THREADS=4 -o
-build/flow/ldpc_part/6_3_route.odb eco`` at the commit named below. None of
-them wrote ``6_4_eco.odb``, so ``final``, ``gds``, ``views`` and the
-sign-off run were not made on a repaired partition.
+build/flow/ldpc_part/6_3_route.odb eco`` at the commit named below. The
+attempts up to e34a7e1 wrote no ``6_4_eco.odb``. At 8200de4 the route runs
+in rounds, each in an OpenROAD session of its own, and the stage finished
+with no router violation; ``final``, ``gds``, ``views`` and the partition's
+full sign-off ran on its database.
 
 Repair
 ------
@@ -49,7 +51,7 @@ gone to -22.0 ps at FF. Every attempt made the same repair:
      - 105
 
 The "after" figures are the repair's own, on placement estimates of the
-changed nets; no attempt reached the extraction after the route.
+changed nets. The figures after the route are under "Results" below.
 
 Routing the changed nets
 ------------------------
@@ -82,14 +84,18 @@ Routing the changed nets
    * - e2cb7ac, the same on M1 and M2
      - 108 more nets (two of the three above among them), 1,537,438 shapes
      - stopped at 30% of the first iteration at 15.2 GB
+   * - 8200de4, rounds in sessions of their own
+     - round 1 as at 8d082ac; round 2: 58,532 nets, 357,805 shapes in 436
+       windows (23,644 um²)
+     - round 1 ends at 4 violations after ten iterations, round 2 at 0
+       (see below)
 
 The router reads a held net's guides, put back after the first route, as
 not connected to its pins, and the same holds for new guides from the
 global router. In a scratch session on the routed database those new
 guides carry their pin flags, so the second call of the router in one
 session is the cause as far as can be read: it keeps the design of its
-first call, in which those nets were special. The stage now routes once,
-without the preemptive nets, and fails on the violations left. Its memory
+first call, in which those nets were special. Its memory
 follows the number of held shapes more than that of the changed nets: the
 B0 change of the same partition (13 nets, 45,068 shapes in 291 windows)
 routed clean in 83 s at 4.6 GB.
@@ -97,7 +103,7 @@ routed clean in 83 s at 4.6 GB.
 The held route's checks were each seen to fail on one fault with
 ``tests/eco/route_faults.tcl`` on the partition's B0 database (``ECO_NET``
 ``u_frame_ctl/b0_stop_enable``, ``OTHER_NET`` ``u_lanes/_02816_``), 6 of 6
-after the held-wire check was changed to look for a wire that the router
+at 7532143 after the held-wire check was changed to look for a wire that the router
 gave a held net; before that change the check missed it, since attaching
 the held wire replaced that wire unseen.
 
@@ -112,12 +118,208 @@ database, the B0 path of the shared route:
    changed nets routed: 13
    ldpc_part b0 done in 83 s
 
-Not run
+Routing in rounds
+-----------------
+
+At 8200de4 a round that leaves violations writes its database and the nets
+to route next, and ends its session. The next session reads both, gives
+those nets new guides by an incremental global route and routes them with
+every other net held. The nets are those among the violations' sources
+and the changed nets with a shape within 1 um of a violation. The guides
+raised no DRT-0218 in the new session, which supports the reading above
+that the router's state from a first call was the cause.
+
+``make LEVEL=ldpc_part THREADS=4 -o build/flow/ldpc_part/6_3_route.odb
+eco`` at 8200de4 (the stage's Tcl is unchanged at 53bb2ff):
+
+.. code-block:: text
+
+   eco: 49 cells new, 1 moved or resized, 8 swapped in place, 0 removed, 105 nets to route
+   held 58437 nets, 885967 shapes in 2051 windows of 115101.5 um2 in all
+   changed nets routed: 105
+   router violations: 4
+   round 1: 4 router violations left, 10 nets for round 2: ...
+   ldpc_part 6_4_eco done in 951 s, peak 14740 MB
+   round 2: nets to route: {clknet_0_u_check_write\/_1696_} {clknet_0_u_check_write\/_1705_}
+     {clknet_0_u_check_write\/_1707_} {clknet_1_0__leaf_u_check_write\/_1696_}
+     {clknet_1_1__leaf_u_check_write\/_1707_} eco_leaf_4_net eco_leaf_7_net {post_wdata\[175\]}
+     u_lanes/_02816_ u_load/net13284
+   held 58532 nets, 357805 shapes in 436 windows of 23644.1 um2 in all
+   changed nets routed: 10
+   router violations: 0
+   round 2: no router violations
+   ldpc_part 6_4_eco_round2 done in 368 s, peak 9332 MB
+   round 3: not needed, 6_4_eco.odb written by an earlier round
+
+Round 1 counted 352, 33, 17, 13, 10, 10, 4, 4, 4 and 4 violations over its
+ten iterations, the same 4 as before: two M2 metal spacings and an M2 short
+round the new cell ``eco_leaf_4``, whose pins lie under held M2 wires of
+``post_wdata[175]`` and ``u_load/net13284``, and an M4 spacing between
+``clknet_0_u_check_write/_1696_`` and ``u_lanes/_02816_``. Round 2 counted
+107, 8, 5, 2, 2 and 0. Of its 10 nets, 3 were held in round 1 and 7 were
+changed nets; the 7 were within 1 um of a violation or, as clock nets of
+the split leaves, among its sources.
+
+The round path was first tried in a scratch folder on run 31's routed
+database, with ``u_lanes/_02816_`` and ``u_load/net13284`` named as round
+1's nets: 116,138 held shapes, 7 then 0 violations, and the stage's
+extracted report gave run 31's figures again (-22.0 ps setup at SS), at a
+peak of 5.9 GB. A round session without the database and nets of the round
+before fails:
+
+.. code-block:: text
+
+   Error: round 3: neither 6_4_eco.odb nor the database and nets of round 2
+
+``tests/eco/route_faults.tcl`` at 53bb2ff on the B0 database of this
+partition (``make LEVEL=ldpc_part THREADS=2 b0`` at 8200de4 on run 31's
+final database: 0 router violations, 13 nets, 106 s) passes 9 of 9,
+among them the reading of round nets, which fails on a report without
+sources or boxes and on one naming an unknown net. At 8200de4 its last
+case failed for the wrong reason, on the violation report left by the
+cases before it, and 53bb2ff clears the report first.
+
+Results
 -------
 
-``final``, ``gds`` and ``views`` from a repaired partition, and the
-partition's sign-off run on it. The misses of run 31 stand. The 4
-violations left after the held route have no fix yet; routing them needs
-the held nets around the new cells free in the route, with a memory that
-stays under 16 GB, or the route split over two sessions. The top's final
-stage still starts from its detailed route.
+``make LEVEL=ldpc_part THREADS=4 -o build/flow/ldpc_part/6_4_eco.odb final
+gds views`` at 53bb2ff ran in 97 s (final, 3.7 GB), 6 s (GDS) and 30, 27
+and 28 s (views). The final stage's extracted figures equal the ECO
+stage's. ``signoff run signoff/ldpc_part.toml -j 8 --out
+build/signoff/peco2-full`` ran on that database at 53bb2ff.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 31, sign-off
+     - Run 32, repair estimate
+     - Run 32, ``6_4_eco`` extracted
+     - Run 32, sign-off
+   * - setup at SS
+     - -22.0 ps, 8 endpoints
+     - +6.0 ps
+     - -2.1 ps, 2 endpoints (TNS -2.9 ps)
+     - -2.1 ps, 2 of 29,371 endpoints
+   * - hold at SS / FF
+     - -2.6 / -1.7 ps
+     - +5.5 ps
+     - +9.5 / +2.1 ps
+     - passes
+   * - register clock pin slew at TT
+     - 78.8 ps, 23 pins over 60 ps
+     - 49.8 ps
+     - 63.1 ps, 12 pins over 50 ps
+     - 63.14 ps, 1 pin over 60 ps
+   * - pins over the slew or capacitance limit
+     - 1
+     - 0
+     - 0
+     - electrical passes
+   * - router violations
+     - 0
+     -
+     - 0 after round 2
+     - routing: 26 corner spacing markers
+   * - cells
+     - 57,758
+     -
+     - 57,807
+     -
+
+Sign-off
+--------
+
+The summary, in the order printed (notes left out):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 0 s
+   PASS  size         2 of 2 items passed, 21 s
+   PASS  structure    7 of 7 items passed, 22 s
+   PASS  bench        14 of 14 items passed, 42 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    4 of 4 items passed, 65 s
+   PASS  coverage     3 of 3 items passed, 65 s
+   PASS  equiv        6 of 6 items passed, 103 s
+   PASS  placement    4 of 4 items passed, 129 s
+   PASS  grid         7 of 7 items passed, 154 s
+   PASS  lvs          7 of 7 items passed, 175 s
+   FAIL  electrical   13 of 14 items passed, 202 s
+           fail pending/*: nothing fails under the pending row ldpc_part:electrical: remove the row
+   PASS  parasitics   3 of 3 items passed, 203 s
+   PASS  corners      11 of 11 items passed, 203 s
+   OPEN  slack        35 of 36 items passed, 204 s
+           fail setup/func/SS: -0.0021 ns (at least 0), u_check_read/active$_DFFE_PP_/QN to
+           g_check[1].u_check/u_macro/wd_in[118]; 2 of 29371 endpoints miss, by 0.002932 ns in all
+   PASS  exceptions   3 of 3 items passed, 530 s
+   PASS  constrained  19 of 19 items passed, 530 s
+   OPEN  clocks       8 of 10 items passed, 530 s
+           fail slew/func/TT: 63.14 ps (at most 60), u_check_write/sign_bits[100]$_DFFE_PP_/CLK; 1 of 13801 pins over
+           fail slew/shift/TT: 63.14 ps (at most 60), u_check_write/sign_bits[100]$_DFFE_PP_/CLK; 1 of 13801 pins over
+   PASS  sdc          20 of 20 items passed, 530 s
+   PASS  macros       11 of 11 items passed, 618 s
+   PASS  power        3 of 3 items passed, 715 s
+   PASS  gatesim      22 of 22 items passed, 774 s
+   PASS  ir           2 of 2 items passed, 919 s
+   FAIL  routing      5 of 7 items passed, 988 s
+           fail rules/Corner_Spacing/M2: 4 in .../routing/violations.txt
+           fail rules/Corner_Spacing/M3: 22 in .../routing/violations.txt
+   FAIL  drc          3 of 5 items passed, 1043 s
+           fail rule/M2.S.6: 4 of 'Min. corner-to-corner spacing between two M2 : 20nm'; stock blocks have none
+           fail rule/M3.S.6: 13 of 'Min. corner-to-corner spacing between two M3 : 20nm'; stock blocks have none
+   PASS  mutants      2 of 2 items passed, 1111 s
+   PASS  rtl          7 of 7 items passed, 1205 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       19 of 20 items passed, 0 s
+           fail setup_slack_ns: -0.0021, recorded as -0.029063 (within 0.0178)
+   SIGNOFF FAIL ldpc_part (not signed off): 23 passed; failed: routing, drc, electrical, record;
+     open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Power is 75.9 mW and the IR drop 0.24%, coverage 99.8% of lines and 99.6%
+of branches, mutants 26 of 30 and 17 of 20.
+
+The electrical fail is the pending row ``ldpc_part:electrical`` with
+nothing under it, and the row is removed. The record fail is the setup
+slack recorded from run 26 (-29.1 ps), which this run improves by more
+than the tolerance; no ``--record`` run was made.
+
+The routing and drc fails have one cause. Every one of the 26 corner
+spacing markers on M2 and M3 pairs a net that the ECO stage routed (a
+changed net of round 1 or a net of round 2) with a net that it held, and
+the drc markers (M2.S.6 and M3.S.6) lie at the same places, for example
+``net18852`` and ``u_lanes/net13705`` at (173.01, 48.54) um. Run 31's full
+route had none, and the router counted none in either round. As far as
+can be read, the router does not check corner spacing between a routed
+net and special wiring, and the held wires stand in as special wiring
+during the route. The rounds do not remove such markers, since the
+router of each round counts none. This is not fixed.
+
+Setup misses by 2.1 and 0.8 ps at ``g_check[1].u_check/u_macro/wd_in[118]``
+and ``[110]``, from ``u_check_read/active`` through four buffers of 40 to
+50 fF each (``u_check_write/place11931`` to ``place11924``) and an OAI21
+into ``g_check[1].u_check/place11325``, a ``BUFx6f`` that drives 31.6 fF
+with a slew of 137 ps at the SRAM pin. These paths were not on the
+repair's list, which read them above the 5 ps margin. The clock pin over
+60 ps is ``u_check_write/sign_bits[100]`` on
+``clknet_1_0__leaf_u_check_write/_1696_``, the leaf whose split moved 1 of
+its 6 sinks; the split's 50 ps was reached on placement estimates, and the
+extracted wires of the split leaves give up to 63.1 ps. That net was also
+routed again in round 2, and whether that route is longer than round 1's
+was not measured.
+
+Open and not run
+----------------
+
+Not fixed: the 26 corner spacing markers of the ECO route (routing and
+drc), setup at the two SRAM write data pins, and the one clock pin at
+63.14 ps. Not run: ``make drc-full`` on the new GDS, ``signoff --record``,
+and a round 3, which round 2 made unnecessary. The B0 path was run on run
+31's final database before this run's final stage replaced it, and
+``tests/b0/run.py`` passed 21 of 21 at 53bb2ff. The top's final stage
+still starts from its detailed route.
