@@ -152,13 +152,14 @@ eco`` at 8200de4 (the stage's Tcl is unchanged at 53bb2ff):
    round 3: not needed, 6_4_eco.odb written by an earlier round
 
 Round 1 counted 352, 33, 17, 13, 10, 10, 4, 4, 4 and 4 violations over its
-ten iterations, the same 4 as before: two M2 metal spacings and an M2 short
-round the new cell ``eco_leaf_4``, whose pins lie under held M2 wires of
-``post_wdata[175]`` and ``u_load/net13284``, and an M4 spacing between
-``clknet_0_u_check_write/_1696_`` and ``u_lanes/_02816_``. Round 2 counted
-107, 8, 5, 2, 2 and 0. Of its 10 nets, 3 were held in round 1 and 7 were
-changed nets; the 7 were within 1 um of a violation or, as clock nets of
-the split leaves, among its sources.
+ten iterations, the same 4 as before. Three lie at 134.2 to 135.2 um by
+109.2 um on M2, where the input and output nets of the new cell
+``eco_leaf_4`` meet held wires of ``post_wdata[175]`` and
+``u_load/net13284`` (two metal spacings and a short), and one is an M4
+spacing between ``clknet_0_u_check_write/_1696_`` and ``u_lanes/_02816_``.
+Round 2 counted 107, 8, 5, 2, 2 and 0. Its 10 nets are the 3 held nets and
+2 changed nets among the sources, and 5 changed nets with a shape within
+1 um of a violation.
 
 The round path was first tried in a scratch folder on run 31's routed
 database, with ``u_lanes/_02816_`` and ``u_load/net13284`` named as round
@@ -285,7 +286,10 @@ Power is 75.9 mW and the IR drop 0.24%, coverage 99.8% of lines and 99.6%
 of branches, mutants 26 of 30 and 17 of 20.
 
 The electrical fail is the pending row ``ldpc_part:electrical`` with
-nothing under it, and the row is removed. The record fail is the setup
+nothing under it, and the row is removed. ``signoff run
+signoff/ldpc_part.toml --only electrical -j 2 --out
+build/signoff/peco2-electrical`` at 158a6da, without the row, reads
+``PASS  electrical   13 of 13 items passed``. The record fail is the setup
 slack recorded from run 26 (-29.1 ps), which this run improves by more
 than the tolerance; no ``--record`` run was made.
 
