@@ -163,13 +163,15 @@ $(B)/6_3_route.odb: $(B)/6_3_route.inputs
 # closer to its targets. Violations left by a route are taken up by the
 # next round, each in a session of its own; a round ends at once when an
 # earlier one wrote 6_4_eco.odb.
-$(B)/6_4_eco.inputs: flow/eco.tcl flow/held_route.tcl flow/scan_enable.tcl $(COMMON) $(SDC) $(B)/6_3_route.odb $(BLOCK_VIEWS) $(LIB_STAMP) FORCE
+$(B)/6_4_eco.inputs: flow/eco.tcl flow/held_route.tcl flow/corner_check.tcl flow/scan_enable.tcl $(COMMON) $(SDC) $(B)/6_3_route.odb $(BLOCK_VIEWS) $(LIB_STAMP) FORCE
 	$(stamp)
 $(B)/6_4_eco.odb: $(B)/6_4_eco.inputs
-	rm -f $@ $(B)/6_4_eco_round*
+	rm -f $@ $(B)/6_4_eco_round* $(B)/6_4_eco_routed.txt
 	$(call run,$(OPENROAD) flow/eco.tcl,6_4_eco)
 	$(call run,ECO_ROUND=2 $(OPENROAD) flow/eco.tcl,6_4_eco_round2)
 	$(call run,ECO_ROUND=3 $(OPENROAD) flow/eco.tcl,6_4_eco_round3)
+	$(call run,ECO_ROUND=4 $(OPENROAD) flow/eco.tcl,6_4_eco_round4)
+	$(call run,ECO_ROUND=5 $(OPENROAD) flow/eco.tcl,6_4_eco_round5)
 
 ifeq ($(LEVEL),ldpc_part)
 export FINAL_FROM := 6_4_eco

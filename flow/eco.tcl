@@ -94,8 +94,9 @@ proc report_slack {stage} {
   close $channel
 }
 
-# sign-off's limit is 60 ps; the margin covers the route of the split nets
-set clock_slew_limit 50.0
+# Sign-off's limit is 60 ps. The split leaves of run 32 went from 49.8 ps
+# on placement estimates to 63.1 ps once routed, so the target is 45 ps.
+set clock_slew_limit 45.0
 
 # the database goes out before extraction, as in the final stage
 proc finish_eco {} {
@@ -110,29 +111,51 @@ proc finish_eco {} {
   report_slack 6_4_eco
 }
 
-# Violations left after a round are taken up by the next round in a session
-# of its own, which reads this round's database and routes the nets named
-# in the violations again. The held nets among them need new guides there,
-# since their own, put back after a route, stop the router.
-set last_round 3
+# Violations left after a round, and corner spacing markers on the nets
+# routed so far, are taken up by the next round in a session of its own,
+# which reads this round's database and routes the nets named in them
+# again. The held nets among them need new guides there, since their own,
+# put back after a route, stop the router.
+set last_round 5
 proc route_round_or_stop {round changed} {
   global out last_round
   set report $out/6_4_eco_round${round}_drc.rpt
   set markers [route_round $changed $report [expr {$round < $last_round ? 10 : 64}]]
-  if {!$markers} {
-    puts "round $round: no router violations"
+  write_db $out/6_4_eco_round$round.odb
+
+  set block [ord::get_db_block]
+  set channel [open $out/6_4_eco_routed.txt a]
+  puts $channel [join [dict keys $changed] "\n"]
+  close $channel
+  set routed [dict create]
+  set channel [open $out/6_4_eco_routed.txt]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    dict set routed $name [$block findNet $name]
+  }
+  close $channel
+  set corner_report $out/6_4_eco_round${round}_corners.rpt
+  set corners [corner_conflicts $routed $out/6_4_eco_round$round.odb $corner_report]
+
+  if {!$markers && !$corners} {
+    puts "round $round: no router violations or corner spacing markers"
     return
   }
   if {$round == $last_round} {
-    fail "$markers router violations left after round $round, see $report"
+    fail "round $round leaves $markers router violations ($report) and $corners corner spacing markers\
+      ($corner_report)"
   }
-  set nets [violation_nets $report $changed]
-  write_db $out/6_4_eco_round$round.odb
+  set nets [dict create]
+  if {$markers} {
+    set nets [violation_nets $report $changed]
+  }
+  if {$corners} {
+    set nets [dict merge $nets [violation_nets $corner_report $changed]]
+  }
   set channel [open $out/6_4_eco_round${round}_nets.txt w]
   puts $channel [join [lsort [dict keys $nets]] "\n"]
   close $channel
-  puts "round $round: $markers router violations left, [dict size $nets] nets for round [incr round]:\
-    [lsort [dict keys $nets]]"
+  puts "round $round: $markers router violations and $corners corner spacing markers left,\
+    [dict size $nets] nets for round [incr round]: [lsort [dict keys $nets]]"
   exit
 }
 
@@ -339,15 +362,24 @@ proc split_leaf {net index} {
   return [list $net $leaf [$input getNet]]
 }
 
-# leaf nets with a register clock pin over the limit at TT
+# Leaf nets with a register clock pin over the limit at TT are split, and
+# split again where the estimate of a split leaf is still over it. On run 32
+# the leaf that gave 1 of 6 sinks reached 63.1 ps once routed.
 set split_nets {}
 set index 0
-dict for {name net} [lindex [clock_pin_slew $clock_slew_limit] 2] {
-  lappend split_nets {*}[split_leaf $net [incr index]]
+for {set pass 0} {$pass < 2} {incr pass} {
+  set split [dict create]
+  dict for {name net} [lindex [clock_pin_slew $clock_slew_limit] 2] {
+    foreach changed [split_leaf $net [incr index]] {
+      dict set split [$changed getName] $changed
+    }
+  }
+  dict for {name net} $split {
+    est::estimate_parasitic_net [get_nets $name]
+  }
+  lappend split_nets {*}[dict values $split]
 }
-foreach net [lsort -unique $split_nets] {
-  est::estimate_parasitic_net [get_nets [$net getName]]
-}
+set split_nets [lsort -unique $split_nets]
 puts "slow leaves split: [llength $split_nets] nets changed"
 
 # slew and capacitance against the extracted wires
@@ -356,7 +388,7 @@ repair_design -slew_margin 5 -cap_margin 5
 # The clock gates are dont-use cells, so the repair leaves them alone. A gate
 # whose enable misses setup takes the SLVT cell of its size, which keeps its
 # footprint (run 26: -12.2 ps at u_sched_stream/_1262_/ENA, from srst_n).
-set setup_margin 5
+set setup_margin 10
 set enables {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {

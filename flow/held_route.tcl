@@ -393,3 +393,160 @@ proc reroute_globally {nets} {
   }
   route_changes_globally $nets
 }
+
+# The router checks no corner spacing between the nets that it routes and
+# the held special wiring (run 32: 26 corner spacing markers on M2 and M3 in
+# sign-off after a clean route). After a round, every place where a routed
+# shape and another net's shape face each other diagonally within 40 nm on
+# M2 or M3 is checked by check_drc in a session of its own, on the round's
+# database with every net regular. The rule is 20 nm, but check_drc flagged
+# corners 18 nm by 26 nm apart on run 32, so the search reaches further.
+set corner_layers {M2 M3}
+set corner_reach 0.040
+
+proc signal_shapes {net layers} {
+  set shapes {}
+  if {[$net getWire] ne "NULL"} {
+    foreach shape [wire_shapes [$net getWire]] {
+      set name [[lindex $shape 0] getName]
+      if {$name in $layers} {
+        lappend shapes [lreplace $shape 0 0 $name]
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        set name [[$box getTechLayer] getName]
+        if {$name in $layers} {
+          lappend shapes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      set dx [expr {[$box xMin] - [[$via getBBox] xMin]}]
+      set dy [expr {[$box yMin] - [[$via getBBox] yMin]}]
+      foreach part [$via getBoxes] {
+        set name [[$part getTechLayer] getName]
+        if {$name in $layers} {
+          lappend shapes [list $name [expr {[$part xMin] + $dx}] [expr {[$part yMin] + $dy}] \
+            [expr {[$part xMax] + $dx}] [expr {[$part yMax] + $dy}]]
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
+# Places where a routed shape and another net's shape face each other
+# diagonally within the reach, 1 um round each and gathered by 10 um bin.
+# Every check_drc call reads the whole design again (about 3 s), and the
+# whole partition in one call passed 17 GB.
+proc corner_places {routed} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bin $dbu
+  set reach [expr {round($::corner_reach * $dbu)}]
+  set group [expr {10 * $dbu}]
+
+  set bins [dict create]
+  dict for {name net} $routed {
+    foreach shape [signal_shapes $net $::corner_layers] {
+      lassign $shape layer x0 y0 x1 y1
+      for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+        for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+          dict lappend bins "$layer $i $j" [list $x0 $y0 $x1 $y1]
+        }
+      }
+    }
+  }
+
+  set places [dict create]
+  foreach net [$block getNets] {
+    if {[dict exists $routed [$net getName]]} {
+      continue
+    }
+    foreach shape [signal_shapes $net $::corner_layers] {
+      lassign $shape layer x0 y0 x1 y1
+      for {set i [expr {($x0 - $reach) / $bin}]} {$i <= ($x1 + $reach) / $bin} {incr i} {
+        for {set j [expr {($y0 - $reach) / $bin}]} {$j <= ($y1 + $reach) / $bin} {incr j} {
+          if {![dict exists $bins "$layer $i $j"]} {
+            continue
+          }
+          foreach near [dict get $bins "$layer $i $j"] {
+            lassign $near rx0 ry0 rx1 ry1
+            set gx [expr {max($rx0 - $x1, $x0 - $rx1)}]
+            set gy [expr {max($ry0 - $y1, $y0 - $ry1)}]
+            if {$gx > 0 && $gy > 0 && $gx < $reach && $gy < $reach} {
+              set x [expr {$rx0 >= $x1 ? $x1 : $x0}]
+              set y [expr {$ry0 >= $y1 ? $y1 : $y0}]
+              set key [list [expr {$x / $group}] [expr {$y / $group}]]
+              set box [list [expr {$x - $dbu}] [expr {$y - $dbu}] [expr {$x + $dbu}] [expr {$y + $dbu}]]
+              if {[dict exists $places $key]} {
+                lassign [dict get $places $key] bx0 by0 bx1 by1
+                set box [list [expr {min($bx0, $x - $dbu)}] [expr {min($by0, $y - $dbu)}] \
+                  [expr {max($bx1, $x + $dbu)}] [expr {max($by1, $y + $dbu)}]]
+              }
+              dict set places $key $box
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict values $places]
+}
+
+# Markers of check_drc at those places that name a routed net are kept, in
+# the router's report format so that the next round reads them. Markers
+# between two other nets were there before the ECO and are left to sign-off.
+proc corner_conflicts {routed database report} {
+  set places [corner_places $routed]
+  set boxes $report.boxes
+  set channel [open $boxes w]
+  puts $channel [join $places "\n"]
+  close $channel
+  set found $report.all
+  file delete $found
+  if {[llength $places]} {
+    exec env CHECK_DB=$database CHECK_BOXES=$boxes CHECK_REPORT=$found \
+      openroad -no_init -exit -threads $::env(THREADS) flow/corner_check.tcl >@ stdout 2>@ stderr
+  } else {
+    close [open $found w]
+  }
+  if {![file exists $found]} {
+    fail "check_drc wrote no report for the corner places in $boxes"
+  }
+
+  set channel [open $found]
+  set text [read $channel]
+  close $channel
+  set kept [dict create]
+  foreach {match type sources box} [regexp -all -inline -line \
+      {^violation type: (.*)\n\s*srcs: (.*)\n\s*(bbox = .*)$} $text] {
+    set ours 0
+    foreach {all name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} {
+        set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+      }
+      if {$net ne "NULL" && [dict exists $routed [$net getName]]} {
+        set ours 1
+      }
+    }
+    if {$ours} {
+      dict set kept "$type $box" "violation type: $type\n  srcs: $sources\n  $box"
+    }
+  }
+  if {[regexp -all -line {^violation type} $text] != [regexp -all -line {^\s*bbox = } $text]} {
+    fail "unread lines in $found"
+  }
+  set channel [open $report w]
+  puts $channel [join [dict values $kept] "\n"]
+  close $channel
+  puts "corner places checked: [llength $places], markers on routed nets: [dict size $kept]"
+  return [dict size $kept]
+}
