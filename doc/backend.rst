@@ -66,11 +66,14 @@ level is not repaired to the functional clock, since shift is timed at
 ``flow/eco.tcl`` (``make eco``) repairs the routed partition against its
 extracted wires, which a session of its own extracts first. The typical
 corner is loaded beside the slow and fast ones for the register clock pins'
-slew, which sign-off judges at TT. A leaf net with a clock pin over 50 ps
+slew, which sign-off judges at TT. A leaf net with a clock pin over 45 ps
 there is split: the half of its sinks farther from the driver moves to a
 copy of the driver, fed from the same net and placed at their centre, so
-that the sinks keep their number of stages. Slew and capacitance are then
-repaired with 5% of margin, setup at SS to 5 ps and hold to 5 ps with
+that the sinks keep their number of stages. A second pass splits any leaf
+that is still over 45 ps on placement estimates. The target lies 15 ps
+under sign-off's 60 ps because the split leaves of run 32 went from 49.8 ps
+by estimate to 63.1 ps once routed. Slew and capacitance are then
+repaired with 5% of margin, setup at SS to 10 ps and hold to 5 ps with
 ``HB1`` and ``HB2`` on their loads, as at global route. Nets that the
 repair changes are estimated from placement, and every other net keeps its
 extracted wires. Cells that the repair leaves in place are locked during
@@ -93,9 +96,22 @@ to route next (``6_4_eco_round<n>_nets.txt``): every signal net among the
 violations' sources and every changed net with a shape within 1 um of a
 violation. The next round reads both, gives those nets new guides by an
 incremental global route and routes them with all the others held. The
-third round runs up to 64 iterations, and the stage fails if it leaves a
+fifth round runs up to 64 iterations, and the stage fails if it leaves a
 violation. The round that routes clean writes ``6_4_eco.odb`` and the
 stage's extracted reports, and any later round ends at once.
+
+The router checks no corner spacing between the nets that it routes and
+the held special wiring. After every round, therefore, the places where a
+shape of a net routed so far (``6_4_eco_routed.txt``) faces another net's
+shape diagonally within 40 nm on M2 or M3 are gathered into boxes of up
+to 10 um, and ``flow/corner_check.tcl`` runs ``check_drc`` on each box in a
+session of its own, on the round's database with every net regular. Its
+corner spacing markers that name a routed net
+(``6_4_eco_round<n>_corners.rpt``) count as violations of the round, so
+both nets of each are routed in the next round. The rule is 20 nm, but
+``check_drc`` flagged corners 18 nm by 26 nm apart, hence the wider search.
+One ``check_drc`` call on the whole partition passed 17 GB, and each call
+reads the whole design again (about 4 s).
 
 Each round fails on a changed net without wires or with a shape outside
 the windows, and on a held net that comes back with another wire.
@@ -108,12 +124,10 @@ net. The top's final stage still reads ``6_3_route.odb``, since the top
 misses setup by over 300 ps, which is beyond the reach of a repair of this
 kind.
 
-On run 31's partition the first round leaves 4 violations and the second
-routes clean (``runs/32-partition-eco.rst``). The router does not count
-corner spacing against the held wires, and sign-off found 26 such markers
-on M2 and M3 between the nets that the stage routed and those it held. ``make
-FINAL_FROM=6_3_route`` still builds the partition's final stage from the
-detailed route.
+``tests/eco/corner_markers.tcl`` runs the same check on a database and the
+list of nets that its ECO route gave wires (``ECO_DB``, ``ECO_NETS``) and
+fails on any marker. ``make FINAL_FROM=6_3_route`` still builds the
+partition's final stage from the detailed route.
 
 Before the partition is routed the top can read views written from the
 globally routed partition (``PART_VIEW=6_abstract``, ``flow/abstract.tcl``),
