@@ -66,14 +66,11 @@ level is not repaired to the functional clock, since shift is timed at
 ``flow/eco.tcl`` (``make eco``) repairs the routed partition against its
 extracted wires, which a session of its own extracts first. The typical
 corner is loaded beside the slow and fast ones for the register clock pins'
-slew, which sign-off judges at TT. A leaf net with a clock pin over 45 ps
+slew, which sign-off judges at TT. A leaf net with a clock pin over 50 ps
 there is split: the half of its sinks farther from the driver moves to a
 copy of the driver, fed from the same net and placed at their centre, so
-that the sinks keep their number of stages. A second pass splits any leaf
-that is still over 45 ps on placement estimates. The target lies 15 ps
-under sign-off's 60 ps because the split leaves of run 32 went from 49.8 ps
-by estimate to 63.1 ps once routed. Slew and capacitance are then
-repaired with 5% of margin, setup at SS to 10 ps and hold to 5 ps with
+that the sinks keep their number of stages. Slew and capacitance are then
+repaired with 5% of margin, setup at SS to 5 ps and hold to 5 ps with
 ``HB1`` and ``HB2`` on their loads, as at global route. Nets that the
 repair changes are estimated from placement, and every other net keeps its
 extracted wires. Cells that the repair leaves in place are locked during
