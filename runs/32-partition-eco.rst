@@ -302,7 +302,8 @@ route had none, and the router counted none in either round. As far as
 can be read, the router does not check corner spacing between a routed
 net and special wiring, and the held wires stand in as special wiring
 during the route. The rounds do not remove such markers, since the
-router of each round counts none. This is not fixed.
+router of each round counts none. The section on corner spacing below
+confirms this reading.
 
 Setup misses by 2.1 and 0.8 ps at ``g_check[1].u_check/u_macro/wd_in[118]``
 and ``[110]``, from ``u_check_read/active`` through four buffers of 40 to
@@ -317,13 +318,122 @@ extracted wires of the split leaves give up to 63.1 ps. That net was also
 routed again in round 2, and whether that route is longer than round 1's
 was not measured.
 
+Corner spacing in the rounds
+----------------------------
+
+After the sign-off above, every round of the stage checks corner spacing
+(07911b4). The places where a shape of a net routed so far faces another
+net's shape diagonally within 40 nm on M2 or M3 are gathered into boxes of
+up to 10 um, and ``check_drc`` runs on each box in a session of its own on
+the round's database, with every net regular again. Markers that name a
+routed net count as violations of the round, so both of their nets are
+routed in the next one, and the fifth round fails with any left. One
+``check_drc`` call over the whole partition passed 17 GB and was stopped,
+so the check works in boxes, at about 4.5 s a box.
+
+On run 32's ECO database and its 108 routed nets the check finds exactly
+the 26 markers of the sign-off (the same net pairs and places), so
+``tests/eco/corner_markers.tcl`` fails there as it must:
+
+.. code-block:: text
+
+   check_drc at 53 places
+   corner places checked: 53, markers on routed nets: 26
+   Error: 26 corner spacing markers on 108 routed nets, see .../corner_markers.rpt
+
+A 2 um box round one marker of round 2 (``_0152_`` routed, ``u_load/_1391_``
+held, at 74.40, 20.14 um on M2) shows the cause. ``check_drc`` reports
+the marker with every net regular, reports it when the other nets' wires
+are set ``FIXED``, and reports nothing once those nets' shapes stand in as
+special wiring, as the held route puts them. The router therefore never
+sees a corner against a held net, and a later round cannot avoid one
+either.
+
+``make LEVEL=ldpc_part THREADS=4 -o build/flow/ldpc_part/6_3_route.odb
+eco`` at 07911b4, which also raised the repair margins (next section):
+
+.. code-block:: text
+
+   eco: 54 cells new, 1 moved or resized, 12 swapped in place, 0 removed, 116 nets to route
+   held 58431 nets, 981114 shapes in 2222 windows of 124381.8 um2 in all
+   router violations: 5
+   corner places checked: 54, markers on routed nets: 24
+   round 1: 5 router violations and 24 corner spacing markers left, 75 nets for round 2: ...
+   ldpc_part 6_4_eco done in 1383 s, peak 15846 MB
+   held 58472 nets, 974196 shapes in 3235 windows of 167654.9 um2 in all
+   changed nets routed: 75
+   router violations: 0
+   corner places checked: 68, markers on routed nets: 27
+   round 2: 0 router violations and 27 corner spacing markers left, 67 nets for round 3: ...
+   ldpc_part 6_4_eco_round2 done in 843 s, peak 12262 MB
+
+Round 1 counted 358, 32, 16, 12, 9, 9 and then 5 violations, round 2
+360, 34, 6, 1, 1 and 0. The markers moved rather than went away: 24 after
+round 1 (5 on M2, 19 on M3), 27 after round 2 (12 on M2, 13 on M3 and 2
+on M4), each again between a net that the round routed and one that it
+held. Round 3 was stopped after 3 minutes, since nothing in it differs
+from round 2, and no ``6_4_eco.odb`` was written. The two M4 markers lie
+in boxes that the M2 and M3 search named, and M4 is not searched itself,
+so markers on M4 elsewhere would go unseen.
+
+Repair margins
+--------------
+
+The same run repaired setup at SS to 10 ps instead of 5 ps, split leaves
+with a pin over 45 ps instead of 50 ps at TT, and split again any leaf
+that was still over 45 ps on placement estimates. The second pass found
+none, and 13 leaves were split instead of 11. The round 2 database was
+extracted in a scratch session with the stage's own report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 32, ``6_4_eco`` extracted (53bb2ff)
+     - Round 2 at 07911b4, extracted
+   * - setup at SS
+     - -2.1 ps, 2 endpoints
+     - -1.9 ps, 2 endpoints
+   * - hold at SS / FF
+     - +9.5 / +2.1 ps
+     - +9.5 / +2.0 ps
+   * - register clock pin slew at TT
+     - 63.1 ps
+     - 63.2 ps, 5 pins over 55 ps
+   * - pins over the slew or capacitance limit
+     - 0
+     - 0
+   * - corner spacing markers on routed nets
+     - 26 (sign-off)
+     - 27 (stage's check)
+
+The misses stay where they were, at ``g_check[1].u_check/u_macro/wd_in[118]``
+and ``[110]`` from ``u_check_read/active``, and on the leaves
+``clknet_1_0__leaf_u_check_write/_1696_`` and
+``clknet_1_1__leaf_u_check_write/_1696_``. The larger margins are not the
+fix, and 6ca082d returns to 5 ps and 50 ps.
+
 Open and not run
 ----------------
 
-Not fixed: the 26 corner spacing markers of the ECO route (routing and
-drc), setup at the two SRAM write data pins, and the one clock pin at
-63.14 ps. Not run: ``make drc-full`` on the new GDS, ``signoff --record``,
-and a round 3, which round 2 made unnecessary. The B0 path was run on run
-31's final database before this run's final stage replaced it, and
-``tests/b0/run.py`` passed 21 of 21 at 53bb2ff. The top's final stage
-still starts from its detailed route.
+Not fixed: the corner spacing markers of the ECO route (routing and drc),
+setup at the two SRAM write data pins (-1.9 to -2.1 ps), and the clock
+pins of the two ``_1696_`` leaves at 63 ps. ``make eco`` at 6ca082d is
+expected to fail at round 5 with corner spacing markers left and writes no
+``6_4_eco.odb``, so the partition's final stage must be built with
+``FINAL_FROM=6_3_route`` for now. A hold that the router checks against is
+still to be built, for example the held nets kept regular with ``FIXED``
+wires trimmed to the windows, which ``check_drc`` does check. Not run: the
+stage at 6ca082d, ``final``, ``gds``, ``views``, the full sign-off
+(``peco3-full``) and ``signoff --record``, since no repaired database
+without markers exists, and ``make drc-full``.
+
+At 6ca082d the B0 path still works on run 32's final database: ``make
+LEVEL=ldpc_part THREADS=4 b0`` held 58,534 nets (46,293 shapes in 290
+windows), routed 13 nets with 0 router violations in 77 s;
+``tests/b0/run.py`` passed 21 of 21 and ``tests/eco/route_faults.tcl`` on
+that B0 database 9 of 9. ``tests/eco/corner_markers.tcl`` on the same B0
+database and its 13 nets fails with 2 markers, between ``ctl_reply_q`` and
+the held nets ``u_frame_ctl/_109_`` (M2, at 109.46, 6.61 um) and
+``u_sched_stream/_0477_`` (M3, at 116.19, 9.24 um), so the B0 route has
+the same weakness and its B0 sign-off would fail routing in the same way.

@@ -33,8 +33,11 @@ pins over the clock slew limit at TT and one pin over the slew limit
 in the ECO stage and routes the changed nets in two rounds: sign-off reads
 -2.1 ps of setup on 2 endpoints, hold met, one clock pin at 63.14 ps and no
 pin over the slew limit, but its routing and drc fail on 26 corner spacing
-markers between the nets that the stage routed and those it held
-(`runs/32-partition-eco.rst`). Run 29 builds the
+markers between the nets that the stage routed and those it held. The
+router does not check corner spacing against held wiring; the stage now
+finds such markers with `check_drc` after every round and routes both nets
+again, but a second round left 27 where the first left 24, so no repaired
+database without markers exists yet (`runs/32-partition-eco.rst`). Run 29 builds the
 top with registered table selects, a repeater channel for the LLR input, a
 leaf split and retap of its clock tree, the new hold repair and the 5.4 um
 M7 grid on run 28's partition views; it reached global route's hold repair
@@ -62,7 +65,7 @@ run records are in `runs/`.
 | `bicm_top` clock insertion, skew at SS | 550 ps, 30 ps | run 28 routed: 1,017.1 ps, 256.6 ps (1% to 99% 772.7 to 966.7 ps, mean 841.3 ps); run 27: 1,034.4 ps, 238.2 ps (misses). `flow/retap.tcl` (dbce260, in no routed run yet) took the spread after the tree on run 27's placement from 299.9 to 83.6 ps at SS | 9b04149, run 28; 2cfeba0, run 27 |
 | SRAM clock lead at FF (DR9) | 45 ps | -14.6 to +63.6 ps after the tree (miss for 11 of 13); hold met at every SRAM input | a1187a2, run 23 |
 | hold cells after the tree | | 216 (run 17: 2,620, run 14: 6,428) | a1187a2, run 23 |
-| `ldpc_part` detailed route | no violation | run 32, the ECO stage's route of 105 changed nets in two rounds on run 31's partition: 4 router violations after round 1, 0 after round 2, but sign-off routing finds 26 corner spacing markers on M2 and M3, each between a net that it routed and one that it held (miss); run 31: 0 after iteration 6 (20,328, 2,347, 1,300, 35, 2, 2, 0), 7,634 s at 28.9 GB, with the M3 keep-out on the SRAM pin edges (b5020ac); sign-off routing passes; run 26: 1 after 64 iterations, a metal spacing on M2 at one SRAM clock pin (miss); 22,082 after iteration 0, 2,536 after 1, 56 after 3 (run 23: 6 rect-only markers on M5) | 0d3ebb3, run 26 |
+| `ldpc_part` detailed route | no violation | run 32 at 07911b4, the ECO stage with its own corner check: 5 router violations and 24 corner spacing markers after round 1, 0 and 27 after round 2, stopped in round 3 (miss); run 32 at 53bb2ff, the ECO stage's route of 105 changed nets in two rounds on run 31's partition: 4 router violations after round 1, 0 after round 2, but sign-off routing finds 26 corner spacing markers on M2 and M3, each between a net that it routed and one that it held (miss); run 31: 0 after iteration 6 (20,328, 2,347, 1,300, 35, 2, 2, 0), 7,634 s at 28.9 GB, with the M3 keep-out on the SRAM pin edges (b5020ac); sign-off routing passes; run 26: 1 after 64 iterations, a metal spacing on M2 at one SRAM clock pin (miss); 22,082 after iteration 0, 2,536 after 1, 56 after 3 (run 23: 6 rect-only markers on M5) | 0d3ebb3, run 26 |
 | `ldpc_part` cells after synthesis | 69,000 (46,000 planned) | 44,651 logic cells, 48,672 in all | a1187a2, run 23, `signoff` size |
 | `bicm_top` cells after synthesis | 54,000 (36,000 planned) | 51,185 logic cells, 55,461 in all, partitions left out | a1187a2, `signoff --only size` on run 24's synthesis |
 | partition utilization | 53% | 53.2% routed; `scripts/check_floorplan.py` PASS on both routed levels (top 76.8%) | run 26 database, run 27 own checks (`scripts/signoff.sh --own`) |
@@ -75,7 +78,7 @@ run records are in `runs/`.
 | mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 2cfeba0 (RTL of a1187a2), run 27 top sign-off |
 | mutants, partition | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 17 of 20, with the `check_rows` run (run 23 sign-off: 25 of 30 without it) | 0d3ebb3, run 26 sign-off |
 | `ldpc_part` full `signoff run` | SIGNOFF PASS | run 32 (the ECO stage's partition): FAIL, 23 checks pass, among them rtl, equiv, gatesim, lvs, hold, mutants (26 of 30, 17 of 20), coverage (99.8% and 99.6%), power (75.9 mW) and ir (0.24%); failed: routing and drc (26 corner spacing markers of the ECO route, 17 in drc's sample), electrical (only its pending row, removed since) and record (setup slack moved past run 26's recorded figure); open: slack (-2.1 ps setup) and clocks (63.14 ps) | 53bb2ff, `signoff run signoff/ldpc_part.toml -j 8` (record `runs/32-partition-eco.rst`) |
-| `ldpc_part` setup, hold with extracted parasitics | 0 ps | run 32 (ECO stage), sign-off: setup -2.1 ps at SS on 2 of 29,371 endpoints, into `g_check[1]`'s SRAM write data (miss); hold met (+2.1 ps at FF); clocks: 1 pin over 60 ps at TT (63.14 ps); electrical passes (53bb2ff); run 31, sign-off's slack: setup -22.0 ps at SS, 8 of 29,371 endpoints, 45 ps in all; hold -2.6 ps at SS and -1.7 ps at FF on one scan input each (misses); clocks: 23 pins over 60 ps at TT (78.8 ps); electrical: one pin at 328.5 ps (b98cd26 with d980939, `signoff --only slack,clocks,routing,electrical`); run 26: -29.1 ps setup at SS, 161 of 29,369 endpoints (miss; run 23 -17.1 ps); hold +1.2 ps, met in every mode and corner | run 26 database, run 27 sign-off |
+| `ldpc_part` setup, hold with extracted parasitics | 0 ps | run 32 at 07911b4 (10 ps setup margin, 45 ps split target), round 2 extracted, not signed off: setup -1.9 ps at SS on the same 2 endpoints, hold +2.0 ps at FF, clock pins up to 63.2 ps at TT; run 32 (ECO stage), sign-off: setup -2.1 ps at SS on 2 of 29,371 endpoints, into `g_check[1]`'s SRAM write data (miss); hold met (+2.1 ps at FF); clocks: 1 pin over 60 ps at TT (63.14 ps); electrical passes (53bb2ff); run 31, sign-off's slack: setup -22.0 ps at SS, 8 of 29,371 endpoints, 45 ps in all; hold -2.6 ps at SS and -1.7 ps at FF on one scan input each (misses); clocks: 23 pins over 60 ps at TT (78.8 ps); electrical: one pin at 328.5 ps (b98cd26 with d980939, `signoff --only slack,clocks,routing,electrical`); run 26: -29.1 ps setup at SS, 161 of 29,369 endpoints (miss; run 23 -17.1 ps); hold +1.2 ps, met in every mode and corner | run 26 database, run 27 sign-off |
 | `ldpc_part` power, static IR drop | 1% a rail | 75.9 mW; 0.37% | run 26 database, run 27 sign-off |
 | `bicm_top` routing, GDS, full `signoff run` | SIGNOFF PASS | detailed route 0 violations after 7 iterations; GDS streamed. Full run: SIGNOFF OPEN, 23 checks pass (among them bench, coverage, mutants 29 of 30 and 18 of 20, rtl, equiv, gatesim, crossings 11 of 11, lvs, routing, grid, parasitics, corners, macros, power 480.6 mW, sdc, constrained, exceptions, placement, goals); open: slack (-542.2 ps setup, -472.8 ps hold at SS; shift hold -745.0 ps and output hold -505.1 ps), clocks (leaf slew 224.6 ps against 60 ps, port skew 62.2 ps against 44.4 ps), electrical (884 pins over 320 ps at SS), ir (2.48% and 2.41% against 2%), drc (2 M4.W.3 markers from the partition's SRAM clock rule) and levels | 2cfeba0, run 27 databases; sign-off at 5143644, `signoff run signoff/bicm_top.toml -j 10 --record` |
 | `bicm_top` static IR drop | 2% a rail | run 27: VDD 2.48%, VSS 2.41% (miss); with M7 straps at 5.4 um rebuilt on run 27's routed top: 1.77% and 1.83% (`signoff --only ir,power`; the unchanged rebuild gives run 27's figures exactly), not yet in a routed run | f67446e, trial on run 27's database |
