@@ -442,7 +442,8 @@ proc signal_shapes {net layers} {
 }
 
 # Places where a routed shape and another net's shape face each other
-# diagonally within the reach, 1 um round each and gathered by 10 um bin.
+# diagonally within the reach, edges in line included, as the router counts
+# them, 1 um round each and gathered by 10 um bin.
 # Every check_drc call reads the whole design again (about 3 s), and the
 # whole partition in one call passed 17 GB.
 proc corner_places {routed} {
@@ -480,7 +481,7 @@ proc corner_places {routed} {
             lassign $near rx0 ry0 rx1 ry1
             set gx [expr {max($rx0 - $x1, $x0 - $rx1)}]
             set gy [expr {max($ry0 - $y1, $y0 - $ry1)}]
-            if {$gx > 0 && $gy > 0 && $gx < $reach && $gy < $reach} {
+            if {$gx >= 0 && $gy >= 0 && $gx + $gy > 0 && $gx < $reach && $gy < $reach} {
               set x [expr {$rx0 >= $x1 ? $x1 : $x0}]
               set y [expr {$ry0 >= $y1 ? $y1 : $y0}]
               set key [list [expr {$x / $group}] [expr {$y / $group}]]
