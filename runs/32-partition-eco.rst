@@ -341,6 +341,11 @@ the 26 markers of the sign-off (the same net pairs and places), so
    corner places checked: 53, markers on routed nets: 26
    Error: 26 corner spacing markers on 108 routed nets, see .../corner_markers.rpt
 
+The search took shapes in line (one gap of zero) as well from the next
+commit on, and ``tests/eco/corner_markers.tcl`` on the same database again
+failed with the same 26 markers at 53 places; the runs of the stage below
+predate that change.
+
 A 2 um box round one marker of round 2 (``_0152_`` routed, ``u_load/_1391_``
 held, at 74.40, 20.14 um on M2) shows the cause. ``check_drc`` reports
 the marker with every net regular, reports it when the other nets' wires
@@ -422,8 +427,13 @@ pins of the two ``_1696_`` leaves at 63 ps. ``make eco`` at 6ca082d is
 expected to fail at round 5 with corner spacing markers left and writes no
 ``6_4_eco.odb``, so the partition's final stage must be built with
 ``FINAL_FROM=6_3_route`` for now. A hold that the router checks against is
-still to be built, for example the held nets kept regular with ``FIXED``
-wires trimmed to the windows, which ``check_drc`` does check. Not run: the
+still to be built. One trial in a scratch copy of the B0 path kept the
+1,707 nets with a shape in the windows regular with their whole wires set
+``FIXED`` and set the other 56,827 aside: the router went 55, 34, 33 and 0
+violations at 11.3 GB (4.6 GB held as special wiring), but then wrote new
+wires for 1,706 of the kept nets, so the held-wire check failed the route.
+Whether those wires differ in shape from the old ones was not checked, and
+the memory of the same hold on the ECO's 116 nets was not measured. Not run: the
 stage at 6ca082d, ``final``, ``gds``, ``views``, the full sign-off
 (``peco3-full``) and ``signoff --record``, since no repaired database
 without markers exists, and ``make drc-full``.
