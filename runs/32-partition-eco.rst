@@ -341,9 +341,8 @@ the 26 markers of the sign-off (the same net pairs and places), so
    corner places checked: 53, markers on routed nets: 26
    Error: 26 corner spacing markers on 108 routed nets, see .../corner_markers.rpt
 
-The search took shapes in line (one gap of zero) as well from the next
-commit on, and ``tests/eco/corner_markers.tcl`` on the same database again
-failed with the same 26 markers at 53 places; the runs of the stage below
+The search takes shapes in line (one gap of zero) as well from e927189 on,
+and ``tests/eco/corner_markers.tcl`` on the same database again failed with the same 26 markers at 53 places; the runs of the stage below
 predate that change.
 
 A 2 um box round one marker of round 2 (``_0152_`` routed, ``u_load/_1391_``
