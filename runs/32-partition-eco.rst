@@ -343,7 +343,9 @@ the 26 markers of the sign-off (the same net pairs and places), so
 
 The search takes shapes in line (one gap of zero) as well from e927189 on,
 and ``tests/eco/corner_markers.tcl`` on the same database again failed with the same 26 markers at 53 places; the runs of the stage below
-predate that change.
+predate that change. On run 31's routed database (``6_3_route.odb``, a full
+route) the test passes with the 58 of those nets that exist there: 34
+places checked, 0 markers.
 
 A 2 um box round one marker of round 2 (``_0152_`` routed, ``u_load/_1391_``
 held, at 74.40, 20.14 um on M2) shows the cause. ``check_drc`` reports
