@@ -110,29 +110,51 @@ proc finish_eco {} {
   report_slack 6_4_eco
 }
 
-# Violations left after a round are taken up by the next round in a session
-# of its own, which reads this round's database and routes the nets named
-# in the violations again. The held nets among them need new guides there,
-# since their own, put back after a route, stop the router.
-set last_round 3
+# Violations left after a round, and corner spacing markers on the nets
+# routed so far, are taken up by the next round in a session of its own,
+# which reads this round's database and routes the nets named in them
+# again. The held nets among them need new guides there, since their own,
+# put back after a route, stop the router.
+set last_round 5
 proc route_round_or_stop {round changed} {
   global out last_round
   set report $out/6_4_eco_round${round}_drc.rpt
   set markers [route_round $changed $report [expr {$round < $last_round ? 10 : 64}]]
-  if {!$markers} {
-    puts "round $round: no router violations"
+  write_db $out/6_4_eco_round$round.odb
+
+  set block [ord::get_db_block]
+  set channel [open $out/6_4_eco_routed.txt a]
+  puts $channel [join [dict keys $changed] "\n"]
+  close $channel
+  set routed [dict create]
+  set channel [open $out/6_4_eco_routed.txt]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    dict set routed $name [$block findNet $name]
+  }
+  close $channel
+  set corner_report $out/6_4_eco_round${round}_corners.rpt
+  set corners [corner_conflicts $routed $out/6_4_eco_round$round.odb $corner_report]
+
+  if {!$markers && !$corners} {
+    puts "round $round: no router violations or corner spacing markers"
     return
   }
   if {$round == $last_round} {
-    fail "$markers router violations left after round $round, see $report"
+    fail "round $round leaves $markers router violations ($report) and $corners corner spacing markers\
+      ($corner_report)"
   }
-  set nets [violation_nets $report $changed]
-  write_db $out/6_4_eco_round$round.odb
+  set nets [dict create]
+  if {$markers} {
+    set nets [violation_nets $report $changed]
+  }
+  if {$corners} {
+    set nets [dict merge $nets [violation_nets $corner_report $changed]]
+  }
   set channel [open $out/6_4_eco_round${round}_nets.txt w]
   puts $channel [join [lsort [dict keys $nets]] "\n"]
   close $channel
-  puts "round $round: $markers router violations left, [dict size $nets] nets for round [incr round]:\
-    [lsort [dict keys $nets]]"
+  puts "round $round: $markers router violations and $corners corner spacing markers left,\
+    [dict size $nets] nets for round [incr round]: [lsort [dict keys $nets]]"
   exit
 }
 
