@@ -122,3 +122,74 @@ the top from -1,051.1 ps (a scan input) and -10.4 ns to -80.7 ps and -7.7 ns,
 for 1,822 buffers. A pitch of 80 um put 8,957 buffers in, also on the BCH's
 spread logic, and its worst slack was -228.6 ps. Run 35 takes run 34's tree
 with the 150 um pitch in the global-route stage's slew repairs.
+
+Run 35
+------
+
+Run 35 (eace864, the same flow as 18dbb94 on main, whose ``flow/route.tcl``
+differs from it in one comment) takes run 34's tree into global route with
+the 150 um pitch in both slew repairs, on the global route's estimates. The
+first slew repair ran about 50 minutes and put in 4,336 buffers; the whole
+stage took 6,801 s at 7.2 GB. A variant with the pitch set on the placement
+estimates ahead of the global route (run 36) inserted 1,818 buffers in a few
+minutes and reached -115.3 ps after the setup repair (TNS -26.0 ns, 1,180
+endpoints); it was stopped in its hold repair to free the machine for run
+35's detailed route, and it is not on main.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 34
+     - Run 35
+   * - setup before the setup repair
+     - -448.8 ps, TNS -127.9 ns
+     - -208.3 ps, TNS -69.1 ns, 2,241 endpoints
+   * - setup after the setup repair
+     - -252.4 ps, TNS -29.5 ns
+     - -111.1 ps, TNS -13.1 ns, 761 endpoints
+   * - hold repair
+     - 1,444 endpoints from -25.7 ps
+     - 1,659 endpoints from -24.7 ps, 1,619 delay cells
+   * - end of the global-route stage
+     - -298.3 ps, TNS -75.5 ns, hold -32.2 ps
+     - -235.0 ps, TNS -49.9 ns, hold -7.8 ps
+   * - detailed route
+     - not run
+     - 0 violations after iteration 7 (36,830, 7,400, 5,444, 156, 18, 1, 1, 0), 2,582 s, 11.9 GB
+   * - flow's extracted report
+     - 
+     - setup -469.4 ps (TNS -255.3 ns), hold -74.8 ps
+
+In both runs the hold repair and the slew repair after it cost setup again
+(run 35: -111.1 to -235.0 ps), and the loss grows with extraction. The worst
+paths after the final stage are the BCH's ``live_byte`` to ``byte_select``
+(-469.4 ps), the load legs into ``u_part0`` (``ld_llr[33]``, -363.8 ps) and
+the partitions' output legs into ``u_shift``. The worst hold is at the
+scan inputs of ``u_input/g_queue[0]``, whose five-stage gated tree arrives
+last (-74.8 ps).
+
+.. list-table:: Top register clock arrival, routed and extracted (flow's final report)
+   :header-rows: 1
+
+   * - Corner
+     - Run 28
+     - Run 35
+   * - SS, min to max
+     - 
+     - 802.0 to 1,109.5 ps
+   * - SS, mean
+     - 841.3 ps
+     - 885.0 ps
+   * - SS, 1% to 99%
+     - 772.7 to 966.7 ps (194.0 ps)
+     - 812.7 to 926.7 ps (114.0 ps)
+   * - FF, 1% to 99%
+     - 
+     - 513.3 to 589.2 ps (75.9 ps)
+
+The spread after routing is more than twice the 48.4 ps that placement
+estimates gave. The partition pins arrive at 293.9 to 443.7 ps.
+
+Not run: GDS, the top's full sign-off, flat timing and IR on run 35. The
+partition views are run 31's, not those of an ECO'd partition.

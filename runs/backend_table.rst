@@ -177,3 +177,21 @@ routing's.
      - 0
      - not routed
      - 225.6 x 227.3 um, 9,956.5 um²
+   * - `34 <34-top-spine-clock.rst>`_
+     - ``bicm_top``
+     - global route, stage ended with an error before writing its database
+     - -298.3 ps
+     - -75.5 ns
+     - -32.2 ps
+     - 0
+     - not routed
+     - 1,407.7 x 302.1 um, 12,492 um²
+   * - `35 <34-top-spine-clock.rst>`_
+     - ``bicm_top``
+     - final (extracted), no GDS
+     - -469.4 ps (-235.0 ps at global route)
+     - -255.3 ns
+     - -74.8 ps
+     - 0
+     - 0 after 7 iterations
+     - 1,407.7 x 302.1 um, 13,184 um²
