@@ -191,5 +191,9 @@ last (-74.8 ps).
 The spread after routing is more than twice the 48.4 ps that placement
 estimates gave. The partition pins arrive at 293.9 to 443.7 ps.
 
+The routed top is ``images/35-top-route.png`` (the flow's ``6_final.png``)
+and its band ``images/35-top-route-band.png`` (the flow's
+``6_final_band.png`` reduced with ``convert -resize 1400x -colors 64``).
+
 Not run: GDS, the top's full sign-off, flat timing and IR on run 35. The
 partition views are run 31's, not those of an ECO'd partition.

@@ -43,8 +43,11 @@ band, with a register net and a gate net at each tap balanced by pads (1% to
 99% of the registers within 48.4 ps at SS after the tree, against 83.2 ps in
 run 29), layer assignment by resistance and a repeater every 150 um at most:
 global route's setup repair ends at -111.1 ps (run 29: -341.0 ps) and its
-stage at -235.0 ps after hold repair, on run 31's partition views
-(`runs/34-top-spine-clock.rst`). B0 is specified, patched (`make b0-rtl`), benched and
+stage at -235.0 ps after hold repair, on run 31's partition views. Run 35
+routes with no violation; the flow's extracted report reads -469.4 ps of
+setup (the BCH's `byte_select` and the load legs into `u_part0`) and
+-74.8 ps of hold, with the registers' 1% to 99% at SS within 114.0 ps
+(run 28: 194.0 ps) (`runs/34-top-spine-clock.rst`). B0 is specified, patched (`make b0-rtl`), benched and
 scripted on run 28's databases (`eco/b0/`), and the spare map, base-layer
 comparison and hand-off views are built by `make`; no B0 database of a
 signed-off A0 exists. Open items are listed in `signoff/pending`, and the
@@ -61,7 +64,7 @@ run records are in `runs/`.
 | `ldpc_part` setup at SS, placed (ideal clock) | goal -45 ps | +9.9 ps | 0d3ebb3, run 26 (run 23 the same) |
 | `ldpc_part` setup at SS, clock tree / global route | 0 ps | run 29 (`srst_n` registered): -15.4 ps / -21.8 ps, TNS -835.4 ps (miss); run 28: -41.9 / -33.4 ps; with HB1 and HB2 hold cells moved onto their loads, on run 29's placement: -1.5 ps at global route (TNS -2.6 ps), hold +6.5 ps | b86eb05, run 29; b98cd26 at global route on run 29's placement (record `runs/29-top-channel-leaf-split.rst`) |
 | `bicm_top` setup at SS, placed (ideal clock) | goal -45 ps | +12.8 ps, hold +0.2 ps (run 27: +11.7 ps; run 25: +10.3 ps) | 9b04149, run 28 |
-| `bicm_top` setup at SS after global route / extracted | 0 ps | run 35 (spine, layer assignment by resistance, 150 um repeater pitch): -208.3 ps before and -111.1 ps after global route's setup repair (TNS -13.1 ns, 761 endpoints), -235.0 ps and hold -7.8 ps at the stage's end after hold repair (1,619 delay cells); run 34 without the pitch: -252.4 ps after setup repair; run 29: -341.0 ps (TNS -166.7 ns, 2,833 endpoints) at the end of global route's setup repair, hold repair from -120.3 ps unfinished at the stop, not routed; run 28: -338.1 ps setup and -62.5 ps hold after global route, -335.5 ps setup (-664.4 ns in all) and -74.4 ps hold extracted in the flow's report, not yet signed off; run 27: -825.5 / -44.6 ps after global route, sign-off -542.2 ps setup at SS (4,449 of 33,177 endpoints) and -472.8 ps hold (misses) | 18dbb94, run 35 (on run 31's partition views); b98cd26 flow, run 29 (top on run 28's partition); 9b04149, run 28 (top on run 26's partition); 2cfeba0, run 27 |
+| `bicm_top` setup at SS after global route / extracted | 0 ps | run 35 (spine, layer assignment by resistance, 150 um repeater pitch): -208.3 ps before and -111.1 ps after global route's setup repair (TNS -13.1 ns, 761 endpoints), -235.0 ps and hold -7.8 ps at the stage's end after hold repair (1,619 delay cells), routed with 0 violations, -469.4 ps setup (TNS -255.3 ns) and -74.8 ps hold in the flow's extracted report; run 34 without the pitch: -252.4 ps after setup repair; run 29: -341.0 ps (TNS -166.7 ns, 2,833 endpoints) at the end of global route's setup repair, hold repair from -120.3 ps unfinished at the stop, not routed; run 28: -338.1 ps setup and -62.5 ps hold after global route, -335.5 ps setup (-664.4 ns in all) and -74.4 ps hold extracted in the flow's report, not yet signed off; run 27: -825.5 / -44.6 ps after global route, sign-off -542.2 ps setup at SS (4,449 of 33,177 endpoints) and -472.8 ps hold (misses) | 18dbb94, run 35 (on run 31's partition views); b98cd26 flow, run 29 (top on run 28's partition); 9b04149, run 28 (top on run 26's partition); 2cfeba0, run 27 |
 | `ldpc_part` clock insertion, skew at SS | 550 ps, 30 ps | 382.8 ps, 64.9 ps routed (skew miss) | a1187a2, run 23 |
 | `bicm_top` clock after the tree, SS (registers) | 550 ps, 30 ps | run 34 (spine): 761.2 to 1,000.1 ps, mean 797.4 ps, 1% to 99% 778.0 to 826.4 ps (48.4 ps), FF 1% to 99% 492.1 to 520.6 ps (28.5 ps); 82 registers above 835 ps (one gate's five-stage tree, the channel's spare flops); insertion miss, spread near the target; run 29 (stock tree, leaf split, retap): 1% to 99% 83.2 ps at SS, 59.6 ps at FF | 9c1f31a, run 34; b98cd26 flow, run 29 |
 | `bicm_top` clock insertion, skew at SS | 550 ps, 30 ps | run 28 routed: 1,017.1 ps, 256.6 ps (1% to 99% 772.7 to 966.7 ps, mean 841.3 ps); run 27: 1,034.4 ps, 238.2 ps (misses). `flow/retap.tcl` (dbce260, in no routed run yet) took the spread after the tree on run 27's placement from 299.9 to 83.6 ps at SS | 9b04149, run 28; 2cfeba0, run 27 |
