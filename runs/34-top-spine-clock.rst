@@ -197,3 +197,51 @@ and its band ``images/35-top-route-band.png`` (the flow's
 
 Not run: GDS, the top's full sign-off, flat timing and IR on run 35. The
 partition views are run 31's, not those of an ECO'd partition.
+
+Sign-off
+--------
+
+``signoff run signoff/bicm_top.toml --only slack,clocks,electrical -j 6``
+on run 35's database (out ``build/signoff/r35-part``, run 31's partition
+views), a partial run; a first try stopped when the disk filled:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 1091 s
+           fail slew/func/SS: 263 pins over; worst place28734/A 0.457 ns (at most 0.32)
+   OPEN  slack        19 of 30 items passed, 1091 s
+           fail setup/func/SS: -0.46943 ns, u_bch/live_byte[4][3]$_DFF_P_/QN to
+                u_bch/byte_select[6]$_DFF_P_/D; 3579 of 33553 endpoints miss, by 254.5 ns in all
+           fail hold/func/SS: -0.0328 ns, spare_101_flop0/QN to u_input/g_queue[5].u_queue/ld_addr[1]/SI
+           fail hold/func/FF: -0.095653 ns, same path; 666 of 33476 endpoints miss
+           fail hold/shift/SS: -0.061248 ns, scan_en to u_input/u_window/grid[8][57]/SE
+           fail output_hold/func/FF: -0.01235 ns, u_part2/scan_out[3] to scan_out[35]
+   OPEN  clocks       14 of 16 items passed, 1526 s
+           fail slew/func/TT: 203.83 ps (at most 60), u_input/g_queue[5].u_queue/ld_addr[1]/CLK;
+                23 of 15500 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Run 28 (stock tree)
+     - Run 35 (spine)
+   * - setup at SS, func
+     - -335.6 ps, 5,146 endpoints
+     - -469.4 ps, 3,579 endpoints
+   * - hold at SS / FF, func
+     - -64.1 / -74.4 ps
+     - -32.8 ps (1 endpoint) / -95.7 ps (666 endpoints)
+   * - port-register skew
+     - 159.4 ps at SS, 47 of 111 over
+     - within the bound at every corner
+   * - register clock slew at TT
+     - 249.7 ps, 173 pins over
+     - 203.8 ps, 23 pins over
+   * - slew over 320 ps at SS
+     - 505 pins
+     - 263 pins
+
+The port-register skew passes for the first time. The 23 clock pins over
+the slew limit and the worst hold misses are at ``u_input/g_queue[5]``,
+where the registers of one gate hang on a leaf that the split did not reach.
