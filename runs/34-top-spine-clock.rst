@@ -242,6 +242,7 @@ views), a partial run; a first try stopped when the disk filled:
      - 505 pins
      - 263 pins
 
-The port-register skew passes for the first time. The 23 clock pins over
-the slew limit and the worst hold misses are at ``u_input/g_queue[5]``,
-where the registers of one gate hang on a leaf that the split did not reach.
+The port-register skew passes for the first time. The worst clock pin and
+the worst hold miss are the same register, ``u_input/g_queue[5]``'s
+``ld_addr[1]``; the cause of its 203.8 ps clock slew was not read in this
+run. Not run: the other checks, GDS and flat timing.
