@@ -67,7 +67,7 @@ run records are in `runs/`.
 | `bicm_top` setup at SS after global route / extracted | 0 ps | run 35 (spine, layer assignment by resistance, 150 um repeater pitch): -208.3 ps before and -111.1 ps after global route's setup repair (TNS -13.1 ns, 761 endpoints), -235.0 ps and hold -7.8 ps at the stage's end after hold repair (1,619 delay cells), routed with 0 violations, -469.4 ps setup (TNS -255.3 ns) and -74.8 ps hold in the flow's extracted report; run 34 without the pitch: -252.4 ps after setup repair; run 29: -341.0 ps (TNS -166.7 ns, 2,833 endpoints) at the end of global route's setup repair, hold repair from -120.3 ps unfinished at the stop, not routed; run 28: -338.1 ps setup and -62.5 ps hold after global route, -335.5 ps setup (-664.4 ns in all) and -74.4 ps hold extracted in the flow's report, not yet signed off; run 27: -825.5 / -44.6 ps after global route, sign-off -542.2 ps setup at SS (4,449 of 33,177 endpoints) and -472.8 ps hold (misses) | 18dbb94, run 35 (on run 31's partition views); b98cd26 flow, run 29 (top on run 28's partition); 9b04149, run 28 (top on run 26's partition); 2cfeba0, run 27 |
 | `ldpc_part` clock insertion, skew at SS | 550 ps, 30 ps | 382.8 ps, 64.9 ps routed (skew miss) | a1187a2, run 23 |
 | `bicm_top` clock after the tree, SS (registers) | 550 ps, 30 ps | run 34 (spine): 761.2 to 1,000.1 ps, mean 797.4 ps, 1% to 99% 778.0 to 826.4 ps (48.4 ps), FF 1% to 99% 492.1 to 520.6 ps (28.5 ps); 82 registers above 835 ps (one gate's five-stage tree, the channel's spare flops); insertion miss, spread near the target; run 29 (stock tree, leaf split, retap): 1% to 99% 83.2 ps at SS, 59.6 ps at FF | 9c1f31a, run 34; b98cd26 flow, run 29 |
-| `bicm_top` clock insertion, skew at SS | 550 ps, 30 ps | run 28 routed: 1,017.1 ps, 256.6 ps (1% to 99% 772.7 to 966.7 ps, mean 841.3 ps); run 27: 1,034.4 ps, 238.2 ps (misses). `flow/retap.tcl` (dbce260, in no routed run yet) took the spread after the tree on run 27's placement from 299.9 to 83.6 ps at SS | 9b04149, run 28; 2cfeba0, run 27 |
+| `bicm_top` clock insertion, skew at SS | 550 ps, 30 ps | run 35 routed (spine): 802.0 to 1,109.5 ps, mean 885.0 ps, 1% to 99% 812.7 to 926.7 ps (114.0 ps), FF 1% to 99% 75.9 ps; sign-off: port-register skew passes, 23 of 15,500 clock pins over 60 ps at TT (203.8 ps); run 28 routed: 1,017.1 ps, 256.6 ps (1% to 99% 194.0 ps), port skew 159.4 ps (misses) | 18dbb94 flow, run 35, `signoff --only slack,clocks,electrical` (build/signoff/r35-part); 9b04149, run 28 |
 | SRAM clock lead at FF (DR9) | 45 ps | -14.6 to +63.6 ps after the tree (miss for 11 of 13); hold met at every SRAM input | a1187a2, run 23 |
 | hold cells after the tree | | 216 (run 17: 2,620, run 14: 6,428) | a1187a2, run 23 |
 | `ldpc_part` detailed route | no violation | run 32 at 07911b4, the ECO stage with its own corner check: 5 router violations and 24 corner spacing markers after round 1, 0 and 27 after round 2, stopped in round 3 (miss); run 32 at 53bb2ff, the ECO stage's route of 105 changed nets in two rounds on run 31's partition: 4 router violations after round 1, 0 after round 2, but sign-off routing finds 26 corner spacing markers on M2 and M3, each between a net that it routed and one that it held (miss); run 31: 0 after iteration 6 (20,328, 2,347, 1,300, 35, 2, 2, 0), 7,634 s at 28.9 GB, with the M3 keep-out on the SRAM pin edges (b5020ac); sign-off routing passes; run 26: 1 after 64 iterations, a metal spacing on M2 at one SRAM clock pin (miss); 22,082 after iteration 0, 2,536 after 1, 56 after 3 (run 23: 6 rect-only markers on M5) | 0d3ebb3, run 26 |
