@@ -158,20 +158,16 @@ $(B)/6_3_route.odb: $(B)/6_3_route.inputs
 	$(call run,ROUTE_STEP=detail $(OPENROAD) flow/route.tcl,6_3_route)
 
 # timing, slew and clock-pin slew repair against the extracted wires, with
-# only the changed nets routed again; the partition's final stage starts
-# from it, and the top's from its detailed route until the top closes
-# closer to its targets. Violations left by a route are taken up by the
-# next round, each in a session of its own; a round ends at once when an
-# earlier one wrote 6_4_eco.odb.
-$(B)/6_4_eco.inputs: flow/eco.tcl flow/held_route.tcl flow/corner_check.tcl flow/scan_enable.tcl $(COMMON) $(SDC) $(B)/6_3_route.odb $(BLOCK_VIEWS) $(LIB_STAMP) FORCE
+# the changed nets routed again among the others as regular nets; then
+# threshold-voltage swaps for what the route leaves, which change no wire.
+# The partition's final stage starts from it, and the top's from its
+# detailed route until the top closes closer to its targets.
+$(B)/6_4_eco.inputs: flow/eco.tcl flow/eco_report.tcl flow/eco_swap.tcl flow/held_route.tcl flow/scan_enable.tcl $(COMMON) $(SDC) $(B)/6_3_route.odb $(BLOCK_VIEWS) $(LIB_STAMP) FORCE
 	$(stamp)
 $(B)/6_4_eco.odb: $(B)/6_4_eco.inputs
-	rm -f $@ $(B)/6_4_eco_round* $(B)/6_4_eco_routed.txt
+	rm -f $@ $(B)/6_4_eco_route.odb $(B)/6_4_eco_failed.odb
 	$(call run,$(OPENROAD) flow/eco.tcl,6_4_eco)
-	$(call run,ECO_ROUND=2 $(OPENROAD) flow/eco.tcl,6_4_eco_round2)
-	$(call run,ECO_ROUND=3 $(OPENROAD) flow/eco.tcl,6_4_eco_round3)
-	$(call run,ECO_ROUND=4 $(OPENROAD) flow/eco.tcl,6_4_eco_round4)
-	$(call run,ECO_ROUND=5 $(OPENROAD) flow/eco.tcl,6_4_eco_round5)
+	$(call run,$(OPENROAD) flow/eco_swap.tcl,6_4_eco_swap)
 
 ifeq ($(LEVEL),ldpc_part)
 export FINAL_FROM := 6_4_eco

@@ -1,193 +1,57 @@
 source flow/common.tcl
 source flow/held_route.tcl
 
-# the typical corner is loaded for the clock pins' slew
-proc load_timing {} {
-  read_libraries {ss tt ff}
-  set ::clock_tree_built 1
-  read_constraints
-  source flow/scan_enable.tcl
-  set_propagated_clock [all_clocks]
-  set_rc
-}
-
-# the port budgets count from the mean clock arrival, so the SDC is read
-# again once the extracted wires are in, as in the final stage
-proc read_extracted {spef} {
-  foreach corner {ss tt ff} {
-    read_spef -corner $corner $spef
-  }
-  read_constraints
-  source flow/scan_enable.tcl
-  set_propagated_clock [all_clocks]
-}
-
-# worst slew at a pin in a set of scenes, in ps
-proc pin_slew {pin scenes} {
-  set worst 0.0
-  foreach vertex [$pin vertices] {
-    foreach edge {rise fall} {
-      set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 3])}]
-    }
-  }
-  return $worst
-}
-
-# register clock pins at TT: the worst slew, the pins over a limit and
-# their nets
-proc clock_pin_slew {limit} {
-  set scenes [sta::find_scenes tt]
-  set worst 0.0
-  set over 0
-  set nets [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isSequential]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isClocked] || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set slew [pin_slew [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $scenes]
-      set worst [expr {max($worst, $slew)}]
-      if {$slew > $limit} {
-        incr over
-        dict set nets [[$iterm getNet] getName] [$iterm getNet]
-      }
-    }
-  }
-  return [list $worst $over $nets]
-}
-
-# worst slack and failing endpoints of each check at each corner, and the
-# register clock pins' slew at TT
-proc report_slack {stage} {
-  global out clock_slew_limit
-  set channel [open $out/${stage}_slack.rpt w]
-  foreach {check delay} {setup max hold min} {
-    foreach corner {ss ff} {
-      set worst [get_property [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0] slack]
-      set failing 0
-      foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
-          -endpoint_path_count 1 -slack_max 0] {
-        if {[get_property $path slack] < 0} {
-          incr failing
-        }
-      }
-      set line [format "%s %s at %s: worst %.1f ps, %d endpoints failing" $stage $check $corner $worst $failing]
-      puts $line
-      puts $channel $line
-    }
-  }
-  lassign [clock_pin_slew $clock_slew_limit] worst over
-  set line [format "%s register clock pin slew at tt: worst %.1f ps, %d pins over %.0f ps" $stage $worst $over \
-    $clock_slew_limit]
-  puts $line
-  puts $channel $line
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set violators [regexp -all {VIOLATED} [sta::redirect_string_end]]
-  set line "$stage max slew and capacitance: $violators pins over their limits"
-  puts $line
-  puts $channel $line
-  close $channel
-}
+source flow/eco_report.tcl
 
 # sign-off's limit is 60 ps; the margin covers the route of the split nets
 set clock_slew_limit 50.0
 
-# the database goes out before extraction, as in the final stage
+# The routed database goes out before extraction, as in the final stage;
+# flow/eco_swap.tcl then reads it with this SPEF.
 proc finish_eco {} {
   global out platform
-  write_db $out/6_4_eco.odb
+  write_db $out/6_4_eco_route.odb
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/6_4_eco.spef
-  read_extracted $out/6_4_eco.spef
-  report_metrics 6_4_eco
-  report_paths 6_4_eco
-  report_slack 6_4_eco
+  write_spef $out/6_4_eco_route.spef
+  read_extracted $out/6_4_eco_route.spef
+  report_metrics 6_4_eco_route
+  report_paths 6_4_eco_route
+  report_slack 6_4_eco_route
 }
 
-# Violations left after a round, and corner spacing markers on the nets
-# routed so far, are taken up by the next round in a session of its own,
-# which reads this round's database and routes the nets named in them
-# again. The held nets among them need new guides there, since their own,
-# put back after a route, stop the router.
-set last_round 5
-proc route_round_or_stop {round changed} {
-  global out last_round
-  set report $out/6_4_eco_round${round}_drc.rpt
-  set markers [route_round $changed $report [expr {$round < $last_round ? 10 : 64}]]
-  write_db $out/6_4_eco_round$round.odb
-
-  set block [ord::get_db_block]
-  set channel [open $out/6_4_eco_routed.txt a]
-  puts $channel [join [dict keys $changed] "\n"]
-  close $channel
-  set routed [dict create]
-  set channel [open $out/6_4_eco_routed.txt]
-  foreach name [split [string trim [read $channel]] "\n"] {
-    dict set routed $name [$block findNet $name]
+# Every net stays a regular net, so the router mends any violation that a
+# rerouted net makes against a neighbour, moving the neighbour's wires where
+# it needs to. The held route of flow/held_route.tcl, kept for B0's
+# metal-only change, holds the neighbours as special wiring, against which
+# the router counts no corner spacing: on run 32 it left 26 corner spacing
+# markers on M2 and M3 for sign-off, and rerouting them in rounds did not
+# converge (24, then 27). A0 keeps no mask, so nothing needs holding. The
+# incremental global route takes up the changed nets, whose wires are taken
+# out first, and any net that it routes again.
+proc route_open {changed report} {
+  dict for {name net} $changed {
+    take_out_wire $net
   }
-  close $channel
-  set corner_report $out/6_4_eco_round${round}_corners.rpt
-  set corners [corner_conflicts $routed $out/6_4_eco_round$round.odb $corner_report]
-
-  if {!$markers && !$corners} {
-    puts "round $round: no router violations or corner spacing markers"
-    return
+  global_route -end_incremental
+  clear_pin_access
+  set instances [llength [[ord::get_db_block] getInsts]]
+  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+  if {[llength [[ord::get_db_block] getInsts]] != $instances} {
+    fail "the instance count changed from $instances to [llength [[ord::get_db_block] getInsts]]"
   }
-  if {$round == $last_round} {
-    fail "round $round leaves $markers router violations ($report) and $corners corner spacing markers\
-      ($corner_report)"
-  }
-  set nets [dict create]
-  if {$markers} {
-    set nets [violation_nets $report $changed]
-  }
-  if {$corners} {
-    set nets [dict merge $nets [violation_nets $corner_report $changed]]
-  }
-  set channel [open $out/6_4_eco_round${round}_nets.txt w]
-  puts $channel [join [lsort [dict keys $nets]] "\n"]
-  close $channel
-  puts "round $round: $markers router violations and $corners corner spacing markers left,\
-    [dict size $nets] nets for round [incr round]: [lsort [dict keys $nets]]"
-  exit
-}
-
-if {[info exists ::env(ECO_ROUND)]} {
-  set round $::env(ECO_ROUND)
-  if {[file exists $out/6_4_eco.odb]} {
-    puts "round $round: not needed, 6_4_eco.odb written by an earlier round"
-    exit
-  }
-  set previous $out/6_4_eco_round[expr {$round - 1}]
-  if {![file exists $previous.odb] || ![file exists ${previous}_nets.txt]} {
-    fail "round $round: neither 6_4_eco.odb nor the database and nets of round [expr {$round - 1}]"
-  }
-  read_db $previous.odb
-  set_layers
-  global_route -start_incremental
-  set block [ord::get_db_block]
-  set changed [dict create]
-  set channel [open ${previous}_nets.txt]
-  foreach name [split [string trim [read $channel]] "\n"] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      fail "round $round: no net $name"
+  set markers [router_violations $report]
+  set unrouted {}
+  dict for {name net} $changed {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unrouted $name
     }
-    dict set changed $name $net
   }
-  close $channel
-  puts "round $round: nets to route: [lsort [dict keys $changed]]"
-  reroute_globally $changed
-  route_round_or_stop $round $changed
-  load_timing
-  finish_eco
-  exit
+  if {$markers || [llength $unrouted]} {
+    write_db $::out/6_4_eco_failed.odb
+    fail "$markers router violations left ($report), [llength $unrouted] changed nets without wires:\
+      [lrange $unrouted 0 9]"
+  }
 }
 
 # Extraction rewrites every wire of the block in memory and drops the
@@ -507,7 +371,6 @@ puts "eco: $new_cells cells new, [expr {[dict size $moved_cells] - $new_cells}] 
   $swapped swapped in place, $removed removed, [dict size $changed] nets to route"
 puts "nets to route: [lsort [dict keys $changed]]"
 
-route_changes_globally $changed
 global_connect
-route_round_or_stop 1 $changed
+route_open $changed $out/6_4_eco_drc.rpt
 finish_eco
