@@ -28,30 +28,111 @@ proc finish_eco {} {
 # markers on M2 and M3 for sign-off, and rerouting them in rounds did not
 # converge (24, then 27). A0 keeps no mask, so nothing needs holding. The
 # incremental global route takes up the changed nets, whose wires are taken
-# out first, and any net that it routes again.
-proc route_open {changed report} {
+# out first, and any net that it routes again; the database then goes out
+# for the detailed route.
+proc route_open {changed} {
+  global out
   dict for {name net} $changed {
     take_out_wire $net
   }
   global_route -end_incremental
   clear_pin_access
-  set instances [llength [[ord::get_db_block] getInsts]]
+  write_db $out/6_4_eco_placed.odb
+  set channel [open $out/6_4_eco_changed.txt w]
+  puts $channel [join [lsort [dict keys $changed]] "\n"]
+  close $channel
+}
+
+# The detailed route runs in a session of its own, and again in a new one
+# when it stops on a pin without an access point (DRT-1231): run 37's first
+# route stopped so, five minutes in, on a register's scan enable that the
+# ECO had not touched. Each new attempt takes the wires off the nets of
+# every such pin found so far, as their route is then built afresh.
+set route_attempts 4
+proc detailed_route_attempts {} {
+  global out route_attempts
+  file delete $out/6_4_eco_noaccess.txt
+  for {set attempt 1} {$attempt <= $route_attempts} {incr attempt} {
+    set log $out/6_4_eco_route$attempt.log
+    set ::env(ECO_ROUTE) $attempt
+    set failed [catch {exec openroad -no_init -exit -threads $::env(THREADS) [info script] > $log 2>@1}]
+    unset ::env(ECO_ROUTE)
+    if {!$failed} {
+      puts "detailed route: attempt $attempt routed, log $log"
+      return
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {![llength $pins]} {
+      puts [string range $text end-3000 end]
+      fail "detailed route: attempt $attempt failed for another cause than a pin without access, see $log"
+    }
+    set channel [open $out/6_4_eco_noaccess.txt a]
+    foreach {match pin} $pins {
+      puts $channel $pin
+    }
+    close $channel
+    puts "detailed route: attempt $attempt stopped on pins without access: [lmap {match pin} $pins {set pin}]"
+  }
+  fail "detailed route: $route_attempts attempts stopped on pins without access, see $out/6_4_eco_noaccess.txt"
+}
+
+# One attempt: the database written before the route, the wires of the nets
+# of pins without access taken out, the route, its checks, and the routed
+# database with its extraction and reports.
+if {[info exists ::env(ECO_ROUTE)]} {
+  read_db $out/6_4_eco_placed.odb
+  load_timing
+  set_layers
+  set block [ord::get_db_block]
+  if {[file exists $out/6_4_eco_noaccess.txt]} {
+    set channel [open $out/6_4_eco_noaccess.txt]
+    foreach pin [lsort -unique [split [string trim [read $channel]] "\n"]] {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+      }
+      if {$inst eq "NULL"} {
+        fail "no instance for pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      puts "wires taken out of [$net getName] for $pin"
+      take_out_wire $net
+    }
+    close $channel
+  }
+  set changed [dict create]
+  set channel [open $out/6_4_eco_changed.txt]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    dict set changed $name [$block findNet $name]
+  }
+  close $channel
+  set report $out/6_4_eco_drc.rpt
+  set instances [llength [$block getInsts]]
   detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
-  if {[llength [[ord::get_db_block] getInsts]] != $instances} {
-    fail "the instance count changed from $instances to [llength [[ord::get_db_block] getInsts]]"
+  if {[llength [$block getInsts]] != $instances} {
+    fail "the instance count changed from $instances to [llength [$block getInsts]]"
   }
   set markers [router_violations $report]
   set unrouted {}
   dict for {name net} $changed {
+    if {$net eq "NULL"} {
+      fail "no net $name"
+    }
     if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       lappend unrouted $name
     }
   }
   if {$markers || [llength $unrouted]} {
-    write_db $::out/6_4_eco_failed.odb
+    write_db $out/6_4_eco_failed.odb
     fail "$markers router violations left ($report), [llength $unrouted] changed nets without wires:\
       [lrange $unrouted 0 9]"
   }
+  finish_eco
+  exit
 }
 
 # Extraction rewrites every wire of the block in memory and drops the
@@ -411,5 +492,5 @@ puts "eco: $new_cells cells new, [expr {[dict size $moved_cells] - $new_cells}] 
 puts "nets to route: [lsort [dict keys $changed]]"
 
 global_connect
-route_open $changed $out/6_4_eco_drc.rpt
-finish_eco
+route_open $changed
+detailed_route_attempts
