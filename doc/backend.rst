@@ -80,17 +80,19 @@ Nets that the repair changes are estimated from placement, and every other
 net keeps its extracted wires. Cells that the repair leaves in place are
 locked during legalization.
 
-The changed nets lose their wires and get guides from an incremental
-global route, and the whole partition is then routed again in detail with
-every net regular, so that the router checks every rule between a changed
-net and its neighbours and moves the neighbours where it needs to. The
-detailed route runs in a session of its own from the database written
-before it (``6_4_eco_placed.odb``, log ``6_4_eco_route<n>.log``). A route
-that stops on a pin without an access point (DRT-1231, seen in run 37 on
-a register's scan enable that the repair had not touched) is started again
-in a new session, with the wires of those pins' nets taken out, up to four
-times. The stage fails on any violation that the route leaves and on a
-changed net without wires.
+The changed nets get guides from an incremental global route, and the
+whole partition is then routed again in detail from its guides, with every
+net regular and no wire kept, so that the router checks every rule between
+a changed net and its neighbours. The router's first iteration rips up and
+routes every net of a routed database in any case, and wires kept from the
+first route stopped it twice on pins without an access point (DRT-1231, on
+scan enables in ``u_lanes`` that the repair had not touched, run 37), since
+pin access is computed afresh for the new cells. The detailed route runs
+in a session of its own from the database written before it
+(``6_4_eco_placed.odb``, log ``6_4_eco_route<n>.log``), and a route that
+still stops on a pin without access is started again in a new session with
+the wires of those pins' nets taken out, up to four times. The stage fails
+on any violation that the route leaves and on a changed net without wires.
 
 A last session (``flow/eco_swap.tcl``, log ``6_4_eco_swap.log``) mends what
 the route leaves without touching a wire. Each leaf driver with a register
