@@ -146,14 +146,22 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# The far half of a slow leaf's sinks moves to a copy of its driver, fed
-# from the driver's own input and placed at their centre. The sinks keep
-# their number of stages, so the skew changes little, where a buffer below
-# the leaf would delay them by a stage. On run 31 every slow leaf spread
-# six to nine registers over up to 78 um from a BUFx16f whose own output
-# slew was 13 to 23 ps at TT.
+# A slow leaf's sinks are grouped so that no group spans more than
+# $leaf_span um (half-perimeter of its box): the closest pair of groups
+# merges while the merged group stays inside the span. The group nearest
+# the leaf's driver stays on it; each other group moves to a copy of the
+# driver, fed from the driver's own input and placed at the group's centre.
+# The sinks keep their number of stages, so the skew changes little, where
+# a buffer below the leaf would delay them by a stage. On run 31 every slow
+# leaf spread six to nine registers over up to 78 um from a BUFx16f whose
+# own output slew was 13 to 23 ps at TT; a split into two halves (run 32)
+# left five registers of the u_check_write sign bits spread over 77 um on
+# one leaf, at 63.1 ps.
+set leaf_span 30.0
 proc split_leaf {net index} {
+  global leaf_span
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set driver ""
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -177,52 +185,83 @@ proc split_leaf {net index} {
     return {}
   }
 
-  # two groups, seeded at the ends of the longer side
-  set points [lmap iterm $sinks {center [$iterm getInst]}]
-  set xs [lmap point $points {lindex $point 0}]
-  set ys [lmap point $points {lindex $point 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set order [lsort -integer -indices [lmap point $points {lindex $point $axis}]]
-  set centres [list [lindex $points [lindex $order 0]] [lindex $points [lindex $order end]]]
-  for {set pass 0} {$pass < 10} {incr pass} {
-    set groups {{} {}}
-    foreach point $points {
-      set side [expr {[distance $point [lindex $centres 0]] <= [distance $point [lindex $centres 1]] ? 0 : 1}]
-      lset groups $side [concat [lindex $groups $side] [list $point]]
-    }
-    if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} {
-      return {}
-    }
-    set centres [lmap group $groups {
-      list [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / [llength $group]}] \
-        [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
-    }]
+  # groups: {xmin ymin xmax ymax members}, members being sink indices
+  set groups {}
+  set i 0
+  foreach iterm $sinks {
+    lassign [center [$iterm getInst]] x y
+    lappend groups [list $x $y $x $y [list $i]]
+    incr i
   }
-  set origin [center $buffer]
-  set far [expr {[distance $origin [lindex $centres 0]] > [distance $origin [lindex $centres 1]] ? 0 : 1}]
-  set near [expr {1 - $far}]
+  set limit [expr {$leaf_span * $dbu}]
+  while {[llength $groups] > 1} {
+    set best {}
+    set best_span {}
+    for {set a 0} {$a < [llength $groups]} {incr a} {
+      for {set b [expr {$a + 1}]} {$b < [llength $groups]} {incr b} {
+        lassign [lindex $groups $a] ax0 ay0 ax1 ay1
+        lassign [lindex $groups $b] bx0 by0 bx1 by1
+        set span [expr {max($ax1, $bx1) - min($ax0, $bx0) + max($ay1, $by1) - min($ay0, $by0)}]
+        if {$span <= $limit && ($best_span eq "" || $span < $best_span)} {
+          set best [list $a $b]
+          set best_span $span
+        }
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best a b
+    lassign [lindex $groups $a] ax0 ay0 ax1 ay1 am
+    lassign [lindex $groups $b] bx0 by0 bx1 by1 bm
+    set merged [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] [expr {max($ax1, $bx1)}] \
+      [expr {max($ay1, $by1)}] [concat $am $bm]]
+    set groups [lreplace [lreplace $groups $b $b] $a $a $merged]
+  }
+  if {[llength $groups] < 2} {
+    return {}
+  }
 
-  set copy [odb::dbInst_create $block [$buffer getMaster] eco_leaf_$index]
-  set leaf [odb::dbNet_create $block eco_leaf_${index}_net]
-  $leaf setSigType CLOCK
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $leaf setNonDefaultRule [$net getNonDefaultRule]
+  # the group whose centre lies nearest the driver keeps it
+  set origin [center $buffer]
+  set centres {}
+  foreach group $groups {
+    lassign $group x0 y0 x1 y1
+    lappend centres [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
   }
-  [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
-  [$copy findITerm [[$driver getMTerm] getName]] connect $leaf
-  set moved 0
-  foreach iterm $sinks point $points {
-    if {[distance $point [lindex $centres $far]] < [distance $point [lindex $centres $near]]} {
+  set keep 0
+  for {set g 1} {$g < [llength $groups]} {incr g} {
+    if {[distance $origin [lindex $centres $g]] < [distance $origin [lindex $centres $keep]]} {
+      set keep $g
+    }
+  }
+  set changed [list $net [$input getNet]]
+  set copy_index 0
+  for {set g 0} {$g < [llength $groups]} {incr g} {
+    if {$g == $keep} {
+      continue
+    }
+    set name eco_leaf_${index}_[incr copy_index]
+    set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+    set leaf [odb::dbNet_create $block ${name}_net]
+    $leaf setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $leaf setNonDefaultRule [$net getNonDefaultRule]
+    }
+    [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    [$copy findITerm [[$driver getMTerm] getName]] connect $leaf
+    foreach member [lindex $groups $g 4] {
+      set iterm [lindex $sinks $member]
       $iterm disconnect
       $iterm connect $leaf
-      incr moved
     }
+    $copy setLocation {*}[lindex $centres $g]
+    $copy setPlacementStatus PLACED
+    lappend changed $leaf
   }
-  $copy setLocation {*}[lindex $centres $far]
-  $copy setPlacementStatus PLACED
-  puts "leaf [$net getName]: $moved of [llength $sinks] sinks to [$copy getName]"
-  return [list $net $leaf [$input getNet]]
+  puts "leaf [$net getName]: [llength $sinks] sinks in [llength $groups] groups of at most $leaf_span um,\
+    [expr {[llength $groups] - 1}] copies of [$buffer getName]"
+  return $changed
 }
 
 # leaf nets with a register clock pin over the limit at TT
