@@ -140,7 +140,7 @@ endif
 # back end: clock tree, global and detailed route, fill and extraction, GDS
 # the top's own trunk and tap moves are inputs of the top's tree only
 ifeq ($(LEVEL),bicm_top)
-CTS_LEVEL := flow/trunk.tcl flow/leaf_split.tcl
+CTS_LEVEL := flow/gate_clones.tcl flow/trunk.tcl flow/leaf_split.tcl
 endif
 $(B)/6_1_cts.inputs: flow/cts.tcl flow/scan_order.tcl $(CTS_LEVEL) flow/scan_enable.tcl $(COMMON) $(SDC) $(B)/5_place.odb $(BLOCK_VIEWS) FORCE
 	$(stamp)

@@ -25,6 +25,7 @@ foreach inst [block_instances] {
 # for their inverter's master (CTS-0118)
 set tree_start [clock seconds]
 if {$level eq "bicm_top"} {
+  source flow/gate_clones.tcl
   source flow/trunk.tcl
 }
 # At the top, global route gave up the tree's double-spacing rule net by net
