@@ -400,6 +400,97 @@ a chain of ``BUFx4`` up the channel, one every 60 um, from the leaf of the
 band register nearest the channel's mouth, and arrive 62 to 223 ps after
 the registers' mean.
 
+Synthesis gives one clock gate to each enable, and the placer puts a gate's
+registers wherever their data goes. The 50 registers of
+``u_input/g_queue[0].u_queue/_2733_`` lie between x = 171 and 601 um, next
+to the pins that they load, and the tree builder gave them a tree five
+buffers deep. Their mean arrival at SS was 952 ps, 215 ps after the gate's
+clock pin, and a pad cannot bring a unit earlier than its own tree allows.
+Each of the 223 gates whose registers lay within 60 um of half-perimeter
+and numbered at most 64 had a tree two buffers deep, 81 ps from its clock
+pin on average (run 34).
+
+Before the spine is built, ``flow/gate_clones.tcl`` therefore sorts each
+gate's registers along the longer side of their bounding box and cuts them
+into groups, each closed when the next register would take it over 60 um of
+half-perimeter or 64 registers. The gate keeps the group nearest to it.
+Every other group gets a copy of the gate (``<gate>_clone_<n>``, driving
+``<net>_clone_<n>``) on the gate's clock, enable and test enable nets, and
+the gate and each copy are placed at the centre of their group. The spine
+then takes each copy to its nearest tap like any other gate. The step
+writes ``6_1_cts_gate_clones.rpt`` and stops when:
+
+* a copy's ``CLK``, ``ENA`` or ``SE`` is not on the net of the gate's pin;
+* a gate or a copy drives more loads, or loads over a larger box, than the
+  limits allow;
+* a gate and its copies together drive other loads than the gate alone did.
+
+``tests/gates/clone_faults.tcl`` runs the step on a placed top
+(``PLACE_DB``) and shows each check failing on a copy with that fault, and
+passing on the clean result. ``scripts/gate_units.tcl`` lists every clock
+gate with the count, bounding box and depth of its registers, their mean
+arrival and the setup slack at its enable at SS, and the registers later
+than 835 ps (``DB``, ``BUILT=1`` after the tree, ``REPORT``).
+
+.. list-table:: Top clock tree on run 34's placement, placement estimates (``make LEVEL=bicm_top THREADS=2 cts`` with ``-o`` on ``5_place.odb`` and the partition views)
+   :header-rows: 1
+
+   * - Figure
+     - Spine (2023a18)
+     - Spine with gate copies (e43b21a)
+   * - units in the balance
+     - 345
+     - 505, with 160 copies of 108 gates
+   * - unit means after the last round
+     - 760.2 to 932.7 ps, target 770.5
+     - 691.8 to 735.7 ps, target 703.9
+   * - latest gate's registers, mean at SS after the stage
+     - 952.0 ps
+     - 832.8 ps
+   * - SS, min to max
+     - 761.2 to 1,000.1 ps
+     - 776.0 to 999.7 ps
+   * - SS, mean
+     - 797.4 ps
+     - 801.2 ps
+   * - SS, 1% to 99%
+     - 778.0 to 826.4 ps
+     - 781.8 to 831.2 ps
+   * - FF, 1% to 99%
+     - 492.1 to 520.6 ps
+     - 495.9 to 521.2 ps
+   * - registers over 835 ps at SS
+     - 82
+     - 23
+   * - setup after the stage
+     - -1,064.9 ps, TNS -11.2 ns
+     - -1,078.1 ps, TNS -6.3 ns
+   * - hold after the stage
+     - -3.3 ps, 1,562 delay cells
+     - -1.5 ps, 1,146 delay cells
+   * - clock cells (gates, tree, leaf split, pads, spine)
+     - 4,478
+     - 4,289
+
+The latest registers in both trees are the repeater channel's spare flops
+on their chain (999.7 ps), which the copies do not change. The 23 registers
+over 835 ps after the copies are 20 spare flops and three registers without
+a gate, none more than 3 ps over. The worst setup in both is a shift hop
+into ``u_regbank/u_bridge_clk/cmd_wdata[8]``, timed at the functional clock.
+With the copies the spine's target falls by 66.6 ps, but the trunk balance
+then pads the top registers' chain by 82 ps, because their mean follows the
+partition pins and the partition's insertion. The registers' mean therefore
+stays at about 800 ps, and the copies narrow the late tail only. The copies
+have not yet been through global and detailed route or sign-off.
+
+The setup repair after the tree can also copy a clock gate, and such a copy
+gets no tree. In run 34 it copied ``u_input/g_queue[5].u_queue/_2719_``
+onto 23 of its registers over 38 um (``clone_1_u_input/g_queue[5].u_queue/_2719_``),
+and in run 35's global-route database ``ld_addr[1]`` of that queue, the pin
+with the top's worst clock slew at sign-off (203.8 ps at TT), still hangs
+straight on that copy. With the copies made ahead of the tree the repair
+copied no gate, but nothing yet stops it from doing so.
+
 The clock plan's 550 ps of insertion does not hold at the top. The outer
 partition pins lie about 650 um from the clock port, which the chains cover
 in about 415 ps at SS, and the partition's own registers sit another 375 ps
