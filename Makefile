@@ -368,15 +368,17 @@ b0-count:
 # hierarchical mode, and another over 60 minutes in flat tiles, without
 # finishing. The rules of M1 to M9 and V1 to V9 run in full.
 DRC_THREADS ?= 4
+DRC_GDS ?= $(B)/6_final.gds
+DRC_OUT ?= $(B)
 .PHONY: drc-full
-drc-full: $(B)/6_final.gds
+drc-full: $(DRC_GDS)
 	@start=$$(date +%s); \
 	sed -e '/^###   WELL/,/^###   M1/{/^###   M1/!d}' -e 's/^threads(8)/threads($(DRC_THREADS))/' \
-	  $(PLATFORM)/drc/asap7.lydrc > $(B)/drc_full.lydrc; \
-	grep -q "^###   M1" $(B)/drc_full.lydrc && ! grep -q "^###   WELL" $(B)/drc_full.lydrc || \
+	  $(PLATFORM)/drc/asap7.lydrc > $(DRC_OUT)/drc_full.lydrc; \
+	grep -q "^###   M1" $(DRC_OUT)/drc_full.lydrc && ! grep -q "^###   WELL" $(DRC_OUT)/drc_full.lydrc || \
 	  { echo "drc-full: the deck's sections were not found"; exit 1; }; \
-	klayout -b -zz -rd in_gds=$(abspath $(B)/6_final.gds) -rd report_file=$(abspath $(B)/6_drc_full.lyrdb) \
-	  -r $(B)/drc_full.lydrc > $(B)/6_drc_full.log 2>&1 || { tail -20 $(B)/6_drc_full.log; exit 1; }; \
-	markers=$$(grep -c "<value>" $(B)/6_drc_full.lyrdb || true); \
+	klayout -b -zz -rd in_gds=$(abspath $(DRC_GDS)) -rd report_file=$(abspath $(DRC_OUT)/6_drc_full.lyrdb) \
+	  -r $(DRC_OUT)/drc_full.lydrc > $(DRC_OUT)/6_drc_full.log 2>&1 || { tail -20 $(DRC_OUT)/6_drc_full.log; exit 1; }; \
+	markers=$$(grep -c "<value>" $(DRC_OUT)/6_drc_full.lyrdb || true); \
 	echo "$(LEVEL) drc-full: $$markers markers in $$(( $$(date +%s) - start )) s"; \
 	test "$$markers" -eq 0
