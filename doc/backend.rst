@@ -31,7 +31,7 @@ error on a failed check.
    * - repair on the extracted wires (partition)
      - ``openroad flow/eco.tcl``
      - ``6_3_route.odb``
-     - ``6_4_eco.odb``, ``6_4_eco_drc.rpt``, ``6_4_eco_before_slack.rpt``, ``6_4_eco_slack.rpt``
+     - ``6_4_eco.odb``, ``6_4_eco_drc.rpt``, ``6_4_eco_before_slack.rpt``, ``6_4_eco_route_slack.rpt``, ``6_4_eco_slack.rpt``
    * - fill and final checkpoint
      - ``openroad flow/finish.tcl``
      - ``6_4_eco.odb`` (partition), ``6_3_route.odb`` (top)
@@ -67,63 +67,55 @@ level is not repaired to the functional clock, since shift is timed at
 extracted wires, which a session of its own extracts first. The typical
 corner is loaded beside the slow and fast ones for the register clock pins'
 slew, which sign-off judges at TT. A leaf net with a clock pin over 50 ps
-there is split: the half of its sinks farther from the driver moves to a
-copy of the driver, fed from the same net and placed at their centre, so
-that the sinks keep their number of stages. Slew and capacitance are then
-repaired with 5% of margin, setup at SS to 5 ps and hold to 5 ps with
-``HB1`` and ``HB2`` on their loads, as at global route. Nets that the
-repair changes are estimated from placement, and every other net keeps its
-extracted wires. Cells that the repair leaves in place are locked during
-legalization.
+there is split. Its sinks are grouped so that no group spans more than
+30 um (half-perimeter of the group's box), and every group but the one
+nearest the driver moves to a copy of the driver, fed from the same net and
+placed at the group's centre, so that the sinks keep their number of
+stages. A split into two halves left five sign-bit registers of
+``u_check_write`` over 77 um on one leaf at 63.1 ps (run 32), since the
+gated leaves there spread their registers across the partition. Slew and
+capacitance are then repaired with 5% of margin, setup at SS to 5 ps and
+hold to 5 ps with ``HB1`` and ``HB2`` on their loads, as at global route.
+Nets that the repair changes are estimated from placement, and every other
+net keeps its extracted wires. Cells that the repair leaves in place are
+locked during legalization.
 
-Only the nets whose pins changed or moved are routed again
-(``flow/held_route.tcl``, shared with the B0 scripts). Each other signal
+The changed nets lose their wires and get guides from an incremental
+global route, and the whole partition is then routed again in detail with
+every net regular, so that the router checks every rule between a changed
+net and its neighbours and moves the neighbours where it needs to. The
+detailed route runs in a session of its own from the database written
+before it (``6_4_eco_placed.odb``, log ``6_4_eco_route<n>.log``). A route
+that stops on a pin without an access point (DRT-1231, seen in run 37 on
+a register's scan enable that the repair had not touched) is started again
+in a new session, with the wires of those pins' nets taken out, up to four
+times. The stage fails on any violation that the route leaves and on a
+changed net without wires.
+
+A last session (``flow/eco_swap.tcl``, log ``6_4_eco_swap.log``) mends what
+the route leaves without touching a wire. Each leaf driver with a register
+clock pin over 55 ps at TT takes its SLVT twin, and on every path under
+3 ps of setup at SS the data-path cell with the largest stage delay does
+the same, for up to eight passes. A cell and its SLVT twin share their
+footprint and pins, so the extracted SPEF stays valid. A swap is undone
+where hold through the cell at SS or FF falls under 2 ps and under its
+value before the swap. The session writes ``6_4_eco.odb`` and
+``6_4_eco_slack.rpt``.
+
+The held route (``flow/held_route.tcl``) stays for B0's metal-only change,
+where every wire outside the change must keep its masks. Each other signal
 net is held as a special net while the router runs, with its wire and
-guides set aside. Its shapes within 3 um of a changed net's guides and
-pins stand in as special wiring, which the router reads as fixed. The B0
-changes are routed once and fail on any violation left.
-
-A held wire can stand where a new cell's pins or a changed net need the
-tracks, and the router cannot move it. The route therefore runs in rounds,
-each in an OpenROAD session of its own, since the router keeps its design
-between calls in a session and a second route there stopped with DRT-0218
-on every net that the first had held. A round that leaves violations after
-10 iterations writes its database (``6_4_eco_round<n>.odb``) and the nets
-to route next (``6_4_eco_round<n>_nets.txt``): every signal net among the
-violations' sources and every changed net with a shape within 1 um of a
-violation. The next round reads both, gives those nets new guides by an
-incremental global route and routes them with all the others held. The
-fifth round runs up to 64 iterations, and the stage fails if it leaves a
-violation. The round that routes clean writes ``6_4_eco.odb`` and the
-stage's extracted reports, and any later round ends at once.
-
-The router checks no corner spacing between the nets that it routes and
-the held special wiring. After every round, therefore, the places where a
-shape of a net routed so far (``6_4_eco_routed.txt``) faces another net's
-shape diagonally within 40 nm on M2 or M3 are gathered into boxes of up
-to 10 um, and ``flow/corner_check.tcl`` runs ``check_drc`` on each box in a
-session of its own, on the round's database with every net regular. Its
-corner spacing markers that name a routed net
-(``6_4_eco_round<n>_corners.rpt``) count as violations of the round, so
-both nets of each are routed in the next round. The rule is 20 nm, but
-``check_drc`` flagged corners 18 nm by 26 nm apart, hence the wider search.
-One ``check_drc`` call on the whole partition passed 17 GB, and each call
-reads the whole design again (about 4 s).
-
-Each round fails on a changed net without wires or with a shape outside
-the windows, and on a held net that comes back with another wire.
-``tests/eco/route_faults.tcl`` shows each of these checks failing on a
-database that the held route wrote, with one fault each (``ECO_DB``,
-``ECO_NET``, a changed net of it, and ``OTHER_NET``, a net far from it;
-run 32 used the partition's B0 database), and the reading of the nets for
-the next round failing on a report without sources or with an unknown
-net. The top's final stage still reads ``6_3_route.odb``, since the top
-misses setup by over 300 ps, which is beyond the reach of a repair of this
-kind.
-
-``tests/eco/corner_markers.tcl`` runs the same check on a database and the
-list of nets that its ECO route gave wires (``ECO_DB``, ``ECO_NETS``) and
-fails on any marker. ``make FINAL_FROM=6_3_route`` still builds the
+guides set aside, and its shapes within 3 um of a changed net's guides and
+pins stand in as special wiring. The router counts no corner spacing
+against special wiring, and in run 32 the held route of the partition's
+ECO left 26 corner spacing markers on M2 and M3, which rounds of rerouting
+did not clear (24, then 27). ``tests/eco/route_faults.tcl`` shows the held
+route's checks failing on a database with one fault each (``ECO_DB``,
+``ECO_NET``, a changed net of it, and ``OTHER_NET``, a net far from it),
+and ``tests/eco/corner_markers.tcl`` finds corner spacing markers on the
+nets that a held route gave wires (``ECO_DB``, ``ECO_NETS``) and fails on
+any. The top's final stage still reads ``6_3_route.odb``, since the top
+misses setup by over 400 ps, and ``make FINAL_FROM=6_3_route`` builds the
 partition's final stage from the detailed route.
 
 Before the partition is routed the top can read views written from the

@@ -43,11 +43,13 @@ proc route_open {changed} {
   close $channel
 }
 
-# The detailed route runs in a session of its own, and again in a new one
-# when it stops on a pin without an access point (DRT-1231): run 37's first
-# route stopped so, five minutes in, on a register's scan enable that the
-# ECO had not touched. Each new attempt takes the wires off the nets of
-# every such pin found so far, as their route is then built afresh.
+# The detailed route runs in a session of its own, from guides alone: its
+# first iteration rips up and routes every net in any case, and a wire kept
+# from the first route stopped it on a pin without an access point
+# (DRT-1231) in run 37, five and fifteen minutes in, on registers' scan
+# enables that the repair had not touched, since pin access is computed
+# afresh for the new cells. A route that still stops so is started again in
+# a new session, with the wires of those pins' nets taken out.
 set route_attempts 4
 proc detailed_route_attempts {} {
   global out route_attempts
@@ -87,6 +89,14 @@ if {[info exists ::env(ECO_ROUTE)]} {
   load_timing
   set_layers
   set block [ord::get_db_block]
+  set taken 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      take_out_wire $net
+      incr taken
+    }
+  }
+  puts "wires taken out of $taken nets, guides kept"
   if {[file exists $out/6_4_eco_noaccess.txt]} {
     set channel [open $out/6_4_eco_noaccess.txt]
     foreach pin [lsort -unique [split [string trim [read $channel]] "\n"]] {

@@ -144,7 +144,7 @@ Other commands:
 | `make views LEVEL=ldpc_part` | routed partition views for the top, one corner per session |
 | `make place LEVEL=bicm_top PART_VIEW=6_abstract` | the top with views of the globally routed partition, before the partition is routed |
 | `DRT_END_ITER=N make route` | detailed route stopped after iteration N (default 64) |
-| `make eco` (with `LEVEL`) | repair of the routed database against its extracted wires (clock leaf slew at TT, slew, setup, hold), with only the changed nets routed again and the others held; routed in up to three rounds, each an OpenROAD session of its own (logs `6_4_eco.log`, `6_4_eco_round2.log`, `6_4_eco_round3.log`); the partition's `final` starts from it, the top's from `route`; `FINAL_FROM=6_3_route` gives the partition's `final` from `route` |
+| `make eco` (with `LEVEL`) | repair of the routed database against its extracted wires (clock leaf slew at TT, slew, setup, hold); the changed nets are routed again among regular nets in a session of their own (`6_4_eco_route<n>.log`, started again on a pin without an access point), then threshold-voltage swaps mend setup and clock leaf slew without a wire change (`6_4_eco_swap.log`); the partition's `final` starts from it, the top's from `route`; `FINAL_FROM=6_3_route` gives the partition's `final` from `route` |
 | `make drc-full LEVEL=ldpc_part` | the flow's KLayout DRC deck on the whole of the level's GDS (sign-off's drc reads a sample of its windows); fails on any marker |
 | `make handoff REV=A0` | the hand-off views of both levels (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) from the final databases in `build/handoff/A0/`, checked by `scripts/check_handoff.py`; `TOP_DB`, `TOP_GDS`, `PART_DB` and `PART_GDS` name other databases |
 | `make signoff` | prints its wall time and the sign-off script's peak memory (each stage's are in `times.txt`); both levels to GDS, then `scripts/signoff.sh`: `signoff run` on each level and the project's own checks |
