@@ -94,12 +94,29 @@ proc set_padding {} {
 # functional clock (-682.4 ps at a scan input in run 18) and drew repair
 # buffers. The shift paths are timed at the shift clock's 10 ns, and hold
 # repair still sees them, since the enable is free again afterwards.
+# Once the tree is built, clock gates are kept from the repair: in run 35 it
+# copied a gate of g_queue[5] after the tree, the copy got no tree, and its
+# registers' clock pins read up to 203.8 ps of slew at TT in sign-off.
 proc repair_setup {args} {
   set scan_enable [get_ports -quiet scan_en]
   if {[llength $scan_enable]} {
     set_case_analysis 0 $scan_enable
   }
+  set gates {}
+  if {[info exists ::clock_tree_built]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates [$inst getName]
+      }
+    }
+  }
+  if {[llength $gates]} {
+    set_dont_touch [get_cells $gates]
+  }
   repair_timing -setup {*}$args
+  if {[llength $gates]} {
+    unset_dont_touch [get_cells $gates]
+  }
   if {[llength $scan_enable]} {
     unset_case_analysis $scan_enable
   }
