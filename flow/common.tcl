@@ -55,6 +55,25 @@ proc set_dont_use_cells {} {
 proc set_rc {} {
   global platform level
   source $platform/setRC.tcl
+
+  # The top's layers are set from its own extraction, since the kit's values
+  # put the 50 worst setup arrivals of run 35 267 ps early. Capacitance (fF/um)
+  # is fitted to each net's extracted capacitance on its guide lengths, and
+  # resistance (kohm/um) is the extraction rules' value times 1.25, which covers
+  # the coupling that extraction puts at the far end of each long segment.
+  if {$level eq "bicm_top"} {
+    foreach {layer resistance capacitance} {
+      M2 0.03714 0.159
+      M3 0.03911 0.142
+      M4 0.02255 0.210
+      M5 0.02374 0.186
+      M6 0.01485 0.252
+      M7 0.01564 0.184
+    } {
+      set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+  }
+
   if {$level eq "ldpc_part"} {
     set_wire_rc -signal -layers {M2 M3 M4 M5}
   } else {
