@@ -186,7 +186,9 @@ def wire_piece(piece, current, scale, via_cuts):
             index = close + 1
         elif token in ("RECT", "VIRTUAL"):
             break
-        elif token in ("MASK", "TAPER", "TAPERRULE", "STYLE", "SHAPE"):
+        elif token == "TAPER":
+            index += 1
+        elif token in ("MASK", "TAPERRULE", "STYLE", "SHAPE"):
             index += 2
         else:
             if token in via_cuts:
@@ -384,6 +386,7 @@ def paths_report(args):
     print("| # | endpoint | launch clock ext | arrival ext | " +
           " | ".join(f"arrival {name} | error" for name, _ in runs) + " |")
     errors = {name: defaultdict(list) for name, _ in runs}
+    unclocked = {name: [] for name, _ in runs}
     for index in sorted(reference):
         path = reference[index]
         cells = [str(index), path["end"], f"{path['clock']:.1f}", f"{path['arrival']:.1f}"]
@@ -393,9 +396,12 @@ def paths_report(args):
                 raise ParseError(f"{name}: path {index} to {path['end']} is missing")
             cells += [f"{other['arrival']:.1f}", f"{other['arrival'] - path['arrival']:+.1f}"]
             errors[name]["arrival"].append(other["arrival"] - path["arrival"])
+            errors[name]["relative"].append(100 * (other["arrival"] - path["arrival"]) / path["arrival"])
+            if math.isnan(path["clock"]) or math.isnan(other["clock"]):
+                unclocked[name].append(index)
+                continue
             errors[name]["launch clock"].append(other["clock"] - path["clock"])
             errors[name]["data path"].append((other["arrival"] - other["clock"]) - (path["arrival"] - path["clock"]))
-            errors[name]["relative"].append(100 * (other["arrival"] - path["arrival"]) / path["arrival"])
         print("| " + " | ".join(cells) + " |")
     print()
     for name, _ in runs:
@@ -404,6 +410,9 @@ def paths_report(args):
             mean = sum(values) / len(values)
             rms = math.sqrt(sum(v * v for v in values) / len(values))
             print(f"{name}: {key} error mean {mean:+.1f} rms {rms:.1f} worst {max(values, key=abs):+.1f} {unit}")
+        if unclocked[name]:
+            print(f"{name}: paths without a launching clock pin, left out of the launch clock and data path: "
+                  f"{' '.join(str(index) for index in unclocked[name])}")
 
 
 def main(argv):
