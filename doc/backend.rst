@@ -438,6 +438,170 @@ nothing. The check is kept so that the stage stops when a technology with
 rules is read. Detailed routing runs at most 64 iterations, writes its
 violation map after each, and must end with no violation.
 
+Wire estimates
+--------------
+
+Placement and global route time the wires with per-unit values that
+``set_rc`` in ``flow/common.tcl`` sets, and every repair before detailed
+routing works on those times. The partition uses the kit's values from the
+platform's ``setRC.tcl``. At the top these read the legs short. In run 35
+the 50 worst setup paths of the extracted layout arrived 267 ps later than at
+global route, so the repairs left them short. The top therefore sets M2 to M7
+from its own extraction.
+
+.. list-table:: Wire values per layer
+   :header-rows: 1
+
+   * - Layer
+     - Kit R (ohm/um)
+     - Kit C (fF/um)
+     - Extracted R (ohm/um)
+     - Extracted C (fF/um)
+     - Top R (ohm/um)
+     - Top C (fF/um)
+   * - M2
+     - 46.2
+     - 0.185
+     - 29.7
+     - 0.156
+     - 37.1
+     - 0.159
+   * - M3
+     - 36.3
+     - 0.154
+     - 31.3
+     - 0.133
+     - 39.1
+     - 0.142
+   * - M4
+     - 20.3
+     - 0.189
+     - 18.0
+     - 0.199
+     - 22.6
+     - 0.210
+   * - M5
+     - 19.3
+     - 0.172
+     - 19.0
+     - 0.158
+     - 23.7
+     - 0.186
+   * - M6
+     - 11.9
+     - 0.176
+     - 11.9
+     - 0.248
+     - 14.9
+     - 0.252
+   * - M7
+     - 12.5
+     - 0.147
+     - 12.5
+     - 0.162
+     - 15.6
+     - 0.184
+
+The extracted values are fitted by least squares to each signal net's
+extracted resistance and capacitance on its routed length per layer and its
+via cuts. The top's capacitance is fitted in the same way to the global-route
+guide lengths, so it also covers vias and detours. The fits take the 72,622
+signal nets of run 35, from the guides of ``6_2_grt.odb`` and the SPEF and
+DEF of ``6_final``. The legs run as wide parallel buses, and coupling is 73%
+of the capacitance of the nets routed mainly on M6 and 69% on M4. The kit's
+values come from a correlation on other designs and fall short there. The
+resistance of the extraction rules matches the kit on M5 to M7 and is lower
+on M2 to M4, the vias match the kit's 17.2, 11.8 and 8.2 ohm, and the detailed
+route is 1.5% longer than its guides, so none of these accounts for the
+error.
+
+Extraction puts the coupling of each segment on its node away from the
+driver. Of the coupling on resistors over 100 ohm, 151.4 pF sits there and
+1.3 pF on the node towards the driver. A straight run therefore delays its
+load as if its coupling were lumped at the load. On the 88 um M6 net
+``trunk_spine_0_2_net`` the wire delay is 21.6 ps extracted against 15.1 ps
+estimated with nearly the same resistance and capacitance. A per-unit value cannot
+move capacitance along a wire, so the resistance is raised instead. With the
+fitted capacitance and the rules' resistance, the extracted wire delay summed
+over the signal nets was 1.23 times the estimate (1.25 from 50 to 150 um), and
+the top takes the rules' resistance times 1.25.
+
+.. list-table:: The 50 worst extracted setup paths of run 35 at SS, timed on ``6_2_grt.odb`` through the same pins
+   :header-rows: 1
+
+   * - Wires
+     - Arrival error, mean
+     - rms
+     - worst
+     - Launch clock, mean
+     - Data path, mean
+     - WNS
+     - TNS
+   * - extracted (``6_final.spef``)
+     -
+     -
+     -
+     -
+     -
+     - -469.4 ps
+     - -255.3 ns
+   * - global route, kit
+     - -267.2 ps
+     - 268.9 ps
+     - -307.7 ps
+     - -177.0 ps
+     - -90.2 ps
+     - -235.0 ps
+     - -49.9 ns
+   * - global route, top
+     - -17.3 ps
+     - 26.2 ps
+     - -54.3 ps
+     - -15.8 ps
+     - -1.5 ps
+     - -434.7 ps
+     - -227.8 ns
+   * - placement, kit
+     - -265.4 ps
+     - 268.2 ps
+     - -393.9 ps
+     - -129.5 ps
+     - -136.0 ps
+     - -135.2 ps
+     - -16.9 ns
+   * - placement, top
+     - -104.2 ps
+     - 110.0 ps
+     - -207.8 ps
+     - -47.8 ps
+     - -56.4 ps
+     - -266.3 ps
+     - -126.1 ns
+
+The global-route estimate now comes within 1% of the extracted arrival on
+average and 3.2% on the worst path. The placement estimate takes the averages
+of M4 to M7 and Steiner lengths and stays 104 ps early. The rows were made at
+commit a67b03b with ``scripts/wire_rc.tcl``, which dumps the nets, pins and paths of a
+database on its estimate or on a SPEF, and ``scripts/wire_rc.py``, which
+compares them. The settings are those of the stages, with ``LEVEL=bicm_top``
+and the run's ``LIB_DIR`` and ``PART_DIR``:
+
+.. code-block:: sh
+
+   DB=6_3_route.odb SPEF=6_final.spef DUMP=ext openroad -no_init -exit scripts/wire_rc.tcl
+   DB=6_2_grt.odb ESTIMATE=global_route DUMP=grt PATHS=ext.paths openroad -no_init -exit scripts/wire_rc.tcl
+   python3 scripts/wire_rc.py nets grt.nets ext.nets grt.spef 6_final.spef 6_final.def
+   python3 scripts/wire_rc.py paths ext.paths grt.paths
+
+The kit's rows were made with ``COMMON`` set to ``flow/common.tcl`` as it was
+before the top's values, and the placement rows with ``ESTIMATE=placement``.
+The partition keeps the kit's values, which on run 31's partition come within
+2.3% of the extracted arrival of its 50 worst paths (26.5 ps late on average,
+46.1 ps at worst). Its wires are sparser, with 0.204 fF/um extracted on M6
+and 0.182 on M4, so the top's values would make it pessimistic. No run has yet
+placed and routed the top with its values, so their effect on the tree and on
+the repairs is not known.
+
 Fill and final checkpoint
 -------------------------
 

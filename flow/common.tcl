@@ -50,8 +50,9 @@ proc set_dont_use_cells {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DFFL* DHL* DLL*}
 }
 
-# wire estimates: the kit's layer values, with signal wires taken as the
-# layers that each level routes on most and clock wires as M5
+# wire estimates: the kit's layer values, and the top's own on M2 to M7, with
+# signal wires taken as the layers that each level routes on most and clock
+# wires as M5
 proc set_rc {} {
   global platform level
   source $platform/setRC.tcl
