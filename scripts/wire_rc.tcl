@@ -134,8 +134,9 @@ if {[info exists ::env(PATHS)] && $::env(PATHS) ne ""} {
     }
   }
 } else {
+  set count [expr {[info exists ::env(PATH_COUNT)] ? $::env(PATH_COUNT) : 50}]
   set index 0
-  foreach path_end [lrange [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] 0 49] {
+  foreach path_end [lrange [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] 0 $count-1] {
     lappend records [list $index [path_record $path_end]]
     incr index
   }
