@@ -581,12 +581,13 @@ the top takes the rules' resistance times 1.25.
 The global-route estimate now comes within 1% of the extracted arrival on
 average and 3.2% on the worst path. The 250 endpoints that follow, timed with
 ``PATH_COUNT=300``, are 0.5 ps early on average, 26.9 ps rms and 77.7 ps at
-worst, against 211.1, 215.1 and 303.9 ps early with the kit's values. The placement estimate takes the averages
-of M4 to M7 and Steiner lengths and stays 104 ps early. The rows were made with
-``set_rc`` as of commit a67b03b, by ``scripts/wire_rc.tcl``, which dumps the nets, pins and paths of a
-database on its estimate or on a SPEF, and ``scripts/wire_rc.py``, which
-compares them. The settings are those of the stages, with ``LEVEL=bicm_top``
-and the run's ``LIB_DIR`` and ``PART_DIR``:
+worst, against 211.1, 215.1 and 303.9 ps early with the kit's values. The
+placement estimate takes the averages of M4 to M7 and Steiner lengths and
+stays 104 ps early. The rows were made with ``set_rc`` as of commit a67b03b,
+by ``scripts/wire_rc.tcl``, which dumps the nets, pins and paths of a database
+on its estimate or on a SPEF, and ``scripts/wire_rc.py``, which compares them.
+The settings are those of the stages, with ``LEVEL=bicm_top`` and the run's
+``LIB_DIR`` and ``PART_DIR``:
 
 .. code-block:: sh
 
