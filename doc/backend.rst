@@ -394,6 +394,97 @@ a chain of ``BUFx4`` up the channel, one every 60 um, from the leaf of the
 band register nearest the channel's mouth, and arrive 62 to 223 ps after
 the registers' mean.
 
+Synthesis gives one clock gate to each enable, and the placer puts a gate's
+registers wherever their data goes. The 50 registers of
+``u_input/g_queue[0].u_queue/_2733_`` lie between x = 171 and 601 um, next
+to the pins that they load, and the tree builder gave them a tree five
+buffers deep. Their mean arrival at SS was 952 ps, 215 ps after the gate's
+clock pin, and a pad cannot bring a unit earlier than its own tree allows.
+Each of the 223 gates whose registers lay within 60 um of half-perimeter
+and numbered at most 64 had a tree two buffers deep, 81 ps from its clock
+pin on average (run 34).
+
+Before the spine is built, ``flow/gate_clones.tcl`` therefore sorts each
+gate's registers along the longer side of their bounding box and cuts them
+into groups, each closed when the next register would take it over 60 um of
+half-perimeter or 64 registers. The gate keeps the group nearest to it.
+Every other group gets a copy of the gate (``<gate>_clone_<n>``, driving
+``<net>_clone_<n>``) on the gate's clock, enable and test enable nets, and
+the gate and each copy are placed at the centre of their group. The spine
+then takes each copy to its nearest tap like any other gate. The step
+writes ``6_1_cts_gate_clones.rpt`` and stops when:
+
+* a copy's ``CLK``, ``ENA`` or ``SE`` is not on the net of the gate's pin;
+* a gate or a copy drives more loads, or loads over a larger box, than the
+  limits allow;
+* a gate and its copies together drive other loads than the gate alone did.
+
+``tests/gates/clone_faults.tcl`` runs the step on a placed top
+(``PLACE_DB``) and shows each check failing on a copy with that fault, and
+passing on the clean result. ``scripts/gate_units.tcl`` lists every clock
+gate with the count, bounding box and depth of its registers, their mean
+arrival and the setup slack at its enable at SS, and the registers later
+than 835 ps (``DB``, ``BUILT=1`` after the tree, ``REPORT``).
+
+.. list-table:: Top clock tree on run 34's placement, placement estimates (``make LEVEL=bicm_top THREADS=2 cts`` with ``-o`` on ``5_place.odb`` and the partition views)
+   :header-rows: 1
+
+   * - Figure
+     - Spine (2023a18)
+     - Spine with gate copies (e43b21a)
+   * - units in the balance
+     - 345
+     - 505, with 160 copies of 108 gates
+   * - unit means after the last round
+     - 760.2 to 932.7 ps, target 770.5
+     - 691.8 to 735.7 ps, target 703.9
+   * - latest gate's registers, mean at SS after the stage
+     - 952.0 ps
+     - 832.8 ps
+   * - SS, min to max
+     - 761.2 to 1,000.1 ps
+     - 776.0 to 999.7 ps
+   * - SS, mean
+     - 797.4 ps
+     - 801.2 ps
+   * - SS, 1% to 99%
+     - 778.0 to 826.4 ps
+     - 781.8 to 831.2 ps
+   * - FF, 1% to 99%
+     - 492.1 to 520.6 ps
+     - 495.9 to 521.2 ps
+   * - registers over 835 ps at SS
+     - 82
+     - 23
+   * - setup after the stage
+     - -1,064.9 ps, TNS -11.2 ns
+     - -1,078.1 ps, TNS -6.3 ns
+   * - hold after the stage
+     - -3.3 ps, 1,562 delay cells
+     - -1.5 ps, 1,146 delay cells
+   * - clock cells (gates, tree, leaf split, pads, spine)
+     - 4,478
+     - 4,289
+
+The latest registers in both trees are the repeater channel's spare flops
+on their chain (999.7 ps), which the copies do not change. The 23 registers
+over 835 ps after the copies are 20 spare flops and three registers without
+a gate, none more than 3 ps over. The worst setup in both is a shift hop
+into ``u_regbank/u_bridge_clk/cmd_wdata[8]``, timed at the functional clock.
+With the copies the spine's target falls by 66.6 ps, but the trunk balance
+then pads the top registers' chain by 82 ps, because their mean follows the
+partition pins and the partition's insertion. The registers' mean therefore
+stays at about 800 ps, and the copies narrow the late tail only. The copies
+have not yet been through global and detailed route or sign-off.
+
+The setup repair after the tree can also copy a clock gate, and such a copy
+gets no tree. In run 34 it copied ``u_input/g_queue[5].u_queue/_2719_``
+onto 23 of its registers over 38 um (``clone_1_u_input/g_queue[5].u_queue/_2719_``),
+and in run 35's global-route database ``ld_addr[1]`` of that queue, the pin
+with the top's worst clock slew at sign-off (203.8 ps at TT), still hangs
+straight on that copy. With the copies made ahead of the tree the repair
+copied no gate, but nothing yet stops it from doing so.
+
 The clock plan's 550 ps of insertion does not hold at the top. The outer
 partition pins lie about 650 um from the clock port, which the chains cover
 in about 415 ps at SS, and the partition's own registers sit another 375 ps
@@ -437,6 +528,173 @@ The kit has no antenna rules and no diode cell, so ``check_antennas`` finds
 nothing. The check is kept so that the stage stops when a technology with
 rules is read. Detailed routing runs at most 64 iterations, writes its
 violation map after each, and must end with no violation.
+
+Wire estimates
+--------------
+
+Placement and global route time the wires with per-unit values that
+``set_rc`` in ``flow/common.tcl`` sets, and every repair before detailed
+routing works on those times. The partition uses the kit's values from the
+platform's ``setRC.tcl``. At the top these read the legs short. In run 35
+the 50 worst setup paths of the extracted layout arrived 267 ps later than at
+global route, so the repairs left them short. The top therefore sets M2 to M7
+from its own extraction.
+
+.. list-table:: Wire values per layer
+   :header-rows: 1
+
+   * - Layer
+     - Kit R (ohm/um)
+     - Kit C (fF/um)
+     - Extracted R (ohm/um)
+     - Extracted C (fF/um)
+     - Top R (ohm/um)
+     - Top C (fF/um)
+   * - M2
+     - 46.2
+     - 0.185
+     - 29.7
+     - 0.156
+     - 37.1
+     - 0.159
+   * - M3
+     - 36.3
+     - 0.154
+     - 31.3
+     - 0.133
+     - 39.1
+     - 0.142
+   * - M4
+     - 20.3
+     - 0.189
+     - 18.0
+     - 0.199
+     - 22.6
+     - 0.210
+   * - M5
+     - 19.3
+     - 0.172
+     - 19.0
+     - 0.158
+     - 23.7
+     - 0.186
+   * - M6
+     - 11.9
+     - 0.176
+     - 11.9
+     - 0.248
+     - 14.9
+     - 0.252
+   * - M7
+     - 12.5
+     - 0.147
+     - 12.5
+     - 0.162
+     - 15.6
+     - 0.184
+
+The extracted values are fitted by least squares to each signal net's
+extracted resistance and capacitance on its routed length per layer and its
+via cuts. The top's capacitance is fitted in the same way to the global-route
+guide lengths, so it also covers vias and detours. The fits take the 72,622
+signal nets of run 35, from the guides of ``6_2_grt.odb`` and the SPEF and
+DEF of ``6_final``. The legs run as wide parallel buses, and coupling is 73%
+of the capacitance of the nets routed mainly on M6 and 69% on M4. The kit's
+values come from a correlation on other designs and fall short there. The
+resistance of the extraction rules matches the kit on M5 to M7 and is lower
+on M2 to M4, the vias match the kit's 17.2, 11.8 and 8.2 ohm, and the detailed
+route is 1.5% longer than its guides, so none of these accounts for the
+error.
+
+Extraction puts the coupling of each segment on its node away from the
+driver. Of the coupling on resistors over 100 ohm, 151.4 pF sits there and
+1.3 pF on the node towards the driver. A straight run therefore delays its
+load as if its coupling were lumped at the load. On the 88 um M6 net
+``trunk_spine_0_2_net`` the wire delay is 21.6 ps extracted against 15.1 ps
+estimated with nearly the same resistance and capacitance. A per-unit value cannot
+move capacitance along a wire, so the resistance is raised instead. With the
+fitted capacitance and the rules' resistance, the extracted wire delay summed
+over the signal nets was 1.23 times the estimate (1.25 from 50 to 150 um), and
+the top takes the rules' resistance times 1.25.
+
+.. list-table:: The 50 worst extracted setup paths of run 35 at SS, timed on ``6_2_grt.odb`` through the same pins
+   :header-rows: 1
+
+   * - Wires
+     - Arrival error, mean
+     - rms
+     - worst
+     - Launch clock, mean
+     - Data path, mean
+     - WNS
+     - TNS
+   * - extracted (``6_final.spef``)
+     -
+     -
+     -
+     -
+     -
+     - -469.4 ps
+     - -255.3 ns
+   * - global route, kit
+     - -267.2 ps
+     - 268.9 ps
+     - -307.7 ps
+     - -177.0 ps
+     - -90.2 ps
+     - -235.0 ps
+     - -49.9 ns
+   * - global route, top
+     - -17.3 ps
+     - 26.2 ps
+     - -54.3 ps
+     - -15.8 ps
+     - -1.5 ps
+     - -434.7 ps
+     - -227.8 ns
+   * - placement, kit
+     - -265.4 ps
+     - 268.2 ps
+     - -393.9 ps
+     - -129.5 ps
+     - -136.0 ps
+     - -135.2 ps
+     - -16.9 ns
+   * - placement, top
+     - -104.2 ps
+     - 110.0 ps
+     - -207.8 ps
+     - -47.8 ps
+     - -56.4 ps
+     - -266.3 ps
+     - -126.1 ns
+
+The global-route estimate now comes within 1% of the extracted arrival on
+average and 3.2% on the worst path. The 250 endpoints that follow, timed with
+``PATH_COUNT=300``, are 0.5 ps early on average, 26.9 ps rms and 77.7 ps at
+worst, against 211.1, 215.1 and 303.9 ps early with the kit's values. The
+placement estimate takes the averages of M4 to M7 and Steiner lengths and
+stays 104 ps early. The rows were made with ``set_rc`` as of commit a67b03b,
+by ``scripts/wire_rc.tcl``, which dumps the nets, pins and paths of a database
+on its estimate or on a SPEF, and ``scripts/wire_rc.py``, which compares them.
+The settings are those of the stages, with ``LEVEL=bicm_top`` and the run's
+``LIB_DIR`` and ``PART_DIR``:
+
+.. code-block:: sh
+
+   DB=6_3_route.odb SPEF=6_final.spef DUMP=ext openroad -no_init -exit scripts/wire_rc.tcl
+   DB=6_2_grt.odb ESTIMATE=global_route DUMP=grt PATHS=ext.paths openroad -no_init -exit scripts/wire_rc.tcl
+   python3 scripts/wire_rc.py nets grt.nets ext.nets grt.spef 6_final.spef 6_final.def
+   python3 scripts/wire_rc.py paths ext.paths grt.paths
+
+The kit's rows were made with ``COMMON`` set to ``flow/common.tcl`` as it was
+before the top's values, and the placement rows with ``ESTIMATE=placement``.
+The partition keeps the kit's values, which on run 31's partition come within
+2.3% of the extracted arrival of its 50 worst paths (26.5 ps late on average,
+46.1 ps at worst). Its wires are sparser, with 0.204 fF/um extracted on M6
+and 0.182 on M4, so the top's values would make it pessimistic. No run has yet
+placed and routed the top with its values, so their effect on the tree and on
+the repairs is not known.
 
 Fill and final checkpoint
 -------------------------
