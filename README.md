@@ -64,13 +64,13 @@ run records are in `runs/`.
 | `ldpc_part` setup at SS, placed (ideal clock) | goal -45 ps | +9.9 ps | 0d3ebb3, run 26 (run 23 the same) |
 | `ldpc_part` setup at SS, clock tree / global route | 0 ps | run 29 (`srst_n` registered): -15.4 ps / -21.8 ps, TNS -835.4 ps (miss); run 28: -41.9 / -33.4 ps; with HB1 and HB2 hold cells moved onto their loads, on run 29's placement: -1.5 ps at global route (TNS -2.6 ps), hold +6.5 ps | b86eb05, run 29; b98cd26 at global route on run 29's placement (record `runs/29-top-channel-leaf-split.rst`) |
 | `bicm_top` setup at SS, placed (ideal clock) | goal -45 ps | +12.8 ps, hold +0.2 ps (run 27: +11.7 ps; run 25: +10.3 ps) | 9b04149, run 28 |
-| `bicm_top` setup at SS after global route / extracted | 0 ps | run 35 (spine, layer assignment by resistance, 150 um repeater pitch): -208.3 ps before and -111.1 ps after global route's setup repair (TNS -13.1 ns, 761 endpoints), -235.0 ps and hold -7.8 ps at the stage's end after hold repair (1,619 delay cells), routed with 0 violations, -469.4 ps setup (TNS -255.3 ns) and -74.8 ps hold in the flow's extracted report; run 34 without the pitch: -252.4 ps after setup repair; run 29: -341.0 ps (TNS -166.7 ns, 2,833 endpoints) at the end of global route's setup repair, hold repair from -120.3 ps unfinished at the stop, not routed; run 28: -338.1 ps setup and -62.5 ps hold after global route, -335.5 ps setup (-664.4 ns in all) and -74.4 ps hold extracted in the flow's report, not yet signed off; run 27: -825.5 / -44.6 ps after global route, sign-off -542.2 ps setup at SS (4,449 of 33,177 endpoints) and -472.8 ps hold (misses) | 18dbb94, run 35 (on run 31's partition views); b98cd26 flow, run 29 (top on run 28's partition); 9b04149, run 28 (top on run 26's partition); 2cfeba0, run 27 |
+| `bicm_top` setup at SS after global route / extracted | 0 ps | run 38 (clock-gate copies ahead of the spine, gates kept from repair, wire estimates fitted to the top's extraction): -378.2 ps and hold -0.2 ps at the end of global route, routed with 0 violations, -432.8 ps setup (TNS -185.7 ns) and -9.6 ps hold extracted (flow report), not signed off; run 35: -235.0 ps at global route on the kit's estimates, -469.4 ps and -74.8 ps extracted | 6b6438d flow (branch r38), run 38 on run 31's partition views; 18dbb94, run 35 |
 | `ldpc_part` clock insertion, skew at SS | 550 ps, 30 ps | 382.8 ps, 64.9 ps routed (skew miss) | a1187a2, run 23 |
 | `bicm_top` clock after the tree, SS (registers) | 550 ps, 30 ps | run 34 (spine): 761.2 to 1,000.1 ps, mean 797.4 ps, 1% to 99% 778.0 to 826.4 ps (48.4 ps), FF 1% to 99% 492.1 to 520.6 ps (28.5 ps); 82 registers above 835 ps (one gate's five-stage tree, the channel's spare flops); insertion miss, spread near the target; run 29 (stock tree, leaf split, retap): 1% to 99% 83.2 ps at SS, 59.6 ps at FF | 9c1f31a, run 34; b98cd26 flow, run 29 |
 | `bicm_top` clock insertion, skew at SS | 550 ps, 30 ps | run 35 routed (spine): 802.0 to 1,109.5 ps, mean 885.0 ps, 1% to 99% 812.7 to 926.7 ps (114.0 ps), FF 1% to 99% 75.9 ps; sign-off: port-register skew passes, 23 of 15,500 clock pins over 60 ps at TT (203.8 ps); run 28 routed: 1,017.1 ps, 256.6 ps (1% to 99% 194.0 ps), port skew 159.4 ps (misses) | 18dbb94 flow, run 35, `signoff --only slack,clocks,electrical` (build/signoff/r35-part); 9b04149, run 28 |
 | SRAM clock lead at FF (DR9) | 45 ps | -14.6 to +63.6 ps after the tree (miss for 11 of 13); hold met at every SRAM input | a1187a2, run 23 |
 | hold cells after the tree | | 216 (run 17: 2,620, run 14: 6,428) | a1187a2, run 23 |
-| `ldpc_part` detailed route | no violation | run 32 at 07911b4, the ECO stage with its own corner check: 5 router violations and 24 corner spacing markers after round 1, 0 and 27 after round 2, stopped in round 3 (miss); run 32 at 53bb2ff, the ECO stage's route of 105 changed nets in two rounds on run 31's partition: 4 router violations after round 1, 0 after round 2, but sign-off routing finds 26 corner spacing markers on M2 and M3, each between a net that it routed and one that it held (miss); run 31: 0 after iteration 6 (20,328, 2,347, 1,300, 35, 2, 2, 0), 7,634 s at 28.9 GB, with the M3 keep-out on the SRAM pin edges (b5020ac); sign-off routing passes; run 26: 1 after 64 iterations, a metal spacing on M2 at one SRAM clock pin (miss); 22,082 after iteration 0, 2,536 after 1, 56 after 3 (run 23: 6 rect-only markers on M5) | 0d3ebb3, run 26 |
+| `ldpc_part` detailed route | no violation | run 37 ECO route from guides: 20,579, 2,449, 1,493, 36, 0 violations (77 min, 29.9 GB); sign-off routing and drc pass; run 32's held route left 26 corner spacing markers | 89ebf3f, run 37 |
 | `ldpc_part` cells after synthesis | 69,000 (46,000 planned) | 44,651 logic cells, 48,672 in all | a1187a2, run 23, `signoff` size |
 | `bicm_top` cells after synthesis | 54,000 (36,000 planned) | 51,185 logic cells, 55,461 in all, partitions left out | a1187a2, `signoff --only size` on run 24's synthesis |
 | partition utilization | 53% | 53.2% routed; `scripts/check_floorplan.py` PASS on both routed levels (top 76.8%) | run 26 database, run 27 own checks (`scripts/signoff.sh --own`) |
@@ -82,8 +82,8 @@ run records are in `runs/`.
 | line and branch coverage | 90% | top 99.2% and 98.5%; partition 99.8% and 99.6% | 47da528 CI run (top) and 0d3ebb3 run 26 sign-off (partition) |
 | mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 2cfeba0 (RTL of a1187a2), run 27 top sign-off |
 | mutants, partition | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 17 of 20, with the `check_rows` run (run 23 sign-off: 25 of 30 without it) | 0d3ebb3, run 26 sign-off |
-| `ldpc_part` full `signoff run` | SIGNOFF PASS | run 32 (the ECO stage's partition): FAIL, 23 checks pass, among them rtl, equiv, gatesim, lvs, hold, mutants (26 of 30, 17 of 20), coverage (99.8% and 99.6%), power (75.9 mW) and ir (0.24%); failed: routing and drc (26 corner spacing markers of the ECO route, 17 in drc's sample), electrical (only its pending row, removed since) and record (setup slack moved past run 26's recorded figure); open: slack (-2.1 ps setup) and clocks (63.14 ps) | 53bb2ff, `signoff run signoff/ldpc_part.toml -j 8` (record `runs/32-partition-eco.rst`) |
-| `ldpc_part` setup, hold with extracted parasitics | 0 ps | run 32 at 07911b4 (10 ps setup margin, 45 ps split target), round 2 extracted, not signed off: setup -1.9 ps at SS on the same 2 endpoints, hold +2.0 ps at FF, clock pins up to 63.2 ps at TT; run 32 (ECO stage), sign-off: setup -2.1 ps at SS on 2 of 29,371 endpoints, into `g_check[1]`'s SRAM write data (miss); hold met (+2.1 ps at FF); clocks: 1 pin over 60 ps at TT (63.14 ps); electrical passes (53bb2ff); run 31, sign-off's slack: setup -22.0 ps at SS, 8 of 29,371 endpoints, 45 ps in all; hold -2.6 ps at SS and -1.7 ps at FF on one scan input each (misses); clocks: 23 pins over 60 ps at TT (78.8 ps); electrical: one pin at 328.5 ps (b98cd26 with d980939, `signoff --only slack,clocks,routing,electrical`); run 26: -29.1 ps setup at SS, 161 of 29,369 endpoints (miss; run 23 -17.1 ps); hold +1.2 ps, met in every mode and corner | run 26 database, run 27 sign-off |
+| `ldpc_part` full `signoff run` | SIGNOFF PASS | run 37: **SIGNOFF PASS**, 29 checks pass (among them slack, clocks, routing, drc, electrical, ir 0.24%, power 75.9 mW, equiv, gatesim, lvs, mutants, coverage); N/A: frozen, antenna, rebuilt, levels, faults; record written by the run before it (`--record`) | cc30682, `signoff run signoff/ldpc_part.toml -j 8` (record `runs/37-partition-open-eco.rst`); run 32 failed routing and drc on 26 corner spacing markers of the held route |
+| `ldpc_part` setup, hold with extracted parasitics | 0 ps | run 37 sign-off: setup +3.9 ps at SS, hold +1.2 ps at FF, clock pins at most 49.9 ps at TT (flow, extracted); run 31: -22.0 ps setup, 78.8 ps clock pins; run 32: -2.1 ps, 63.14 ps | cc30682, run 37 (ECO routed from guides with every net regular, then 4 SLVT swaps) |
 | `ldpc_part` power, static IR drop | 1% a rail | 75.9 mW; 0.37% | run 26 database, run 27 sign-off |
 | `bicm_top` routing, GDS, full `signoff run` | SIGNOFF PASS | detailed route 0 violations after 7 iterations; GDS streamed. Full run: SIGNOFF OPEN, 23 checks pass (among them bench, coverage, mutants 29 of 30 and 18 of 20, rtl, equiv, gatesim, crossings 11 of 11, lvs, routing, grid, parasitics, corners, macros, power 480.6 mW, sdc, constrained, exceptions, placement, goals); open: slack (-542.2 ps setup, -472.8 ps hold at SS; shift hold -745.0 ps and output hold -505.1 ps), clocks (leaf slew 224.6 ps against 60 ps, port skew 62.2 ps against 44.4 ps), electrical (884 pins over 320 ps at SS), ir (2.48% and 2.41% against 2%), drc (2 M4.W.3 markers from the partition's SRAM clock rule) and levels | 2cfeba0, run 27 databases; sign-off at 5143644, `signoff run signoff/bicm_top.toml -j 10 --record` |
 | `bicm_top` static IR drop | 2% a rail | run 27: VDD 2.48%, VSS 2.41% (miss); with M7 straps at 5.4 um rebuilt on run 27's routed top: 1.77% and 1.83% (`signoff --only ir,power`; the unchanged rebuild gives run 27's figures exactly), not yet in a routed run | f67446e, trial on run 27's database |
