@@ -164,14 +164,14 @@ foreach inst [$block getInsts] {
     dict lappend taps_by_y [$box yMin] [list [$box xMin] [$box xMax]]
   }
 }
-proc register_array {prefix x_centre y_centre rows} {
+proc register_array {pattern x_centre y_centre rows} {
   global block dbu rows_by_y taps_by_y
   set flops {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match "${prefix}*" $name] && [[$inst getMaster] isSequential]} {
+    if {[regexp $pattern $name] && [[$inst getMaster] isSequential]} {
       set inst [scan_twin $inst]
-      if {![regexp {^(.*?)\\?\[([0-9]+)\\?\]} $name -> base index]} {
+      if {![regexp {^(.*)\\?\[([0-9]+)\\?\]} $name -> base index]} {
         set base $name
         set index 0
       }
@@ -179,7 +179,7 @@ proc register_array {prefix x_centre y_centre rows} {
     }
   }
   if {![llength $flops]} {
-    fail "register array $prefix: no flops"
+    fail "register array $pattern: no flops"
   }
   set flops [lsort -integer -index 1 $flops]
   set width [tcl::mathfunc::max {*}[lmap flop $flops {[[lindex $flop 2] getMaster] getWidth}]]
@@ -230,13 +230,21 @@ proc register_array {prefix x_centre y_centre rows} {
   }
 
   puts [format "register array %s: %d flops, %d columns of %d rows from x %.2f um" \
-    $prefix [llength $flops] $columns $rows [expr {$x0 / double($dbu)}]]
+    $pattern [llength $flops] $columns $rows [expr {$x0 / double($dbu)}]]
 }
 set centre_x [expr {([lindex $lefts 2] + $part_width + [lindex $lefts 3]) / 2}]
 set band_top [expr {$part_bottom - $halo}]
-register_array u_shift/ $centre_x [expr {($core_bottom + $band_top) / 2}] 60
-register_array u_west_ [expr {[lindex $lefts 1] + $part_width / 2}] [expr {$band_top - 8.0}] 20
-register_array u_east_ [expr {[lindex $lefts 4] + $part_width / 2}] [expr {$band_top - 8.0}] 20
+set band_middle [expr {($core_bottom + $band_top) / 2}]
+register_array {^u_shift/select_} $centre_x $band_middle 60
+register_array {^u_west_} [expr {[lindex $lefts 1] + $part_width / 2}] [expr {$band_top - 8.0}] 20
+register_array {^u_east_} [expr {[lindex $lefts 4] + $part_width / 2}] [expr {$band_top - 8.0}] 20
+
+# each partition's two leg banks halfway between its pins and the select
+# register, where the legs of the outer partitions run about 590 um
+for {set index 0} {$index < 6} {incr index} {
+  set leg_x [expr {([lindex $lefts $index] + $part_width / 2 + $centre_x) / 2}]
+  register_array [format {^u_shift/g_leg\\?\[%d\\?\]\.} $index] $leg_x $band_middle 40
+}
 
 # pins: the LLR input north above the channel between u_part2 and u_part3,
 # the rest south, nothing on the short edges
