@@ -10,7 +10,7 @@ EDGE_BUFFER = 38
 SUB_LAYERS = 3
 W2_QUEUE = 2
 POSTED = 4
-STAGES = 9
+STAGES = 11
 SIGN_SLICE = 34
 BANKS = 3
 
@@ -185,16 +185,16 @@ def decode_cycles(code, iterations, reply_delay=REPLY_DELAY, relay_delay=RELAY_D
         if cand is not None and h_valid and cand.word == head.word:
             next_hit = True
 
-        p4, p5, p8 = tokens[5], tokens[6], tokens[8]
-        p5_delta = p5 is not None and p5.kind == "delta"
-        p5_handoff = p5 is not None and p5.kind == "hand"
-        capture = p8 is not None and p8.kind == "edge" and p8.last
+        p6, p7, p9 = tokens[7], tokens[8], tokens[10]
+        p7_delta = p7 is not None and p7.kind == "delta"
+        p7_handoff = p7 is not None and p7.kind == "hand"
+        capture = p9 is not None and p9.kind == "edge" and p9.last
 
         # write phase
         w0_last = eb_last[w0_tag]
         w0_w2 = eb_w2[w0_tag]
         w0_first = w0_index == 0
-        w0_adv = (res_count > 0 and not p5_delta and (w0_w2 or writes_pending <= 3) and not sign_block
+        w0_adv = (res_count > 0 and not p7_delta and (w0_w2 or writes_pending <= 3) and not sign_block
                   and not (w0_first and head_block))
         w0_write = w0_adv and not w0_w2
 
@@ -218,7 +218,7 @@ def decode_cycles(code, iterations, reply_delay=REPLY_DELAY, relay_delay=RELAY_D
                     and all(t is None for t in tokens))
         gen_busy = gen_iter or gen_hand or in_stages > 0 or len(candidates) > 0
         writer_idle = not head_full and not sign_full and not w0_adv
-        hd_last = p5_handoff and hd_count == 4 * groups - 1
+        hd_last = p7_handoff and hd_count == 4 * groups - 1
 
         # frame states
         next_iter_end = False
@@ -363,7 +363,7 @@ def decode_cycles(code, iterations, reply_delay=REPLY_DELAY, relay_delay=RELAY_D
 
         q_count += int(issue_edge) - int(w0_adv)
         sl_count += int(issue_edge and head.first) - int(w0_adv and w0_last)
-        w2_count += int(issue_edge and head.w2) - int(p5_delta)
+        w2_count += int(issue_edge and head.w2) - int(p7_delta)
         res_count += int(capture) - int(w0_adv and w0_last)
         writes_pending += int(w0_write) + int(issue_delta) - len(retired_tags)
         if issue_edge:
@@ -383,8 +383,8 @@ def decode_cycles(code, iterations, reply_delay=REPLY_DELAY, relay_delay=RELAY_D
         if wr is not None and not wr_direct:
             posted[free] = wr
         wr = wr0
-        if p5_delta:
-            wr0 = Token("write", p5.word, tag=p5.tag)
+        if p7_delta:
+            wr0 = Token("write", p7.word, tag=p7.tag)
         elif w0_write:
             wr0 = Token("write", eb_word[w0_tag], tag=w0_tag)
         else:
@@ -400,8 +400,8 @@ def decode_cycles(code, iterations, reply_delay=REPLY_DELAY, relay_delay=RELAY_D
             head_want = sign_want = True
             reader_sign_ptr = 0
         elif reader_active:
-            consume = p4 is not None and p4.kind == "edge"
-            take_head = consume and p4.first
+            consume = p6 is not None and p6.kind == "edge"
+            take_head = consume and p6.first
             if sign_loaded and head_loaded and not sign_land and not head_land:
                 primed = True
             sign_land = reader_sign_req
@@ -443,7 +443,7 @@ def decode_cycles(code, iterations, reply_delay=REPLY_DELAY, relay_delay=RELAY_D
 
         if not handoff_run:
             hd_count = 0
-        elif p5_handoff:
+        elif p7_handoff:
             hd_count += 1
         start = False
         cycle += 1

@@ -134,15 +134,22 @@ module part_flags_tb;
     finish_bench();
   end
 
-  // the top's side of one partition: its own shift data back after one register, the schedule
-  // relay of two registers, and the all-clean reply a few cycles after each iteration end
+  // the top's side of one partition: its own shift data back after the shifter stage's three
+  // registers, the schedule relay of two registers, and the all-clean reply a few cycles after
+  // each iteration end
 
-  logic        relay_valid = 1'b0;
-  logic [18:0] relay_entry = '0;
+  logic         shift_valid [2] = '{1'b0, 1'b0};
+  logic [119:0] shift_data [2] = '{'0, '0};
+  logic         relay_valid = 1'b0;
+  logic [18:0]  relay_entry = '0;
 
   always @(posedge clk) begin
-    sh_in_valid <= sh_out_valid;
-    sh_in_data <= sh_out_data;
+    shift_valid[0] <= sh_out_valid;
+    shift_data[0] <= sh_out_data;
+    shift_valid[1] <= shift_valid[0];
+    shift_data[1] <= shift_data[0];
+    sh_in_valid <= shift_valid[1];
+    sh_in_data <= shift_data[1];
     relay_valid <= sch_out_valid;
     relay_entry <= sch_out_entry;
     sch_in_valid <= relay_valid;

@@ -139,18 +139,18 @@ module ldpc_part (
   logic [6:0]   rd_sigma;
   logic [2:0]   retire_valid;
   logic [EW-1:0] retire_tag [3];
-  logic         p4_edge;
-  logic         p4_first;
-  logic [4:0]   p4_index;
-  logic         p5_edge;
-  logic         p5_delta;
-  logic         p5_handoff;
-  logic         p5_masked;
-  logic         p5_w2;
   logic         p6_edge;
   logic         p6_first;
-  logic         p6_masked;
   logic [4:0]   p6_index;
+  logic         p7_edge;
+  logic         p7_delta;
+  logic         p7_handoff;
+  logic         p7_masked;
+  logic         p7_w2;
+  logic         p8_edge;
+  logic         p8_first;
+  logic         p8_masked;
+  logic [4:0]   p8_index;
   logic         capture;
   logic [QW-1:0] q_wr_ptr;
   logic [QW-1:0] q_rd_ptr;
@@ -427,18 +427,18 @@ module ldpc_part (
     .rd_sigma     (rd_sigma),
     .retire_valid (retire_valid),
     .retire_tag   (retire_tag),
-    .p4_edge      (p4_edge),
-    .p4_first     (p4_first),
-    .p4_index     (p4_index),
-    .p5_edge      (p5_edge),
-    .p5_delta     (p5_delta),
-    .p5_handoff   (p5_handoff),
-    .p5_masked    (p5_masked),
-    .p5_w2        (p5_w2),
     .p6_edge      (p6_edge),
     .p6_first     (p6_first),
-    .p6_masked    (p6_masked),
     .p6_index     (p6_index),
+    .p7_edge      (p7_edge),
+    .p7_delta     (p7_delta),
+    .p7_handoff   (p7_handoff),
+    .p7_masked    (p7_masked),
+    .p7_w2        (p7_w2),
+    .p8_edge      (p8_edge),
+    .p8_first     (p8_first),
+    .p8_masked    (p8_masked),
+    .p8_index     (p8_index),
     .capture      (capture),
     .q_wr_ptr     (q_wr_ptr),
     .q_rd_ptr     (q_rd_ptr),
@@ -474,15 +474,15 @@ module ldpc_part (
     .post_in    (sh_in_q),
     .rold_sign  (rold_sign),
     .rold_mag   (rold_mag),
-    .l0_edge    (p5_edge),
-    .l0_masked  (p5_masked),
-    .l0_delta   (p5_delta),
-    .l0_w2      (p5_w2),
+    .l0_edge    (p7_edge),
+    .l0_masked  (p7_masked),
+    .l0_delta   (p7_delta),
+    .l0_w2      (p7_w2),
     .w2_l0_ptr  (w2_l0_ptr),
-    .l1_edge    (p6_edge),
-    .l1_first   (p6_first),
-    .l1_masked  (p6_masked),
-    .l1_index   (p6_index),
+    .l1_edge    (p8_edge),
+    .l1_first   (p8_first),
+    .l1_masked  (p8_masked),
+    .l1_index   (p8_index),
     .q_wr_ptr   (q_wr_ptr),
     .capture    (capture),
     .offset     (cfg_offset_q),
@@ -510,9 +510,9 @@ module ldpc_part (
     .iter_start  (iter_start),
     .read_enable (read_enable),
     .ready       (reader_ready),
-    .edge_valid  (p4_edge),
-    .edge_first  (p4_first),
-    .edge_index  (p4_index),
+    .edge_valid  (p6_edge),
+    .edge_first  (p6_first),
+    .edge_index  (p6_index),
     .rold_sign   (rold_sign),
     .rold_mag    (rold_mag),
     .sign_req    (check_rs_req),
@@ -689,7 +689,7 @@ module ldpc_part (
       hd_sub <= 2'd0;
       hd_group <= 8'd0;
     end else begin
-      if (p5_handoff) begin
+      if (p7_handoff) begin
         hd_sub <= hd_sub + 2'd1;
         if (hd_sub == 2'd3) begin
           hd_group <= hd_group + 8'd1;
@@ -699,13 +699,13 @@ module ldpc_part (
   end
 
   always_ff @(posedge clk) begin
-    if (p5_handoff) begin
+    if (p7_handoff) begin
       hd_word <= hd_next;
     end
   end
 
   // the fourth sub-block completes the word, which is written in the same cycle
-  assign hd_wr = p5_handoff && hd_sub == 2'd3;
+  assign hd_wr = p7_handoff && hd_sub == 2'd3;
   assign hd_last = hd_wr && hd_group == cfg_groups_q - 8'd1;
 
   sram_256x64 u_hd (

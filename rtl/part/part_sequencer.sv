@@ -38,18 +38,18 @@ module part_sequencer #(
   input  logic [2:0]    retire_valid,
   input  logic [EW-1:0] retire_tag [3],
 
-  output logic          p4_edge,
-  output logic          p4_first,
-  output logic [4:0]    p4_index,
-  output logic          p5_edge,
-  output logic          p5_delta,
-  output logic          p5_handoff,
-  output logic          p5_masked,
-  output logic          p5_w2,
   output logic          p6_edge,
   output logic          p6_first,
-  output logic          p6_masked,
   output logic [4:0]    p6_index,
+  output logic          p7_edge,
+  output logic          p7_delta,
+  output logic          p7_handoff,
+  output logic          p7_masked,
+  output logic          p7_w2,
+  output logic          p8_edge,
+  output logic          p8_first,
+  output logic          p8_masked,
+  output logic [4:0]    p8_index,
   output logic          capture,
 
   output logic [QW-1:0] q_wr_ptr,
@@ -78,7 +78,7 @@ module part_sequencer #(
   output logic          idle
 );
 
-  localparam int STAGES = 9;
+  localparam int STAGES = 11;
 
   // token kinds: edge, delta pass, hand-off read
   logic [2:0]    tok_kind [STAGES];
@@ -275,20 +275,21 @@ module part_sequencer #(
   assign rd_row = tok_row;
   assign rd_sigma = tok_sigma;
 
-  // the command register in front of the posterior macros puts stage p0 at token stage 1
-  assign p4_edge = tok_kind[5][0];
-  assign p4_first = tok_first[5];
-  assign p4_index = tok_index[5];
-  assign p5_edge = tok_kind[6][0];
-  assign p5_delta = tok_kind[6][1];
-  assign p5_handoff = tok_kind[6][2];
-  assign p5_masked = tok_masked[6];
-  assign p5_w2 = tok_w2[6];
+  // the command register in front of the posterior macros puts p0 at token stage 1, and the
+  // top's two leg registers put the sh_in register at p6
   assign p6_edge = tok_kind[7][0];
   assign p6_first = tok_first[7];
-  assign p6_masked = tok_masked[7];
   assign p6_index = tok_index[7];
-  assign capture = tok_kind[8][0] && tok_last[8];
+  assign p7_edge = tok_kind[8][0];
+  assign p7_delta = tok_kind[8][1];
+  assign p7_handoff = tok_kind[8][2];
+  assign p7_masked = tok_masked[8];
+  assign p7_w2 = tok_w2[8];
+  assign p8_edge = tok_kind[9][0];
+  assign p8_first = tok_first[9];
+  assign p8_masked = tok_masked[9];
+  assign p8_index = tok_index[9];
+  assign capture = tok_kind[10][0] && tok_last[10];
 
   // edge buffer
   always_ff @(posedge clk) begin
@@ -327,7 +328,7 @@ module part_sequencer #(
   // at most four writes are pending between the operand register and the banks (a delta pass
   // starts at two, the write phase at three), so the posted-write buffer never overflows.
   // the write phase also waits while a full check row of the writer has not reached the macros
-  assign w0_adv = w0_ready && !p5_delta && (w0_w2 || writes_pending <= 3'd3) && !sign_block && !(w0_first && head_block);
+  assign w0_adv = w0_ready && !p7_delta && (w0_w2 || writes_pending <= 3'd3) && !sign_block && !(w0_first && head_block);
   assign retire_count = 2'(retire_valid[0]) + 2'(retire_valid[1]) + 2'(retire_valid[2]);
 
   always_ff @(posedge clk) begin
@@ -360,7 +361,7 @@ module part_sequencer #(
         w0_index <= w0_last ? 5'd0 : w0_index + 5'd1;
         q_rd_ptr <= (q_rd_ptr == QW'(QD - 1)) ? '0 : q_rd_ptr + 1'b1;
       end
-      if (p6_edge) begin
+      if (p8_edge) begin
         q_wr_ptr <= (q_wr_ptr == QW'(QD - 1)) ? '0 : q_wr_ptr + 1'b1;
       end
       if (capture) begin
@@ -369,19 +370,19 @@ module part_sequencer #(
       if (w0_adv && w0_last) begin
         res_rd_ptr <= (res_rd_ptr == SW'(NSL - 1)) ? '0 : res_rd_ptr + 1'b1;
       end
-      if (p5_edge && p5_w2) begin
+      if (p7_edge && p7_w2) begin
         w2_l0_ptr <= (w2_l0_ptr == WW'(NW2 - 1)) ? '0 : w2_l0_ptr + 1'b1;
       end
       if (w0_adv && w0_w2) begin
         w2_w0_ptr <= (w2_w0_ptr == WW'(NW2 - 1)) ? '0 : w2_w0_ptr + 1'b1;
       end
-      if (p5_delta) begin
+      if (p7_delta) begin
         w2_dl_ptr <= (w2_dl_ptr == WW'(NW2 - 1)) ? '0 : w2_dl_ptr + 1'b1;
       end
 
       q_count <= q_count + (QW+1)'(issue_edge) - (QW+1)'(w0_adv);
       sl_count <= sl_count + (SW+1)'(issue_edge && h_first) - (SW+1)'(w0_adv && w0_last);
-      w2_count <= w2_count + (WW+1)'(issue_edge && h_w2) - (WW+1)'(p5_delta);
+      w2_count <= w2_count + (WW+1)'(issue_edge && h_w2) - (WW+1)'(p7_delta);
       res_count <= res_count + (SW+1)'(capture) - (SW+1)'(w0_adv && w0_last);
       writes_pending <= writes_pending + 3'(w0_adv && w0_write) + 3'(issue_delta) - 3'(retire_count);
 
@@ -391,7 +392,7 @@ module part_sequencer #(
       if (issue_delta) begin
         dq_rd <= (dq_rd == WW'(NW2 - 1)) ? '0 : dq_rd + 1'b1;
       end
-      if (p5_delta) begin
+      if (p7_delta) begin
         dq_done <= (dq_done == WW'(NW2 - 1)) ? '0 : dq_done + 1'b1;
       end
       dq_count <= dq_count + (WW+1)'(w0_adv && w0_w2) - (WW+1)'(issue_delta);
@@ -413,14 +414,14 @@ module part_sequencer #(
       wr0_valid <= 1'b0;
       wr_valid <= 1'b0;
     end else begin
-      wr0_valid <= p5_delta || (w0_adv && w0_write);
+      wr0_valid <= p7_delta || (w0_adv && w0_write);
       wr_valid <= wr0_valid;
 
     end
   end
 
   always_ff @(posedge clk) begin
-    if (p5_delta) begin
+    if (p7_delta) begin
       wr0_tag <= dq_tag[dq_done];
       wr0_bank <= dq_bank[dq_done];
       wr0_row <= dq_row[dq_done];

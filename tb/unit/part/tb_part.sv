@@ -136,27 +136,48 @@ module tb_part;
     );
   end
 
-  // shifter stage of the top: one register, source partition from the own delta
+  // shifter stage of the top: a leg register, the select register and a leg register, with
+  // the source partition from the own delta
+  logic         leg_valid [PARTS];
+  logic [5:0]   leg_group [PARTS];
+  logic [14:0]  leg_wrap [PARTS];
+  logic [119:0] leg_data [PARTS];
+  logic         select_valid [PARTS];
+  logic [119:0] select_data [PARTS];
+
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < PARTS; d++) begin
+      int beta;
+      beta = $countones(sh_out_wrap[d]);
+      if (sh_out_valid[d] && (!$onehot(sh_out_group[d]) || sh_out_wrap[d] != 15'((32'h7fff << (15 - beta)) & 32'h7fff))) begin
+        $display("FAIL: partition %0d group %b wrap %b not a split delta", d, sh_out_group[d], sh_out_wrap[d]);
+        errors++;
+      end
+      leg_valid[d] <= sh_out_valid[d];
+      leg_group[d] <= sh_out_group[d];
+      leg_wrap[d] <= sh_out_wrap[d];
+      leg_data[d] <= sh_out_data[d];
+      sh_in_valid[d] <= select_valid[d];
+      sh_in_data[d] <= select_data[d];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int d = 0; d < PARTS; d++) begin
       int alpha;
       int beta;
       alpha = 0;
       for (int g = 0; g < 6; g++) begin
-        if (sh_out_group[d][g]) begin
+        if (leg_group[d][g]) begin
           alpha = g;
         end
       end
-      beta = $countones(sh_out_wrap[d]);
-      if (sh_out_valid[d] && (!$onehot(sh_out_group[d]) || sh_out_wrap[d] != 15'((32'h7fff << (15 - beta)) & 32'h7fff))) begin
-        $display("FAIL: partition %0d group %b wrap %b not a split delta", d, sh_out_group[d], sh_out_wrap[d]);
-        errors++;
-      end
-      sh_in_valid[d] <= sh_out_valid[d];
+      beta = $countones(leg_wrap[d]);
+      select_valid[d] <= leg_valid[d];
       for (int j = 0; j < 15; j++) begin
         int source;
         source = (j + beta < 15) ? (d + alpha) % PARTS : (d + alpha + 1) % PARTS;
-        sh_in_data[d][8*j +: 8] <= sh_out_data[source][8*j +: 8];
+        select_data[d][8*j +: 8] <= leg_data[source][8*j +: 8];
       end
     end
   end

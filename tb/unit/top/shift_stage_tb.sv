@@ -10,9 +10,10 @@ module shift_stage_tb;
   logic [5:0]   in_valid;
   logic [719:0] in_data;
 
-  logic [5:0]   last_valid;
-  logic [41:0]  last_shift;
-  logic [719:0] last_data;
+  // inputs of the last three cycles, the stage's latency
+  logic [5:0]   last_valid [3];
+  logic [41:0]  last_shift [3];
+  logic [719:0] last_data [3];
   int           errors = 0;
   int           checks = 0;
 
@@ -53,14 +54,14 @@ module shift_stage_tb;
     srst_n = 1'b1;
     for (int n = 0; n < 20000; n++) begin
       @(negedge clk);
-      if (n > 0) begin
-        if (in_valid !== last_valid) begin
+      if (n > 2) begin
+        if (in_valid !== last_valid[2]) begin
           errors++;
         end
         for (int d = 0; d < 6; d++) begin
           for (int j = 0; j < 15; j++) begin
             checks++;
-            if (in_data[120*d + 8*j +: 8] !== expected(last_data, last_shift, d, j)) begin
+            if (in_data[120*d + 8*j +: 8] !== expected(last_data[2], last_shift[2], d, j)) begin
               if (errors < 10) begin
                 $display("ERROR destination %0d slot %0d", d, j);
               end
@@ -84,9 +85,14 @@ module shift_stage_tb;
           out_wrap[15*d + j] = j + int'(out_shift[7*d +: 7]) % 15 >= 15;
         end
       end
-      last_valid = out_valid;
-      last_shift = out_shift;
-      last_data = out_data;
+      for (int k = 2; k > 0; k--) begin
+        last_valid[k] = last_valid[k-1];
+        last_shift[k] = last_shift[k-1];
+        last_data[k] = last_data[k-1];
+      end
+      last_valid[0] = out_valid;
+      last_shift[0] = out_shift;
+      last_data[0] = out_data;
     end
     if (checks == 0) begin
       errors++;
