@@ -194,7 +194,7 @@ def decode_cycles(code, iterations, reply_delay=REPLY_DELAY, relay_delay=RELAY_D
         w0_last = eb_last[w0_tag]
         w0_w2 = eb_w2[w0_tag]
         w0_first = w0_index == 0
-        w0_adv = (res_count > 0 and not p7_delta and (w0_w2 or writes_pending <= 3) and not sign_block
+        w0_adv = ((res_count > 0 or capture) and not p7_delta and (w0_w2 or writes_pending <= 3) and not sign_block
                   and not (w0_first and head_block))
         w0_write = w0_adv and not w0_w2
 

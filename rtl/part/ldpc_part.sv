@@ -160,6 +160,7 @@ module ldpc_part (
   logic [WW-1:0] w2_w0_ptr;
   logic [WW-1:0] w2_dl_ptr;
   logic         w0_adv;
+  logic         w0_direct;
   logic         w0_w2;
   logic         w0_masked;
   logic [4:0]   w0_index;
@@ -448,6 +449,7 @@ module ldpc_part (
     .w2_w0_ptr    (w2_w0_ptr),
     .w2_dl_ptr    (w2_dl_ptr),
     .w0_adv       (w0_adv),
+    .w0_direct    (w0_direct),
     .w0_w2        (w0_w2),
     .w0_masked    (w0_masked),
     .w0_index     (w0_index),
@@ -489,6 +491,7 @@ module ldpc_part (
     .res_wr_ptr (res_wr_ptr),
     .parity     (parity),
     .w0_adv     (w0_adv),
+    .w0_direct  (w0_direct),
     .w0_w2      (w0_w2),
     .w0_masked  (w0_masked),
     .w0_index   (w0_index),

@@ -31,6 +31,7 @@ module part_lanes #(
   output logic [LANES-1:0]    parity,
 
   input  logic                w0_adv,
+  input  logic                w0_direct,
   input  logic                w0_w2,
   input  logic                w0_masked,
   input  logic [4:0]          w0_index,
@@ -178,7 +179,7 @@ module part_lanes #(
 
   // r_new of the edge, the operands of its write-back and its record bits
   assign q_old = q_store[q_rd_ptr];
-  assign res_head = res_store[res_rd_ptr];
+  assign res_head = w0_direct ? res_next : res_store[res_rd_ptr];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin

@@ -61,6 +61,7 @@ module part_sequencer #(
   output logic [WW-1:0] w2_dl_ptr,
 
   output logic          w0_adv,
+  output logic          w0_direct,
   output logic          w0_w2,
   output logic          w0_masked,
   output logic [4:0]    w0_index,
@@ -318,8 +319,11 @@ module part_sequencer #(
     end
   end
 
-  // write phase
-  assign w0_ready = res_count != '0;
+  // write phase. with the result FIFO empty, a sub-layer starts it in the cycle of its capture and
+  // takes the totals straight from the two-minimum registers, which keeps the first write-back
+  // within 12 cycles of the last read
+  assign w0_direct = capture && res_count == '0;
+  assign w0_ready = res_count != '0 || capture;
   assign w0_last = eb_last[w0_tag];
   assign w0_w2 = eb_w2[w0_tag];
   assign w0_masked = eb_masked[w0_tag];
