@@ -61,8 +61,9 @@ module bch_decoder (
   localparam int HD_LATENCY = 6;
 
   logic [HD_LATENCY-1:0] live;
-  logic [5:0]  live_byte [HD_LATENCY-1];
-  logic [44:0] byte_select;
+  logic [5:0]  live_byte [HD_LATENCY-2];
+  logic [35:0] select_copy;
+  logic [7:0]  byte_select [6];
   logic [7:0]  partial [6];
   logic [7:0]  slice [6];
   logic [7:0]  arrived;
@@ -245,12 +246,27 @@ module bch_decoder (
 
   always_ff @(posedge clk) begin
     live_byte[0] <= read_byte;
-    for (int k = 1; k < HD_LATENCY - 1; k++) begin
+    for (int k = 1; k < HD_LATENCY - 2; k++) begin
       live_byte[k] <= live_byte[k-1];
     end
-    // one-hot, so that each select flop can sit by its own byte
-    for (int k = 0; k < 45; k++) begin
-      byte_select[k] <= live_byte[HD_LATENCY-2] == 6'(k);
+  end
+
+  // The last stage of the byte index is copied once for each partition, so
+  // that each copy drives only the select flops at its own partition's pins.
+  // keep stops synthesis from merging the copies into one register.
+  for (genvar p = 0; p < 6; p++) begin : g_select_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      select_copy[6*p +: 6] <= live_byte[HD_LATENCY-3];
+    end
+  end
+
+  // one-hot over the eight byte positions of the partition, from byte 60p/8
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 6; p++) begin
+      for (int j = 0; j < 8; j++) begin
+        byte_select[p][j] <= select_copy[6*p +: 6] == 6'(60 * p / 8 + j);
+      end
     end
   end
 
@@ -261,7 +277,7 @@ module bch_decoder (
     for (int p = 0; p < 6; p++) begin
       partial[p] = '0;
       for (int i = 60 * p; i < 60 * p + 60; i++) begin
-        partial[p][i % 8] = partial[p][i % 8] | (byte_select[i / 8] & hd_data[i]);
+        partial[p][i % 8] = partial[p][i % 8] | (byte_select[p][i / 8 - 60 * p / 8] & hd_data[i]);
       end
     end
   end
