@@ -123,8 +123,8 @@ module bicm_top (
   logic [35:0]   ctl_iters;
   logic [5:0]    sch_out_valid;
   logic [113:0]  sch_out_entry;
-  logic          sch_in_valid;
-  logic [18:0]   sch_in_entry;
+  logic [5:0]    sch_in_valid;
+  logic [113:0]  sch_in_entry;
 
   // frame scheduler outputs
   logic          cfg_half;
@@ -455,13 +455,13 @@ module bicm_top (
   );
 
   sched_relay u_relay (
-    .clk       (clk),
-    .srst_n    (srst_n),
-    .source    (relay_source),
-    .out_valid (sch_out_valid),
-    .out_entry (sch_out_entry),
-    .in_valid  (sch_in_valid),
-    .in_entry  (sch_in_entry)
+    .clk        (clk),
+    .srst_n     (srst_n),
+    .source     (relay_source),
+    .out_valid  (sch_out_valid),
+    .out_entry  (sch_out_entry),
+    .valid_copy (sch_in_valid),
+    .entry_copy (sch_in_entry)
   );
 
   // assertion-only flag, set by the first cycle of reset, because srst_n
@@ -628,8 +628,8 @@ module bicm_top (
     .ctl_iters       (ctl_iters[5:0]),
     .sch_out_valid   (sch_out_valid[0]),
     .sch_out_entry   (sch_out_entry[18:0]),
-    .sch_in_valid    (sch_in_valid),
-    .sch_in_entry    (sch_in_entry)
+    .sch_in_valid    (sch_in_valid[0]),
+    .sch_in_entry    (sch_in_entry[18:0])
   );
 
   ldpc_part u_part1 (
@@ -681,8 +681,8 @@ module bicm_top (
     .ctl_iters       (ctl_iters[11:6]),
     .sch_out_valid   (sch_out_valid[1]),
     .sch_out_entry   (sch_out_entry[37:19]),
-    .sch_in_valid    (sch_in_valid),
-    .sch_in_entry    (sch_in_entry)
+    .sch_in_valid    (sch_in_valid[1]),
+    .sch_in_entry    (sch_in_entry[37:19])
   );
 
   ldpc_part u_part2 (
@@ -734,8 +734,8 @@ module bicm_top (
     .ctl_iters       (ctl_iters[17:12]),
     .sch_out_valid   (sch_out_valid[2]),
     .sch_out_entry   (sch_out_entry[56:38]),
-    .sch_in_valid    (sch_in_valid),
-    .sch_in_entry    (sch_in_entry)
+    .sch_in_valid    (sch_in_valid[2]),
+    .sch_in_entry    (sch_in_entry[56:38])
   );
 
   ldpc_part u_part3 (
@@ -787,8 +787,8 @@ module bicm_top (
     .ctl_iters       (ctl_iters[23:18]),
     .sch_out_valid   (sch_out_valid[3]),
     .sch_out_entry   (sch_out_entry[75:57]),
-    .sch_in_valid    (sch_in_valid),
-    .sch_in_entry    (sch_in_entry)
+    .sch_in_valid    (sch_in_valid[3]),
+    .sch_in_entry    (sch_in_entry[75:57])
   );
 
   ldpc_part u_part4 (
@@ -840,8 +840,8 @@ module bicm_top (
     .ctl_iters       (ctl_iters[29:24]),
     .sch_out_valid   (sch_out_valid[4]),
     .sch_out_entry   (sch_out_entry[94:76]),
-    .sch_in_valid    (sch_in_valid),
-    .sch_in_entry    (sch_in_entry)
+    .sch_in_valid    (sch_in_valid[4]),
+    .sch_in_entry    (sch_in_entry[94:76])
   );
 
   ldpc_part u_part5 (
@@ -893,8 +893,8 @@ module bicm_top (
     .ctl_iters       (ctl_iters[35:30]),
     .sch_out_valid   (sch_out_valid[5]),
     .sch_out_entry   (sch_out_entry[113:95]),
-    .sch_in_valid    (sch_in_valid),
-    .sch_in_entry    (sch_in_entry)
+    .sch_in_valid    (sch_in_valid[5]),
+    .sch_in_entry    (sch_in_entry[113:95])
   );
 
   // the top's own chains are stitched by scan insertion

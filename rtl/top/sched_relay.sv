@@ -6,8 +6,8 @@ module sched_relay (
   input  logic [5:0]   out_valid,
   input  logic [113:0] out_entry,
 
-  output logic         in_valid,
-  output logic [18:0]  in_entry
+  output logic [5:0]   valid_copy,
+  output logic [113:0] entry_copy
 );
 
   logic        first_valid;
@@ -29,16 +29,31 @@ module sched_relay (
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       first_valid <= 1'b0;
-      in_valid <= 1'b0;
     end else begin
       first_valid <= pick_valid;
-      in_valid <= first_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     first_entry <= pick_entry;
-    in_entry <= first_entry;
+  end
+
+  // The second stage has one copy for each partition, placed at its pins.
+  // keep stops synthesis from merging the copies into one register.
+  for (genvar p = 0; p < 6; p++) begin : g_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!srst_n) begin
+        valid_copy[p] <= 1'b0;
+      end else begin
+        valid_copy[p] <= first_valid;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      entry_copy[19*p +: 19] <= first_entry;
+    end
   end
 
 endmodule
