@@ -1458,9 +1458,9 @@ module bicm_tb;
     rst_n = 1'b1;
     byte_index = 0;
     frames_seen = 0;
-    repeat (2) @(posedge clk);
+    repeat (3) @(posedge clk);
 
-    // the first beat in the first cycle after the reset, which ends at the second or third
+    // the first beat in the first cycle after the reset, which ends at the third or fourth
     // edge, and the first access once the bridge has had its ten further cycles
     fork
       feed(0, frame_count, 0);

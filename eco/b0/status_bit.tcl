@@ -16,7 +16,9 @@ if {[dict exists $net_names $file/limit_event]} {
 }
 set clear [net $file/status_w1c\[3\]]
 set lookup [net $file/lookup_data\[3\]]
-set reset [net srst_n]
+# The register bank has its own copy of the core reset (REGBANK_RESET in
+# bicm_top). The synchronizer's srst_n is a cycle ahead of it.
+set reset [net reset_copy\[6\]]
 
 # The write strobe of IRQ_STATUS is an AND2 of the write data bit and a
 # decode of the write and the address. The decode's inputs other than the

@@ -37,7 +37,21 @@ module bicm_top (
   output logic         apb_irq
 );
 
+  // core reset copies: bits 0 to 5 at the partitions' pins, then the top units
+  localparam int REGBANK_RESET = 6;
+  localparam int INPUT_RESET = 7;
+  localparam int SCHED_RESET = 8;
+  localparam int BCH_RESET = 9;
+  localparam int OUTPUT_RESET = 10;
+  localparam int SHIFT_RESET = 11;
+  localparam int RELAY_RESET = 12;
+  localparam int WEST_RESET = 13;
+  localparam int EAST_RESET = 14;
+  localparam int CENTRE_RESET = 15;
+  localparam int RESET_COPIES = 16;
+
   logic          srst_n;
+  logic [RESET_COPIES-1:0] reset_copy;
   logic          unused_scan;
 
   // register bank
@@ -217,9 +231,21 @@ module bicm_top (
     .srst_n (srst_n)
   );
 
+  // Every consumer takes its own copy of the synchronized reset, placed by it,
+  // so that no one register drives the whole band. The copies load from the
+  // second stage, because copies of the first stage could settle a cycle
+  // apart after a release near the clock edge. keep stops synthesis from
+  // merging them.
+  for (genvar c = 0; c < RESET_COPIES; c++) begin : g_reset_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      reset_copy[c] <= srst_n;
+    end
+  end
+
   bicm_regbank u_regbank (
     .clk              (clk),
-    .srst_n           (srst_n),
+    .srst_n           (reset_copy[REGBANK_RESET]),
     .rst_n            (rst_n),
     .pclk             (pclk),
     .presetn          (presetn),
@@ -275,7 +301,7 @@ module bicm_top (
 
   in_unit u_input (
     .clk               (clk),
-    .srst_n            (srst_n),
+    .srst_n            (reset_copy[INPUT_RESET]),
     .in_valid          (in_valid),
     .in_ready          (in_ready),
     .in_llr            (in_llr),
@@ -331,7 +357,7 @@ module bicm_top (
 
   frame_sched u_sched (
     .clk               (clk),
-    .srst_n            (srst_n),
+    .srst_n            (reset_copy[SCHED_RESET]),
     .claim             (claim),
     .accept_frame      (accept_frame),
     .free_half         (free_half),
@@ -399,7 +425,7 @@ module bicm_top (
 
   bch_decoder u_bch (
     .clk          (clk),
-    .srst_n       (srst_n),
+    .srst_n       (reset_copy[BCH_RESET]),
     .start        (bch_start),
     .size         (bch_size),
     .groups       (bch_groups),
@@ -424,7 +450,7 @@ module bicm_top (
 
   out_port u_out (
     .clk            (clk),
-    .srst_n         (srst_n),
+    .srst_n         (reset_copy[OUTPUT_RESET]),
     .src_valid      (bch_out_valid),
     .src_ready      (bch_out_ready),
     .src_data       (bch_out_data),
@@ -445,7 +471,7 @@ module bicm_top (
 
   shift_stage u_shift (
     .clk       (clk),
-    .srst_n    (srst_n),
+    .srst_n    (reset_copy[SHIFT_RESET]),
     .out_valid (sh_out_valid),
     .out_group (sh_out_group),
     .out_wrap  (sh_out_wrap),
@@ -456,7 +482,7 @@ module bicm_top (
 
   sched_relay u_relay (
     .clk        (clk),
-    .srst_n     (srst_n),
+    .srst_n     (reset_copy[RELAY_RESET]),
     .source     (relay_source),
     .out_valid  (sch_out_valid),
     .out_entry  (sch_out_entry),
@@ -464,19 +490,19 @@ module bicm_top (
     .entry_copy (sch_in_entry)
   );
 
-  // assertion-only flag, set by the first cycle of reset, because srst_n
-  // can start high before reset has acted
+  // assertion-only flag, set by the first cycle of reset, because a reset
+  // copy can start high before reset has acted
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!srst_n) begin
+    if (!reset_copy[CENTRE_RESET]) begin
       reset_seen <= 1'b1;
     end
   end
 
   // hard decisions back to the BCH decoder, valid with partition 0
   always_ff @(posedge clk) begin
-    if (!srst_n) begin
+    if (!reset_copy[CENTRE_RESET]) begin
       bch_hd_valid <= 1'b0;
     end else begin
       bch_hd_valid <= hd_valid[0];
@@ -490,7 +516,7 @@ module bicm_top (
 
   // centre registers for the hard-decision reads and schedule writes
   always_ff @(posedge clk) begin
-    if (!srst_n) begin
+    if (!reset_copy[CENTRE_RESET]) begin
       hd_rd_q <= 1'b0;
       sched_we_q <= '0;
     end else begin
@@ -512,56 +538,56 @@ module bicm_top (
 
   port_stage #(.WIDTH(3)) u_west_pulse (
     .clk    (clk),
-    .srst_n (srst_n),
+    .srst_n (reset_copy[WEST_RESET]),
     .d      ({ctl_start, ctl_reply, hd_rd_q}),
     .q      (west_pulse)
   );
 
   port_stage #(.WIDTH(3)) u_east_pulse (
     .clk    (clk),
-    .srst_n (srst_n),
+    .srst_n (reset_copy[EAST_RESET]),
     .d      ({ctl_start, ctl_reply, hd_rd_q}),
     .q      (east_pulse)
   );
 
   port_stage #(.WIDTH(2)) u_west_strobe (
     .clk    (clk),
-    .srst_n (srst_n),
+    .srst_n (reset_copy[WEST_RESET]),
     .d      ({ctl_all_clean, ctl_hd_grant}),
     .q      (west_strobe)
   );
 
   port_stage #(.WIDTH(2)) u_east_strobe (
     .clk    (clk),
-    .srst_n (srst_n),
+    .srst_n (reset_copy[EAST_RESET]),
     .d      ({ctl_all_clean, ctl_hd_grant}),
     .q      (east_strobe)
   );
 
   port_stage #(.WIDTH(6)) u_west_select (
     .clk    (clk),
-    .srst_n (srst_n),
+    .srst_n (reset_copy[WEST_RESET]),
     .d      ({sched_we_q[2:0], cfg_sched_src[2:0]}),
     .q      (west_select)
   );
 
   port_stage #(.WIDTH(6)) u_east_select (
     .clk    (clk),
-    .srst_n (srst_n),
+    .srst_n (reset_copy[EAST_RESET]),
     .d      ({sched_we_q[5:3], cfg_sched_src[5:3]}),
     .q      (east_select)
   );
 
   port_stage #(.WIDTH(127), .CLEAR(1'b0)) u_west_word (
     .clk    (clk),
-    .srst_n (srst_n),
+    .srst_n (reset_copy[WEST_RESET]),
     .d      (centre_word),
     .q      (west_word)
   );
 
   port_stage #(.WIDTH(127), .CLEAR(1'b0)) u_east_word (
     .clk    (clk),
-    .srst_n (srst_n),
+    .srst_n (reset_copy[EAST_RESET]),
     .d      (centre_word),
     .q      (east_word)
   );
@@ -581,7 +607,7 @@ module bicm_top (
   // partitions
   ldpc_part u_part0 (
     .clk             (clk),
-    .srst_n          (srst_n),
+    .srst_n          (reset_copy[0]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[15:0]),
@@ -634,7 +660,7 @@ module bicm_top (
 
   ldpc_part u_part1 (
     .clk             (clk),
-    .srst_n          (srst_n),
+    .srst_n          (reset_copy[1]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[31:16]),
@@ -687,7 +713,7 @@ module bicm_top (
 
   ldpc_part u_part2 (
     .clk             (clk),
-    .srst_n          (srst_n),
+    .srst_n          (reset_copy[2]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[47:32]),
@@ -740,7 +766,7 @@ module bicm_top (
 
   ldpc_part u_part3 (
     .clk             (clk),
-    .srst_n          (srst_n),
+    .srst_n          (reset_copy[3]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[63:48]),
@@ -793,7 +819,7 @@ module bicm_top (
 
   ldpc_part u_part4 (
     .clk             (clk),
-    .srst_n          (srst_n),
+    .srst_n          (reset_copy[4]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[79:64]),
@@ -846,7 +872,7 @@ module bicm_top (
 
   ldpc_part u_part5 (
     .clk             (clk),
-    .srst_n          (srst_n),
+    .srst_n          (reset_copy[5]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[95:80]),
