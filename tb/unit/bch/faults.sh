@@ -12,6 +12,8 @@ faults=(
   "no_rewind|bch_decoder.sv|s/      issue_group <= accept_group;/      issue_group <= issue_group;/"
   "gathered_kept|bch_decoder.sv|s/selected <= gathered \&\& !flush;/selected <= gathered;/"
   "slice_short|bch_decoder.sv|s/i < 60 \* p + 60;/i < 60 * p + 59;/"
+  "select_early|bch_decoder.sv|s/<= live_byte\[HD_LATENCY-3\];/<= live_byte[HD_LATENCY-4];/"
+  "select_rounded_up|bch_decoder.sv|s/6'(60 \* p \/ 8 + j)/6'((60 * p + 7) \/ 8 + j)/"
   "no_lengthen|bch_solver.sv|s/lengthen <= delta_next != '0 \&\& length <= {1'b0, round};/lengthen <= delta_next != '0 \&\& length < {1'b0, round};/"
   "one_lane_root|bch_chien.sv|s/root\[j\] <= step \&\& (lane_sum\[j\] == '0);/root[j] <= step \&\& (lane_sum[0] == '0);/"
   "wrong_minimal_poly|bch_syndrome.sv|s/17'h10173/17'h10171/"
