@@ -73,11 +73,14 @@ Bit 8k of the group is the earlier bit and becomes bit 7 of byte k.
 
 The 360 bits come from the pins of all six partitions, so a single 45-way
 selector would stretch along the whole band and fail the clock period. The
-selection therefore takes two cycles. The byte index travels with the read
-and is decoded into a one-hot select of 45 flops in the cycle before the word
-arrives. In the cycle that it arrives, the 60 bits of each partition are
-reduced to one byte next to its pins and registered, and the six bytes are
-ORed in the next cycle. The selector costs 93 flops in all.
+selection therefore takes two cycles. The byte index travels with the read,
+and its last register is held in six copies, one for each partition. In the
+cycle before the word arrives, each copy is decoded into a one-hot select
+of the eight byte positions that its partition's 60 bits touch. In the cycle
+that the word arrives, the 60 bits of each partition are reduced to one byte
+next to its pins and registered, and the six bytes are ORed in the next
+cycle. The selector costs 48 select and 48 byte flops, and the copies 30
+flops more than a single index register.
 
 Syndromes
 ~~~~~~~~~
@@ -387,5 +390,6 @@ Both benches have been checked against deliberate faults in the RTL (core
 reset on the ``clk`` half of the bridge, no refusal window, a window of 15
 cycles, an error answer on the reset flag without waiting, lost busy-slot
 checks, a clear that beats a new event, no flips, no padding of the last
-byte, no replay, a wrong minimal polynomial, a lost failure flag), and each
-fault fails its bench. ``faults.sh`` beside each bench repeats this.
+byte, no replay, a wrong minimal polynomial, a lost failure flag, select
+copies loaded a cycle early, select positions of a partition rounded up),
+and each fault fails its bench. ``faults.sh`` beside each bench repeats this.

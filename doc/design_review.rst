@@ -212,3 +212,25 @@ covers it. The last column states what has run so far.
        sign-off configuration
      - ``flow/check_mode.tcl`` fails on any port without a timed setup path;
        it fails on a partition SDC without the ``ld_ready`` output delay
+   * - DR19
+     - Single registers at the top drive loads along the whole 1,400 um
+       band, and in the routed tops of run 35 and run 38
+       (``runs/38-top-gate-copies.rst``) they missed setup at SS. The BCH
+       decoder's last byte index register missed by 469 ps into the 45
+       ``byte_select`` flops, which are spread over about 570 um. The
+       schedule relay's second register missed by 235 ps into
+       ``u_part5/sch_in_entry[7]``, and ``srst_n`` of ``u_reset_sync`` by
+       156 to 252 ps into the top units and the partitions' ``srst_n`` pins.
+     - high
+     - each is held as copies that load in the same cycle, one for each
+       group of loads (``select_copy``, ``valid_copy`` and ``entry_copy``,
+       ``reset_copy``, listed in the top design chapter), each with ``keep``
+       against Yosys's merge of equal registers. The reset copies load from
+       the synchronizer's second stage and add one cycle of core reset for
+       every consumer alike.
+     - the top's synthesis keeps all 172 copy flops (15,282 flops on
+       29cbe53, 15,431 on 01700cb). On 01700cb the bench passes its 12 runs,
+       ``reset_core`` with its first beat in the first cycle after the later
+       end of reset, with 99.2% of lines, 98.5% of branches and 30 of 30 and
+       18 of 20 mutants. B0's ``limit_bit`` run passes on the B0 sources.
+       Timing of a top with the copies has not been run.

@@ -39,13 +39,15 @@ Clocks and resets
        connects the chains.
 
 Every register behind a reset is cleared synchronously while the synchronized
-reset is asserted, so a reset takes effect at most three clock edges after
-the reset pin falls and ends two or three edges after it rises. A testbench
-must hold a reset for at least four cycles of its clock.
+reset is asserted. A core reset takes effect at most four ``clk`` edges after
+``rst_n`` falls and ends three or four edges after it rises, and an APB reset
+takes effect at most three ``pclk`` edges after ``presetn`` falls and ends two
+or three edges after it rises. A testbench must hold a reset for at least
+four cycles of its clock.
 
 A core reset alone (``rst_n`` low, ``presetn`` high) has these effects:
 
-* ``in_ready`` and ``out_valid`` are 0 from the third ``clk`` edge after
+* ``in_ready`` and ``out_valid`` are 0 from the fourth ``clk`` edge after
   ``rst_n`` falls until reset ends. A frame that was being received, decoded
   or sent is lost and is not counted.
 * Every register of the register map returns to its reset value, the

@@ -4,8 +4,10 @@ Top design
 ``bicm_top`` holds the six partitions and the logic that feeds and steers
 them: the input unit, the shifter stage, the schedule relay and the frame
 scheduler, with the BCH decoder and the register bank beside them. All of it
-runs on ``clk`` from the reset ``srst_n`` of ``reset_sync``, and the
-partitions take the same ``srst_n``. No top unit holds an SRAM.
+runs on ``clk``. The core reset passes the two registers of ``reset_sync``
+and then one register copy for each consumer (see Register copies), which
+drives the unit's reset or the partition's ``srst_n`` pin. No top unit holds
+an SRAM.
 
 Input unit
 ----------
@@ -286,7 +288,8 @@ Schedule relay
 ``sched_relay`` is two registers from ``sch_out`` to ``sch_in``. The first
 selects the storing partition's stream (``SLOT.SCHED`` partition of the frame
 being decoded), so no other partition's output can disturb the stream. The
-second drives all six partitions.
+second is held once for each partition, and each copy drives only the
+``sch_in`` pins of its own partition.
 
 Frame scheduler
 ---------------
@@ -388,6 +391,107 @@ no leg from the centre crosses the whole band.
 The BCH decoder sees ``hd_valid`` and ``hd_data`` six cycles after its
 ``hd_rd``, so the decoder must align its reads by ``hd_valid`` or by that
 latency. ``u_part0`` is built with ``HOLDS_LANE0`` set.
+
+Register copies
+---------------
+
+A register whose loads lie along the whole band is held as several copies
+that load the same value in the same cycle, one next to each group of
+loads. Latency and function are those of a single register. Yosys merges
+equal registers, so each copy is written by its own process with a
+``keep`` attribute. The placement finds the copies by name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copies (flops)
+     - Loaded from
+     - Copy ``p`` or ``k`` drives
+   * - ``u_bch/select_copy``, 6 of 6 bits, bits ``6p`` to ``6p+5``
+     - ``live_byte[3]``
+     - the eight ``byte_select[p]`` flops by the hard-decision pins of
+       ``u_part<p>``
+   * - ``u_relay/valid_copy``, 6 of 1 bit, bit ``p``
+     - ``first_valid``
+     - ``sch_in_valid`` of ``u_part<p>``
+   * - ``u_relay/entry_copy``, 6 of 19 bits, bits ``19p`` to ``19p+18``
+     - ``first_entry``
+     - ``sch_in_entry`` of ``u_part<p>``
+   * - ``reset_copy``, 16 of 1 bit, bit ``k``
+     - ``srst_n`` of ``u_reset_sync``
+     - the consumer in the table below
+
+Partition ``p`` holds the bits ``60p`` to ``60p+59`` of ``hd_data``, which
+touch the byte positions ``60p/8`` (rounded down) to ``60p/8 + 7``. Its
+``byte_select[p][j]`` is set for byte position ``60p/8 + j``, so the
+positions 7, 22 and 37, which two partitions share, have a select flop in
+each of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``reset_copy`` bit
+     - Consumer
+   * - 0 to 5
+     - ``srst_n`` pin of ``u_part0`` to ``u_part5``
+   * - 6
+     - ``u_regbank``
+   * - 7
+     - ``u_input``
+   * - 8
+     - ``u_sched``
+   * - 9
+     - ``u_bch``
+   * - 10
+     - ``u_out``
+   * - 11
+     - ``u_shift``
+   * - 12
+     - ``u_relay``
+   * - 13
+     - west side registers, ``u_west_*``
+   * - 14
+     - east side registers, ``u_east_*``
+   * - 15
+     - centre registers of ``bicm_top`` (``hd_rd_q``, ``sched_we_q``,
+       ``bch_hd_valid``)
+
+The reset copies load from the second register of ``reset_sync``. Copies of
+the first register could resolve a release near the clock edge in
+different cycles, and two units would then leave reset a cycle apart. The
+copies add one cycle to the core reset, the same for every consumer, so the
+units and the partitions leave reset in the same order as before. The
+register bridge counts its ten cycles of refusal from its own copy (bit 6).
+In the table, edge 1 is the first ``clk`` edge that samples the new level of
+``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - ``rst_n`` falls
+     - ``rst_n`` rises
+   * - ``srst_n`` of ``reset_sync``
+     - 0 from edge 1
+     - 1 from edge 2
+   * - ``reset_copy``
+     - 0 from edge 2
+     - 1 from edge 3
+   * - top units
+     - cleared at edge 3
+     - first update at edge 4
+   * - partition pin register
+     - 0 from edge 3
+     - 1 from edge 4
+   * - partitions
+     - cleared at edge 4
+     - first update at edge 5
+
+Synthesis of commit 01700cb (``make LEVEL=bicm_top synth``) keeps all 172
+copy flops: 36 ``select_copy``, 6 ``valid_copy``, 114 ``entry_copy`` and
+16 ``reset_copy``. Each is named after its bit, for example
+``u_bch/select_copy[17]`` and ``reset_copy[6]``, with the suffix
+``$_DFF_P_`` on the instance.
 
 Output port
 -----------

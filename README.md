@@ -104,13 +104,16 @@ named its reason in its commit message:
 | 763949f | the hand-off cycle counter counts on `srst_n` in place of a constant 1 | run 27, the constant reached the enable of a clock gate, which then passed no clock edge in timing (CTS-0179, 23 delay buffers ahead of the gate); sign-off hold -472.8 ps at SS into `u_since_handoff/segment[0][0]/SI` |
 | c145459 | register-table writes land one cycle after their command, from registered one-hot word selects and registered write data | run 28, the tables' clock-gate enables decoded from `u_bridge_clk/cmd_addr` at -335.5 ps setup at SS after routing |
 | b86eb05 | the partition registers `srst_n` at its pin | run 28's partition sign-off, `srst_n` into a schedule-stream clock gate's enable at -32.5 ps at SS |
+| 50392f8 | the BCH decoder's last byte index register held once per partition (`select_copy`), each copy driving the select flops at its own partition's pins | routed tops of runs 35 and 38, the single register into the 45 `byte_select` flops at -469 ps |
+| dd58a63 | the schedule relay's second register held once per partition (`valid_copy`, `entry_copy`) | routed tops of runs 35 and 38, into `u_part5/sch_in_entry[7]` at -235 ps |
+| 01700cb | one copy of the synchronized core reset for each partition pin and top unit (`reset_copy`), one cycle more of reset for all | routed tops of runs 35 and 38, `srst_n` into the top units and partition pins at -156 to -252 ps |
 
 The bench passes on each of them with the figures in the table above.
 Coverage and the mutant bars were met on 07f3641 (26 of 30 and 17 of 20 at
 the partition). The draw changes with the RTL. On a1187a2 the partition's
-full draw caught 25 of 30, and 26 of 30 with the `check_rows` run of dc4ad1e. Every review item from DR1 to DR18 has its test or run in
+full draw caught 25 of 30, and 26 of 30 with the `check_rows` run of dc4ad1e. Every review item from DR1 to DR19 has its test or run in
 `doc/design_review.rst`, with DR11 (QPSK load) and DR16 (B0's timing on
-run 28's top) listed as misses.
+run 28's top) listed as misses and DR19's timing not yet run.
 
 ## Use
 
