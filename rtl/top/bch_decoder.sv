@@ -59,6 +59,8 @@ module bch_decoder (
   // hard decisions arrive six cycles after the read: the top's register,
   // the partition's three cycles, and the top's two registers back
   localparam int HD_LATENCY = 6;
+  // partitions 0 to 2 form the west group, 3 to 5 the east group
+  localparam int WEST_PARTS = 3;
 
   logic [HD_LATENCY-1:0] live;
   logic [5:0]  live_byte [HD_LATENCY-2];
@@ -66,8 +68,12 @@ module bch_decoder (
   logic [7:0]  byte_select [6];
   logic [7:0]  partial [6];
   logic [7:0]  slice [6];
-  logic [7:0]  arrived;
+  logic [7:0]  west_partial;
+  logic [7:0]  east_partial;
+  logic [7:0]  merge_west;
+  logic [7:0]  merge_east;
   logic        gathered;
+  logic        merged;
   logic        selected;
   logic [7:0]  selected_data;
   logic        drained;
@@ -236,11 +242,13 @@ module bch_decoder (
     if (!srst_n) begin
       live <= '0;
       gathered <= 1'b0;
+      merged <= 1'b0;
       selected <= 1'b0;
     end else begin
       live <= flush ? '0 : {live[HD_LATENCY-2:0], hd_rd};
       gathered <= live[HD_LATENCY-1] && hd_valid && !flush;
-      selected <= gathered && !flush;
+      merged <= gathered && !flush;
+      selected <= merged && !flush;
     end
   end
 
@@ -271,8 +279,9 @@ module bch_decoder (
   end
 
   // Each partition's 60 bits are reduced to a byte and registered next to its
-  // pins, and the six bytes are merged a cycle later. A single 45-way selector
-  // spans the whole band and fails setup on the wire.
+  // pins, the slices of each half of the band are merged a cycle later, and
+  // the two halves a cycle after that. A single 45-way selector, or one OR of
+  // all six slices, spans the whole band and fails setup on the wire.
   always_comb begin
     for (int p = 0; p < 6; p++) begin
       partial[p] = '0;
@@ -289,20 +298,35 @@ module bch_decoder (
   end
 
   always_comb begin
-    arrived = '0;
-    for (int p = 0; p < 6; p++) begin
-      arrived = arrived | slice[p];
+    west_partial = '0;
+    east_partial = '0;
+    for (int p = 0; p < WEST_PARTS; p++) begin
+      west_partial = west_partial | slice[p];
     end
+    for (int p = WEST_PARTS; p < 6; p++) begin
+      east_partial = east_partial | slice[p];
+    end
+  end
+
+  // group registers, each in its own process with keep as for select_copy
+  (* keep *)
+  always_ff @(posedge clk) begin
+    merge_west <= west_partial;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    merge_east <= east_partial;
   end
 
   // bit 8k of the group is the earlier bit and goes to bit 7
   always_ff @(posedge clk) begin
     for (int q = 0; q < 8; q++) begin
-      selected_data[7 - q] <= arrived[q];
+      selected_data[7 - q] <= merge_west[q] | merge_east[q];
     end
   end
 
-  assign drained = !hd_rd && live == '0 && !gathered && !selected;
+  assign drained = !hd_rd && live == '0 && !gathered && !merged && !selected;
 
   always_ff @(posedge clk) begin
     if (phase == IDLE) begin
