@@ -78,6 +78,16 @@ module tb_bch_decoder;
     end
   end
 
+  // cycles in each decoder phase since the last start
+  int phase_cycles [8];
+  always_ff @(posedge clk) begin
+    if (start) begin
+      phase_cycles <= '{default: 0};
+    end else begin
+      phase_cycles[dut.phase] <= phase_cycles[dut.phase] + 1;
+    end
+  end
+
   task automatic run_frame(input int f_size, input int f_groups, input int f_t, input int f_chan,
                            input int nbytes, input int failed, input byte expected [],
                            input string label);
@@ -169,8 +179,9 @@ module tb_bch_decoder;
     if (errors != errors_before) begin
       frames_failed++;
     end
-    $display("frame %0d %s: size %0d groups %0d t %0d, %0d bytes, failed %0d, %0d cycles",
-             frames, label, f_size, f_groups, f_t, nbytes, failed, cycles);
+    $display("frame %0d %s: size %0d groups %0d t %0d, %0d bytes, failed %0d, %0d cycles (syndrome %0d, key equation %0d, search %0d, output %0d)",
+             frames, label, f_size, f_groups, f_t, nbytes, failed, cycles,
+             phase_cycles[1], phase_cycles[2], phase_cycles[3], phase_cycles[4]);
   endtask
 
   initial begin
