@@ -40,6 +40,8 @@ Frame sequence
 
 A frame goes through four phases. The cycle counts below hold with
 ``out_ready`` at 1, for G groups, N_bch = 360 G and a locator of degree L.
+The syndrome and output counts are those that the BCH unit bench prints for
+each frame (``tb/unit/bch/run.sh``, sets ``short`` and ``full``).
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +50,7 @@ A frame goes through four phases. The cycle counts below hold with
      - Cycles
      - Work
    * - Syndromes
-     - 45 G + 6
+     - 45 G + 11
      - one byte of hard decisions a cycle into twelve remainders
    * - Key equation
      - at most 2,030
@@ -57,7 +59,7 @@ A frame goes through four phases. The cycle counts below hold with
      - at most N_bch / 2
      - two positions a cycle, ends after the L-th root
    * - Output
-     - K_bch / 8 + 7
+     - K_bch / 8 + 11
      - second read, flips, bytes to ``out_data``
 
 For 64800-bit frames at rate 5/6 (G = 150, t = 10) a frame takes between
@@ -73,14 +75,49 @@ Bit 8k of the group is the earlier bit and becomes bit 7 of byte k.
 
 The 360 bits come from the pins of all six partitions, so a single 45-way
 selector would stretch along the whole band and fail the clock period. The
-selection therefore takes two cycles. The byte index travels with the read,
-and its last register is held in six copies, one for each partition. In the
-cycle before the word arrives, each copy is decoded into a one-hot select
-of the eight byte positions that its partition's 60 bits touch. In the cycle
-that the word arrives, the 60 bits of each partition are reduced to one byte
-next to its pins and registered, and the six bytes are ORed in the next
-cycle. The selector costs 48 select and 48 byte flops, and the copies 30
-flops more than a single index register.
+byte index travels with the read, and its last register is held in six
+copies, one for each partition. In the cycle before the word arrives, each
+copy is decoded into a one-hot select of the eight byte positions that its
+partition's 60 bits touch. In the cycle that the word arrives, the 60 bits
+of each partition are reduced to one byte next to its pins and registered.
+The six bytes are then merged in two register stages, because one OR of all
+six across about 1,200 um of the band misses setup on the wire (design
+review DR20). Partitions 0 to 2 form the west group and 3 to 5 the east
+group. Each group ORs its three bytes into its own register, and the next
+cycle ORs the two group registers into ``selected_data``, which feeds the
+syndrome unit and the output stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Cycle after ``hd_rd``
+     - Valid flag
+     - Content
+   * - ``select_copy`` (6 of 6 bits)
+     - 5
+     - ``live[4]``
+     - byte index, one copy per partition
+   * - ``byte_select`` (6 of 8 bits)
+     - 6
+     - ``live[5]``
+     - one-hot byte position within each partition
+   * - ``slice`` (6 of 8 bits)
+     - 7
+     - ``gathered``
+     - byte of each partition's 60 bits
+   * - ``merge_west``, ``merge_east``
+     - 8
+     - ``merged``
+     - OR of the slices of partitions 0 to 2 and 3 to 5
+   * - ``selected_data``
+     - 9
+     - ``selected``
+     - OR of the two groups, bit order reversed
+
+A flush clears every valid flag, and the syndrome phase ends only when
+``hd_rd`` and all the flags are 0. The selector costs 48 select, 48 byte and 16 group flops,
+and the copies 30 flops more than a single index register.
 
 Syndromes
 ~~~~~~~~~
@@ -146,7 +183,7 @@ zeros below, as in the reference model.
 The read of the hard-decision memory cannot be stalled. A byte that arrives
 while the output register is full and ``out_ready`` is 0 is dropped, together
 with the reads behind it, and the reads start again from the dropped byte.
-A stall of n cycles therefore costs n + 9 cycles. No read is issued while the
+A stall of n cycles therefore costs n + 10 cycles. No read is issued while the
 output register is held.
 
 Handshake with the top

@@ -234,3 +234,26 @@ covers it. The last column states what has run so far.
        end of reset, with 99.2% of lines, 98.5% of branches and 30 of 30 and
        18 of 20 mutants. B0's ``limit_bit`` run passes on the B0 sources.
        Timing of a top with the copies has not been run.
+   * - DR20
+     - The BCH decoder ORed the six partition slices, each registered at the
+       pins of its partition, into ``selected_data`` in one cycle. The
+       slices lie along about 1,200 um of the band, so the path ran up to
+       about 600 um of wire before the OR. The top of bec238c read -26.8 ps
+       at placement with ideal clocks, from ``u_bch/slice[0][0]`` through
+       five repeaters to ``u_bch/selected_data[7]``, and -94.7 ps on the same
+       endpoint after the clock tree.
+     - high
+     - the merge takes two register stages. Partitions 0 to 2 are ORed into
+       ``merge_west`` and 3 to 5 into ``merge_east``, and the two into
+       ``selected_data`` a cycle later, each group register with ``keep``.
+       The read pipeline's ``merged`` flag carries valid, flush and drain
+       through the new stage, so each read pass takes one cycle more and a
+       stall in the output pass costs n + 10 cycles
+     - the top's synthesis of 14631f5 keeps all 16 group flops (15,448
+       flops). The BCH unit bench passes both sets at 100% and 35% ready,
+       with every frame two cycles longer at 100%, and detects 16 of 16
+       faults, five of them on the merge stages. On 14631f5 the top bench
+       passes its 12 runs with the frame figures unchanged (81,776, 73,075
+       and QPSK 99,997 cycles), with 99.2% of lines, 98.5% of branches and
+       30 of 30 and 18 of 20 mutants. Timing of a top with the merge stages
+       has not been run.

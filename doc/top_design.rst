@@ -392,6 +392,36 @@ The BCH decoder sees ``hd_valid`` and ``hd_data`` six cycles after its
 ``hd_rd``, so the decoder must align its reads by ``hd_valid`` or by that
 latency. ``u_part0`` is built with ``HOLDS_LANE0`` set.
 
+Inside the decoder the word passes three more registers before its byte
+reaches the syndrome unit, so a byte is in ``selected_data`` nine cycles
+after its ``hd_rd``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Cycle after ``hd_rd``
+     - Loaded from
+     - Loads
+   * - ``u_bch/slice[p]``, 6 of 8 bits
+     - 7
+     - the 60 ``hd_data`` bits of ``u_part<p>``
+     - ``merge_west`` for p = 0 to 2, ``merge_east`` for p = 3 to 5
+   * - ``u_bch/merge_west``, ``u_bch/merge_east``, 8 bits each
+     - 8
+     - three slices
+     - ``selected_data``
+   * - ``u_bch/selected_data``, 8 bits
+     - 9
+     - both group registers
+     - syndrome unit, output stage
+
+Partition ``p`` lies about 235.6 um east of partition ``p-1``, so a slice
+and its group register can stay within about one partition pitch of each
+other, and a group register within about 350 um of the band's centre. The
+single OR of all six slices ran up to about 600 um from the outer slices,
+which is why the merge takes two stages (design review DR20).
+
 Register copies
 ---------------
 
@@ -492,6 +522,14 @@ copy flops: 36 ``select_copy``, 6 ``valid_copy``, 114 ``entry_copy`` and
 16 ``reset_copy``. Each is named after its bit, for example
 ``u_bch/select_copy[17]`` and ``reset_copy[6]``, with the suffix
 ``$_DFF_P_`` on the instance.
+
+The group registers of the BCH merge, ``merge_west`` and ``merge_east``, are
+not copies, since they hold different values, but each is also written by
+its own process with ``keep``. Synthesis of commit 14631f5 keeps all 16 of
+their flops (``u_bch/merge_west[0]`` to ``u_bch/merge_east[7]``), with
+15,448 flops in all against 15,431 on 01700cb, the 17th being the
+``merged`` flag. A synthesis of the same source without the two ``keep``
+attributes also keeps them.
 
 Output port
 -----------

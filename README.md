@@ -107,13 +107,14 @@ named its reason in its commit message:
 | 50392f8 | the BCH decoder's last byte index register held once per partition (`select_copy`), each copy driving the select flops at its own partition's pins | routed tops of runs 35 and 38, the single register into the 45 `byte_select` flops at -469 ps |
 | dd58a63 | the schedule relay's second register held once per partition (`valid_copy`, `entry_copy`) | routed tops of runs 35 and 38, into `u_part5/sch_in_entry[7]` at -235 ps |
 | 01700cb | one copy of the synchronized core reset for each partition pin and top unit (`reset_copy`), one cycle more of reset for all | routed tops of runs 35 and 38, `srst_n` into the top units and partition pins at -156 to -252 ps |
+| 14631f5 | the BCH decoder merges the six partition slices in two register stages (`merge_west`, `merge_east`, then `selected_data`), one cycle more in each read pass | the top of bec238c, `u_bch/slice[0][0]` to `u_bch/selected_data[7]` at -26.8 ps placed and -94.7 ps after the clock tree |
 
 The bench passes on each of them with the figures in the table above.
 Coverage and the mutant bars were met on 07f3641 (26 of 30 and 17 of 20 at
 the partition). The draw changes with the RTL. On a1187a2 the partition's
-full draw caught 25 of 30, and 26 of 30 with the `check_rows` run of dc4ad1e. Every review item from DR1 to DR19 has its test or run in
+full draw caught 25 of 30, and 26 of 30 with the `check_rows` run of dc4ad1e. Every review item from DR1 to DR20 has its test or run in
 `doc/design_review.rst`, with DR11 (QPSK load) and DR16 (B0's timing on
-run 28's top) listed as misses and DR19's timing not yet run.
+run 28's top) listed as misses and the timing of DR19 and DR20 not yet run.
 
 ## Use
 
