@@ -65,10 +65,11 @@ if {$step eq "global"} {
   # Layer assignment by resistance at the top: the legs into the far
   # partitions, about 600 um, lost 340 ps of setup between the placement and
   # the global-route estimates in run 29.
+  # No resistance-aware layer assignment: with the leg banks in the band it
+  # stopped the top's first repair with GRT-0183 (heap underflow in the 3D
+  # maze route of u_shift/_0239_, run 41), and the banks halve the legs that
+  # it was meant for.
   set layer_options {}
-  if {$level eq "bicm_top"} {
-    set layer_options {-resistance_aware -critical_nets_percentage 10}
-  }
   global_route -congestion_iterations 50 -congestion_report_file $out/6_2_congestion.rpt -verbose {*}$layer_options
 
   # repair against the routed estimates
