@@ -5,7 +5,8 @@ The plan was reviewed before design work against concrete cases: area and pin
 counts against the floorplan, timing budgets across boundaries and corners,
 the clock and power plans, and the design's own hazards. Each row gives the
 failing case, its severity, the fix now in the plan, and the test or run that
-covers it. The last column states what has run so far.
+covers it. The last column states what has run so far. A later change of the
+architecture is reviewed in the same way and adds a row (DR19).
 
 .. list-table::
    :header-rows: 1
@@ -110,14 +111,16 @@ covers it. The last column states what has run so far.
        a different word of one partition. At one read-modify-write per LLR the
        load of a 64800-bit QPSK frame exceeds the 16,000-cycle load budget.
      - low
-     - none in the load path; the frame is estimated to stay under 110,000
+     - none in the load path; the rate-2/3 frame stays under 110,000
        cycles, and QPSK channels carry a quarter of the bits of 256-QAM ones
      - bench run ``qpsk``: a rate-2/3 64800-bit QPSK frame at 25
-       iterations takes 99,997 cycles, 26,923 of them load (over the load
-       budget, under 110,000). The input unit's bench gives 36,366 load
-       cycles at rate 1/2, and with the cycle model's 72,582 cycles of
-       decoding that frame comes to about 108,950 cycles, an estimate for
-       a synthetic code.
+       iterations takes 101,154 cycles (99,997 before the leg registers of
+       DR19), 26,923 of them load (over the load budget, under 110,000). The
+       input unit's bench gives 36,366 load cycles at rate 1/2, and with the
+       cycle model's 75,561 cycles of decoding (72,582 before DR19) that
+       frame comes to about 111,930 cycles, over 110,000, an estimate for a
+       synthetic code whose sub-layers of seven edges wait for the result
+       FIFO's three entries.
    * - DR12
      - Densely packed check records of variable width need a barrel shifter
        in every lane's reader and writer, about 20,000 cells a partition, which
@@ -212,3 +215,35 @@ covers it. The last column states what has run so far.
        sign-off configuration
      - ``flow/check_mode.tcl`` fails on any port without a timed setup path;
        it fails on a partition SDC without the ``ld_ready`` output delay
+   * - DR19
+     - The posterior loop crosses the top twice. In the routed tops of runs
+       34, 35 and 38 the legs of up to about 600 um from a partition's
+       ``sh_out`` register to the select register at the centre of the band,
+       and from there back to its ``sh_in`` register, miss setup at SS by 250
+       to 282 ps with repeaters every 150 um and layers chosen by resistance,
+       about 0.85 ns/mm after global route. A register halfway along each leg
+       adds two cycles to the loop, and with the word register, the result
+       FIFO and the command register of the partition the first write-back
+       of a sub-layer would then follow its last read by 13 cycles, over the
+       limit of 12.
+     - high
+     - one bank of leg registers per partition on each leg in
+       ``shift_stage`` (``g_leg[p].out_stage_*`` and ``g_leg[p].in_stage_*``),
+       to be placed halfway along the leg; a token pipeline of eleven stages
+       in the sequencer; the write phase of a sub-layer starts in its capture
+       cycle from the two-minimum totals when the result FIFO is empty, so
+       the loop takes exactly 12 cycles. The rate-2/3 frame grows from 81,776
+       to 82,933 cycles and the interval from 73,075 to 74,232. The top's
+       synthesis grows by 1,578 registers and 2,316 cells in all (58,001
+       with the six partition boxes, 55,685 before), the partition's by 623
+       cells (49,315).
+     - bench runs compared bit-exactly with the model: ``short`` and ``bch``
+       (16200-bit rate 2/3, whose edges wait for the scoreboard in about two
+       of every five cycles, with delta passes), ``w2`` and ``handoff``
+       (64800-bit rates 3/4 and 2/3, write phases from the FIFO and held in
+       the capture cycle); every decoding run passes the masked wrap edge and
+       the hand-off pass. ``tb/unit/part/loop_watch.sh`` counts these events
+       in the four runs and fails when one is missing. The shifter's unit
+       bench checks the latency of three, and the partition unit bench runs
+       with a three-register model of the top. No routed top has the banks
+       yet, and the flow does not yet place them halfway.

@@ -387,15 +387,17 @@ keeps the schedule stream with its relay of three registers, the entry FIFO
 of ten, the edge generator and its candidate FIFO of six, the head register
 with the scoreboard result computed one cycle ahead, the issue conditions
 (tag, 32 edges in the Q buffer, three sub-layers, two W2 edges, the
-check-message reader's first rows), the token pipeline of nine stages, the
-result FIFO and the write phase, the bank arbitration with its posted-write
-buffer, the check-message writer's blocking rows and the frame states with
-``ctl_reply`` four registers after ``ctl_iter_end``. Data paths are left out.
+check-message reader's first rows), the token pipeline of eleven stages, the
+result FIFO and the write phase with its start in the capture cycle, the
+bank arbitration with its posted-write buffer, the check-message writer's
+blocking rows and the frame states with ``ctl_reply`` four registers after
+``ctl_iter_end``. Data paths are left out.
 With the reply two cycles later, as the partition unit bench
 (``tb/unit/part/run.sh``) gives it, the model places every ``ctl_iter_end``
 and ``ctl_done`` in the same cycle as the RTL for the 64800-bit codes of
 rates 1/2, 2/3, 3/4 and 5/6, counted from the bench's decode start line
-plus one.
+plus one. This was checked again on commit 10612e1, with the shifter's leg
+registers, over three iterations of each code.
 
 Decode start at the frame scheduler reaches the partitions three registers
 later, and ``ctl_done`` the hand-off event one register later. A frame's
@@ -416,73 +418,73 @@ decode cycles and one.
      - Frame interval
    * - 1/2 (synthetic)
      - 2520
-     - 2888
-     - 84
-     - 250
-     - 34
-     - 81246
-     - 72583
+     - 3007
+     - 93
+     - 359
+     - 35
+     - 84225
+     - 75562
    * - 3/5 (synthetic)
      - 3168
-     - 3422
-     - 183
-     - 31
+     - 3431
+     - 190
+     - 33
      - 40
-     - 94664
-     - 86001
+     - 94895
+     - 86232
    * - 2/3
      - 2400
-     - 2903
-     - 418
-     - 47
+     - 2949
+     - 444
+     - 67
      - 38
-     - 81738
-     - 73075
+     - 82895
+     - 74232
    * - 3/4
      - 2520
-     - 3212
-     - 610
-     - 40
+     - 3264
+     - 654
+     - 48
      - 42
-     - 89528
-     - 80865
+     - 90830
+     - 82167
    * - 4/5 (synthetic)
      - 2592
-     - 2799
-     - 57
-     - 105
-     - 45
-     - 79238
-     - 70575
+     - 2804
+     - 59
+     - 106
+     - 47
+     - 79364
+     - 70701
    * - 5/6 (synthetic)
      - 2640
-     - 2840
+     - 2891
      - 6
-     - 145
-     - 49
-     - 80287
-     - 71624
+     - 195
+     - 50
+     - 81566
+     - 72903
 
 Stalls and boundary are the cycles of the second iteration without an issued
 edge. The boundary holds the flush, the report, the reply and the restart of
 the edge generator, and the cycles after the last issue until the last write
-retires. For rate 2/3 the other issue stalls are 21 at the limit of three
-sub-layers, 11 at the W2 queue, 8 for delta passes and 7 while the
+retires. For rate 2/3 the other issue stalls are 36 at the limit of three
+sub-layers, 16 at the W2 queue, 8 for delta passes and 7 while the
 check-message reader fetches its first rows.
 
 A model with a read-to-write distance of 8 cycles and 20 boundary cycles gave
 2,638 cycles an iteration for rate 2/3 (74,560 a frame). In the RTL the first
-write of a sub-layer follows its last read by 11 cycles, the write retires in
+write of a sub-layer follows its last read by 12 cycles, the write retires in
 its arbitration cycle and still counts for one more cycle, and the head's
 scoreboard result is one cycle old, so a read of a word written by the
-previous sub-layer issues 14 cycles after that sub-layer's last read in
-place of 9. This raises the scoreboard stalls from 191 to 418, and the
+previous sub-layer issues 15 cycles after that sub-layer's last read in
+place of 9. This raises the scoreboard stalls from 191 to 444, and the
 limit of three sub-layers, the check-message rows and the real boundary add
 the rest.
 
 Frame cycles count from the first beat with a 256-QAM load, through 25
-iterations, to the hand-off event. Rate 2/3 needs 81738 cycles against a
-limit of 110000, and 99766 in QPSK. Figures of synthetic codes show the cost
+iterations, to the hand-off event. Rate 2/3 needs 82895 cycles against a
+limit of 110000, and 100923 in QPSK. Figures of synthetic codes show the cost
 of their degree structure only, because their circulant positions, and so
 their stalls, are not those of the standard.
 

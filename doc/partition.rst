@@ -107,8 +107,9 @@ Rules at the boundary
 * The top never writes the half that a busy partition decodes, and never
   reads the hard-decision memory between a grant and the ``ctl_done`` that
   ends it.
-* ``sh_in`` at the pins is ``sh_out`` at the pins one cycle later: the top's
-  shifter stage has exactly one register. For destination partition ``d`` and
+* ``sh_in`` at the pins is ``sh_out`` at the pins three cycles later: the
+  top's shifter stage has exactly three registers, a leg register, the select
+  register and a leg register. For destination partition ``d`` and
   slot ``j``, with ``α = δ div 15`` and ``β = δ mod 15``, the stage takes slot
   ``j`` of source partition ``(d + α) mod 6`` if ``j + β < 15`` and of partition
   ``(d + α + 1) mod 6`` otherwise, using the δ of partition ``d`` itself.

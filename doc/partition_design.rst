@@ -66,31 +66,36 @@ macros.
      - ``sh_out``
      - rotation of the own 15 slots by ``β = δ mod 15``
    * - p3
+     - top leg register
+     - leg from the partition's pins to halfway to the centre
+   * - p4
      - top select register
      - slot selection across partitions
-   * - p4
+   * - p5
+     - top leg register
+     - leg from the centre to halfway to the partition's pins
+   * - p6
      - ``sh_in``, R_old
      - R_old of the edge from the check-message streams
-   * - p5
+   * - p7
      - Q register
      - ``Q = sat(P - R_old)``, ``m = min(|P - R_old|, 31)``, ``hard(P)``
-   * - p6
+   * - p8
      - two-minimum registers
      - min1, min2, idx, sign XOR and check parity; Q into the Q buffer
-   * - p7
-     - result FIFO
-     - after the last edge: ``M1`` and ``M2`` with the offset, idx, S
-   * - p8
-     - operand register
-     - write phase: Q of the edge and R_new, record bits to the writer
    * - p9
+     - result FIFO, operand register
+     - after the last edge: ``M1`` and ``M2`` with the offset, idx, S into
+       the FIFO; write phase of the first edge: its Q and R_new, record bits
+       to the writer
+   * - p10
      - write register
      - ``sat(Q + R_new)``, new ρ = σ
-   * - p10
+   * - p11
      - command register
      - bank arbitration of the write, directly or from the posted-write
        buffer
-   * - p11
+   * - p12
      - bank
      - write of the word
 
@@ -102,13 +107,26 @@ from the load unit's own command register through one 2:1 select, so neither
 the bank arbitration nor the load merge ends at the macro pins. The command
 register has a copy for each posterior macro, loaded only while that macro's
 half is decoded, because the two halves stand at opposite ends of the SRAM
-row and a shared copy drove both across the partition. The
-first write-back of a sub-layer follows its last read by 11 cycles, within
-the 12 that the architecture allows.
+row and a shared copy drove both across the partition. The two leg registers
+of the top (p3 and p5) are two more, because the legs between the partition
+pins and the select register at the centre of the band miss setup at SS
+(design review DR19).
 
-The sequencer's token pipeline has nine stages (``STAGES``). Stage 0 is the
+The table follows the last edge of a sub-layer and the first edge of its
+write phase, which starts in the cycle of the capture (p9) when the result
+FIFO is empty. The operand register then takes R_new from the two-minimum
+totals with the offset applied, which the FIFO also takes for the later
+edges of the sub-layer. When older results still wait, the write phase
+starts later from the FIFO. The first write-back of a sub-layer therefore
+follows its last read by 12 cycles, which is the architecture's limit, so no
+further stage can be added to the loop.
+
+The sequencer's token pipeline has eleven stages (``STAGES``). Stage 0 is the
 read register at p-1, so stage ``s`` is cycle ``p(s-1)``, and the taps for
-p4, p5 and p6 and the result capture at p7 are stages 5 to 8.
+p6, p7 and p8 and the result capture at p9 are stages 7 to 10. Each cycle
+that the loop grows adds to the time before a read of a word written by the
+previous sub-layer may issue, because the scoreboard holds that read until
+the write has won its bank.
 
 The two-minimum stage is a one-cycle loop. The first edge of a sub-layer
 loads it, and in the cycle after the last edge the result FIFO (three
@@ -180,13 +198,13 @@ Weight-2 pairs
 
 The W2 edge of a pair reads the old posterior in the normal order and skips
 the scoreboard. In the write phase it writes nothing. Its lanes keep R_old
-(from p4) and R_new (from p8), and its tag, bank, row and σ go to the delta
-queue. The delta pass is issued once no other valid tag holds the word, that
-is once the first edge's write has won the bank arbitration. It reads the
-word again, rotates it with the W2 edge's own σ, and at p5 the lanes load
-``P'`` and ``R_new - R_old`` into the operand register, so the write register
-gets ``sat(P' + R_new - R_old)``. The write phase pauses for that cycle, and
-the word then stores ρ = σ of the W2 edge.
+(from p6) and R_new (from its write phase), and its tag, bank, row and σ go
+to the delta queue. The delta pass is issued once no other valid tag holds
+the word, that is once the first edge's write has won the bank arbitration.
+It reads the word again, rotates it with the W2 edge's own σ, and at p7 the
+lanes load ``P'`` and ``R_new - R_old`` into the operand register, so the
+write register gets ``sat(P' + R_new - R_old)``. The write phase pauses for
+that cycle, and the word then stores ρ = σ of the W2 edge.
 
 Check messages
 --------------
@@ -352,7 +370,9 @@ Sizes
      - Q buffer, four pending writes and two W2 edges
    * - result FIFO
      - 3 sub-layers
-     - overlap of read and write phases for sub-layers of 7 edges or more
+     - overlap of read and write phases for sub-layers of 10 edges or
+       more, since a sub-layer of ``d`` edges holds its entry for
+       ``2d + 10`` cycles
    * - delta queue
      - 2
      - W2 edges in flight

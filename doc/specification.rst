@@ -108,17 +108,22 @@ rotation of the sub-column from the edge's shift and rotates its own 15 lanes
 by the remainder modulo 15 before its output register. The top's stage picks,
 for each destination lane, one of two source partitions and registers the
 result in a cluster at the centre of the south band. The destination partition
-registers it at its input. No leg exceeds about 750 um, which is about 420 ps
-of repeated wire at SS.
+registers it at its input. A leg between a partition's south pins and that
+cluster is up to about 600 um long, and at the 0.85 ns/mm of repeated wire
+that the top shows at SS after global route it does not fit a cycle. Each
+leg therefore has a register bank of its own partition at the top, placed
+halfway along it.
 
 The pipeline from a read address to the write of the same lane takes eight
-cycles: SRAM read, rotate and ``sh_out`` register, top select register,
-``sh_in`` register, ``Q = P - R``, two-minimum update, ``R`` selection and
-``P = Q + R``, and the write register. The time from a sub-layer's last read to
-its first write-back is limited to 12 cycles, which leaves four stages for
-timing closure. A scoreboard in each sequencer stalls a read of a sub-column
-still in flight, and a posted-write buffer of four words stands in front of
-the posterior banks, with reads first.
+cycles in its plain form: SRAM read, rotate and ``sh_out`` register, top
+select register, ``sh_in`` register, ``Q = P - R``, two-minimum update, ``R``
+selection and ``P = Q + R``, and the write register. The time from a
+sub-layer's last read to its first write-back is limited to 12 cycles. The
+four stages that this leaves are all taken for timing closure: a word
+register behind the SRAM, the two leg registers and a command register in
+front of the posterior macros. A scoreboard in each sequencer stalls a read
+of a sub-column still in flight, and a posted-write buffer of four words
+stands in front of the posterior banks, with reads first.
 
 LANES is 15. Ten lanes would need 1,080 posterior words of 80 bits in a half
 of 768 words, and twenty lanes a word of 160 bits, wider than the 128-bit

@@ -271,14 +271,54 @@ per write.
 Shifter stage
 -------------
 
-``shift_stage`` is exactly one register between ``sh_out`` and ``sh_in``.
+``shift_stage`` is exactly three registers between ``sh_out`` and ``sh_in``:
+a leg register, the select register and a leg register. The select register
+stands at the centre of the south band. Each partition has its own bank of
+leg registers on each leg, to be placed halfway between its south pins and
+the select register, so that no wire from a register to the next is longer
+than about 300 um. A direct leg of up to about 600 um missed setup at SS by
+250 to 282 ps in the routed tops of runs 34, 35 and 38, with repeaters every
+150 um and layers chosen by resistance (design review DR19).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register (``u_shift``)
+     - Bits per partition
+     - Input
+     - Reset
+   * - ``g_leg[p].out_stage_valid``
+     - 1
+     - ``sh_out_valid`` of partition ``p``
+     - ``srst_n``
+   * - ``g_leg[p].out_stage_group``, ``g_leg[p].out_stage_wrap``,
+       ``g_leg[p].out_stage_data``
+     - 6, 15, 120
+     - ``sh_out_group``, ``sh_out_wrap``, ``sh_out_data`` of partition ``p``
+     - none
+   * - ``select_valid``, ``select_data``
+     - 1, 120
+     - the select of destination ``d`` from the six ``out_stage`` banks
+     - ``select_valid`` on ``srst_n``
+   * - ``g_leg[p].in_stage_valid``, ``g_leg[p].in_stage_data``
+     - 1, 120
+     - ``select_valid`` and ``select_data`` of destination ``p``, driving
+       ``sh_in_valid`` and ``sh_in_data`` of partition ``p``
+     - ``in_stage_valid`` on ``srst_n``
+
+A placement script finds the banks of partition ``p`` by the patterns
+``u_shift/g_leg[p].out_stage_*`` and ``u_shift/g_leg[p].in_stage_*``, and
+the select register by ``u_shift/select_*``. The valid registers reset
+synchronously like every other valid register of the top, and the data
+registers have no reset because every use is qualified by a valid.
+
 Each partition splits δ into ``α = δ div 15`` and ``β = δ mod 15`` ahead of
 its output register, so the stage decodes nothing. Destination ``d`` takes
 slot ``j`` from source ``(d + α) mod 6``, or from ``(d + α + 1) mod 6`` where
 its own ``sh_out_wrap[j]`` is set. The one-hot ``sh_out_group`` of ``d``,
-rotated by ``d``, is the select itself. ``sh_in_valid`` of ``d``
-is ``sh_out_valid`` of ``d`` one cycle later. Each output bit is an AND-OR of
-six sources with a one-hot select.
+rotated by ``d``, is the select itself. ``sh_in_valid`` of ``d`` is
+``sh_out_valid`` of ``d`` three cycles later. Each output bit is an AND-OR
+of six sources with a one-hot select.
 
 Schedule relay
 --------------
@@ -373,7 +413,7 @@ no leg from the centre crosses the whole band.
    * - ``ld_*`` out, ``ld_ready``, ``ld_idle`` in
      - 1 (in the queue of the partition)
    * - ``sh_out`` to ``sh_in``
-     - 1
+     - 3
    * - ``sch_out`` to ``sch_in``
      - 2
    * - ``cfg_*``, ``ctl_start``, ``ctl_hd_grant``

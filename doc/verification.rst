@@ -269,8 +269,13 @@ Both runs also compare ``FRAME_CYCLES``, and ``workload`` its
 ``FRAME_INTERVAL``, with the cycle model's figures for the same frames in
 ``cycles.hex`` of the case, and fail when they are more than 1% apart. With
 the model's figure of 74,560 cycles for the first workload frame in place of
-81,738 the ``workload`` run fails with
-``frame 0: FRAME_CYCLES: 81776 cycles, cycle model 74560, more than 1% apart``.
+81,738 the ``workload`` run failed with
+``frame 0: FRAME_CYCLES: 81776 cycles, cycle model 74560, more than 1% apart``
+(commit deeb884). On the RTL with the shifter's leg registers and the
+case's earlier figures it fails with
+``frame 0: FRAME_CYCLES: 82933 cycles, cycle model 81738, more than 1% apart``
+and the same for ``FRAME_INTERVAL`` (74,232 against 73,075). The figures
+below are those of commit 10612e1 with its regenerated cases.
 
 .. list-table::
    :header-rows: 1
@@ -279,18 +284,19 @@ the model's figure of 74,560 cycles for the first workload frame in place of
      - Bench
      - Cycle model
    * - ``FRAME_CYCLES``, 256-QAM
-     - 81,776 (load 8,702)
-     - 81,738 (load 8,664)
+     - 82,933 (load 8,702)
+     - 82,895 (load 8,664)
    * - ``FRAME_INTERVAL``
-     - 73,075
-     - 73,075
+     - 74,232
+     - 74,232
    * - ``FRAME_CYCLES``, QPSK
-     - 99,997 (load 26,923)
-     - 99,766 (load 26,692)
+     - 101,154 (load 26,923)
+     - 100,923 (load 26,692)
 
-Decoding and hand-off take 73,074 cycles in both runs, 2,903 for each
-iteration after the first. The QPSK frame stays 10,003 cycles under
-110,000, and its load of 26,923 cycles is 10,923 over the load budget.
+Decoding and hand-off take 74,231 cycles in both runs, 2,949 for each
+iteration after the first (2,903 before the leg registers). The QPSK frame
+stays 8,846 cycles under 110,000, and its load of 26,923 cycles is 10,923
+over the load budget.
 
 Design review items
 -------------------
@@ -374,7 +380,7 @@ Partition unit bench and watches
 --------------------------------
 
 ``tb/unit/part/run.sh`` builds the six partitions with a model of the top's
-shifter stage, relay and replies, and runs vector sets from
+shifter stage (three registers), relay and replies, and runs vector sets from
 ``make_vectors.py``: one frame each, checked against the model for the
 all-clean flag of every iteration, the iteration count, the limit flag and
 every hard-decision word. The ``mask_*`` sets are noiseless codewords of
@@ -406,6 +412,75 @@ names anything inside ``dut``, so this watch does not count in the mutants
 check. With mutant 28 of the partition draw both runs of ``bicm_tb`` pass,
 and the watch reports ``ctl_iters`` = 4 in every checked cycle (2,100 and
 37,896, the six partitions together).
+
+``tb/unit/part/loop_watch.sh`` runs ``short``, ``bch``, ``w2`` and
+``handoff`` with ``loop_watch`` bound into every partition. It counts the
+events of the posterior loop that the shifter's leg registers lengthen: cycles
+in which the head edge waits for the scoreboard, masked wrap edges issued,
+cycles in which a delta pass waits for the first edge's write, delta passes,
+hand-off reads, write phases started in the capture cycle or from the result
+FIFO, captures whose write phase is held, and writes that enter the
+posted-write buffer. A run fails unless it passes, the six partitions give
+the same counts and every event named for it is reached. It fails for
+``twochan``, whose code has no weight-2 circulant, when delta passes are
+asked of it. On commit 10612e1 it gives these counts for ``u_part0``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``short``
+     - ``bch``
+     - ``w2``
+     - ``handoff``
+   * - edge held by the scoreboard (cycles)
+     - 13,488
+     - 21,667
+     - 13,684
+     - 4,062
+   * - masked wrap edges
+     - 48
+     - 47
+     - 22
+     - 13
+   * - delta pass held by the first write (cycles)
+     - 528
+     - 564
+     - 440
+     - 80
+   * - delta passes
+     - 384
+     - 376
+     - 264
+     - 72
+   * - hand-off reads
+     - 360
+     - 600
+     - 1,080
+     - 1,760
+   * - write phases started in the capture cycle
+     - 4,248
+     - 2,679
+     - 2,090
+     - 2,084
+   * - write phases started from the result FIFO
+     - 72
+     - 141
+     - 1,870
+     - 356
+   * - captures with the write phase held
+     - 0
+     - 0
+     - 44
+     - 21
+   * - writes into the posted-write buffer
+     - 6,168
+     - 6,627
+     - 19,998
+     - 13,490
+
+With the result FIFO always read in the write phase, in place of the
+two-minimum totals in the capture cycle, ``short`` fails on its first byte.
 
 Coverage and mutants
 --------------------
@@ -440,6 +515,21 @@ confirmed by a run:
    * - 113
      - ``part_sched_stream``, chip enable of a schedule write stuck at 1
      - the extra read it causes changes nothing that leaves the partition
+
+On commit 10612e1, with the leg registers and the write phase that starts
+in the capture cycle, ``signoff run signoff/bicm_top.toml --only
+lock,design,bench,coverage,mutants -j 4`` passed every check: 12 runs,
+99.2% of the lines (2,725 of 2,747) and 98.5% of the branches (1,247 of
+1,266), 30 of 30 mutants over all modules and 18 of 20 in control logic.
+The two survivors are mutant 94 (``frame_sched``, the BCH start condition
+of ``bch_slot``, as mutant 92 above) and mutant 106 (``part_load``,
+``read_hit`` stuck at 0 in ``write_hit``, as the partition's 96 below). The
+runs took 46 s together, over the 40 s that the sign-off recommends. The
+partition's run (``--only lock,design,bench,mutants``) caught 27 of 30 and
+17 of 20. Its survivors are mutant 6 (``part_edge_gen``, the second parity
+edge waits for an entry, as 5 below), 19, 28 (reset value of the iteration
+count, as 27 below), 90, 96 and 108, none of them in the lines of this
+change.
 
 ``signoff run signoff/ldpc_part.toml --only mutants`` draws 30 mutants over
 the partition's modules and 20 in its control logic, places each in all six
@@ -634,10 +724,11 @@ frame decodes the same code for the same 25 iterations.
 
 The partition's bench ``eco/b0/part_flags_tb.sv`` instantiates one
 ``ldpc_part`` as ``dut`` and stands in for the top. It returns the shift data
-after one register, relays the schedule stream through two registers and
-answers each ``ctl_iter_end`` after three cycles with ``ctl_reply`` and an
-all-clean flag from a pattern. Between replies ``ctl_all_clean`` carries
-noise, because the partition must sample it only with the reply. The bench
+after three registers, as the shifter stage does, relays the schedule stream
+through two registers and answers each ``ctl_iter_end`` after three cycles
+with ``ctl_reply`` and an all-clean flag from a pattern. Between replies
+``ctl_all_clean`` carries noise, because the partition must sample it only
+with the reply. The bench
 runs the flag sequences of the specification's B0 section, limits of 0 and
 1, three frames with ``EARLY_STOP`` cleared, a limit of 3 reached on a clean
 iteration after a failing one, a frame after one that ended all-clean and

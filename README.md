@@ -55,12 +55,12 @@ run records are in `runs/`.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| frame cycles, rate 2/3, 64800 bits, 25 iterations | 110,000 | 81,776 | 309c8c5, `signoff --only lock,design,bench,goals` (build/signoff/bench-top) |
-| frame interval, back-to-back frames | 110,000 | 73,075 | 309c8c5, same run |
-| load of a 64800-bit frame, 16/64/256-QAM | 16,000 cycles | 8,689 / 15,820 / 8,702 | 309c8c5, same run |
-| frame cycles, rate 2/3, 64800 bits, 25 iterations, QPSK | 110,000 | 99,997 | f78098c, bench `qpsk`, `signoff --only lock,design,bench,goals` (build/signoff/qpsk) |
+| frame cycles, rate 2/3, 64800 bits, 25 iterations | 110,000 | 82,933 with the shifter's leg registers (81,776 before them) | 10612e1, `signoff --only lock,design,bench,coverage,mutants` (build/signoff/legs-top); 309c8c5 before |
+| frame interval, back-to-back frames | 110,000 | 74,232 (73,075 before the leg registers) | 10612e1, same run |
+| load of a 64800-bit frame, 16/64/256-QAM | 16,000 cycles | 8,689 / 15,820 / 8,702 | 10612e1, same run |
+| frame cycles, rate 2/3, 64800 bits, 25 iterations, QPSK | 110,000 | 101,154 (99,997 before the leg registers) | 10612e1, bench `qpsk`, same run |
 | load of a 64800-bit QPSK frame | 16,000 cycles | 26,923 at rate 2/3 (miss, DR11); 36,366 at rate 1/2 | f78098c, bench `qpsk`; df279ac, input unit bench |
-| frame cycles and interval against the cycle model | within 1% | 81,776 against 81,738, 73,075 against 73,075, QPSK 99,997 against 99,766 | deeb884, benches `workload` and `qpsk` (build/signoff/model) |
+| frame cycles and interval against the cycle model | within 1% | 82,933 against 82,895, 74,232 against 74,232, QPSK 101,154 against 100,923 | 10612e1, benches `workload` and `qpsk`, same run |
 | `ldpc_part` setup at SS, placed (ideal clock) | goal -45 ps | +9.9 ps | 0d3ebb3, run 26 (run 23 the same) |
 | `ldpc_part` setup at SS, clock tree / global route | 0 ps | run 29 (`srst_n` registered): -15.4 ps / -21.8 ps, TNS -835.4 ps (miss); run 28: -41.9 / -33.4 ps; with HB1 and HB2 hold cells moved onto their loads, on run 29's placement: -1.5 ps at global route (TNS -2.6 ps), hold +6.5 ps | b86eb05, run 29; b98cd26 at global route on run 29's placement (record `runs/29-top-channel-leaf-split.rst`) |
 | `bicm_top` setup at SS, placed (ideal clock) | goal -45 ps | +12.8 ps, hold +0.2 ps (run 27: +11.7 ps; run 25: +10.3 ps) | 9b04149, run 28 |
