@@ -75,16 +75,8 @@ yosys rename -wire t:*DFF*
 dfflibmap -liberty $seq_lib -dont_use DFFHQx4* -dont_use DFFASRHQN* -dont_use DFFL* -dont_use *LQ*
 opt
 
-# The top maps to the weak xp cells too: with the shifter's leg banks and the
-# fanout copies its netlist stood at 54,001 cells against the size bar of
-# 54,000, and these cells take it about 530 cells and 10% of area lower.
-# The partition keeps the mapping that it was signed off with.
 set dont_use {}
-set patterns {*x1p*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
-if {$level eq "ldpc_part"} {
-  lappend patterns *xp*_ASAP7*
-}
-foreach pattern $patterns {
+foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*} {
   lappend dont_use -dont_use $pattern
 }
 set lib_args {}
