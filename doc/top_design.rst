@@ -302,7 +302,7 @@ than about 300 um. A direct leg of up to about 600 um missed setup at SS by
      - 1, 120
      - the select of destination ``d`` from the six ``out_stage`` banks
      - ``select_valid`` on ``srst_n``
-   * - ``g_leg[p].in_stage_valid``, ``g_leg[p].in_stage_data``
+   * - ``g_leg[p].in_stage_valid``, ``g_leg[p].in_stage_data_n`` (held inverted)
      - 1, 120
      - ``select_valid`` and ``select_data`` of destination ``p``, driving
        ``sh_in_valid`` and ``sh_in_data`` of partition ``p``

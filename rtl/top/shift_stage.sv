@@ -31,7 +31,7 @@ module shift_stage (
     logic [14:0]  out_stage_wrap;
     logic [119:0] out_stage_data;
     logic         in_stage_valid;
-    logic [119:0] in_stage_data;
+    logic [119:0] in_stage_data_n;
 
     always_ff @(posedge clk) begin
       if (!srst_n) begin
@@ -47,7 +47,7 @@ module shift_stage (
       out_stage_group <= out_group[6*p +: 6];
       out_stage_wrap <= out_wrap[15*p +: 15];
       out_stage_data <= out_data[120*p +: 120];
-      in_stage_data <= select_data[120*p +: 120];
+      in_stage_data_n <= ~select_data[120*p +: 120];
     end
 
     assign leg_valid[p] = out_stage_valid;
@@ -55,7 +55,10 @@ module shift_stage (
     assign leg_wrap[15*p +: 15] = out_stage_wrap;
     assign leg_data[120*p +: 120] = out_stage_data;
     assign in_valid[p] = in_stage_valid;
-    assign in_data[120*p +: 120] = in_stage_data;
+    // held inverted: the scan flops have only an inverted output, so the
+    // select register's output feeds this bank and the bank's the pins
+    // without an inverter on either side (1,440 inverters)
+    assign in_data[120*p +: 120] = ~in_stage_data_n;
   end
 
   // destination d takes slot j from partition d + alpha, or d + alpha + 1 where it wraps
