@@ -36,6 +36,9 @@ config.lef_files = lefs
 config.macro_layout_files = gds
 config.macro_resolution_mode = 0
 config.paths_relative_to_cwd = True
+# the reader would also take every LEF beside the DEF, the partition's abstract
+# among them, and stop on a second ldpc_part macro
+config.read_lef_with_def = False
 options.lefdef_config = config
 
 layout = db.Layout()
