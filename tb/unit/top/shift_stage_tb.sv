@@ -10,12 +10,14 @@ module shift_stage_tb;
   logic [5:0]   in_valid;
   logic [719:0] in_data;
 
-  // inputs of the last three cycles, the stage's latency
-  logic [5:0]   last_valid [3];
+  // inputs of the last three cycles, the stage's latency; a valid is dropped by a reset at any
+  // of its three registers
+  logic [5:0]   last_valid [3] = '{'0, '0, '0};
   logic [41:0]  last_shift [3];
   logic [719:0] last_data [3];
   int           errors = 0;
   int           checks = 0;
+  int           reset_checks = 0;
 
   always #1 clk = !clk;
 
@@ -45,19 +47,23 @@ module shift_stage_tb;
   endfunction
 
   initial begin
-    out_valid = '0;
+    out_valid = '1;
     out_shift = '0;
     out_group = 6'd1;
     out_wrap = '0;
     out_data = '0;
-    repeat (4) @(negedge clk);
-    srst_n = 1'b1;
+    @(negedge clk);
+    // reset with valid traffic at the inputs, then resets of 1 to 3 cycles in mid-traffic
     for (int n = 0; n < 20000; n++) begin
       @(negedge clk);
-      if (n > 2) begin
-        if (in_valid !== last_valid[2]) begin
-          errors++;
+      if (in_valid !== last_valid[2]) begin
+        if (errors < 10) begin
+          $display("ERROR cycle %0d: in_valid %b, expected %b, srst_n %b", n, in_valid, last_valid[2], srst_n);
         end
+        errors++;
+      end
+      reset_checks += int'(!srst_n);
+      if (n > 2) begin
         for (int d = 0; d < 6; d++) begin
           for (int j = 0; j < 15; j++) begin
             checks++;
@@ -85,20 +91,21 @@ module shift_stage_tb;
           out_wrap[15*d + j] = j + int'(out_shift[7*d +: 7]) % 15 >= 15;
         end
       end
+      srst_n = !(n < 4 || (n >= 5000 && n < 5003) || n == 12000 || (n >= 15000 && n < 15002));
       for (int k = 2; k > 0; k--) begin
-        last_valid[k] = last_valid[k-1];
+        last_valid[k] = srst_n ? last_valid[k-1] : '0;
         last_shift[k] = last_shift[k-1];
         last_data[k] = last_data[k-1];
       end
-      last_valid[0] = out_valid;
+      last_valid[0] = srst_n ? out_valid : '0;
       last_shift[0] = out_shift;
       last_data[0] = out_data;
     end
-    if (checks == 0) begin
+    if (checks == 0 || reset_checks == 0) begin
       errors++;
     end
     if (errors == 0) begin
-      $display("PASS %0d slot checks", checks);
+      $display("PASS %0d slot checks, %0d cycles of in_valid in reset", checks, reset_checks);
     end else begin
       $display("FAIL %0d errors", errors);
     end
