@@ -6,7 +6,8 @@ counts against the floorplan, timing budgets across boundaries and corners,
 the clock and power plans, and the design's own hazards. Each row gives the
 failing case, its severity, the fix now in the plan, and the test or run that
 covers it. The last column states what has run so far. A later change of the
-architecture is reviewed in the same way and adds a row (DR19).
+architecture is reviewed in the same way and adds a row (DR19), with the
+faults that its review finds (DR20 and DR21).
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +248,57 @@ architecture is reviewed in the same way and adds a row (DR19).
        bench checks the latency of three, and the partition unit bench runs
        with a three-register model of the top. No routed top has the banks
        yet, and the flow does not yet place them halfway.
+
+       The review of the change ran ``tb/unit/part/loop_check.sh``
+       (verification chapter): in runs ``raw_23``, ``early_13`` (stopped
+       after 4 of 6 iterations), ``limit_13`` (limit of 5 reached) and
+       ``queued_34`` no read overtakes a write in flight, the first edge of
+       every direct start that goes straight to its bank is written exactly
+       12 cycles after the last read (1,354 sub-layers), a delta pass writes
+       10 cycles after its read, and every flush and iteration end finds the
+       pipeline empty. It fails on eight broken copies of the partition,
+       among them the write phase taken only from the FIFO, a direct start
+       with results queued and a delta pass that does not wait, four of
+       which the unit bench passes. The shifter's unit bench fails with
+       either leg valid register without reset. The B0 benches
+       (``eco/b0/smoke.sh``, ``eco/b0/bench_faults.sh``) give their expected
+       outcomes, and the sign-off bench passes its 12 runs with the figures
+       above. The partition's sign-off of run 37 is of the RTL before this
+       change, and no partition has been built with it. After synthesis
+       without wires the new path from the two-minimum registers to the
+       operand register keeps 229.8 ps of setup at SS, against 381.9 ps for
+       the worst path from those registers before the change.
+   * - DR20
+     - The leg registers add 1,578 flops to the ``clk`` domain of the top.
+       Its synthesis (``make LEVEL=bicm_top synth``) then holds 16,860
+       flops, 2,304 of them in ``u_shift``, and 122 of them are in the
+       ``pclk`` domain, so the 16 ``clk`` chains take at least 1,047 flops
+       each before the spare flops are added, over the 1,000 of the test
+       plan. Before the change the same count gave 15,160 ``clk`` flops,
+       948 a chain.
+     - medium
+     - open: the top needs two more scan ports (18 ``clk`` chains of about
+       940 flops with the spare flops), in its port list, the SDC and the
+       chain ranges of ``scripts/check_floorplan.py`` and
+       ``scripts/check_scan.py``
+     - ``scripts/check_floorplan.py`` fails on a placed top with a chain
+       over 1,000 flops; no top with the leg registers has been placed
+   * - DR21
+     - The loop of 12 cycles holds for a sub-layer whose capture finds the
+       result FIFO empty. When the previous sub-layer writes its last edge in
+       the capture cycle, the first write-back follows the last read by 13
+       cycles (11 before the change), and behind queued results by 14 to 17.
+       With a posted write or a W2 first edge it reaches 15 cycles in
+       ``raw_23`` and 20 in ``queued_34``. Later write-backs than 12 cycles
+       also occurred before the change (14 and 20 cycles in the same runs),
+       but they now concern 72 and 212 of 360 sub-layers, where they
+       concerned 24 and 158.
+     - low
+     - none in the RTL, since the write phase takes one edge a cycle and is
+       busy with the previous sub-layer. Open: the specification is to state
+       the 12 cycles as those of the pipeline and count the wait for the
+       write phase and the posted-write buffer as stalls, like bank
+       conflicts
+     - ``LOOP_BY_FIFO`` and ``loop_longest`` of
+       ``tb/unit/part/loop_check.sh``; the same watch on the RTL before the
+       change

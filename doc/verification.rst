@@ -482,6 +482,150 @@ asked of it. On commit 10612e1 it gives these counts for ``u_part0``:
 With the result FIFO always read in the write phase, in place of the
 two-minimum totals in the capture cycle, ``short`` fails on its first byte.
 
+``tb/unit/part/loop_check.sh`` runs the partition unit bench with
+``loop_check`` bound into every partition. The watch follows each posterior
+word from its read at the macro to its write-back at the macro and each
+sub-layer from its last read to its first write-back, and counts an error
+when one of these rules is broken:
+
+* An edge reads a word only when no write of an earlier edge to that word is
+  in flight, apart from the first edge of its own weight-2 pair. A delta
+  pass reads its word once the first edge's write is at the macro, and a
+  hand-off read finds no write in flight.
+* A sub-layer's first write-back follows its last read by at least 12
+  cycles. When its capture finds the result FIFO empty and the write phase
+  not held (delta pass at p7, four writes pending, a full check row of the
+  writer), the write phase starts in the capture cycle, and a first edge
+  that is not a W2 edge and goes straight to its bank is written exactly 12
+  cycles after the last read.
+* Every edge of a write phase takes the totals captured for its own
+  sub-layer.
+* The write of a delta pass follows its read by 10 cycles unless it waits
+  in the posted-write buffer.
+* At the check writer's flush and at every iteration end no write is in
+  flight and every issued sub-layer has been captured and written. A frame
+  ends after exactly four hand-off reads per column group.
+
+A run fails unless the bench passes, the six partitions give the same
+counts, no error is counted and every event named for the run is reached.
+``LOOP_BY_FIFO`` gives the distance from the last read to the first edge's
+write for the first edges written straight to their bank, by the state of
+the result FIFO at the capture: empty, just emptied (the previous sub-layer
+writes its last edge in the capture cycle) or still holding results. The
+runs at commit 4ab25d4, whose RTL is that of 367c7d7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Frame
+     - Sub-layers
+     - Exactly 12
+     - FIFO empty, just emptied, queued
+     - Loop by FIFO state
+     - Longest
+   * - ``raw_23``
+     - 16200-bit rate 2/3, 6 iterations, early stop
+     - 360
+     - 288
+     - 342, 18, 0
+     - 12, 13, none
+     - 15
+   * - ``early_13``
+     - 16200-bit rate 1/3, 4 of 6 iterations
+     - 480
+     - 408
+     - 480, 0, 0
+     - 12, none, none
+     - 14
+   * - ``limit_13``
+     - 16200-bit rate 1/3, limit of 5 reached
+     - 600
+     - 510
+     - 600, 0, 0
+     - 12, none, none
+     - 14
+   * - ``queued_34``
+     - 64800-bit rate 3/4, 2 iterations
+     - 360
+     - 148
+     - 194, 26, 140
+     - 12, 13, 14 to 17
+     - 20
+
+In every run the reads held by the scoreboard reach the macro 3 cycles
+after the write of the previous sub-layer at the earliest (216 of 261 such
+reads in ``raw_23``), and every delta pass that is not posted writes 10
+cycles after its read. The script was run on broken copies of
+``rtl/part``, one change each, with these outcomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - ``loop_check`` error
+     - Runs failing, watch
+     - Runs failing, unit bench
+   * - no direct start (``w0_direct`` at 0, write phase only from the FIFO)
+     - write phase not started at its capture
+     - 4 of 4
+     - 0 of 4
+   * - direct start whenever a sub-layer is captured
+     - totals other than those captured
+     - 2 of 4
+     - 1 of 4
+   * - direct start with up to one result queued
+     - totals other than those captured
+     - 2 of 4
+     - 1 of 4
+   * - capture one token stage early
+     - written 11 cycles after the last read
+     - 4 of 4
+     - 4 of 4
+   * - delta pass issued without waiting for the first edge's write
+     - delta pass reads a word with a write in flight
+     - 4 of 4
+     - 1 of 4
+   * - delta pass tap one stage early
+     - delta pass written 9 cycles after its read
+     - 4 of 4
+     - 4 of 4
+   * - sequencer idle without the last two token stages and the write count
+     - flush with writes in flight
+     - 4 of 4
+     - 2 of 4
+   * - scoreboard entry cleared at the write register instead of at the bank
+     - edge reads a word with an earlier write in flight
+     - 2 of 4
+     - 0 of 4
+   * - hand-off tap one stage early
+     - none
+     - 0 of 4
+     - 4 of 4
+
+The watch does not check the hand-off data, which the unit bench compares
+word by word. The two direct-start changes and the scoreboard change pass
+``early_13`` and ``limit_13``, whose captures all find the FIFO empty and
+whose posted writes are never overtaken, so ``raw_23`` and ``queued_34``
+carry those checks.
+
+The same watch on the RTL of commit 29cbe53, before the leg registers (loop
+of 11, no direct start, delta write 8 cycles after its read), gives 11 cycles for the first
+edges of both empty and just-emptied captures and 12 to 17 behind queued
+results, with a longest distance of 14 in ``raw_23`` and 20 in
+``queued_34``. Sub-layers whose first write-back comes later than 12
+cycles after the last read are therefore not new, but their share grows
+from 24 to 72 of 360 in ``raw_23`` and from 158 to 212 of 360 in
+``queued_34`` (design review DR21).
+
+``tb/unit/top/run_shift_stage.sh`` drives valid traffic into the
+shifter stage through its reset and through three resets of one to three
+cycles during traffic, and compares ``in_valid`` with a reference that
+clears each of the three valid stages on reset. It fails with the reset of
+either leg valid register removed (``g_leg[p].out_stage_valid``: valids
+from inside a reset appear in the two cycles after it; ``in_stage_valid``:
+valids appear during the reset).
+
 Coverage and mutants
 --------------------
 
