@@ -68,12 +68,14 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 endef
 
-# runs a stage and appends its wall time and peak memory to times.txt
+# runs a stage and appends its wall time and peak memory to times.txt of
+# the level's folder, or of the folder given third
 define run
 	@start=$$(date +%s); \
-	/usr/bin/time -f %M -o $(B)/$(2).peak_kb env $(1) > $(B)/$(2).log 2>&1 || { tail -30 $(B)/$(2).log; exit 1; }; \
-	echo "$(2) $$(( $$(date +%s) - start )) s $$(( $$(cat $(B)/$(2).peak_kb) / 1024 )) MB" >> $(B)/times.txt; \
-	echo "$(LEVEL) $(2) done in $$(( $$(date +%s) - start )) s, peak $$(( $$(cat $(B)/$(2).peak_kb) / 1024 )) MB"
+	/usr/bin/time -f %M -o $(or $(3),$(B))/$(2).peak_kb env $(1) > $(or $(3),$(B))/$(2).log 2>&1 \
+	  || { tail -30 $(or $(3),$(B))/$(2).log; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s $$(( $$(cat $(or $(3),$(B))/$(2).peak_kb) / 1024 )) MB" >> $(or $(3),$(B))/times.txt; \
+	echo "$(LEVEL) $(2) done in $$(( $$(date +%s) - start )) s, peak $$(( $$(cat $(or $(3),$(B))/$(2).peak_kb) / 1024 )) MB"
 endef
 
 # gzipped Liberty views unpacked for ABC, which reads plain text only
@@ -332,24 +334,47 @@ $(HANDOFF)/SHA256SUMS: $(HANDOFF_FILES) scripts/check_handoff.py
 
 handoff: $(HANDOFF)/SHA256SUMS
 
-# B0 metal-only changes on the level's routed A0 database, one script for
-# each level; B0_STOP=global ends the change after the incremental global
-# route
+# B0 metal-only changes on the level's final A0 database, one script for
+# each level. The stage writes B0's final database, DEF, netlist and GDS to
+# build/flow-b0/$(LEVEL), where the B0 sign-off reads them, and fails when an
+# instance of A0 is added, removed, moved or changed, or when the change
+# takes more spares than its limit. B0_STOP=global ends the change after the
+# incremental global route.
 B0_SCRIPT_ldpc_part := eco/b0/stop_rule.tcl
 B0_SCRIPT_bicm_top := eco/b0/status_bit.tcl
-B0_OUT := $(BUILD)/$(LEVEL)-b0
-.PHONY: b0
-b0:
-	mkdir -p $(B0_OUT)
-	@start=$$(date +%s); \
-	A0_DB=$(B)/6_final.odb OUT=$(B0_OUT) $(OPENROAD) $(B0_SCRIPT_$(LEVEL)) > $(B0_OUT)/b0.log 2>&1 \
-	  || { tail -30 $(B0_OUT)/b0.log; exit 1; }; \
-	echo "$(LEVEL) b0 done in $$(( $$(date +%s) - start )) s"
+B0_OUT := build/flow-b0/$(LEVEL)
+B0_RTL := $(patsubst rtl/%,build/b0/rtl/%,$(RTL))
+.PHONY: b0 b0-final b0-synth
+b0-final: $(B0_OUT)/6_final.gds $(B0_OUT)/1_synth.v
+b0: b0-final
+b0-synth: $(B0_OUT)/1_synth.v
+
+# B0's own netlist for sign-off's equiv, from the patched RTL by A0's synthesis
+$(B0_OUT)/1_synth.inputs: flow/synth.tcl $(RTL) $(B0_PATCHES) $(LIB_STAMP) FORCE
+	$(stamp)
+$(B0_OUT)/1_synth.v: $(B0_OUT)/1_synth.inputs
+	$(MAKE) --no-print-directory b0-rtl
+	$(call run,OUT=$(B0_OUT) RTL="$(B0_RTL)" $(YOSYS) $(B0_OUT)/1_synth.yosys.log -c flow/synth.tcl,1_synth,$(B0_OUT))
+
+$(B0_OUT)/6_final.inputs: $(B0_SCRIPT_$(LEVEL)) eco/b0/rewire.tcl flow/held_route.tcl flow/corner_check.tcl \
+  eco/b0/check_instances.py eco/b0/count_spares.py $(COMMON) $(B)/6_final.odb $(BLOCK_VIEWS) FORCE
+	$(stamp)
+$(B0_OUT)/6_final.odb: $(B0_OUT)/6_final.inputs
+	rm -f $@ $(B0_OUT)/6_final.def $(B0_OUT)/6_final.v
+	$(call run,A0_DB=$(B)/6_final.odb OUT=$(B0_OUT) $(OPENROAD) $(B0_SCRIPT_$(LEVEL)),6_b0,$(B0_OUT))
+	$(OPENROAD) -python eco/b0/check_instances.py $(B)/6_final.odb $@ | tee $(B0_OUT)/6_b0_instances.txt
+	$(OPENROAD) -python eco/b0/count_spares.py $(B)/6_final.odb $@ | tee $(B0_OUT)/6_b0_spares.txt
+$(B0_OUT)/6_final.def $(B0_OUT)/6_final.v $(B0_OUT)/b0_nets.txt: $(B0_OUT)/6_final.odb
+
+$(B0_OUT)/6_final.gds.inputs: flow/gds.py $(B0_OUT)/6_final.odb $(GDS_BLOCKS) FORCE
+	$(stamp)
+$(B0_OUT)/6_final.gds: $(B0_OUT)/6_final.gds.inputs
+	$(call run,OUT=$(B0_OUT) $(PYTHON_EXE) flow/gds.py,6_gds,$(B0_OUT))
 
 # setup and hold slack through the change's nets on A0 and on B0, each
 # database extracted in a session of its own unless its SPEF is there
 .PHONY: b0-slack b0-count
-b0-slack:
+b0-slack: $(LIB_STAMP) $(B0_OUT)/b0_nets.txt
 	SLACK_DB=$(B)/6_final.odb SLACK_NETS=$(B0_OUT)/b0_nets.txt SLACK_REPORT=$(B0_OUT)/a0_slack.rpt \
 	  $(if $(wildcard $(B)/6_final.spef),SLACK_SPEF=$(B)/6_final.spef) OUT=$(B0_OUT) \
 	  $(OPENROAD) eco/b0/slack.tcl > $(B0_OUT)/a0_slack.log 2>&1 || { tail -20 $(B0_OUT)/a0_slack.log; exit 1; }
@@ -358,7 +383,7 @@ b0-slack:
 	cat $(B0_OUT)/a0_slack.rpt $(B0_OUT)/b0_slack.rpt
 
 # spare cells that B0 uses, against the limit for each change
-b0-count:
+b0-count: $(B0_OUT)/6_final.odb
 	$(OPENROAD) -python eco/b0/count_spares.py $(B)/6_final.odb $(B0_OUT)/6_final.odb
 
 # The flow's KLayout deck on the whole of the level's GDS, where sign-off's
