@@ -49,6 +49,8 @@ flow_status=$?
 tail -20 build/ci/flow.log
 record flow "$flow_status"
 
+step b0-instances bash tests/b0/final_faults.sh build/flow/ldpc_part/4_global_place.odb
+
 step early-ldpc_part signoff run signoff/ldpc_part.toml --early build/flow/ldpc_part/4_global_place.odb -j 8 --out build/signoff/early-ldpc_part
 step early-bicm_top signoff run signoff/bicm_top.toml --early build/flow/bicm_top/1_synth.v -j 8 --out build/signoff/early-bicm_top
 
