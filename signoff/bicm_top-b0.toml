@@ -166,3 +166,16 @@ reason = "the registers are 32-bit words at word addresses, so the byte address 
 start = "build/flow/bicm_top/6_final.odb"
 keep = ["base_layers", "pins", "outline"]
 reason = "B0 changes metal only (the specification, section on the B0 stepping)"
+
+# no instance of A0 may be added, removed or moved in B0
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0

@@ -64,3 +64,16 @@ reason = "the partition has no test logic of its own: its clock gates take scan_
 start = "build/flow/ldpc_part/6_final.odb"
 keep = ["base_layers", "pins", "outline"]
 reason = "B0 changes metal only (the specification, section on the B0 stepping)"
+
+# no instance of A0 may be added, removed or moved in B0
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
