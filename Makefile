@@ -356,7 +356,7 @@ $(B0_OUT)/1_synth.v: $(B0_OUT)/1_synth.inputs
 	$(MAKE) --no-print-directory b0-rtl
 	$(call run,OUT=$(B0_OUT) RTL="$(B0_RTL)" $(YOSYS) $(B0_OUT)/1_synth.yosys.log -c flow/synth.tcl,1_synth,$(B0_OUT))
 
-$(B0_OUT)/6_final.inputs: $(B0_SCRIPT_$(LEVEL)) eco/b0/rewire.tcl flow/held_route.tcl flow/corner_check.tcl \
+$(B0_OUT)/6_final.inputs: $(B0_SCRIPT_$(LEVEL)) eco/b0/rewire.tcl eco/b0/reroute.tcl flow/held_route.tcl flow/corner_check.tcl \
   eco/b0/check_instances.py eco/b0/count_spares.py $(COMMON) $(B)/6_final.odb $(BLOCK_VIEWS) FORCE
 	$(stamp)
 $(B0_OUT)/6_final.odb: $(B0_OUT)/6_final.inputs

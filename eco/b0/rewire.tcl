@@ -209,24 +209,99 @@ proc check_spare_count {} {
   }
 }
 
-# Only the changed nets are routed, with every other net held
+# The changed nets are routed with every other net held, in rounds, each in
+# a session of its own (eco/b0/reroute.tcl). The router counts no corner
+# spacing against held wiring, and a route of the changed nets alone left
+# 3 corner spacing markers on M2 and M3 between them and held neighbours on
+# run 39's partition. Routing every signal net within 0.1 um of the changed
+# nets' guides again with them (437 nets) left 70, between those nets and
+# the wires held beyond them. After each round the corner search therefore
+# checks the routed nets against all others with check_drc. Each marker
+# becomes a routing blockage on its layer, its box widened by the keep-out,
+# and the routed nets that it names are routed again in the next round with
+# every blockage so far in place. The blockages are taken out before the
+# database is written.
+set route_rounds 5
+set keep_out 0.04
+
 proc route_changes {} {
-  global out touched
+  global out touched route_rounds keep_out
   puts "nets changed: [dict size $touched]: [lsort [dict keys $touched]]"
   route_changes_globally $touched
   write_db $out/6_b0_grt.odb
+  set channel [open $out/b0_nets.txt w]
+  puts $channel [join [lsort [dict keys $touched]] "\n"]
+  close $channel
   if {[info exists ::env(B0_STOP)] && $::env(B0_STOP) eq "global"} {
     puts "stopped after the incremental global route (B0_STOP=global)"
     exit
   }
-  route_changes_in_detail $touched $out/6_b0_drc.rpt
+
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set widen [expr {round($keep_out * $dbu)}]
+  set blockages $out/6_b0_blockages.txt
+  close [open $blockages w]
+  set database $out/6_b0_grt.odb
+  set nets $out/b0_nets.txt
+  set rerouted [dict create]
+  for {set round 1} {$round <= $route_rounds} {incr round} {
+    set routed [lsort [split [string trim [exec cat $nets]] "\n"]]
+    set report $out/6_b0_round$round.rpt
+    puts "round $round: [llength $routed] nets to route, [llength [split [string trim [exec cat $blockages]] "\n"]]\
+      blockages so far"
+    if {[catch {exec env ROUND_DB=$database ROUND_NETS=$nets ROUND_BLOCKAGES=$blockages ROUND_OUT=$out/6_b0_round$round.odb \
+        ROUND_REPORT=$report OUT=$out openroad -no_init -exit -threads $::env(THREADS) eco/b0/reroute.tcl \
+        > $out/6_b0_round$round.log 2>@1}]} {
+      puts [exec tail -20 $out/6_b0_round$round.log]
+      fail "round $round failed, see $out/6_b0_round$round.log"
+    }
+    puts [exec grep -E {^(router violations|corner places)} $out/6_b0_round$round.log]
+
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set next [dict create]
+    set boxes {}
+    foreach {match sources x0 y0 x1 y1 layer} [regexp -all -inline -line \
+        {^\s*srcs: (.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $text] {
+      foreach {all name} [regexp -all -inline {net:(\S+)} $sources] {
+        set name [string map {\\ {}} $name]
+        if {$name in $routed} {
+          dict set next $name 1
+        }
+      }
+      lappend boxes [list $layer [expr {round($x0 * $dbu) - $widen}] [expr {round($y0 * $dbu) - $widen}] \
+        [expr {round($x1 * $dbu) + $widen}] [expr {round($y1 * $dbu) + $widen}]]
+    }
+    if {[llength $boxes] != [regexp -all -line {^violation type} $text]} {
+      fail "unread markers in $report"
+    }
+    if {![llength $boxes]} {
+      puts "round $round: no marker on a routed net"
+      return
+    }
+    if {![dict size $next]} {
+      fail "markers in $report name no routed net"
+    }
+    set channel [open $blockages a]
+    puts $channel [join $boxes "\n"]
+    close $channel
+    set channel [open $out/6_b0_round[expr {$round + 1}]_nets.txt w]
+    puts $channel [join [lsort [dict keys $next]] "\n"]
+    close $channel
+    set nets $out/6_b0_round[expr {$round + 1}]_nets.txt
+    set database $out/6_b0_round$round.odb
+    puts "round $round: [llength $boxes] markers, [dict size $next] nets to route again: [lsort [dict keys $next]]"
+  }
+  fail "markers on routed nets after $route_rounds rounds, see $out/6_b0_round$route_rounds.rpt"
 }
 
+# the clean round's session writes the database, DEF and netlist
 proc write_b0 {} {
   global out
-  write_db $out/6_final.odb
-  write_verilog -remove_cells {FILLER*} $out/6_final.v
-  set channel [open $out/b0_nets.txt w]
-  puts $channel [join [lsort [dict keys $::touched]] "\n"]
-  close $channel
+  foreach file {6_final.odb 6_final.def 6_final.v b0_nets.txt} {
+    if {![file exists $out/$file]} {
+      fail "the route wrote no $out/$file"
+    }
+  }
 }
