@@ -413,6 +413,8 @@ check. With mutant 28 of the partition draw both runs of ``bicm_tb`` pass,
 and the watch reports ``ctl_iters`` = 4 in every checked cycle (2,100 and
 37,896, the six partitions together).
 
+This watch fails at present, listed as a miss: in ``reset_core`` it reports one differing value per partition in the first cycle of reset (partition 5 shows ``ctl_busy`` and ``hd_valid``), on the RTL of 29cbe53 (cycle 15,011) as on the RTL with the copies of DR19 (cycle 15,012). The partition registers ``srst_n`` at its pin since b86eb05, so its outputs clear one edge later than the watch expects. Neither the watch nor the RTL has been changed for it.
+
 ``tb/unit/part/loop_watch.sh`` runs ``short``, ``bch``, ``w2`` and
 ``handoff`` with ``loop_watch`` bound into every partition. It counts the
 events of the posterior loop that the shifter's leg registers lengthen: cycles

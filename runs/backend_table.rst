@@ -195,3 +195,39 @@ routing's.
      - 0
      - 0 after 7 iterations
      - 1,407.7 x 302.1 um, 13,184 um²
+   * - `37 <37-partition-open-eco.rst>`_
+     - ``ldpc_part``
+     - GDS and full sign-off (SIGNOFF PASS)
+     - +3.9 ps (extracted)
+     - 0
+     - +1.2 ps
+     - 0
+     - 0 after 5 iterations (ECO route)
+     - 225.6 x 227.3 um, 9,900 um²
+   * - `38 <38-top-gate-copies.rst>`_
+     - ``bicm_top``
+     - final (extracted), no GDS
+     - -432.8 ps (-378.2 ps at global route)
+     - -185.7 ns
+     - -9.6 ps
+     - 0
+     - 0
+     - 1,407.7 x 302.1 um
+   * - `39 <39-partition-clean-make.rst>`_
+     - ``ldpc_part``
+     - GDS by make from a clean build, full sign-off
+     - +3.9 ps (extracted)
+     - 0
+     - +1.2 ps
+     - 0
+     - 0 after 5 iterations (ECO route)
+     - 225.6 x 227.3 um, 9,900 um²
+   * - `41 <41-top-leg-banks.rst>`_
+     - ``bicm_top``
+     - global route
+     - -243.8 ps
+     - -88.7 ns
+     - -31.0 ps
+     - 0
+     - not routed
+     - 1,407.7 x 301.9 um, 13,625 um²

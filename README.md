@@ -20,38 +20,27 @@ flow's `6_final.png` reduced to 1000 pixels) reduced again with ImageMagick
 
 ## Status
 
-The design is **not signed off**. Both levels were routed and streamed to
-GDS under `make signoff` in run 27 (commit 2cfeba0), and the full `signoff
-run` on them says SIGNOFF OPEN at both levels: the partition passes 26
-checks and the top 23, with the misses on the pending list. Run 31 routes
-the partition with `srst_n` registered, an M3 keep-out on every SRAM pin
-edge and hold repair with small delay cells at their loads: the detailed
-route ends with no violation, and sign-off's slack reads -22.0 ps of setup on
-8 endpoints and -2.6 ps of hold on one scan input, with 23 register clock
-pins over the clock slew limit at TT and one pin over the slew limit
-(`runs/31-partition-hold-m3-keepout.rst`). Run 32 repairs that partition
-in the ECO stage and routes the changed nets in two rounds: sign-off reads
--2.1 ps of setup on 2 endpoints, hold met, one clock pin at 63.14 ps and no
-pin over the slew limit, but its routing and drc fail on 26 corner spacing
-markers between the nets that the stage routed and those it held. The
-router does not check corner spacing against held wiring; the stage now
-finds such markers with `check_drc` after every round and routes both nets
-again, but a second round left 27 where the first left 24, so no repaired
-database without markers exists yet (`runs/32-partition-eco.rst`). Runs 34
-and 35 give the top a clock spine of equal branches to 16 taps along the
-band, with a register net and a gate net at each tap balanced by pads (1% to
-99% of the registers within 48.4 ps at SS after the tree, against 83.2 ps in
-run 29), layer assignment by resistance and a repeater every 150 um at most:
-global route's setup repair ends at -111.1 ps (run 29: -341.0 ps) and its
-stage at -235.0 ps after hold repair, on run 31's partition views. Run 35
-routes with no violation; the flow's extracted report reads -469.4 ps of
-setup (the BCH's `byte_select` and the load legs into `u_part0`) and
--74.8 ps of hold, with the registers' 1% to 99% at SS within 114.0 ps
-(run 28: 194.0 ps) (`runs/34-top-spine-clock.rst`). B0 is specified, patched (`make b0-rtl`), benched and
-scripted on run 28's databases (`eco/b0/`), and the spare map, base-layer
-comparison and hand-off views are built by `make`; no B0 database of a
-signed-off A0 exists. Open items are listed in `signoff/pending`, and the
-run records are in `runs/`.
+The design is **not signed off** at its top. The partition `ldpc_part`
+signed off in run 37 (**SIGNOFF PASS**, cc30682), and run 39 rebuilt it by
+`make` from the committed files of 29cbe53 in an empty build, to GDS in about
+four hours at a peak of 29.9 GB, with every stage's figures equal to run 37's
+(`runs/39-partition-clean-make.rst`). That partition is the RTL before the
+shifter's leg registers. From this commit on, the RTL has the leg registers
+(design review DR21), the top's per-destination register copies (DR19) and
+the BCH merge in two stages (DR20): the bench, coverage and mutant checks
+pass on it, but no partition layout of it exists yet, so the partition's
+sign-off must run again on a rebuilt layout (pending row `part_leg_rebuild`).
+
+The top is open. Run 41 places each partition's leg banks halfway along its
+legs, and no leg is among its 50 worst setup endpoints at global route; the
+stage ends at -243.8 ps of setup and -31.0 ps of hold on the partition's
+globally routed views (run 38: -378.2 ps). What is left is the BCH merge
+(split in run 42, which places at +9.7 ps), registers clocked up to 219 ps
+after the mean, and hold repair that costs setup
+(`runs/41-top-leg-banks.rst`). The top's scan chains now exceed 1,000 flops
+(DR22). B0 has its final stage (`make b0-final`), with an instance check and
+its own test; no B0 sign-off of a signed-off A0 exists yet. Open items are
+listed in `signoff/pending`, and the run records are in `runs/`.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
@@ -64,7 +53,7 @@ run records are in `runs/`.
 | `ldpc_part` setup at SS, placed (ideal clock) | goal -45 ps | +9.9 ps | 0d3ebb3, run 26 (run 23 the same) |
 | `ldpc_part` setup at SS, clock tree / global route | 0 ps | run 29 (`srst_n` registered): -15.4 ps / -21.8 ps, TNS -835.4 ps (miss); run 28: -41.9 / -33.4 ps; with HB1 and HB2 hold cells moved onto their loads, on run 29's placement: -1.5 ps at global route (TNS -2.6 ps), hold +6.5 ps | b86eb05, run 29; b98cd26 at global route on run 29's placement (record `runs/29-top-channel-leaf-split.rst`) |
 | `bicm_top` setup at SS, placed (ideal clock) | goal -45 ps | +12.8 ps, hold +0.2 ps (run 27: +11.7 ps; run 25: +10.3 ps) | 9b04149, run 28 |
-| `bicm_top` setup at SS after global route / extracted | 0 ps | run 38 (clock-gate copies ahead of the spine, gates kept from repair, wire estimates fitted to the top's extraction): -378.2 ps and hold -0.2 ps at the end of global route, routed with 0 violations, -432.8 ps setup (TNS -185.7 ns) and -9.6 ps hold extracted (flow report), not signed off; run 35: -235.0 ps at global route on the kit's estimates, -469.4 ps and -74.8 ps extracted | 6b6438d flow (branch r38), run 38 on run 31's partition views; 18dbb94, run 35 |
+| `bicm_top` setup at SS after global route / extracted | 0 ps | run 41 (leg banks halfway along the legs, register copies, on run 39's globally routed partition views): -243.8 ps (TNS -88.7 ns) and hold -31.0 ps at the end of global route, no leg among the 50 worst endpoints; run 42 (with the BCH merge) +9.7 ps placed, global route not finished; run 38 (clock-gate copies ahead of the spine, gates kept from repair, wire estimates fitted to the top's extraction): -378.2 ps and hold -0.2 ps at the end of global route, routed with 0 violations, -432.8 ps setup (TNS -185.7 ns) and -9.6 ps hold extracted (flow report), not signed off; run 35: -235.0 ps at global route on the kit's estimates, -469.4 ps and -74.8 ps extracted | 2ab9c8e flow and RTL, runs 41 and 42 (`runs/41-top-leg-banks.rst`); 6b6438d flow (branch r38), run 38 on run 31's partition views; 18dbb94, run 35 |
 | `ldpc_part` clock insertion, skew at SS | 550 ps, 30 ps | 382.8 ps, 64.9 ps routed (skew miss) | a1187a2, run 23 |
 | `bicm_top` clock after the tree, SS (registers) | 550 ps, 30 ps | run 34 (spine): 761.2 to 1,000.1 ps, mean 797.4 ps, 1% to 99% 778.0 to 826.4 ps (48.4 ps), FF 1% to 99% 492.1 to 520.6 ps (28.5 ps); 82 registers above 835 ps (one gate's five-stage tree, the channel's spare flops); insertion miss, spread near the target; run 29 (stock tree, leaf split, retap): 1% to 99% 83.2 ps at SS, 59.6 ps at FF | 9c1f31a, run 34; b98cd26 flow, run 29 |
 | `bicm_top` clock insertion, skew at SS | 550 ps, 30 ps | run 35 routed (spine): 802.0 to 1,109.5 ps, mean 885.0 ps, 1% to 99% 812.7 to 926.7 ps (114.0 ps), FF 1% to 99% 75.9 ps; sign-off: port-register skew passes, 23 of 15,500 clock pins over 60 ps at TT (203.8 ps); run 28 routed: 1,017.1 ps, 256.6 ps (1% to 99% 194.0 ps), port skew 159.4 ps (misses) | 18dbb94 flow, run 35, `signoff --only slack,clocks,electrical` (build/signoff/r35-part); 9b04149, run 28 |
@@ -72,7 +61,7 @@ run records are in `runs/`.
 | hold cells after the tree | | 216 (run 17: 2,620, run 14: 6,428) | a1187a2, run 23 |
 | `ldpc_part` detailed route | no violation | run 37 ECO route from guides: 20,579, 2,449, 1,493, 36, 0 violations (77 min, 29.9 GB); sign-off routing and drc pass; run 32's held route left 26 corner spacing markers | 89ebf3f, run 37 |
 | `ldpc_part` cells after synthesis | 69,000 (46,000 planned) | 44,651 logic cells, 48,672 in all | a1187a2, run 23, `signoff` size |
-| `bicm_top` cells after synthesis | 54,000 (36,000 planned) | 51,185 logic cells, 55,461 in all, partitions left out | a1187a2, `signoff --only size` on run 24's synthesis |
+| `bicm_top` cells after synthesis | 54,000 (36,000 planned) | 52,623 cells, buffers and ties aside (56,904 in all), with the leg banks and copies; 54,118 before the inverted leg banks (miss); partitions left out | 2ab9c8e, run 42, `signoff --only size` |
 | partition utilization | 53% | 53.2% routed; `scripts/check_floorplan.py` PASS on both routed levels (top 76.8%) | run 26 database, run 27 own checks (`scripts/signoff.sh --own`) |
 | SLVT share | 32% | partition 4.2%, top 6.2% (routed) | run 27 own checks |
 | spare cells per level | 2%, 40 um | partition 2.25% of 57,756 cells, worst cell 31.0 um from a spare; top 3.62% of 75,338, worst 29.5 um; `scripts/check_spares.py` PASS | run 27 own checks |
