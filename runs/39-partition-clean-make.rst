@@ -22,7 +22,12 @@ run 31 and run 37 to the figure.
              4 cells swapped to SLVT; setup at SS +3.9 ps, hold at FF +1.2 ps,
              register clock pins at TT at most 49.9 ps
 
-SIGNOFF_LINE
+``signoff run signoff/ldpc_part.toml -j 8`` on run 39's build (with the GDS
+fix below, 96211b3) says **SIGNOFF PASS**, 29 checks passed, with frozen,
+antenna, rebuilt, levels and faults not applicable: setup +3.876 ps at SS,
+hold +1.204 ps, power 75.94 mW and static drop 0.237%, as in run 37. Its
+verdict lines are in ``runs/excerpts/39-partition-signoff.txt``. The run
+took about 35 minutes beside two flow runs.
 
 Stage times
 -----------

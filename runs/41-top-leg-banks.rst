@@ -70,8 +70,8 @@ Results
      - 23.1 ps
    * - setup at SS, global route, after setup repair
      - 
-     - -219.5 ps, 435 endpoints
-     - not reached before the stop
+     - -219.5 ps, 435 endpoints (``u_bch/selected_data[4]``)
+     - -323.8 ps, 542 endpoints (a scan input, ``u_input/u_window/grid[5][43]/SI``)
    * - setup at SS / hold at FF, end of global route
      - -378.2 ps / -0.2 ps
      - -243.8 ps (TNS -88.7 ns) / -31.0 ps
@@ -104,8 +104,10 @@ Unchecked and open
 ------------------
 
 Run 41's global route took 5,497 s at 7.3 GB. Run 42's global route was
-stopped at the landing, in its setup repair (start -574.5 ps on the scan
-hop above); neither top was routed, extracted or signed off. The 16 ``clk``
+stopped in its hold repair, after a setup repair from -574.5 to -323.8 ps
+whose worst endpoint is a scan input of the window grid (a shift path that
+the flow times at the functional period, as above), so its worst functional
+path was not read; neither top was routed, extracted or signed off. The 16 ``clk``
 scan chains now hold up to 1,071 flops, over the 1,000 of the test plan
 (design review DR22). The partition views are those of the A0 partition
 without the leg change, whose sequencer the top's RTL now expects, so the

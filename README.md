@@ -71,7 +71,7 @@ listed in `signoff/pending`, and the run records are in `runs/`.
 | line and branch coverage | 90% | top 99.2% and 98.5%; partition 99.8% and 99.6% | 47da528 CI run (top) and 0d3ebb3 run 26 sign-off (partition) |
 | mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 2cfeba0 (RTL of a1187a2), run 27 top sign-off |
 | mutants, partition | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 17 of 20, with the `check_rows` run (run 23 sign-off: 25 of 30 without it) | 0d3ebb3, run 26 sign-off |
-| `ldpc_part` full `signoff run` | SIGNOFF PASS | run 37: **SIGNOFF PASS**, 29 checks pass (among them slack, clocks, routing, drc, electrical, ir 0.24%, power 75.9 mW, equiv, gatesim, lvs, mutants, coverage); N/A: frozen, antenna, rebuilt, levels, faults; record written by the run before it (`--record`) | cc30682, `signoff run signoff/ldpc_part.toml -j 8` (record `runs/37-partition-open-eco.rst`); run 32 failed routing and drc on 26 corner spacing markers of the held route |
+| `ldpc_part` full `signoff run` | SIGNOFF PASS | run 39 (rebuilt by `make` from a clean build of 29cbe53's files, with the GDS fix of 96211b3): **SIGNOFF PASS**, 29 checks, setup +3.9 ps, hold +1.2 ps, 75.9 mW, IR 0.24%, every figure as in run 37; run 37: **SIGNOFF PASS**, 29 checks pass (among them slack, clocks, routing, drc, electrical, ir 0.24%, power 75.9 mW, equiv, gatesim, lvs, mutants, coverage); N/A: frozen, antenna, rebuilt, levels, faults; record written by the run before it (`--record`) | 96211b3, run 39, `signoff run signoff/ldpc_part.toml -j 8` (`runs/39-partition-clean-make.rst`); cc30682, `signoff run signoff/ldpc_part.toml -j 8` (record `runs/37-partition-open-eco.rst`); run 32 failed routing and drc on 26 corner spacing markers of the held route |
 | `ldpc_part` setup, hold with extracted parasitics | 0 ps | run 37 sign-off: setup +3.9 ps at SS, hold +1.2 ps at FF, clock pins at most 49.9 ps at TT (flow, extracted); run 31: -22.0 ps setup, 78.8 ps clock pins; run 32: -2.1 ps, 63.14 ps | cc30682, run 37 (ECO routed from guides with every net regular, then 4 SLVT swaps) |
 | `ldpc_part` power, static IR drop | 1% a rail | 75.9 mW; 0.37% | run 26 database, run 27 sign-off |
 | `bicm_top` routing, GDS, full `signoff run` | SIGNOFF PASS | detailed route 0 violations after 7 iterations; GDS streamed. Full run: SIGNOFF OPEN, 23 checks pass (among them bench, coverage, mutants 29 of 30 and 18 of 20, rtl, equiv, gatesim, crossings 11 of 11, lvs, routing, grid, parasitics, corners, macros, power 480.6 mW, sdc, constrained, exceptions, placement, goals); open: slack (-542.2 ps setup, -472.8 ps hold at SS; shift hold -745.0 ps and output hold -505.1 ps), clocks (leaf slew 224.6 ps against 60 ps, port skew 62.2 ps against 44.4 ps), electrical (884 pins over 320 ps at SS), ir (2.48% and 2.41% against 2%), drc (2 M4.W.3 markers from the partition's SRAM clock rule) and levels | 2cfeba0, run 27 databases; sign-off at 5143644, `signoff run signoff/bicm_top.toml -j 10 --record` |
