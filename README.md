@@ -121,7 +121,7 @@ base-layer comparison on their small cases, `signoff run --only
 lock,design,bench,coverage,mutants` on the top (goals need the layout, so the whole run judges them) and `--only
 lock,design,bench,mutants` on the partition, the flow through global
 placement of `ldpc_part` with the floorplan check, and `signoff run --early`
-on both levels. A local run on a clean checkout of commit 5143644, with an empty HOME, passed its 7 steps while the run 27 flow held 8 of the 15 cores.
+on both levels. A local run of `.ci/run` on a clean checkout of commit 9fd6a0e, with an empty HOME, passed its 11 steps in about 30 minutes beside a partition sign-off and a top global route.
 
 Other commands:
 
