@@ -116,9 +116,11 @@ route's checks failing on a database with one fault each (``ECO_DB``,
 ``ECO_NET``, a changed net of it, and ``OTHER_NET``, a net far from it),
 and ``tests/eco/corner_markers.tcl`` finds corner spacing markers on the
 nets that a held route gave wires (``ECO_DB``, ``ECO_NETS``) and fails on
-any. The top's final stage still reads ``6_3_route.odb``, since the top
-misses setup by over 400 ps, and ``make FINAL_FROM=6_3_route`` builds the
-partition's final stage from the detailed route.
+any. B0 routes in rounds that keep its changed nets off such places (B0
+stepping, below). The top's final stage still reads ``6_3_route.odb``,
+since the top misses setup by over 400 ps, and ``make
+FINAL_FROM=6_3_route`` builds the partition's final stage from the detailed
+route.
 
 Before the partition is routed the top can read views written from the
 globally routed partition (``PART_VIEW=6_abstract``, ``flow/abstract.tcl``),
@@ -775,6 +777,92 @@ top pin on a short edge, a LEF pin renamed, a Liberty view named for another
 corner, a missing SPEF, a SPEF of the other level, an SDC that sources a
 file, another clock period, a reference pin that the netlist lacks, a GDS
 without its header and a top netlist with five partitions.
+
+B0 stepping
+-----------
+
+B0 changes metal only. ``make b0-final LEVEL=<level>`` makes the level's
+change on A0's final database and writes B0's files to
+``build/flow-b0/<level>/``, where the B0 sign-off configurations
+(``signoff/ldpc_part-b0.toml``, ``signoff/bicm_top-b0.toml``) read them.
+Like the flow's stages, each step reruns only when the content of its
+inputs changes. ``make b0`` is the same target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Command
+     - Writes
+   * - B0 sources
+     - ``make b0-rtl``
+     - ``build/b0/rtl``, ``build/b0/tb``
+   * - B0 synthesis
+     - ``flow/synth.tcl`` on ``build/b0/rtl``
+     - ``1_synth.v``
+   * - change and route
+     - ``openroad eco/b0/stop_rule.tcl`` (partition), ``eco/b0/status_bit.tcl`` (top)
+     - ``6_final.odb``, ``.def``, ``.v``, ``b0_nets.txt``, and for each round
+       ``6_b0_round<n>.odb``, its router report and its markers
+       (``6_b0_round<n>.rpt``)
+   * - instance check
+     - ``openroad -python eco/b0/check_instances.py``
+     - ``6_b0_instances.txt``
+   * - spare count
+     - ``openroad -python eco/b0/count_spares.py``
+     - ``6_b0_spares.txt``
+   * - GDS
+     - ``$PYTHON_EXE flow/gds.py``
+     - ``6_final.gds``
+
+The synthesized B0 netlist is the ``files.synth`` of the B0 sign-off, so
+that ``equiv`` proves the changed layout against B0's RTL. The change script
+finds its site from the RTL's kept net names, takes the nearest free spares
+of the kinds that it needs, and moves their pins from the group's tie net to
+the functional nets. The changed nets lose their wires and get guides from
+an incremental global route.
+
+The detailed route runs in rounds, each in a session of its own
+(``eco/b0/reroute.tcl``, logs ``6_b0_round<n>.log``). A round routes its
+nets with every other net held as in the held route. The router counts no
+corner spacing against held wiring, so after each round the corner search
+runs ``check_drc`` wherever a routed shape on M2 or M3 faces another net's
+shape diagonally within 40 nm. Each marker that names a routed net becomes
+a routing blockage on its layer, the marker's box widened by 0.04 um on
+every side, and the next round routes the routed nets that the markers name
+again, with every blockage so far in place. The first round routes every
+changed net. The round without markers writes ``6_final.odb``, ``.def`` and
+``.v``, and its blockages are taken out before that. The stage fails when
+five rounds leave a marker.
+
+Routing the changed nets' neighbours again with them does not help. On run
+39's detailed route (``6_3_route.odb``) the changed nets alone left 3
+markers, and with every signal net within 0.1 um of a changed net's guide
+routed again as well (437 nets) the route left 70, each between one of
+those nets and a wire held beyond them.
+
+The stage also fails on a router violation left, a routed net without wires
+or outside its windows, a held net that comes back with another wire, and a
+change of more than 30 spare cells. ``eco/b0/check_instances.py`` then
+compares every instance of B0 with A0 by name, master, location,
+orientation and placement status, and fails on any instance added,
+removed, moved, reoriented or of another master. A metal-only change keeps
+every master, since even a threshold-voltage twin differs below M1.
+``count_spares.py`` counts the spare cells whose pins differ between A0 and
+B0, flops included, against 30 for each change.
+
+``make b0-slack`` gives the setup slack at SS and the hold slack at FF
+through each changed net on A0 and on B0, and ``make b0-count`` runs the
+spare count alone. On a database copied from another build, ``make b0-final
+LEVEL=ldpc_part -o build/flow/ldpc_part/6_final.odb`` keeps ``make`` from
+building A0 again.
+
+``tests/b0/final_faults.sh [DATABASE]``, a CI step on the globally placed
+partition, runs the instance check on a database against itself and against
+copies with one fault each: a spare inverter moved by one site, an instance
+added, the inverter removed, its master swapped for the SLVT twin, and its
+orientation mirrored. The check must pass on the first, fail on each fault
+and stop on a missing database (exit 2).
 
 Own checks
 ----------

@@ -209,18 +209,14 @@ proc check_spare_count {} {
   }
 }
 
-# The changed nets are routed with every other net held, in rounds, each in
-# a session of its own (eco/b0/reroute.tcl). The router counts no corner
-# spacing against held wiring, and a route of the changed nets alone left
-# 3 corner spacing markers on M2 and M3 between them and held neighbours on
-# run 39's partition. Routing every signal net within 0.1 um of the changed
-# nets' guides again with them (437 nets) left 70, between those nets and
-# the wires held beyond them. After each round the corner search therefore
-# checks the routed nets against all others with check_drc. Each marker
-# becomes a routing blockage on its layer, its box widened by the keep-out,
-# and the routed nets that it names are routed again in the next round with
-# every blockage so far in place. The blockages are taken out before the
-# database is written.
+# The router counts no corner spacing against held wiring. The changed nets
+# alone left 2 corner spacing markers on M3 against held neighbours on run
+# 39's final partition. On its detailed route they left 3, and with their
+# 437 neighbours routed again too, 70 beyond those. The route therefore runs
+# in rounds, each in a session of its own (eco/b0/reroute.tcl). Every
+# check_drc marker on a routed net becomes a routing blockage, widened by
+# the keep-out, and the nets that it names are routed again in the next
+# round with every blockage so far in place.
 set route_rounds 5
 set keep_out 0.04
 
@@ -243,7 +239,6 @@ proc route_changes {} {
   close [open $blockages w]
   set database $out/6_b0_grt.odb
   set nets $out/b0_nets.txt
-  set rerouted [dict create]
   for {set round 1} {$round <= $route_rounds} {incr round} {
     set routed [lsort [split [string trim [exec cat $nets]] "\n"]]
     set report $out/6_b0_round$round.rpt
