@@ -38,3 +38,21 @@ ldpc_part,setup_slack_ns,0.003876
 ldpc_part,synth_cells,48679
 ldpc_part,timed_endpoints,73326
 ldpc_part,wire_length_um,731027
+ldpc_part-b0,bench_frame_cycles,81776
+ldpc_part-b0,bench_frame_interval,73075
+ldpc_part-b0,bench_lanes,15
+ldpc_part-b0,bench_load_cycles_16qam,8689
+ldpc_part-b0,bench_load_cycles_256qam,8702
+ldpc_part-b0,bench_load_cycles_64qam,15820
+ldpc_part-b0,cell_area_um2,9912.14
+ldpc_part-b0,core_area_um2,49340.5
+ldpc_part-b0,die_area_um2,51278.4
+ldpc_part-b0,excepted_endpoints,0
+ldpc_part-b0,exceptions,3
+ldpc_part-b0,hold_slack_ns,0.001204
+ldpc_part-b0,period_ns,0.888889
+ldpc_part-b0,power_mw,75.9392
+ldpc_part-b0,setup_slack_ns,0.003859
+ldpc_part-b0,synth_cells,48688
+ldpc_part-b0,timed_endpoints,73328
+ldpc_part-b0,wire_length_um,731185
