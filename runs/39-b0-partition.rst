@@ -42,7 +42,9 @@ The route now runs in rounds (``eco/b0/reroute.tcl``). The corner search
 checks each round's routed nets with ``check_drc``, and each marker becomes
 a routing blockage, its box widened by 0.04 um, for the next round, which
 routes the nets that the markers name again. The blockages are taken out
-before the database is written.
+before the database is written. With the rounds cut to one, in a copy of
+the script, the change fails with ``markers on routed nets after 1
+rounds`` and writes no ``6_final.odb``.
 
 .. code-block:: text
 
