@@ -445,8 +445,8 @@ Results
 
 The first rows show A0 alone. Run 27 and run 28 place the partition
 differently, so their comparison serves as a failing case on a full layout.
-The last two rows are run 39's B0 partition (``make b0-final``) against its
-A0.
+The last two rows are run 43's B0 partition (``make b0-final``) against its
+A0, run 39's final partition.
 
 .. list-table::
    :header-rows: 1
@@ -480,13 +480,13 @@ A0.
        (y under 71.1 um), 3,760 ``GATE`` polygons of 0.048 um2 in all
      - 916 s, 4.09 GB
    * - ``make spare-map LEVEL=ldpc_part B0_DEF=build/flow-b0/ldpc_part/6_final.def``
-       on run 39
+       in run 43
      - 6 spare cells used in groups 01 and 02 (a flop, an ``AOI22``, a
        ``NAND2``, a ``NOR2`` and two inverters), no instance of A0 added,
        removed, moved or changed
      - 7.6 s
    * - ``make base-layers LEVEL=ldpc_part B0_GDS=build/flow-b0/ldpc_part/6_final.gds``
-       on run 39
+       in run 43
      - PASS, 13 layers equal, ``DUMMY`` and ``SRAMVT`` absent
      - 77.6 s on 2 threads
 

@@ -1,8 +1,8 @@
 B0 partition on A0's final database
 ===================================
 
-Run 39 makes the B0 stop rule on the partition's final A0 database and
-signs it off. A0 is run 39's own partition, built from 29cbe53 in a
+Run 43 makes the B0 stop rule on the partition's final A0 database and
+signs it off. A0 is run 39's partition, built from 29cbe53 in a
 worktree of its own (setup +3.9 ps at SS, hold +1.2 ps at FF, extracted,
 57,822 cells). Its ``6_3_route.odb``, ``6_final.odb``, ``.def``, ``.spef``
 and ``.gds`` were copied into this build, and every B0 step ran with
