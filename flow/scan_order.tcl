@@ -76,6 +76,49 @@ proc order_tour {items start} {
   return $tour
 }
 
+# 2-opt on an open tour from start to an end point (none: a free end), on
+# the coordinates of items, a list of {name x y}
+proc order_improve {tour items start end} {
+  set count [llength $tour]
+  if {$count < 3} {
+    return $tour
+  }
+  foreach item $items {
+    set where([lindex $item 0]) [lrange $item 1 2]
+  }
+  for {set pass 0} {$pass < 40} {incr pass} {
+    set better 0
+    for {set i 0} {$i < $count - 1} {incr i} {
+      set before [expr {$i == 0 ? $start : $where([lindex $tour [expr {$i - 1}]])}]
+      set first $where([lindex $tour $i])
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        set second $where([lindex $tour $j])
+        if {$j == $count - 1} {
+          if {[llength $end]} {
+            set gain [expr {[order_distance $before $first] + [order_distance $second $end]
+              - [order_distance $before $second] - [order_distance $first $end]}]
+          } else {
+            set gain [expr {[order_distance $before $first] - [order_distance $before $second]}]
+          }
+        } else {
+          set after $where([lindex $tour [expr {$j + 1}]])
+          set gain [expr {[order_distance $before $first] + [order_distance $second $after]
+            - [order_distance $before $second] - [order_distance $first $after]}]
+        }
+        if {$gain > 1e-6} {
+          set tour [concat [lrange $tour 0 [expr {$i - 1}]] [lreverse [lrange $tour $i $j]] [lrange $tour [expr {$j + 1}] end]]
+          set first $where([lindex $tour $i])
+          set better 1
+        }
+      }
+    }
+    if {!$better} {
+      break
+    }
+  }
+  return $tour
+}
+
 # Each chain keeps its flops, its ends and its first and last nets, and is
 # stitched again by leaf clock net: the flops of one leaf in a row, the leaves
 # in nearest order. Shift hold between flops of one leaf then needs no delay
@@ -85,6 +128,7 @@ set order_chains [dict create]
 set order_links 0
 set order_crossings_before 0
 set order_crossings_after 0
+set order_longest 0.0
 foreach bterm [$order_block getBTerms] {
   if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> bit]} {
     continue
@@ -170,21 +214,56 @@ foreach bterm [$order_block getBTerms] {
     }
     lappend points [list $leaf [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
   }
+  # Leaves in nearest order from the chain's first flop, the last flop's
+  # leaf at the end, then 2-opt. The nearest-neighbour tour alone left its
+  # stragglers for the end, hops of up to 752 um across the band that were
+  # timed at the functional clock and drew 28 repeaters (run 41).
+  set last_leaf [[[$last findITerm CLK] getNet] getName]
+  set end_point {}
+  foreach point $points {
+    if {[lindex $point 0] eq $last_leaf} {
+      set end_point [lrange $point 1 2]
+    }
+  }
+  set others [lsearch -all -inline -not -exact -index 0 $points $last_leaf]
   set here [order_centre [lindex $flops 0]]
+  set leaf_order [order_improve [order_tour $others $here] $points $here $end_point]
+  lappend leaf_order $last_leaf
   set order {}
-  foreach leaf [order_tour $points $here] {
+  set index 0
+  foreach leaf $leaf_order {
+    incr index
     set items {}
     foreach inst [dict get $leaves $leaf] {
-      lappend items [concat [list $inst] [order_centre $inst]]
+      if {$inst ne $last} {
+        lappend items [concat [list $inst] [order_centre $inst]]
+      }
     }
-    set members [order_tour $items $here]
-    set here [order_centre [lindex $members end]]
+    if {$leaf eq $last_leaf} {
+      set exit [order_centre $last]
+    } else {
+      set next [lindex $leaf_order $index]
+      set exit [lrange [lsearch -inline -exact -index 0 $points $next] 1 2]
+    }
+    set members [order_improve [order_tour $items $here] $items $here $exit]
+    if {[llength $members]} {
+      set here [order_centre [lindex $members end]]
+    }
     lappend order {*}$members
   }
 
   # the old last flop stays last, so no chain ends on a synchronizer
-  set position [lsearch -exact $order $last]
-  set order [concat [lreplace $order $position $position] [list $last]]
+  lappend order $last
+
+  # longest hop
+  set longest 0.0
+  set previous_point [order_centre [lindex $order 0]]
+  foreach inst [lrange $order 1 end] {
+    set point [order_centre $inst]
+    set longest [expr {max($longest, [order_distance $previous_point $point] / $order_dbu)}]
+    set previous_point $point
+  }
+  set order_longest [expr {max($order_longest, $longest)}]
 
   # links again
   set source $head_net
@@ -207,7 +286,7 @@ foreach bterm [$order_block getBTerms] {
     }
     set previous $leaf
   }
-  puts $order_report "chain scan_in\[$bit\] [llength $order] flops, [dict size $leaves] leaf nets"
+  puts $order_report [format "chain scan_in\[%s\] %d flops, %d leaf nets, longest hop %.1f um" $bit [llength $order] [dict size $leaves] $longest]
   dict set order_chains $bit $order
 }
 close $order_report
@@ -233,3 +312,4 @@ foreach line $lines {
 }
 close $channel
 puts "scan order: $order_links links, leaf changes along the chains $order_crossings_before before and $order_crossings_after after"
+puts [format "scan order: longest hop %.1f um" $order_longest]
