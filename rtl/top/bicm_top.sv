@@ -6,8 +6,8 @@ module bicm_top (
 
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [112:0] scan_in,
-  output logic [112:0] scan_out,
+  input  logic [114:0] scan_in,
+  output logic [114:0] scan_out,
 
   input  logic         in_valid,
   output logic         in_ready,
@@ -924,7 +924,7 @@ module bicm_top (
   );
 
   // the top's own chains are stitched by scan insertion
-  assign scan_out[112:96] = 17'd0;
-  assign unused_scan = ^scan_in[112:96];
+  assign scan_out[114:96] = 19'd0;
+  assign unused_scan = ^scan_in[114:96];
 
 endmodule

@@ -32,7 +32,7 @@ module xcheck_tb;
   logic         apb_pready;
   logic         apb_pslverr;
   logic         apb_irq;
-  logic [112:0] scan_out;
+  logic [114:0] scan_out;
 
   bicm_top dut (
     .clk         (clk),
@@ -41,7 +41,7 @@ module xcheck_tb;
     .presetn     (presetn),
     .scan_en     (1'b0),
     .test_mode   (1'b0),
-    .scan_in     (113'd0),
+    .scan_in     (115'd0),
     .scan_out    (scan_out),
     .in_valid    (in_valid),
     .in_ready    (in_ready),
