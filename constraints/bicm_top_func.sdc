@@ -49,21 +49,22 @@ set_output_delay {*}$core -max 355 $stream_outputs
 set_output_delay {*}$core -min 0 $stream_outputs
 
 # scan ports carry no data in this mode and are timed like the stream ports
-# of their chain's clock. The scan stage gives the last port pair,
-# scan_in[112] and scan_out[112], to the pclk chain (scan_chains.txt), so that
-# pair has the APB budgets of pclk: timed from clk, its path into the first
-# register of the pclk chain was the first target of the global-route stage's
-# setup repair (run 27).
-set clk_scan_inputs [lsearch -all -inline -not -exact [get_ports {scan_in[*]}] [get_ports {scan_in[112]}]]
-set clk_scan_outputs [lsearch -all -inline -not -exact [get_ports {scan_out[*]}] [get_ports {scan_out[112]}]]
+# of their chain's clock. The scan stage gives out the free pairs in bit
+# order with the clk chains first, so the last pair, scan_in[114] and
+# scan_out[114], carries the pclk chain (scan_chains.txt) and has the APB
+# budgets of pclk: timed from clk, its path into the first register of the
+# pclk chain was the first target of the global-route stage's setup repair
+# (run 27, then on bit 112).
+set clk_scan_inputs [lsearch -all -inline -not -exact [get_ports {scan_in[*]}] [get_ports {scan_in[114]}]]
+set clk_scan_outputs [lsearch -all -inline -not -exact [get_ports {scan_out[*]}] [get_ports {scan_out[114]}]]
 set_input_delay {*}$core -max 400 $clk_scan_inputs
 set_input_delay {*}$core -min 0 $clk_scan_inputs
 set_output_delay {*}$core -max 355 $clk_scan_outputs
 set_output_delay {*}$core -min 0 $clk_scan_outputs
-set_input_delay {*}$apb -max 5000 [get_ports {scan_in[112]}]
-set_input_delay {*}$apb -min 0 [get_ports {scan_in[112]}]
-set_output_delay {*}$apb -max 5000 [get_ports {scan_out[112]}]
-set_output_delay {*}$apb -min 0 [get_ports {scan_out[112]}]
+set_input_delay {*}$apb -max 5000 [get_ports {scan_in[114]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[114]}]
+set_output_delay {*}$apb -max 5000 [get_ports {scan_out[114]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[114]}]
 
 # APB
 set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]

@@ -40,19 +40,19 @@ set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
 # scan
-# The pclk chain's pair, scan_in[112] and scan_out[112], counts from pclk:
-# from clk's mean arrival, about 0.7 ns later than pclk's, its output hold into
-# scan_out[112] read -505 ps at SS in run 27.
-set scan_inputs [lsearch -all -inline -not -exact [get_ports {scan_en scan_in[*]}] [get_ports {scan_in[112]}]]
-set scan_outputs [lsearch -all -inline -not -exact [get_ports {scan_out[*]}] [get_ports {scan_out[112]}]]
+# The pclk chain's pair, scan_in[114] and scan_out[114], counts from pclk:
+# from clk's mean arrival, about 0.7 ns later than pclk's, its output hold
+# into the pclk chain's port (then scan_out[112]) read -505 ps at SS in run 27.
+set scan_inputs [lsearch -all -inline -not -exact [get_ports {scan_en scan_in[*]}] [get_ports {scan_in[114]}]]
+set scan_outputs [lsearch -all -inline -not -exact [get_ports {scan_out[*]}] [get_ports {scan_out[114]}]]
 set_input_delay {*}$core -max 5000 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max 5000 $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
-set_input_delay {*}$apb -max 5000 [get_ports {scan_in[112]}]
-set_input_delay {*}$apb -min 0 [get_ports {scan_in[112]}]
-set_output_delay {*}$apb -max 5000 [get_ports {scan_out[112]}]
-set_output_delay {*}$apb -min 0 [get_ports {scan_out[112]}]
+set_input_delay {*}$apb -max 5000 [get_ports {scan_in[114]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[114]}]
+set_output_delay {*}$apb -max 5000 [get_ports {scan_out[114]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[114]}]
 
 # functional ports keep their functional budgets
 set stream_inputs [get_ports {in_valid in_llr[*] in_first in_chan[*] in_size in_rate[*] in_mod[*] out_ready}]
@@ -70,7 +70,7 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 
 # Crossings between clk and pclk are bounded as in functional mode: the
 # functional paths between them go through the bridge's synchronisers in
-# shift too, and no chain mixes the clocks (the pclk chain is scan pair 112
+# shift too, and no chain mixes the clocks (the pclk chain is scan pair 114
 # alone), so no shift path crosses. Timed as synchronous, the bridge's pclk
 # request into its clk synchroniser read -757.2 ps of hold at SS in run 28.
 set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
