@@ -264,7 +264,7 @@ set output_pins [concat out_valid out_ready [bits out_data 8] out_first out_last
 set apb_pins [concat [bits apb_paddr 12] apb_psel apb_penable apb_pwrite [bits apb_pwdata 32] \
   [bits apb_prdata 32] apb_pready apb_pslverr apb_irq]
 set clock_pins {clk rst_n pclk presetn}
-set top_scan_pins [concat scan_en test_mode [bits scan_in 17 96] [bits scan_out 17 96]]
+set top_scan_pins [concat scan_en test_mode [bits scan_in 19 96] [bits scan_out 19 96]]
 
 set channel_west [expr {[lindex $lefts 2] + $part_width}]
 set channel_east [lindex $lefts 3]
