@@ -26,7 +26,7 @@ TARGETS = {
         "clock_layers": "M4-M7",
         "top_pin_layer": "M7",
         "supply_pin_layer": "M9",
-        "scan_chains": range(96, 113),
+        "scan_chains": range(96, 115),
     },
 }
 THREADS = 8

@@ -15,7 +15,7 @@ import tempfile
 from collections import defaultdict
 
 LEVELS = {"ldpc_part": {"chains": 16, "ports": range(0, 16)},
-          "bicm_top": {"chains": 17, "ports": range(96, 113)}}
+          "bicm_top": {"chains": 19, "ports": range(96, 115)}}
 LIMIT = 1000
 SYNC_MODULES = ("sync_2ff", "reset_sync")
 STD_LEFS = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
