@@ -153,7 +153,7 @@ reason = "the interrupt is a level that stays set until a register write clears 
 scheme = "other"
 from = ["u_regbank.u_bridge_pclk.prdata"]
 to = ["scan_out"]
-reason = "the last register of the pclk scan chain drives scan_out[112]: the port carries scan data only in shift mode, where the tester drives clk and pclk from one source (shift mode SDC), and nothing in functional mode"
+reason = "the last register of the pclk scan chain drives scan_out[114]: the port carries scan data only in shift mode, where the tester drives clk and pclk from one source (shift mode SDC), and nothing in functional mode"
 
 [[allow]]
 what = "unread_input"
