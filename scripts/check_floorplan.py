@@ -351,6 +351,9 @@ def check_scan(level, block):
             length += 1
             out = step.findITerm("QN")
             net = out.getNet() if out else None
+        # a port that reaches no flop carries no chain
+        if not length:
+            continue
         chains.append(length)
         domains.setdefault(domain, []).append(length)
     expected = len(TARGETS[level]["scan_chains"])

@@ -37,6 +37,7 @@ step xcheck bash tests/xcheck/run.sh
 step b0 python3 tests/b0/run.py
 step handoff-check python3 tests/handoff/run.py
 step drc-fault bash tests/drc/run.sh
+step scan-cases bash tests/scan/cases.sh
 # goals are judged in the whole run: the lock's die area goal needs the
 # layout, which CI does not build, and a partial run errs on it; the frame
 # figures are held by the bench to the cycle model within 1%, and the

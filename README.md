@@ -122,7 +122,7 @@ The test command, which CI runs, is:
     bash scripts/ci.sh
 
 It runs the model checks, the four-state check, the hand-off check's own test, the spare map and
-base-layer comparison on their small cases, `signoff run --only
+base-layer comparison on their small cases, the scan checks and the shift simulation on small stitched tops, `signoff run --only
 lock,design,bench,coverage,mutants` on the top (goals need the layout, so the whole run judges them) and `--only
 lock,design,bench,mutants` on the partition, the flow through global
 placement of `ldpc_part` with the floorplan check, and `signoff run --early`
