@@ -324,14 +324,18 @@ with the faults that the review of DR21 finds (DR22 and DR23).
        plan. Before the change the same count gave 15,160 ``clk`` flops,
        948 a chain.
      - medium
-     - open: the top needs two more scan ports (18 ``clk`` chains of about
-       940 flops with the spare flops), in its port list, the SDC and the
-       chain ranges of ``scripts/check_floorplan.py`` and
-       ``scripts/check_scan.py``
+     - two more top scan port pairs (bits 113 and 114, from f5389c8) give
+       18 ``clk`` chains and put the ``pclk`` chain on bit 114, which both
+       top SDCs, the pin plan and the chain ranges of
+       ``scripts/check_floorplan.py`` and ``scripts/check_scan.py`` follow.
+       The synthesis with the new ports holds 17,026 flops, and with run
+       41's spare flops the ``clk`` chains are estimated at about 960 flops.
      - the placed tops of runs 41 and 42 stitch 16 ``clk`` chains of up to
-       1,071 flops (``flow/scan.tcl`` warns), and
-       ``scripts/check_floorplan.py`` fails on a placed top with a chain
-       over 1,000 flops
+       1,071 flops (``flow/scan.tcl`` warns). The chain lengths with 19
+       ports are checked by ``scripts/check_floorplan.py`` and
+       ``scripts/check_scan.py`` on the next placed top, which has not yet
+       been built. ``tests/scan/cases.sh`` holds both checks and the shift
+       simulation to 19 chains on small tops.
    * - DR23
      - The loop of 12 cycles holds for a sub-layer whose capture finds the
        result FIFO empty. When the previous sub-layer writes its last edge in

@@ -255,7 +255,7 @@ The core margin is 2.16 um, as in the partition.
      - south, 5 to 60 um east of the centre
    * - ``scan_in``, ``scan_out`` bits ``16p`` to ``16p+15``
      - south, under the schedule memories of ``u_part<p>``
-   * - ``scan_en``, ``test_mode``, scan bits 96 to 112
+   * - ``scan_en``, ``test_mode``, scan bits 96 to 114
      - south, 65 to 85 um east of the centre
 
 No pin is placed on the short edges, and the floorplan stops on a port that
@@ -564,10 +564,11 @@ the stages record, and compares them with the targets of this chapter:
      - 8 threads, routing layers M2 to M6, target utilization 0.53
      - 8 threads, routing layers M2 to M7
    * - scan chains, once stitched
-     - 16 chains (bits 0 to 15) covering every scan flop, none longer than
-       the average plus one, traced through buffers, inverters and lockup
-       latches
-     - 17 chains (bits 96 to 112)
+     - 16 chains (bits 0 to 15) covering every scan flop, none over 1,000
+       flops or longer than its clock domain's average plus one, traced
+       through buffers, inverters and lockup latches. A scan port that
+       reaches no flop carries no chain.
+     - 19 chains (bits 96 to 114)
 
 On a database that is only globally placed, legalization still has to move
 cells, so the keep-out rule becomes a limit of 2% of the cell area in

@@ -253,11 +253,11 @@ transition over 320 ps.
      - at most 5 ns plus one ``clk`` period, sampled by the host without a
        clock relation
      - 5 ns
-   * - ``scan_in``, ``scan_out`` bits 0 to 111
+   * - ``scan_in``, ``scan_out`` bits 0 to 113
      - ``clk``
      - 400 ps in, 355 ps out (no data)
      - 5 ns
-   * - ``scan_in[112]``, ``scan_out[112]``
+   * - ``scan_in[114]``, ``scan_out[114]``
      - ``pclk``
      - 5 ns (no data)
      - 5 ns
@@ -327,7 +327,7 @@ south edge.
      - south, 5 to 60 um east of the centre
    * - ``scan_in``, ``scan_out`` bits ``16p`` to ``16p+15``
      - south, under the schedule memories of ``u_part<p>``
-   * - ``scan_en``, ``test_mode``, scan bits 96 to 112
+   * - ``scan_en``, ``test_mode``, scan bits 96 to 114
      - south, 65 to 85 um east of the centre
 
 Firmware
@@ -346,5 +346,5 @@ Test
 ----
 
 In scan shift ``test_mode`` is 1, ``scan_en`` is 1 and both clocks run at
-10 ns. Each partition's 16 chains and the top's 17 run between ``scan_in`` and
-``scan_out`` pins below their logic. Chains hold at most 1,000 flops.
+10 ns. Each partition's 16 chains and the top's 19 (18 in ``clk``, one in
+``pclk``) run between ``scan_in`` and ``scan_out`` pins below their logic. Chains hold at most 1,000 flops.

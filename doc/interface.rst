@@ -32,11 +32,11 @@ Clocks and resets
    * - ``scan_en``, ``test_mode``
      - in
      - scan shift enable and test mode, held at 0 in functional mode
-   * - ``scan_in[112:0]``, ``scan_out[112:0]``
+   * - ``scan_in[114:0]``, ``scan_out[114:0]``
      - in, out
      - scan chains. Bits ``16p`` to ``16p+15`` belong to partition ``p`` and bits
-       96 to 112 to the top. The RTL ties ``scan_out`` to 0, and scan insertion
-       connects the chains.
+       96 to 114 to the top, whose ``pclk`` chain is on bit 114. The RTL ties
+       ``scan_out`` to 0, and scan insertion connects the chains.
 
 Every register behind a reset is cleared synchronously while the synchronized
 reset is asserted. A core reset takes effect at most four ``clk`` edges after

@@ -152,7 +152,7 @@ every stage inverts, and a chain of odd length delivers its input inverted.
 
 Chains use the level's free scan ports: the ``scan_in`` bits that no cell
 reads and the ``scan_out`` bits that no block drives. These are bits 0 to 15
-of the partition and bits 96 to 112 of the top. At the top, the partitions'
+of the partition and bits 96 to 114 of the top. At the top, the partitions'
 ports on bits ``16p`` to ``16p + 15`` pass straight through to ``u_part<p>``.
 The RTL's buffer or tie cell on a used ``scan_out`` is removed, and the port
 is driven by the chain's last flop.
@@ -160,7 +160,11 @@ is driven by the chain's last flop.
 Chains are formed per clock domain, found by tracing each flop's clock pin
 through clock gates and buffers to its port. Each domain gets a share of the
 chains in proportion to its flops, at least one, and its flops are divided
-into chains whose lengths differ by one at most. A chain is a wedge of its
+into chains whose lengths differ by one at most. The free pairs are given
+out in bit order, a domain's chains together, and the domains in the order in
+which the stage first meets their flops. At the top ``clk`` comes first, so
+the ``pclk`` chain is on the last pair (bit 114), which both top SDCs time
+from ``pclk``. A chain is a wedge of its
 domain's flops as seen from the middle of the scan pins. It runs outward
 through one half of the wedge and back through the other, so both of its
 ends lie near the pins, and within a half it takes the flops in rings of
@@ -185,19 +189,23 @@ instances), the last flop of the chain that does not is moved to the end.
      - 799 to 800
    * - ``bicm_top``
      - ``clk``
-     - 12,897
-     - 15 (expected)
-     - about 860
+     - about 17,300 (estimated)
+     - 18
+     - about 960 (estimated)
    * - ``bicm_top``
      - ``pclk``
-     - 124
+     - 122
      - 1
-     - 124
+     - 122
 
 The flop counts include the spare flops. With 16 top ports, ``clk`` took 15
 chains of up to 1,008 flops once the BCH selector and the spare flops had
-grown the top to 15,120 ``clk`` flops, over the limit. The top therefore has
-17 ports (bits 96 to 112): 16 ``clk`` chains and one ``pclk`` chain.
+grown the top to 15,120 ``clk`` flops, over the limit, so the top was given
+17 ports. The leg banks then took the 16 ``clk`` chains to up to 1,070 flops
+(run 41), and the top now has 19 ports (bits 96 to 114): 18 ``clk`` chains and
+one ``pclk`` chain. The ``bicm_top`` figures are estimated from the synthesis
+of the 19-port RTL (17,026 flops) with run 41's 122 ``pclk`` flops and its
+spare flops, and have not yet been read on a placed top.
 
 The chain list is written beside the checkpoint as ``scan_chains.txt``. Each
 chain starts with a line ``chain <index> <domain> <scan_in bit> <scan_out
@@ -268,7 +276,7 @@ Checks
        within 40 um of a spare cell, two groups within 40 um of each change
        site
    * - ``python3 scripts/check_scan.py LEVEL CHAINS NETLIST [--synth V]``
-     - 16 chains in the partition and 12 at the top on their own ports,
+     - 16 chains in the partition and 19 at the top on their own ports,
        every scan flop in one chain and no other flop left, each link
        ``QN`` to ``SI`` through buffers only, ``SE`` of every scan flop and
        clock gate on ``scan_en``, one clock domain a chain, at most 1,000
@@ -303,6 +311,16 @@ models from the kit. It runs in Verilator and works in ``build/scan/sim_<level>`
 Its last line is ``N passed, N failed``. At the top, ``--block`` names the
 partition's netlist and chain list, so that the 96 partition chains are
 shifted through the top's ports as well.
+
+``bash tests/scan/cases.sh``, which CI runs, holds ``scripts/check_scan.py``,
+``scripts/check_floorplan.py`` and the simulation to small stitched tops that
+``tests/cases/scan_ports/make_cases.py`` writes into ``build/scan/cases``.
+The top with 18 ``clk`` chains and the ``pclk`` chain on bits 96 to 114 must
+pass. The 17 chains of the former ports, a chain of 1,001 flops and a
+``pclk`` chain whose second flop shifts from ``scan_in[113]`` must each fail.
+The small tops break every floorplan rule, so only the floorplan check's scan
+lines are judged. The script takes about 15 s and ends with ``N passed, N
+failed``.
 
 B0 hand-off
 -----------
