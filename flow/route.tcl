@@ -87,6 +87,9 @@ if {$step eq "global"} {
   read_constraints
   source flow/scan_enable.tcl
   set_propagated_clock [all_clocks]
+  if {$level eq "bicm_top"} {
+    source flow/trunk_retune.tcl
+  }
 
   # Repeaters at most 150 um apart at the top. The slew repair alone left the
   # legs into the far partitions on single drivers of up to 118 fF (run 34's
