@@ -284,10 +284,18 @@ that the rest of the flow can be judged.
 
 Before repair the scan chains are stitched again (``flow/scan_order.tcl``).
 Each chain keeps its flops, its ends and its last flop, and takes its flops
-leaf net by leaf net, the leaves in nearest order. A shift hop between two
-flops of one leaf needs no delay cell, and the hops that crossed leaves at
-placement had taken over 90% of the hold cells. ``scan_chains.txt`` is
-written again in the new order.
+leaf net by leaf net. A shift hop between two flops of one leaf needs no
+delay cell, and the hops that crossed leaves at placement had taken over 90%
+of the hold cells. The leaves are toured in nearest order from the chain's
+first flop to the leaf of its last flop, and the flops of each leaf from the
+previous leaf's exit towards the next leaf, each tour then shortened by
+2-opt. The nearest-order tour alone left its stragglers to the end: hops of
+up to 751.8 um across the band in run 41, which the functional mode times at
+888.9 ps and the repair met with 28 repeaters on one hop. On run 41's tree
+the 2-opt order has a longest hop of 255.6 um, to a spare flop of the
+repeater channel, and 51.5 mm of hops in all against 57.2 mm.
+``scan_order.txt`` gives each chain's longest hop, and ``scan_chains.txt``
+is written again in the new order.
 
 ``6_1_cts_clock.rpt`` gives the latency of the register clock pins at both
 corners as sign-off counts them, without the clock gates and SRAM pins that
@@ -505,15 +513,56 @@ top, clock nets on M4 and above. Global routing keeps 90% of M3, M5 and M7,
 80% of M4 and M6 and 75% of M2. The vertical layers keep more because the SRAM
 read data leaves the macro row downward and crowds them along the row's south
 edge, where the platform's uniform 25% left 38 overflows. ``global_route``
-stops with an error while any overflow is left. At the top it assigns
-layers by resistance (``-resistance_aware``, with the worst 10% of nets by
-slack first), which took M6 from 28.6 to 38.7% of its capacity and M7 from
-0.9 to 7.9% in run 34. Design rules and timing are
+stops with an error while any overflow is left. The top's global route
+assigned layers by resistance from run 34 to run 40 (``-resistance_aware``),
+which took M6 from 28.6 to 38.7% of its capacity and M7 from 0.9 to 7.9% in
+run 34. With the leg banks in the band it stopped with GRT-0183 (a heap
+underflow in the 3D maze route) in run 41, and the banks halve the legs that
+it served, so it is no longer used. Design rules and timing are
 then repaired against the routed parasitics, with the same limits as after the
 tree and no setup margin, and the changed nets are routed again incrementally.
 The SDC is read again once the routed estimates are in, because the port
 budgets count from the register nearest the mean clock arrival, chosen as
 the SDC is read; read before them it took a register 5.7 ps early at SS.
+
+The tree is balanced on placement estimates. On global route's, run 41's
+top registers came 98 ps later at SS on average, the partition pins only 9
+to 89 ps later, and the spread of the spine's units (1% to 99%) grew from
+40.4 to 81.7 ps. The partitions' outputs then reached the top's registers
+early, and hold repair met 2,647 endpoints with 2,542 delay cells, 781 of
+them on the leg banks' inputs. At the top the stage therefore balances the
+clock again on the routed estimates before any repair
+(``flow/trunk_retune.tcl``). The spine's units get pads as after the tree,
+with the new pads routed before each round's estimate, and each
+partition's chain gets ``BUFx16f`` pads at its head, next to the port, until
+its pin is level with the registers' mean less the partition's insertion
+from its SS view. A pad's step is measured on the previous round's pads,
+and a pin is never padded beyond its target.
+
+.. list-table:: Balance on global route's estimates, run 41's tree, before repair
+   :header-rows: 1
+
+   * - Figure
+     - Without
+     - With
+   * - spine units' means at SS
+     - 943.1 to 1,037.9 ps
+     - 1,011.7 to 1,054.0 ps (805 pads)
+   * - partition pins against their target at SS
+     - 33.8 to 114.8 ps early
+     - 20.3 to 1.5 ps early (36 pads)
+   * - same at FF
+     - 89.7 ps early to 7.8 ps late
+     - 22.5 ps early to 14.1 ps late
+   * - hold endpoints at register data pins (FF)
+     - 1,024, sum -29.6 ns, worst -76.8 ps
+     - 375, sum -3.3 ns, worst -39.6 ps
+   * - setup at register data pins (SS)
+     - 1,678 endpoints, sum -88.1 ns, worst -185.2 ps
+     - 1,534 endpoints, sum -70.0 ns, worst -218.5 ps
+
+The figures come from the stage's opening steps on run 41's
+``6_1_cts.odb`` with run 41's SDC, with the scan order of that run.
 At the top the slew repair also puts a repeater at least every 150 um
 (``-max_wire_length``). The slew limit alone left legs of about 700 um into
 the far partitions on one ``BUFx8``, and the setup repair did not rebuffer
