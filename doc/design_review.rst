@@ -348,10 +348,10 @@ with the faults that the review of DR21 finds (DR22 and DR23).
        concerned 24 and 158.
      - low
      - none in the RTL, since the write phase takes one edge a cycle and is
-       busy with the previous sub-layer. Open: the specification is to state
-       the 12 cycles as those of the pipeline and count the wait for the
-       write phase and the posted-write buffer as stalls, like bank
-       conflicts
+       busy with the previous sub-layer. The specification states the 12
+       cycles as those of the pipeline from an empty result FIFO and counts
+       the wait for the write phase and the posted-write buffer as stalls,
+       like bank conflicts
      - ``LOOP_BY_FIFO`` and ``loop_longest`` of
        ``tb/unit/part/loop_check.sh``; the same watch on the RTL before the
        change

@@ -117,9 +117,10 @@ write phase, which starts in the cycle of the capture (p9) when the result
 FIFO is empty. The operand register then takes R_new from the two-minimum
 totals with the offset applied, which the FIFO also takes for the later
 edges of the sub-layer. When older results still wait, the write phase
-starts later from the FIFO. The first write-back of a sub-layer therefore
-follows its last read by 12 cycles, which is the architecture's limit, so no
-further stage can be added to the loop.
+starts later from the FIFO. The first write-back of a sub-layer that finds
+the FIFO empty therefore follows its last read by 12 cycles, which is the
+architecture's limit, so no further stage can be added to the loop. Behind
+queued results the wait is a stall (design review DR23).
 
 The sequencer's token pipeline has eleven stages (``STAGES``). Stage 0 is the
 read register at p-1, so stage ``s`` is cycle ``p(s-1)``, and the taps for

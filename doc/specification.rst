@@ -118,7 +118,11 @@ The pipeline from a read address to the write of the same lane takes eight
 cycles in its plain form: SRAM read, rotate and ``sh_out`` register, top
 select register, ``sh_in`` register, ``Q = P - R``, two-minimum update, ``R``
 selection and ``P = Q + R``, and the write register. The time from a
-sub-layer's last read to its first write-back is limited to 12 cycles. The
+sub-layer's last read to its first write-back is limited to 12 cycles of
+pipeline, counted for a sub-layer that finds the result FIFO empty at its
+capture. A write-back that waits for the write phase, still busy with the
+previous sub-layer's edges, or for the posted-write buffer is a stall, like a
+bank conflict, and does not count against the 12. The
 four stages that this leaves are all taken for timing closure: a word
 register behind the SRAM, the two leg registers and a command register in
 front of the posterior macros. A scoreboard in each sequencer stalls a read
