@@ -168,20 +168,33 @@ foreach bterm [$order_block getBTerms] {
     continue
   }
 
-  # the load that carries the last flop's output on to scan_out
+  # the load that carries the last flop's output on to scan_out, through
+  # the repeaters that repair put on a long way to the port
   set tail ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [order_is_buffer [$iterm getInst]]} {
-      set output [[[$iterm getInst] findITerm Y] getNet]
-      if {$output ne "NULL" && [llength [$output getBTerms]]} {
-        set tail $iterm
-      }
+  foreach port [$net getBTerms] {
+    if {[string match scan_out* [$port getName]]} {
+      set tail $port
     }
   }
-  if {$tail eq ""} {
-    foreach port [$net getBTerms] {
-      if {[string match scan_out* [$port getName]]} {
-        set tail $port
+  foreach iterm [$net getITerms] {
+    if {$tail ne "" || ![$iterm isInputSignal] || ![order_is_buffer [$iterm getInst]]} {
+      continue
+    }
+    set queue [list [[[$iterm getInst] findITerm Y] getNet]]
+    for {set depth 0} {$depth < 50 && [llength $queue]} {incr depth} {
+      set queue [lassign $queue output]
+      if {$output eq "NULL"} {
+        continue
+      }
+      foreach port [$output getBTerms] {
+        if {[string match scan_out* [$port getName]]} {
+          set tail $iterm
+        }
+      }
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal] && [order_is_buffer [$load getInst]]} {
+          lappend queue [[[$load getInst] findITerm Y] getNet]
+        }
       }
     }
   }
