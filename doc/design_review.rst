@@ -328,14 +328,15 @@ with the faults that the review of DR21 finds (DR22 and DR23).
        18 ``clk`` chains and put the ``pclk`` chain on bit 114, which both
        top SDCs, the pin plan and the chain ranges of
        ``scripts/check_floorplan.py`` and ``scripts/check_scan.py`` follow.
-       The synthesis with the new ports holds 17,026 flops, and with run
-       41's spare flops the ``clk`` chains are estimated at about 960 flops.
+       Run 45's placed top stitches 17,122 ``clk`` flops, spare flops
+       included, in 18 chains of up to 952 and the 122 ``pclk`` flops on
+       bit 114.
      - the placed tops of runs 41 and 42 stitch 16 ``clk`` chains of up to
-       1,071 flops (``flow/scan.tcl`` warns). The chain lengths with 19
-       ports are checked by ``scripts/check_floorplan.py`` and
-       ``scripts/check_scan.py`` on the next placed top, which has not yet
-       been built. ``tests/scan/cases.sh`` holds both checks and the shift
-       simulation to 19 chains on small tops.
+       1,071 flops (``flow/scan.tcl`` warns); ``scripts/check_floorplan.py``
+       on run 45's placed top finds 19 chains of 122 to 952 flops.
+       ``scripts/check_scan.py`` and the shift simulation have not yet run
+       on a routed top with 19 chains. ``tests/scan/cases.sh`` holds both
+       checks and the shift simulation to 19 chains on small tops.
    * - DR23
      - The loop of 12 cycles holds for a sub-layer whose capture finds the
        result FIFO empty. When the previous sub-layer writes its last edge in

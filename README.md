@@ -69,7 +69,7 @@ listed in `signoff/pending`, and the run records are in `runs/`.
 | partition utilization | 53% | 53.2% routed; `scripts/check_floorplan.py` PASS on both routed levels (top 76.8%) | run 26 database, run 27 own checks (`scripts/signoff.sh --own`) |
 | SLVT share | 32% | partition 4.2%, top 6.2% (routed) | run 27 own checks |
 | spare cells per level | 2%, 40 um | partition 2.25% of 57,756 cells, worst cell 31.0 um from a spare; top 3.62% of 75,338, worst 29.5 um; `scripts/check_spares.py` PASS | run 27 own checks |
-| scan chains | 1,000 flops | partition 16 chains of 862 to 863; top 16 `clk` chains of up to 950 and one `pclk` chain of 122; all 16 partition chains and all 113 chains of the routed top with six routed partitions shift in `tests/scan/run.py`; runs 41 and 42 placed 16 `clk` chains of up to 1,071 (miss, DR22), and the top has 19 scan port pairs from f5389c8 (18 `clk` chains, not yet placed) | run 27 own checks; runs 41 and 42 |
+| scan chains | 1,000 flops | partition 16 chains of 862 to 863; top 16 `clk` chains of up to 950 and one `pclk` chain of 122; all 16 partition chains and all 113 chains of the routed top with six routed partitions shift in `tests/scan/run.py`; runs 41 and 42 placed 16 `clk` chains of up to 1,071 (miss, DR22); with 19 scan port pairs (f5389c8) run 45's placed top stitches 18 `clk` chains of up to 952 flops and the `pclk` chain of 122 (`scripts/check_floorplan.py` scan line; its thread setting check fails, since run 45 ran at 6 threads) | run 27 own checks; runs 41 and 42; run 45 (r44 branch, 2d0c44a), 5_place |
 | B0 change sites, setup slack at SS | 100 ps | top limit event 227.7 ps, status strobe (4 nets) 171.8 ps; partition stop term 175.9 ps (routed, flow SPEF). B0 routed on run 28: partition stop term 149.3 ps; top status flop -99.5 ps setup and -13.1 ps hold, read entry -350.3 ps, with A0's status strobes at -61.8 ps (miss, DR16) | run 27 own checks, `flow/eco_slack.tcl`; `make b0`, `b0-slack` at 52c0298 on run 28 (`runs/28-b0-change-trial.rst`) |
 | B0 partition on A0's final database: full `signoff run`, spares, base layers | SIGNOFF PASS; 30 spare gates; layers below M1 equal | run 43 on run 39's final partition (RTL before the leg registers): **SIGNOFF PASS** `ldpc_part-b0`, 29 checks, setup +3.9 ps, hold +1.2 ps; 6 spare cells, 13 nets, no instance added, removed or moved (`eco/b0/check_instances.py`); route in two rounds, 0 corner markers; stop term 175.0 ps in A0 and 148.7 ps in B0 at SS, early-stop enable 162.5 and 87.4 ps; 13 base layers equal (`make base-layers`) | 5028bdb scripts, run 43, `make b0-final`, `b0-slack`, `signoff run signoff/ldpc_part-b0.toml -j 3` (`runs/43-b0-partition.rst`) |
 | B0 bench on the B0 sources: runs, coverage, mutants | 90%; 26 of 30, 14 of 20 | top: 12 runs pass, 99.2% and 98.5%, 30 of 30 and 18 of 20; partition: 99.8% and 99.6%, 27 of 30 and 17 of 20; workload figures as A0 (81,776 and 73,075 cycles), since `workload` runs with `EARLY_STOP` cleared | cd3fa02, `signoff run signoff/bicm_top-b0.toml --only lock,design,bench,coverage,mutants -j 2` and the same on `ldpc_part-b0` |
