@@ -147,5 +147,8 @@ for {set round 0} {$round < 4} {incr round} {
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
+# the pads' supplies; the estimate follows, since repair refuses
+# parasitics that a netlist edit left invalid (EST-0104, run 45)
 global_connect
+estimate_parasitics -global_routing
 puts "trunk retune: $retune_pads pads, step [format %.1f $step] ps at SS"
