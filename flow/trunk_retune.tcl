@@ -147,8 +147,7 @@ for {set round 0} {$round < 4} {incr round} {
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
-# the pads' supplies; the estimate follows, since repair refuses
-# parasitics that a netlist edit left invalid (EST-0104, run 45)
-global_connect
-estimate_parasitics -global_routing
+# The pads' supplies are connected in the final stage, as are repair's
+# buffers. Connected here, they left the supply nets among the invalid
+# parasitics, and the slew repair that follows stopped on EST-0104 (run 45).
 puts "trunk retune: $retune_pads pads, step [format %.1f $step] ps at SS"
