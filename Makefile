@@ -142,16 +142,18 @@ endif
 # back end: clock tree, global and detailed route, fill and extraction, GDS
 # the top's own trunk and tap moves are inputs of the top's tree only
 ifeq ($(LEVEL),bicm_top)
-CTS_LEVEL := flow/gate_clones.tcl flow/trunk.tcl flow/leaf_split.tcl
+CTS_LEVEL := flow/gate_clones.tcl flow/trunk.tcl flow/spine.tcl flow/leaf_split.tcl
+GRT_LEVEL := flow/trunk_retune.tcl flow/spine.tcl
 endif
 $(B)/6_1_cts.inputs: flow/cts.tcl flow/scan_order.tcl $(CTS_LEVEL) flow/scan_enable.tcl $(COMMON) $(SDC) $(B)/5_place.odb $(BLOCK_VIEWS) FORCE
 	$(stamp)
 $(B)/6_1_cts.odb: $(B)/6_1_cts.inputs
 	$(call run,$(OPENROAD) flow/cts.tcl,6_1_cts)
 
-$(B)/6_2_grt.inputs: flow/route.tcl flow/scan_enable.tcl $(COMMON) $(SDC) $(B)/6_1_cts.odb $(BLOCK_VIEWS) FORCE
+$(B)/6_2_grt.inputs: flow/route.tcl flow/scan_enable.tcl $(GRT_LEVEL) $(COMMON) $(SDC) $(B)/6_1_cts.odb $(BLOCK_VIEWS) FORCE
 	$(stamp)
 $(B)/6_2_grt.odb: $(B)/6_2_grt.inputs
+	$(if $(GRT_LEVEL),$(call run,ROUTE_STEP=retune $(OPENROAD) flow/route.tcl,6_2_retune))
 	$(call run,ROUTE_STEP=global $(OPENROAD) flow/route.tcl,6_2_grt)
 
 $(B)/6_3_route.inputs: flow/route.tcl $(COMMON) $(B)/6_2_grt.odb FORCE

@@ -1,12 +1,14 @@
 source flow/common.tcl
 
 set step $::env(ROUTE_STEP)
-if {$step eq "global"} {
+if {$step eq "retune" || ($step eq "global" && $level ne "bicm_top")} {
   read_db $out/6_1_cts.odb
+} elseif {$step eq "global"} {
+  read_db $out/6_2_retune.odb
 } elseif {$step eq "detail"} {
   read_db $out/6_2_grt.odb
 } else {
-  fail "ROUTE_STEP must be global or detail"
+  fail "ROUTE_STEP must be retune, global or detail"
 }
 read_libraries
 set ::clock_tree_built 1
@@ -44,7 +46,7 @@ proc check_antenna_rules {} {
   }
 }
 
-if {$step eq "global"} {
+if {$step in {retune global}} {
   # layer capacity kept back for the detailed router: most on M2 and M3,
   # where pin access and the M2 rails crowd it (run 12 left 16,000 of its
   # 25,000 violations there with 0.25 and 0.10)
@@ -87,8 +89,15 @@ if {$step eq "global"} {
   read_constraints
   source flow/scan_enable.tcl
   set_propagated_clock [all_clocks]
-  if {$level eq "bicm_top"} {
+
+  # The top's clock is balanced again on these estimates in a session of
+  # its own (flow/trunk_retune.tcl). Its pads, added through odb, stayed
+  # among the estimator's invalid parasitics, and the repair below stopped
+  # on EST-0104 three times in run 45 when they were added in this session.
+  if {$step eq "retune"} {
     source flow/trunk_retune.tcl
+    write_db $out/6_2_retune.odb
+    exit
   }
 
   # Repeaters at most 150 um apart at the top. The slew repair alone left the
