@@ -537,7 +537,12 @@ with the new pads routed before each round's estimate, and each
 partition's chain gets ``BUFx16f`` pads at its head, next to the port, until
 its pin is level with the registers' mean less the partition's insertion
 from its SS view. A pad's step is measured on the previous round's pads,
-and a pin is never padded beyond its target.
+and a pin is never padded beyond its target. The retune runs in a session
+of its own after a first global route and writes ``6_2_retune.odb``, which
+the global-route session routes again and repairs. Made in one session,
+the pads, added through odb, stayed among the estimator's invalid
+parasitics, and the slew repair stopped with ``EST-0104 inconsistent
+parasitics state`` (run 45, twice).
 
 .. list-table:: Balance on global route's estimates, run 41's tree, before repair
    :header-rows: 1
