@@ -166,11 +166,17 @@ $(B)/6_3_route.odb: $(B)/6_3_route.inputs
 # threshold-voltage swaps for what the route leaves, which change no wire.
 # The partition's final stage starts from it, and the top's from its
 # detailed route until the top closes closer to its targets.
-$(B)/6_4_eco.inputs: flow/eco.tcl flow/eco_report.tcl flow/eco_swap.tcl flow/held_route.tcl flow/scan_enable.tcl $(COMMON) $(SDC) $(B)/6_3_route.odb $(BLOCK_VIEWS) $(LIB_STAMP) FORCE
+# The swaps are a stage of their own, so that a change to them does not
+# route the ECO again.
+$(B)/6_4_eco.inputs: flow/eco.tcl flow/eco_report.tcl flow/held_route.tcl flow/scan_enable.tcl $(COMMON) $(SDC) $(B)/6_3_route.odb $(BLOCK_VIEWS) $(LIB_STAMP) FORCE
 	$(stamp)
-$(B)/6_4_eco.odb: $(B)/6_4_eco.inputs
-	rm -f $@ $(B)/6_4_eco_route.odb $(B)/6_4_eco_failed.odb
+$(B)/6_4_eco_route.odb: $(B)/6_4_eco.inputs
+	rm -f $@ $(B)/6_4_eco.odb $(B)/6_4_eco_failed.odb
 	$(call run,$(OPENROAD) flow/eco.tcl,6_4_eco)
+$(B)/6_4_eco_route.spef: $(B)/6_4_eco_route.odb
+$(B)/6_4_eco_swap.inputs: flow/eco_swap.tcl flow/eco_report.tcl flow/scan_enable.tcl $(COMMON) $(SDC) $(B)/6_4_eco_route.odb $(B)/6_4_eco_route.spef $(BLOCK_VIEWS) $(LIB_STAMP) FORCE
+	$(stamp)
+$(B)/6_4_eco.odb: $(B)/6_4_eco_swap.inputs
 	$(call run,$(OPENROAD) flow/eco_swap.tcl,6_4_eco_swap)
 
 ifeq ($(LEVEL),ldpc_part)

@@ -165,6 +165,87 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
 }
 puts "data-path cells swapped to SLVT: $swapped"
 
+# Hold under its margin at SS or FF: the launching register's clock leaf
+# driver takes its slower twin, and keeps it only where the worst hold of
+# the design rises and the worst setup stays at the margin or above. Run
+# 44's routed ECO left one shift hop into u_check_write/sign_bits[15] at
+# -0.08 ps at FF, launched from a register alone on its leaf.
+proc slower_twin {name} {
+  foreach {from to} {_SL _L _L _R} {
+    if {[regsub "${from}\$" $name $to twin] && [llength [get_lib_cells -quiet */$twin]]} {
+      return $twin
+    }
+  }
+  return ""
+}
+proc worst_slack {kind} {
+  set worst 1e9
+  foreach corner {ss ff} {
+    set path [lindex [find_timing_paths -path_delay $kind -corner $corner] 0]
+    if {$path ne ""} {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+set slowed 0
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  set leaves [dict create]
+  foreach corner {ss ff} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max 0] {
+      set start [sta::sta_to_db_inst [get_cells -of_objects [get_property $path startpoint]]]
+      if {$start eq "" || $start eq "NULL"} {
+        continue
+      }
+      set clock [$start findITerm CLK]
+      if {$clock eq "NULL"} {
+        set clock [$start findITerm clk]
+      }
+      if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$clock getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && ![dict exists $barred [$inst getName]]} {
+          dict set leaves [$inst getName] $inst
+        }
+      }
+    }
+  }
+  if {![dict size $leaves]} {
+    puts "hold pass $pass: no hold path under 0 ps with a clock leaf left to slow"
+    break
+  }
+  set kept 0
+  dict for {name inst} $leaves {
+    set old [[$inst getMaster] getName]
+    set twin [slower_twin $old]
+    dict set barred $name 1
+    if {$twin eq ""} {
+      continue
+    }
+    set hold_before [worst_slack min]
+    set setup_before [worst_slack max]
+    swap $inst $twin
+    set hold_after [worst_slack min]
+    set setup_after [worst_slack max]
+    if {$hold_after > $hold_before && $setup_after >= min($setup_margin, $setup_before)} {
+      incr kept
+      puts [format "clock leaf %s: %s to %s, hold %.2f to %.2f ps, setup %.2f to %.2f ps" \
+        $name $old $twin $hold_before $hold_after $setup_before $setup_after]
+    } else {
+      swap $inst $old
+    }
+  }
+  incr slowed $kept
+  if {!$kept} {
+    break
+  }
+}
+puts [format "clock leaf drivers slowed for hold: %d; worst hold %.2f ps, worst setup %.2f ps" \
+  $slowed [worst_slack min] [worst_slack max]]
+
 write_db $out/6_4_eco.odb
 report_metrics 6_4_eco
 report_paths 6_4_eco
