@@ -231,3 +231,21 @@ routing's.
      - 0
      - not routed
      - 1,407.7 x 301.9 um, 13,625 um²
+   * - `44 <44-partition-leg-rebuild.rst>`_
+     - ``ldpc_part``
+     - GDS by make from an empty build, with the leg registers' sequencer, full sign-off
+     - +5.0 ps (extracted)
+     - 0
+     - +0.2 ps
+     - 0
+     - 0 after 7 iterations (ECO route)
+     - 225.6 x 228.4 um, 10,095 um²
+   * - `45 <45-top-clock-retune.rst>`_
+     - ``bicm_top``
+     - global route
+     - -81.8 ps
+     - -1.0 ns
+     - -36.7 ps
+     - 0
+     - not routed
+     - 1,407.7 x 302.9 um, 13,758 um²

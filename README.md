@@ -11,34 +11,35 @@ the slow corner. The specification is in `doc/`, starting at
 
 ![routed ldpc_part](runs/images/ldpc_part_route_small.png)
 
-The partition routed in run 23: ten 256x128 SRAMs along the north edge in
-mirrored pairs around their pin channels, the schedule SRAMs in the
-south-west corner, the hard-decision SRAM in the south-east corner, and the
-lanes between them. The picture is `runs/images/23-part-route.png` (the
-flow's `6_final.png` reduced to 1000 pixels) reduced again with ImageMagick
-(`convert -resize 480x -colors 64`).
+The partition routed and signed off in run 44: ten 256x128 SRAMs along the
+north edge in mirrored pairs around their pin channels, the schedule SRAMs
+in the south-west corner, the hard-decision SRAM in the south-east corner,
+and the lanes between them. The picture is the flow's `6_final.png`
+reduced with ImageMagick (`convert -resize 480x -colors 64`); the larger
+one is `runs/images/44-part-route.png`.
 
 ## Status
 
-The design is **not signed off** at its top. The partition `ldpc_part`
-signed off in run 37 (**SIGNOFF PASS**, cc30682), and run 39 rebuilt it by
-`make` from the committed files of 29cbe53 in an empty build, to GDS in about
-four hours at a peak of 29.9 GB, with every stage's figures equal to run 37's
-(`runs/39-partition-clean-make.rst`). That partition is the RTL before the
-shifter's leg registers. From this commit on, the RTL has the leg registers
-(design review DR21), the top's per-destination register copies (DR19) and
-the BCH merge in two stages (DR20): the bench, coverage and mutant checks
-pass on it, but no partition layout of it exists yet, so the partition's
-sign-off must run again on a rebuilt layout (pending row `part_leg_rebuild`).
+The design is **not signed off** at its top. The partition `ldpc_part`, with
+main's RTL (the sequencer of design review DR21 for the shifter's leg
+registers), signed off in run 44 (**SIGNOFF PASS**, 28 checks, setup
++5.0 ps at SS, hold +0.2 ps at FF), built by `make` in an empty build to GDS
+in about 4 h 41 min at a peak of 31.2 GB. The routed ECO left one shift hop
+0.08 ps short of hold, which the swap stage now meets by slowing the
+launching register's clock leaf driver (3d4040a;
+`runs/44-partition-leg-rebuild.rst`). Runs 37 and 39 signed off the RTL
+before the leg registers.
 
-The top is open. Run 41 places each partition's leg banks halfway along its
-legs, and no leg is among its 50 worst setup endpoints at global route; the
-stage ends at -243.8 ps of setup and -31.0 ps of hold on the partition's
-globally routed views (run 38: -378.2 ps). What is left is the BCH merge
-(split in run 42, which places at +9.7 ps), registers clocked up to 219 ps
-after the mean, and hold repair that costs setup
-(`runs/41-top-leg-banks.rst`). The top's scan chains now exceed 1,000 flops
-(DR22). B0's partition change (the stop rule), made by `make b0-final` on
+The top is open. Run 45, on run 44's globally routed partition views, ends
+global route at -81.8 ps of setup (TNS -1.0 ns) and -36.7 ps of hold
+(run 41: -243.8 ps, -88.7 ns, -31.0 ps). It balances the clock again on
+global route's estimates before any repair, which brought the partition
+pins from 104 to 168 ps early to 4 to 14 ps early at SS, tours the
+scan chains with 2-opt (longest hop 246.8 um), and stitches 19 chains of up
+to 952 flops (DR22 met; `runs/45-top-clock-retune.rst`). The top has not
+been routed on run 44's partition.
+
+B0's partition change (the stop rule), made by `make b0-final` on
 run 39's final partition, signed off in run 43 (**SIGNOFF PASS**,
 `ldpc_part-b0`, 29 checks) with 6 spare cells, no instance changed and the
 13 layers below M1 equal to A0's (`runs/43-b0-partition.rst`); that A0 is
@@ -57,14 +58,14 @@ listed in `signoff/pending`, and the run records are in `runs/`.
 | `ldpc_part` setup at SS, placed (ideal clock) | goal -45 ps | +9.9 ps | 0d3ebb3, run 26 (run 23 the same) |
 | `ldpc_part` setup at SS, clock tree / global route | 0 ps | run 29 (`srst_n` registered): -15.4 ps / -21.8 ps, TNS -835.4 ps (miss); run 28: -41.9 / -33.4 ps; with HB1 and HB2 hold cells moved onto their loads, on run 29's placement: -1.5 ps at global route (TNS -2.6 ps), hold +6.5 ps | b86eb05, run 29; b98cd26 at global route on run 29's placement (record `runs/29-top-channel-leaf-split.rst`) |
 | `bicm_top` setup at SS, placed (ideal clock) | goal -45 ps | +12.8 ps, hold +0.2 ps (run 27: +11.7 ps; run 25: +10.3 ps) | 9b04149, run 28 |
-| `bicm_top` setup at SS after global route / extracted | 0 ps | run 41 (leg banks halfway along the legs, register copies, on run 39's globally routed partition views): -243.8 ps (TNS -88.7 ns) and hold -31.0 ps at the end of global route, no leg among the 50 worst endpoints; run 42 (with the BCH merge) +9.7 ps placed, global route not finished; run 38 (clock-gate copies ahead of the spine, gates kept from repair, wire estimates fitted to the top's extraction): -378.2 ps and hold -0.2 ps at the end of global route, routed with 0 violations, -432.8 ps setup (TNS -185.7 ns) and -9.6 ps hold extracted (flow report), not signed off; run 35: -235.0 ps at global route on the kit's estimates, -469.4 ps and -74.8 ps extracted | 2ab9c8e flow and RTL, runs 41 and 42 (`runs/41-top-leg-banks.rst`); 6b6438d flow (branch r38), run 38 on run 31's partition views; 18dbb94, run 35 |
+| `bicm_top` setup at SS after global route / extracted | 0 ps | run 45 (clock balanced again on global route's estimates, 2-opt scan order, 19 chains, on run 44's globally routed partition views): -81.8 ps (TNS -1.0 ns) and hold -36.7 ps at the end of global route, 3,849 delay cells; run 41 (leg banks halfway along the legs, register copies, on run 39's globally routed partition views): -243.8 ps (TNS -88.7 ns) and hold -31.0 ps at the end of global route, no leg among the 50 worst endpoints; run 42 (with the BCH merge) +9.7 ps placed, global route not finished; run 38 (clock-gate copies ahead of the spine, gates kept from repair, wire estimates fitted to the top's extraction): -378.2 ps and hold -0.2 ps at the end of global route, routed with 0 violations, -432.8 ps setup (TNS -185.7 ns) and -9.6 ps hold extracted (flow report), not signed off; run 35: -235.0 ps at global route on the kit's estimates, -469.4 ps and -74.8 ps extracted | 34d908a, run 45, THREADS=6 (`runs/45-top-clock-retune.rst`); 2ab9c8e flow and RTL, runs 41 and 42 (`runs/41-top-leg-banks.rst`); 6b6438d flow (branch r38), run 38 on run 31's partition views; 18dbb94, run 35 |
 | `ldpc_part` clock insertion, skew at SS | 550 ps, 30 ps | 382.8 ps, 64.9 ps routed (skew miss) | a1187a2, run 23 |
 | `bicm_top` clock after the tree, SS (registers) | 550 ps, 30 ps | run 34 (spine): 761.2 to 1,000.1 ps, mean 797.4 ps, 1% to 99% 778.0 to 826.4 ps (48.4 ps), FF 1% to 99% 492.1 to 520.6 ps (28.5 ps); 82 registers above 835 ps (one gate's five-stage tree, the channel's spare flops); insertion miss, spread near the target; run 29 (stock tree, leaf split, retap): 1% to 99% 83.2 ps at SS, 59.6 ps at FF | 9c1f31a, run 34; b98cd26 flow, run 29 |
 | `bicm_top` clock insertion, skew at SS | 550 ps, 30 ps | run 35 routed (spine): 802.0 to 1,109.5 ps, mean 885.0 ps, 1% to 99% 812.7 to 926.7 ps (114.0 ps), FF 1% to 99% 75.9 ps; sign-off: port-register skew passes, 23 of 15,500 clock pins over 60 ps at TT (203.8 ps); run 28 routed: 1,017.1 ps, 256.6 ps (1% to 99% 194.0 ps), port skew 159.4 ps (misses) | 18dbb94 flow, run 35, `signoff --only slack,clocks,electrical` (build/signoff/r35-part); 9b04149, run 28 |
 | SRAM clock lead at FF (DR9) | 45 ps | -14.6 to +63.6 ps after the tree (miss for 11 of 13); hold met at every SRAM input | a1187a2, run 23 |
 | hold cells after the tree | | 216 (run 17: 2,620, run 14: 6,428) | a1187a2, run 23 |
-| `ldpc_part` detailed route | no violation | run 37 ECO route from guides: 20,579, 2,449, 1,493, 36, 0 violations (77 min, 29.9 GB); sign-off routing and drc pass; run 32's held route left 26 corner spacing markers | 89ebf3f, run 37 |
-| `ldpc_part` cells after synthesis | 69,000 (46,000 planned) | 44,651 logic cells, 48,672 in all | a1187a2, run 23, `signoff` size |
+| `ldpc_part` detailed route | no violation | run 44 ECO route: 21,745, 2,448, 1,650, 30, 7, 7, 5, 0 violations (7,252 s, 31.2 GB), sign-off routing and drc pass; run 37 ECO route from guides: 20,579, 2,449, 1,493, 36, 0 violations (77 min, 29.9 GB); sign-off routing and drc pass; run 32's held route left 26 corner spacing markers | bc94645, run 44; 89ebf3f, run 37 |
+| `ldpc_part` cells after synthesis | 69,000 (46,000 planned) | 49,302 (sign-off's count, run 44); run 23: 44,651 logic cells, 48,672 in all | bc94645, run 44 sign-off; a1187a2, run 23, `signoff` size |
 | `bicm_top` cells after synthesis | 54,000 (36,000 planned) | 52,623 cells, buffers and ties aside (56,904 in all), with the leg banks and copies; 54,118 before the inverted leg banks (miss); partitions left out | 2ab9c8e, run 42, `signoff --only size` |
 | partition utilization | 53% | 53.2% routed; `scripts/check_floorplan.py` PASS on both routed levels (top 76.8%) | run 26 database, run 27 own checks (`scripts/signoff.sh --own`) |
 | SLVT share | 32% | partition 4.2%, top 6.2% (routed) | run 27 own checks |
@@ -76,8 +77,8 @@ listed in `signoff/pending`, and the run records are in `runs/`.
 | line and branch coverage | 90% | top 99.2% and 98.5%; partition 99.8% and 99.6% | 47da528 CI run (top) and 0d3ebb3 run 26 sign-off (partition) |
 | mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 2cfeba0 (RTL of a1187a2), run 27 top sign-off |
 | mutants, partition | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 17 of 20, with the `check_rows` run (run 23 sign-off: 25 of 30 without it) | 0d3ebb3, run 26 sign-off |
-| `ldpc_part` full `signoff run` | SIGNOFF PASS | run 39 (rebuilt by `make` from a clean build of 29cbe53's files, with the GDS fix of 96211b3): **SIGNOFF PASS**, 29 checks, setup +3.9 ps, hold +1.2 ps, 75.9 mW, IR 0.24%, every figure as in run 37; run 37: **SIGNOFF PASS**, 29 checks pass (among them slack, clocks, routing, drc, electrical, ir 0.24%, power 75.9 mW, equiv, gatesim, lvs, mutants, coverage); N/A: frozen, antenna, rebuilt, levels, faults; record written by the run before it (`--record`) | 96211b3, run 39, `signoff run signoff/ldpc_part.toml -j 8` (`runs/39-partition-clean-make.rst`); cc30682, `signoff run signoff/ldpc_part.toml -j 8` (record `runs/37-partition-open-eco.rst`); run 32 failed routing and drc on 26 corner spacing markers of the held route |
-| `ldpc_part` setup, hold with extracted parasitics | 0 ps | run 37 sign-off: setup +3.9 ps at SS, hold +1.2 ps at FF, clock pins at most 49.9 ps at TT (flow, extracted); run 31: -22.0 ps setup, 78.8 ps clock pins; run 32: -2.1 ps, 63.14 ps | cc30682, run 37 (ECO routed from guides with every net regular, then 4 SLVT swaps) |
+| `ldpc_part` full `signoff run` | SIGNOFF PASS | run 44 (main's RTL with the leg registers' sequencer, built by `make` in an empty build, swap stage of 3d4040a): **SIGNOFF PASS**, 28 checks, setup +5.04 ps, hold +0.24 ps, 76.08 mW, IR 0.24%, die 51,522 um2; N/A: frozen, antenna, rebuilt, levels, faults, record (figures written by `--record`); run 39 (rebuilt by `make` from a clean build of 29cbe53's files, with the GDS fix of 96211b3): **SIGNOFF PASS**, 29 checks, setup +3.9 ps, hold +1.2 ps, 75.9 mW, IR 0.24%, every figure as in run 37; run 37: **SIGNOFF PASS**, 29 checks pass (among them slack, clocks, routing, drc, electrical, ir 0.24%, power 75.9 mW, equiv, gatesim, lvs, mutants, coverage); N/A: frozen, antenna, rebuilt, levels, faults; record written by the run before it (`--record`) | 3d4040a, run 44, `signoff run signoff/ldpc_part.toml -j 8 --record` (`runs/44-partition-leg-rebuild.rst`, verdict lines `runs/excerpts/44-partition-signoff.txt`); 96211b3, run 39, `signoff run signoff/ldpc_part.toml -j 8` (`runs/39-partition-clean-make.rst`); cc30682, `signoff run signoff/ldpc_part.toml -j 8` (record `runs/37-partition-open-eco.rst`); run 32 failed routing and drc on 26 corner spacing markers of the held route |
+| `ldpc_part` setup, hold with extracted parasitics | 0 ps | run 44 sign-off: setup +5.04 ps at SS, hold +0.24 ps at FF (flow: -0.08 ps before the leaf driver's swap); run 37 sign-off: setup +3.9 ps at SS, hold +1.2 ps at FF, clock pins at most 49.9 ps at TT (flow, extracted); run 31: -22.0 ps setup, 78.8 ps clock pins; run 32: -2.1 ps, 63.14 ps | 3d4040a, run 44; cc30682, run 37 (ECO routed from guides with every net regular, then 4 SLVT swaps) |
 | `ldpc_part` power, static IR drop | 1% a rail | 75.9 mW; 0.37% | run 26 database, run 27 sign-off |
 | `bicm_top` routing, GDS, full `signoff run` | SIGNOFF PASS | detailed route 0 violations after 7 iterations; GDS streamed. Full run: SIGNOFF OPEN, 23 checks pass (among them bench, coverage, mutants 29 of 30 and 18 of 20, rtl, equiv, gatesim, crossings 11 of 11, lvs, routing, grid, parasitics, corners, macros, power 480.6 mW, sdc, constrained, exceptions, placement, goals); open: slack (-542.2 ps setup, -472.8 ps hold at SS; shift hold -745.0 ps and output hold -505.1 ps), clocks (leaf slew 224.6 ps against 60 ps, port skew 62.2 ps against 44.4 ps), electrical (884 pins over 320 ps at SS), ir (2.48% and 2.41% against 2%), drc (2 M4.W.3 markers from the partition's SRAM clock rule) and levels | 2cfeba0, run 27 databases; sign-off at 5143644, `signoff run signoff/bicm_top.toml -j 10 --record` |
 | `bicm_top` static IR drop | 2% a rail | run 27: VDD 2.48%, VSS 2.41% (miss); with M7 straps at 5.4 um rebuilt on run 27's routed top: 1.77% and 1.83% (`signoff --only ir,power`; the unchanged rebuild gives run 27's figures exactly), not yet in a routed run | f67446e, trial on run 27's database |
