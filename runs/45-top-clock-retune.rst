@@ -112,6 +112,24 @@ The stage took 6,209 s at a peak of 7.3 GB, after a retune session of
 The worst hold endpoint before the hold repair is the core reset's
 synchronizer, ``u_reset_sync/stage1``, from ``rst_n``.
 
+Hold after the retune
+---------------------
+
+The top holds 5,102 delay cells after global route (run 41: 3,929). By
+their loads (``6_2_grt.odb``), 2,717 stand in front of register data pins,
+1,453 of them in the input queues (``u_input/g_queue``, run 41: 306) and
+538 in front of the leg banks (run 41: 781), and 1,757 in front of scan
+inputs. One such path at FF runs between neighbouring slots of a queue,
+``g_queue[5].u_queue/slot[5][2]`` to ``slot[4][2]``, whose two gate copies
+hang on different spine taps behind five retune pads each: the launching
+register's clock arrives at 635.0 ps and the capturing one's at 728.4 ps.
+The spine's balance levels its units' means at SS only, and a pad's delay
+and the spine's wires scale apart between SS and FF, so units level at SS
+stand up to about 90 ps apart at FF. The 1,414 retune pads also add to the
+clock paths that two registers do not share (69.7 ps of reconvergence
+pessimism on that path). Balancing the units at both corners, or with fewer
+pads, is the next change to judge at global route.
+
 Not run
 -------
 
