@@ -249,3 +249,12 @@ routing's.
      - 0
      - not routed
      - 1,407.7 x 302.9 um, 13,758 um²
+   * - `46 <46-b0-on-run-44.rst>`_
+     - ``ldpc_part`` B0
+     - B0 change, second routing round failed
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 5 (round 2)
+     - as run 44

@@ -43,8 +43,10 @@ B0's partition change (the stop rule), made by `make b0-final` on
 run 39's final partition, signed off in run 43 (**SIGNOFF PASS**,
 `ldpc_part-b0`, 29 checks) with 6 spare cells, no instance changed and the
 13 layers below M1 equal to A0's (`runs/43-b0-partition.rst`); that A0 is
-the partition before the leg registers, so B0 must be made again on the
-rebuilt partition, and the top's B0 is open. Open items are
+the partition before the leg registers. Made on run 44's partition (run
+46), the B0 route stopped in its second round with 5 router violations, a
+changed net shorted to the blockage of its own first-round marker
+(`runs/46-b0-on-run-44.rst`); the top's B0 is open. Open items are
 listed in `signoff/pending`, and the run records are in `runs/`.
 
 | Target | Limit | Measured | Commit, run |
