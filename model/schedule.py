@@ -2,6 +2,8 @@ from dataclasses import dataclass
 
 ENTRY_BITS = 19
 ENTRIES_PER_WORD = 3
+# the partition's delta queue holds four W2 edges of a sub-layer
+W2_PER_BLOCK_ROW = 4
 
 
 @dataclass(frozen=True)

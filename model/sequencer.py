@@ -8,7 +8,7 @@ CANDIDATE_FIFO = 6
 Q_BUFFER = 32
 EDGE_BUFFER = 38
 SUB_LAYERS = 3
-W2_QUEUE = 2
+W2_QUEUE = 4
 POSTED = 4
 STAGES = 11
 SIGN_SLICE = 34
@@ -78,6 +78,7 @@ def decode_cycles(code, iterations, reply_delay=REPLY_DELAY, relay_delay=RELAY_D
     eb_word = [0] * EDGE_BUFFER
     eb_w2 = [False] * EDGE_BUFFER
     eb_last = [False] * EDGE_BUFFER
+    eb_delta_wait = [False] * EDGE_BUFFER
     issue_tag = w0_tag = w0_index = 0
     q_count = sl_count = w2_count = res_count = writes_pending = 0
     delta_queue = deque()
@@ -170,15 +171,16 @@ def decode_cycles(code, iterations, reply_delay=REPLY_DELAY, relay_delay=RELAY_D
 
         # scoreboard, one cycle ahead
         if delta_pending:
-            probe, own = delta_queue[0].word, delta_queue[0].tag
+            probe = delta_queue[0].word
         else:
-            probe, own = (head.word if head is not None else None), None
+            probe = head.word if head is not None else None
+        # a delta pass waits for no W2 edge whose own delta pass has yet to issue, itself included
         match = match_other = next_hit = False
         for i in range(EDGE_BUFFER):
             if eb_valid[i]:
                 if eb_word[i] == probe:
                     match = True
-                    if i != own:
+                    if not eb_delta_wait[i]:
                         match_other = True
                 if cand is not None and eb_word[i] == cand.word:
                     next_hit = True
@@ -348,6 +350,7 @@ def decode_cycles(code, iterations, reply_delay=REPLY_DELAY, relay_delay=RELAY_D
         if issue_delta:
             item = delta_queue.popleft()
             token = Token("delta", item.word, tag=item.tag)
+            eb_delta_wait[item.tag] = False
         elif issue_edge or issue_hand:
             token = Token(head.kind, head.word, tag=issue_tag, first=head.first, last=head.last, w2=head.w2)
         else:
@@ -357,6 +360,7 @@ def decode_cycles(code, iterations, reply_delay=REPLY_DELAY, relay_delay=RELAY_D
             eb_word[issue_tag] = head.word
             eb_w2[issue_tag] = head.w2
             eb_last[issue_tag] = head.last
+            eb_delta_wait[issue_tag] = head.w2
         for tag in retired_tags:
             eb_valid[tag] = False
         tokens = [token] + tokens[:-1]

@@ -13,6 +13,11 @@ PARTITIONS = 6
 
 def compile_code(code):
     entries = schedule.schedule(code)
+    for t, row in enumerate(schedule.block_rows_from_entries(entries)):
+        w2 = sum(e.w2 for e in row)
+        if w2 > schedule.W2_PER_BLOCK_ROW:
+            raise ValueError(f"{code.name}: block row {t} has {w2} W2 entries, "
+                             f"over the limit of {schedule.W2_PER_BLOCK_ROW}")
     return {"code": code, "entries": entries, "words": schedule.pack(entries)}
 
 

@@ -62,7 +62,7 @@ module ldpc_part (
   localparam int QD = 32;
   localparam int ED = 38;
   localparam int NSL = 3;
-  localparam int NW2 = 2;
+  localparam int NW2 = 4;
   localparam int EW = $clog2(ED);
   localparam int QW = $clog2(QD);
   localparam int SW = $clog2(NSL);

@@ -101,6 +101,7 @@ module part_sequencer #(
   logic          eb_w2 [ED];
   logic          eb_masked [ED];
   logic          eb_last [ED];
+  logic [ED-1:0] eb_delta_wait;
 
   logic [EW-1:0] issue_tag;
   logic [EW-1:0] w0_tag;
@@ -141,7 +142,6 @@ module part_sequencer #(
   logic [ED-1:0] match;
   logic [ED-1:0] match_next;
   logic          next_hit;
-  logic [ED-1:0] own_tag;
   logic          hit_cand;
   logic          hit_delta;
   logic          can_delta;
@@ -205,7 +205,6 @@ module part_sequencer #(
     for (int i = 0; i < ED; i++) begin
       match[i] = eb_valid[i] && eb_bank[i] == probe_bank && eb_row[i] == probe_row;
       match_next[i] = eb_valid[i] && eb_bank[i] == cand_bank && eb_row[i] == cand_row;
-      own_tag[i] = EW'(i) == dq_tag[dq_rd];
     end
   end
 
@@ -214,7 +213,7 @@ module part_sequencer #(
 
   always_ff @(posedge clk) begin
     h_hit <= cand_pop ? next_hit : |match;
-    d_hit <= |(match & ~own_tag);
+    d_hit <= |(match & ~eb_delta_wait);
   end
 
   // issue, one posterior read per cycle
@@ -301,6 +300,23 @@ module part_sequencer #(
       eb_w2[issue_tag] <= h_w2;
       eb_masked[issue_tag] <= h_masked;
       eb_last[issue_tag] <= h_last;
+    end
+  end
+
+  // a delta pass waits for the writes before it on its word, but not for a W2 edge whose own
+  // delta pass has yet to issue: with three circulants of one group on a sub-column, the later
+  // W2 edge stays in the buffer until the earlier one's delta pass has written
+  always_ff @(posedge clk) begin
+    if (!srst_n || !frame_run) begin
+      eb_delta_wait <= '0;
+    end else begin
+      for (int i = 0; i < ED; i++) begin
+        if (issue_edge && issue_tag == EW'(i)) begin
+          eb_delta_wait[i] <= h_w2;
+        end else if (issue_delta && dq_tag[dq_rd] == EW'(i)) begin
+          eb_delta_wait[i] <= 1'b0;
+        end
+      end
     end
   end
 

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import dataclasses
 import os
 import sys
 import traceback
@@ -212,6 +213,22 @@ def schedule_words():
                 seen.add((e.group, e.shift % 4))
         assert sorted((e.group, e.shift) for e in entries) == sorted(
             (g, a) for row in c.block_rows() for g, a in row)
+
+
+@check
+def w2_limit_refused():
+    # five circulants of group 0 on one sub-column give block row 0 four W2 entries, then five
+    c = codes.code(0, 2)
+    for count, refused in ((5, False), (6, True)):
+        rows = [list(r) for r in c.rows]
+        rows[0] = [4 * c.q * i for i in range(count)]
+        bad = dataclasses.replace(c, rows=rows)
+        try:
+            sched_compile.compile_code(bad)
+        except ValueError:
+            assert refused, f"{count} circulants refused"
+        else:
+            assert not refused, f"{count} circulants taken"
 
 
 @check
