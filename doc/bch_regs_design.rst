@@ -176,9 +176,9 @@ Output pass
 
 The bytes of the information bits are read again in order. Byte b covers the
 exponents 8(N_bch / 8 - 1 - b) to 8(N_bch / 8 - 1 - b) + 7, and a recorded
-error at e inverts bit e mod 8 of the byte. When K_bch is not a multiple of
-8, the last byte carries the remaining information bits in its high bits and
-zeros below, as in the reference model.
+error at e inverts bit e mod 8 of the byte. In the last byte the low
+``mt mod 8`` bits, which hold BCH parity, are cleared (see the output stream
+in the interface chapter).
 
 The read of the hard-decision memory cannot be stalled. A byte that arrives
 while the output register is full and ``out_ready`` is 0 is dropped, together
@@ -252,19 +252,9 @@ request into its own registers and hands it to ``reg_file`` as a one-cycle
 command. When the command ends, it sets the read data and the error flag,
 which have no reset, and raises ``ack``. The ``pclk`` half takes them when it
 sees ``ack``, drops ``req``, and ends the APB access only after ``ack`` has
-fallen again. Every access therefore starts with the handshake idle.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Access
-     - ``pclk`` cycles from the setup phase
-   * - read or write
-     - 7 or 8
-   * - write of ``SCHED_DATA_HI``
-     - 8 or 9
-   * - any access while the core reset is seen
-     - 6
+fallen again. Every access therefore starts with the handshake idle. The
+access lengths that result are given in the APB section of the interface
+chapter.
 
 The paths from the request registers into the ``clk`` half and from the
 response registers into the ``pclk`` half carry values that are stable for
@@ -292,11 +282,12 @@ at most 13 ``clk`` cycles (11.6 ns), which leaves a margin of 1.75 cycles at
 normally, with the read data it had.
 
 The ``pclk`` half sees ``rst_n`` through a ``sync_2ff`` of its own. An access
-that starts while this flag shows the core in reset waits up to three cycles
+that starts while this flag shows the core in reset waits up to four cycles
 for the flag to clear. The flag lags ``rst_n`` by up to two edges, so an
 access that starts after the reset ended always goes ahead. If the flag is
 still set after the wait, the access ends with ``apb_pslverr`` = 1 without a
-handshake, which also works while ``clk`` is stopped.
+handshake, which also works while ``clk`` is stopped. The APB reset restarts
+the flag as set, and it clears two edges after the APB reset ends.
 
 The APB reset clears both halves of the bridge. A command that the ``clk``
 half has passed to ``reg_file`` has taken effect, and one that it has not

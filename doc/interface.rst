@@ -69,7 +69,10 @@ that it had not accepted has no effect. Decoding goes on undisturbed.
 ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 during an APB reset.
 
 An access whose setup phase comes after either reset has ended (for a core
-reset, after the ten ``clk`` cycles above) is served normally.
+reset, after the ten ``clk`` cycles above) is served normally. An access whose
+setup phase comes before the APB reset has ended, but no earlier than the
+first ``pclk`` edge after ``presetn`` rises, is served once the reset has
+ended, within 13 ``pclk`` cycles.
 
 LLR input
 ---------
@@ -120,20 +123,20 @@ LLRs are the demapper's output in cell order: for cell ``s`` the bits
 favours bit 0. The value -32 is taken as -31.
 
 The first beat of a frame carries ``in_first`` = 1. ``in_first`` on any other
-beat of an open frame is ignored, and a beat with ``in_first`` = 0 while no
-frame is open is taken and discarded. The descriptor fields are read only on
-the first beat.
+beat of an open frame is ignored. The descriptor fields are read only on the
+first beat.
 
 The descriptor (size, rate, modulation) selects an entry of the descriptor
 map. If the entry is not valid, or names a code slot whose size differs from
 ``in_size``, the frame is taken at the full rate and discarded,
 ``FRAMES_DROPPED`` counts it and ``IRQ_STATUS.DROPPED`` is set.
 
-``in_ready`` is 0 while the core is in reset, while ``CTRL.ENABLE`` is 0 at the
-start of a frame, and while neither half of the posterior memory is free for a
-new frame. A frame that has started is taken to its end whatever ``CTRL.ENABLE``
-does. Inside a frame ``in_ready`` may drop for a few cycles at any beat, and the
-source may drop ``in_valid`` at any beat.
+``in_ready`` is 0 while the core is in reset. Between frames ``in_ready`` is 1
+only while ``CTRL.ENABLE`` is 1 and a half of the posterior memory is free,
+and a beat with ``in_first`` = 0 taken then is discarded. A frame that has
+started is taken to its end whatever ``CTRL.ENABLE`` does. Inside a frame
+``in_ready`` may drop for a few cycles at any beat, and the source may drop
+``in_valid`` at any beat.
 
 Output stream
 -------------
@@ -171,19 +174,19 @@ While ``out_valid`` is 1 and ``out_ready`` is 0, every output holds its value.
        uncorrectable, so that its bytes are the hard decisions as decoded.
        0 on every other byte.
 
-A frame is K_bch/8 bytes: the BCH information bits in the order of the
-baseband frame, with the first bit in bit 7 of the first byte. Frames leave in
-the order in which their first beats were taken. Discarded frames produce no
-output.
+A frame is K_bch/8 bytes, rounded up: the BCH information bits in the order of
+the baseband frame, with the first bit in bit 7 of the first byte. When K_bch
+is not a multiple of 8, the last byte carries the remaining bits in its high
+bits and zeros below. Frames leave in the order in which their first beats
+were taken. Discarded frames produce no output.
 
 APB
 ---
 
 The APB slave follows AMBA APB (version 2 with ``PREADY`` and ``PSLVERR``). All
 registers are 32 bits wide at word addresses; ``apb_paddr[1:0]`` are ignored.
-A read of an unmapped address returns 0 without error; a write to it has no
-effect and no error. Every access takes seven to nine ``pclk`` cycles from
-the setup phase, because it crosses into ``clk`` by a four-phase handshake.
+A read of an unmapped address returns 0 without error, and a write to it has
+no effect and no error.
 
 .. list-table::
    :header-rows: 1
@@ -214,10 +217,33 @@ the setup phase, because it crosses into ``clk`` by a four-phase handshake.
      - interrupt, a ``clk`` register: 1 while any bit of
        ``IRQ_STATUS & IRQ_ENABLE`` is 1
 
+An access crosses into ``clk`` by a four-phase handshake and takes the number
+of ``pclk`` cycles below, counted from its setup phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - ``pclk`` cycles
+   * - read, or write of a register other than ``SCHED_DATA_HI``
+     - 7 or 8
+   * - write of ``SCHED_DATA_HI``
+     - 8 or 9
+   * - an access refused by the APB side's view of the core reset, which
+       lags ``rst_n`` by up to two ``pclk`` edges
+     - 6
+   * - an access held by that view and served once it clears
+     - as in the first two rows, up to four more
+   * - the first access after an APB reset, which restarts that view as in
+       reset
+     - as in the first two rows, up to two more
+
 Register map
 ------------
 
-Fields not listed read as 0 and ignore writes. Reset values are 0 unless given.
+Fields not listed read as 0 and ignore writes, and WO registers read as 0. A
+write to an RO register has no effect and no error. Reset values are 0 unless
+given.
 
 .. list-table::
    :header-rows: 1
@@ -250,11 +276,13 @@ Fields not listed read as 0 and ignore writes. Reset values are 0 unless given.
      - ``SCHED_ADDR``
      - RW
      - bits 8:0 word address, bits 14:12 partition. Advances by one word after
-       each write of ``SCHED_DATA_HI``.
+       each write of ``SCHED_DATA_HI``, from word 511 to word 0 of the same
+       partition.
    * - 0x014
      - ``SCHED_DATA_LO``
      - WO
-     - bits 31:0 of the schedule word, held until ``SCHED_DATA_HI`` is written
+     - bits 31:0 of the schedule word, kept until it is written again or the
+       core is reset
    * - 0x018
      - ``SCHED_DATA_HI``
      - WO
@@ -262,7 +290,8 @@ Fields not listed read as 0 and ignore writes. Reset values are 0 unless given.
    * - 0x01C
      - ``BUSY``
      - RO
-     - bit ``s`` is 1 while a frame of code slot ``s`` is in flight
+     - bit ``s`` is 1 from the lookup of a frame of code slot ``s`` (see
+       ``DESC_MAP`` under Requests that meet) until its last byte has left
    * - 0x020
      - ``FRAMES_IN``
      - RO
@@ -315,7 +344,9 @@ Fields not listed read as 0 and ignore writes. Reset values are 0 unless given.
      - ``SLOT[s].SHAPE``
      - RW
      - code slot ``s`` (0 to 15): bit 0 size (1 = 64800), bits 15:8 information
-       groups K_ldpc/360, bits 22:16 block rows q, bits 27:24 BCH t
+       groups K_ldpc/360, bits 22:16 block rows q, bits 27:24 BCH t. A frame
+       takes the values of both slot words at its lookup, so firmware
+       rewrites a slot only while no frame that maps to it is in flight.
    * - 0x204 + 16s
      - ``SLOT[s].SCHED``
      - RW
@@ -347,10 +378,12 @@ The eighteen combinations of size, modulation and rate that DVB-T2 and
 T2-Lite use need eighteen interleaver sets, and the block holds eight, at
 0x400 to 0x4FC. Eight channels use at most eight combinations at once, so
 firmware loads the sets that the configured channels need. A descriptor that
-names set 8 to 15, or a set that the input unit cannot serve (``COLUMNS`` of
-8, 12 or 16 with ``SUBSTREAMS`` equal to ``COLUMNS`` and ``PARITY_IL`` set, or
-``COLUMNS`` of 1 with ``SUBSTREAMS`` of 1 or 2 and an identity ``DEMUX``), has
-its frame discarded as an unmapped one.
+names set 8 to 15, or a set of neither form that the input unit serves
+(``COLUMNS`` of 8, 12 or 16 with ``SUBSTREAMS`` equal to ``COLUMNS`` and
+``PARITY_IL`` set, or ``COLUMNS`` of 1 with ``SUBSTREAMS`` of 1 or 2 and an
+identity ``DEMUX``), has its frame discarded as an unmapped one. In an
+identity ``DEMUX`` entry ``j`` is ``j`` for ``j`` < ``SUBSTREAMS``, and later
+entries are ignored.
 
 Requests that meet
 ------------------

@@ -1054,8 +1054,7 @@ Not covered
 * Interleaver sets that the input unit cannot serve, because no case holds
   one.
 * Core reset pulses shorter than one ``pclk`` cycle.
-* Read values of the write-only registers, which the interface chapter does
-  not give.
+* Read values of the write-only registers.
 * Scan shift.
 * A B0 frame of real LLRs for each flag sequence of the specification. Only
   the two histories of ``limit_bit`` were found, and the partition's flag
