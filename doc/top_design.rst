@@ -396,9 +396,9 @@ later than that read.
    * - ``ev_frame_out``, ``ev_failed``
      - ``frame_out`` and ``frame_failed`` of the BCH decoder
 
-``slot_busy`` is set for the slot of every frame in a half (from its lookup),
-waiting for the BCH decoder, in the decoder, or with its last byte in the
-output register.
+``slot_busy`` is set for the slot of a frame from its lookup until its last
+byte has left the pins, that is while the frame is in a half, waits for the
+BCH decoder, is in the decoder or has its last byte in the output port.
 
 Partition boundary
 ------------------
@@ -577,12 +577,3 @@ Output port
 ``out_port`` registers the byte stream at the pins with a skid register, so
 the BCH decoder's ``out_ready`` comes from a register while ``out_valid`` and
 every output hold as long as ``out_ready`` is 0.
-
-Limits
-------
-
-The input unit takes twists of six bits (0 to 63), as ``TWIST`` of the
-register map holds them. The register bank's ``ilv_twist`` port still carries
-five bits a column, and the top pads each with a zero, so the 256-QAM set of
-64800 bits (ETSI EN 302 755, table 8, last column 32) is loaded wrongly until
-that port carries six bits a column.
