@@ -104,7 +104,10 @@ the normal order (the value from before the first edge's write), and step 6 is
 replaced by a delta write: once the first edge's write has retired, the
 sub-column is read again and ``sat(P' + R_new_e - R_old_e)`` is written, where
 ``P'`` is the value that the first edge wrote and the sum is formed without
-intermediate saturation.
+intermediate saturation. Where three or more circulants of one group in a
+block row read the same sub-column, every entry after the first carries W2,
+and each delta write takes as ``P'`` the value that the previous of these
+edges wrote.
 
 If the shifts differ by other amounts the two edges read different
 sub-columns, and no flag is needed.
@@ -142,7 +145,8 @@ block row 0 first. An entry is 19 bits:
 A 64-bit schedule word holds three entries, in bits 18:0, 37:19 and 56:38, the
 first in the lowest bits. Bits 63:57 are 0, and entries after the last of a
 slot are 0. The sequencer adds the two parity edges of each block row itself.
-A block row has at most 30 information entries.
+A block row has at most 30 information entries. A block row may hold at most
+four W2 entries, and the schedule compiler refuses a code with more.
 
 Stopping
 --------

@@ -168,13 +168,13 @@ the following hold:
 * fewer than 32 edges are between issue and the write phase,
 * for the first edge of a sub-layer, fewer than three sub-layers are between
   issue and the end of their write phase,
-* for a W2 edge, fewer than two W2 edges wait for their delta pass,
+* for a W2 edge, fewer than four W2 edges wait for their delta pass,
 * in iterations after the first, the check-message reader has its first rows.
 
 A sub-layer can only be written after all its edges are read, so the Q
-buffer limits ``d`` to 32 and the delta queue limits a sub-layer to two W2
-edges. The standard codes have at most 22 edges and one W2 edge per block
-row.
+buffer limits ``d`` to 32. The delta queue holds four W2 edges, so a block
+row may hold at most four W2 entries. The standard codes have at most 22
+edges per block row.
 
 Scoreboard and posted writes
 ----------------------------
@@ -200,11 +200,12 @@ Weight-2 pairs
 The W2 edge of a pair reads the old posterior in the normal order and skips
 the scoreboard. In the write phase it writes nothing. Its lanes keep R_old
 (from p6) and R_new (from its write phase), and its tag, bank, row and σ go
-to the delta queue. The delta pass is issued once no other valid tag holds
-the word, that is once the first edge's write has won the bank arbitration.
-It reads the word again, rotates it with the W2 edge's own σ, and at p7 the
-lanes load ``P'`` and ``R_new - R_old`` into the operand register, so the
-write register gets ``sat(P' + R_new - R_old)``. The write phase pauses for
+to the delta queue. The delta pass is issued once no valid tag holds the
+word other than those of W2 edges whose delta pass has not yet issued, that
+is once the write of the previous edge on the sub-column has won the bank
+arbitration. It reads the word again, rotates it with the W2 edge's own σ,
+and at p7 the lanes load ``P'`` and ``R_new - R_old`` into the operand
+register, so the write register gets ``sat(P' + R_new - R_old)``. The write phase pauses for
 that cycle, and the word then stores ρ = σ of the W2 edge.
 
 Check messages
@@ -375,7 +376,7 @@ Sizes
        more, since a sub-layer of ``d`` edges holds its entry for
        ``2d + 10`` cycles
    * - delta queue
-     - 2
+     - 4
      - W2 edges in flight
    * - posted-write buffer
      - 4 words
