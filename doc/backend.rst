@@ -781,9 +781,9 @@ Partition views
 The LEF abstract and one Liberty view per corner (SS, TT and FF) are written
 from the routed partition with its SPEF, each corner in an OpenROAD run of its
 own, because with several corners loaded every view gets the slow
-clock-to-output. The SDC is read with ``timing_model`` set, which leaves out
-the driving cell on ``clk``, since ``write_timing_model`` counts it into every
-arc. The views carry the partition's clock insertion as
+clock-to-output. The functional SDC is read with ``timing_model`` set, which
+leaves out the driving cells on the ports (see Constraints in the
+implementation chapter). The views carry the partition's clock insertion as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, against which the top's
 tree balances the partition clock pins. The flow unpacks only the SS and FF
 libraries, so the TT run reads the kit's packed files.

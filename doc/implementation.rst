@@ -336,7 +336,9 @@ Constraints
 -----------
 
 Each level has one SDC per mode under ``constraints/``, in ps and fF. The
-modes are:
+partition's SDCs hold the clock, the settings below and the port budgets
+given above, and no exception. The top's SDCs add the budgets of its
+interfaces and the exceptions for the clock crossings and the resets.
 
 .. list-table::
    :header-rows: 1
@@ -345,79 +347,120 @@ modes are:
      - Clocks
      - Case analysis
    * - func
-     - ``clk`` 888.889 ps, ``pclk`` 10 ns (top only), asynchronous
+     - ``clk`` 888.889 ps, ``pclk`` 10 ns (top only)
      - ``test_mode`` = 0, ``scan_en`` = 0
    * - shift
-     - ``clk`` and ``pclk`` 10 ns, timed as synchronous
+     - ``clk`` 10 ns, ``pclk`` 10 ns (top only)
      - ``test_mode`` = 1, ``scan_en`` timed
 
-In every mode the uncertainty is 27 ps for setup and 8 ps for hold. Cells and
-nets get derates of 5% early and late, and the SRAMs, which have a typical
-view only, 10% on their cell delays. Inputs are driven by
-``BUFx4_ASAP7_75t_R`` and outputs load 5 fF. Port delays count from the mean
-clock arrival at the registers (``at_mean_arrival``), so they follow the tree
-once it is built.
+In every mode the uncertainty is 27 ps for setup and 8 ps for hold on every
+clock. Cells and nets get derates of 5% early and late, and the SRAMs, which
+have a typical view only, 10% on their cell delays. Every input, the clock
+ports included, is driven by ``BUFx4_ASAP7_75t_R``, and every output loads
+5 fF. Port delays count from the mean clock arrival at the registers
+(``at_mean_arrival``), so they follow the tree once it is built.
+
+The top sets a transition limit of 320 ps on the whole design in both modes,
+because the partition's timing views carry no limit on their pins. Without
+it, repair left the legs of about 600 um into the partitions with one buffer
+each and slews over 3 ns (run 25).
 
 .. list-table::
    :header-rows: 1
 
    * - Top ports
+     - Mode
      - Clock
      - Input delay (min, max)
      - Output delay (min, max)
    * - ``in_*``, ``out_ready``
+     - both
      - clk
      - 0, 400 ps
      -
    * - ``out_*``, ``in_ready``
+     - both
      - clk
      -
      - 0, 355 ps
    * - ``apb_*``
+     - both
      - pclk
      - 0, 5 ns
      - 0, 5 ns
-   * - ``scan_*`` in shift
-     - clk
-     - 0, 5 ns
-     - 0, 5 ns
-   * - ``scan_*`` in func
-     - clk
-     - 0, 400 ps
-     - 0, 355 ps
    * - ``rst_n``
+     - both
      - clk
      - 0, 400 ps
      -
    * - ``presetn``
+     - both
      - pclk
      - 0, 5 ns
      -
+   * - ``scan_in``, ``scan_out``, bits 0 to 113
+     - func
+     - clk
+     - 0, 400 ps
+     - 0, 355 ps
+   * - ``scan_en``, and ``scan_in``, ``scan_out``, bits 0 to 113
+     - shift
+     - clk
+     - 0, 5 ns
+     - 0, 5 ns
+   * - ``scan_in[114]``, ``scan_out[114]``
+     - both
+     - pclk
+     - 0, 5 ns
+     - 0, 5 ns
 
-Shift mode keeps the functional budgets on the functional ports.
+Scan bit 114 carries the ``pclk`` chain, so it has the APB budgets in both
+modes. ``test_mode`` is held by case analysis in both modes and has no
+delay.
 
-The exceptions, each with its reason in the SDC, are:
+The top's exceptions, each with its reason in the SDC, are:
 
-* Crossings between ``clk`` and ``pclk`` in func are bounded to one ``clk``
-  period by ``set_max_delay -ignore_clock_latency`` and have no hold check.
-  They pass two-stage synchronizers and a four-phase handshake.
-* ``apb_irq`` is a ``clk`` register that the host samples asynchronously. Its
-  bound is the 5 ns output budget plus one ``clk`` period.
-* ``presetn`` also reaches a ``clk`` synchronizer, where the crossing bound
-  would leave its 5 ns budget no room. Its bound there is the budget plus one
-  ``clk`` period.
+* Crossings between ``clk`` and ``pclk`` are bounded to one ``clk`` period
+  (888.889 ps in func, 10 ns in shift) by ``set_max_delay
+  -ignore_clock_latency``, and their hold checks are cut in both directions,
+  in both modes. They pass two-stage synchronizers and a four-phase
+  handshake, in shift as well, and no scan chain mixes the clocks.
+* ``apb_irq`` is a ``clk`` register that the host samples asynchronously. In
+  func its bound is the 5 ns output budget plus one ``clk`` period. In shift
+  the crossing bound applies.
+* ``rst_n`` also reaches the ``pclk`` synchronizer. In func its bound there
+  is one ``pclk`` period (10 ns, ``-ignore_clock_latency``), since the
+  synchronizer samples it with ``pclk``. Its arrival counts from the mean
+  ``clk`` arrival, which ``-ignore_clock_latency`` does not take off, and
+  one ``clk`` period was 424 ps short once the tree was built (run 25). In
+  shift the crossing bound is itself one ``pclk`` period.
+* ``presetn`` also reaches the ``clk`` synchronizer of the bridge
+  (``u_bridge_reset_sync``). In func its bound there is the 5 ns budget plus
+  one ``clk`` period, since the crossing bound would leave the budget no
+  room. In shift the crossing bound applies, and the shift SDC cuts the hold
+  check of ``presetn`` into ``clk`` once more by name, because the
+  synchronizer's first stage samples it asynchronously and the tester holds
+  it steady through shift.
 
 The resets ``rst_n`` and ``presetn`` are asserted asynchronously and released
 through two-stage synchronizers. Each is timed from its own clock with the
-budget of that clock's interface and keeps its hold check. The path of
-``rst_n`` into the ``pclk`` synchronizer falls under the crossing bound.
-There is no multicycle path and no false path inside one clock.
+budget of that clock's interface and keeps its hold check into the registers
+of that clock. Into the other clock it has the bounds above and no hold
+check, since the hold cuts between the clocks cover ``rst_n`` into ``pclk``
+and ``presetn`` into ``clk``. There is no multicycle path and no false path
+inside one clock.
 
-The timing models of the partition are written from the same SDC with the
-variable ``timing_model`` set, which leaves out the driving cell on ``clk``,
-because a driving cell there would be counted into every arc of the model.
-They are written from the placed partition with an ideal clock, so they
-carry no insertion delay yet.
+With the variable ``timing_model`` set, the SDCs leave out the driving cells
+of every input, the clock ports included, because ``write_timing_model``
+counts a port's driver into every arc of that port. The partition's shift
+SDC is the exception and leaves out only the one on ``clk``. The partition's
+timing models are written from its functional SDC in this way.
+``flow/views.tcl`` writes them from the final database (``6_final.odb``) with
+propagated clocks and the extracted parasitics (``6_final.spef``), so they
+carry the partition's clock insertion. The views of ``flow/abstract.tcl``,
+which let the top start before the partition is routed, come from the
+globally routed partition with propagated clocks and parasitics estimated
+from the global route.
 
 Flow
 ----
