@@ -386,7 +386,7 @@ chapter register by register from the cycle in which the partition's
 keeps the schedule stream with its relay of three registers, the entry FIFO
 of ten, the edge generator and its candidate FIFO of six, the head register
 with the scoreboard result computed one cycle ahead, the issue conditions
-(tag, 32 edges in the Q buffer, three sub-layers, two W2 edges, the
+(tag, 32 edges in the Q buffer, three sub-layers, four W2 edges, the
 check-message reader's first rows), the token pipeline of eleven stages, the
 result FIFO and the write phase with its start in the capture cycle, the
 bank arbitration with its posted-write buffer, the check-message writer's
@@ -434,20 +434,20 @@ decode cycles and one.
      - 86232
    * - 2/3
      - 2400
-     - 2949
+     - 2933
      - 444
-     - 67
+     - 51
      - 38
-     - 82895
-     - 74232
+     - 82495
+     - 73832
    * - 3/4
      - 2520
-     - 3264
-     - 654
-     - 48
+     - 3249
+     - 656
+     - 31
      - 42
-     - 90830
-     - 82167
+     - 90455
+     - 81792
    * - 4/5 (synthetic)
      - 2592
      - 2804
@@ -469,8 +469,8 @@ Stalls and boundary are the cycles of the second iteration without an issued
 edge. The boundary holds the flush, the report, the reply and the restart of
 the edge generator, and the cycles after the last issue until the last write
 retires. For rate 2/3 the other issue stalls are 36 at the limit of three
-sub-layers, 16 at the W2 queue, 8 for delta passes and 7 while the
-check-message reader fetches its first rows.
+sub-layers, 8 for delta passes and 7 while the check-message reader
+fetches its first rows, and none at the W2 queue.
 
 A model with a read-to-write distance of 8 cycles and 20 boundary cycles gave
 2,638 cycles an iteration for rate 2/3 (74,560 a frame). In the RTL the first
@@ -483,7 +483,7 @@ limit of three sub-layers, the check-message rows and the real boundary add
 the rest.
 
 Frame cycles count from the first beat with a 256-QAM load, through 25
-iterations, to the hand-off event. Rate 2/3 needs 82895 cycles against a
+iterations, to the hand-off event. Rate 2/3 needs 82495 cycles against a
 limit of 110000, and 100923 in QPSK. Figures of synthetic codes show the cost
 of their degree structure only, because their circulant positions, and so
 their stalls, are not those of the standard.

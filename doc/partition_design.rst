@@ -369,7 +369,8 @@ Sizes
      - 30 information entries and two parity edges
    * - edge buffer
      - 38
-     - Q buffer, four pending writes and two W2 edges
+     - Q buffer, four pending writes and two W2 edges; with more W2 edges
+       waiting for their delta passes, issue waits for the next tag
    * - result FIFO
      - 3 sub-layers
      - overlap of read and write phases for sub-layers of 10 edges or
