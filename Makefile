@@ -217,15 +217,29 @@ final: $(B)/6_final.odb
 gds: $(B)/6_final.gds
 views: $(B)/6_final.lef
 
-# every level from the sources to GDS, then the sign-off command and the
-# project's own checks on both levels
+# every level from the sources to GDS, the sign-off command and the
+# project's own checks on both levels, then B0 on each level's final A0
+# database with its sign-off, spare count and base layers. B0 is built
+# whatever A0's verdict, and the target fails if any part failed.
+# A recipe line that calls make runs under make -n as well, so the scripts
+# in it are only printed then.
+DRY_RUN := $(if $(findstring n,$(firstword -$(MAKEFLAGS))),echo)
 signoff:
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory LEVEL=ldpc_part gds views && \
-	$(MAKE) --no-print-directory LEVEL=bicm_top gds && \
-	/usr/bin/time -f "sign-off and own checks: %e s, peak %M kB" bash scripts/signoff.sh; \
-	status=$$?; \
-	echo "make signoff: $$(( $$(date +%s) - start )) s, exit $$status; stage times and peaks in build/flow/*/times.txt"; \
+	@start=$$(date +%s); status=0; \
+	if $(MAKE) --no-print-directory LEVEL=ldpc_part gds views && \
+	  $(MAKE) --no-print-directory LEVEL=bicm_top gds; then \
+	  $(DRY_RUN) /usr/bin/time -f "A0 sign-off and own checks: %e s, peak %M kB" bash scripts/signoff.sh || status=1; \
+	  if $(MAKE) --no-print-directory b0-rtl && \
+	    $(MAKE) --no-print-directory LEVEL=ldpc_part b0-final b0-views && \
+	    $(MAKE) --no-print-directory LEVEL=bicm_top b0-final; then \
+	    $(DRY_RUN) /usr/bin/time -f "B0 sign-off, spares and base layers: %e s, peak %M kB" bash scripts/signoff.sh --b0 || status=1; \
+	  else \
+	    status=1; \
+	  fi; \
+	else \
+	  status=1; \
+	fi; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s, exit $$status; stage times and peaks in build/flow*/*/times.txt"; \
 	exit $$status
 
 check: $(B)/5_place.odb
@@ -351,11 +365,13 @@ handoff: $(HANDOFF)/SHA256SUMS
 B0_SCRIPT_ldpc_part := eco/b0/stop_rule.tcl
 B0_SCRIPT_bicm_top := eco/b0/status_bit.tcl
 B0_OUT := build/flow-b0/$(LEVEL)
+B0_PART := build/flow-b0/ldpc_part
 B0_RTL := $(patsubst rtl/%,build/b0/rtl/%,$(RTL))
-.PHONY: b0 b0-final b0-synth
+.PHONY: b0 b0-final b0-synth b0-views
 b0-final: $(B0_OUT)/6_final.gds $(B0_OUT)/1_synth.v
 b0: b0-final
 b0-synth: $(B0_OUT)/1_synth.v
+b0-views: $(B0_OUT)/6_final.lef
 
 # B0's own netlist for sign-off's equiv, from the patched RTL by A0's synthesis
 $(B0_OUT)/1_synth.inputs: flow/synth.tcl $(RTL) $(B0_PATCHES) $(LIB_STAMP) FORCE
@@ -374,10 +390,30 @@ $(B0_OUT)/6_final.odb: $(B0_OUT)/6_final.inputs
 	$(OPENROAD) -python eco/b0/count_spares.py $(B)/6_final.odb $@ | tee $(B0_OUT)/6_b0_spares.txt
 $(B0_OUT)/6_final.def $(B0_OUT)/6_final.v $(B0_OUT)/b0_nets.txt: $(B0_OUT)/6_final.odb
 
-$(B0_OUT)/6_final.gds.inputs: flow/gds.py $(B0_OUT)/6_final.odb $(GDS_BLOCKS) FORCE
+# the top's B0 GDS holds the B0 partition
+ifeq ($(LEVEL),bicm_top)
+B0_BLOCKS := $(B0_PART)/6_final.lef $(B0_PART)/6_final.gds
+$(B0_PART)/6_final.lef: FORCE
+	$(MAKE) --no-print-directory LEVEL=ldpc_part b0-final b0-views
+$(B0_PART)/6_final.gds: $(B0_PART)/6_final.lef
+endif
+$(B0_OUT)/6_final.gds.inputs: flow/gds.py $(B0_OUT)/6_final.odb $(B0_BLOCKS) FORCE
 	$(stamp)
 $(B0_OUT)/6_final.gds: $(B0_OUT)/6_final.gds.inputs
-	$(call run,OUT=$(B0_OUT) $(PYTHON_EXE) flow/gds.py,6_gds,$(B0_OUT))
+	$(call run,OUT=$(B0_OUT) $(if $(B0_BLOCKS),PART_DIR=$(B0_PART)) $(PYTHON_EXE) flow/gds.py,6_gds,$(B0_OUT))
+
+# the B0 partition's routed views for the top's B0 GDS and sign-off, one
+# corner per session, on its own extraction
+ifeq ($(LEVEL),ldpc_part)
+$(B0_OUT)/6_views.inputs: eco/b0/extract.tcl flow/views.tcl $(COMMON) $(SDC) $(B0_OUT)/6_final.odb $(LIB_STAMP) FORCE
+	$(stamp)
+$(B0_OUT)/6_final.lef: $(B0_OUT)/6_views.inputs
+	$(call run,OUT=$(B0_OUT) $(OPENROAD) eco/b0/extract.tcl,6_b0_extract,$(B0_OUT))
+	$(call run,CORNER=ss OUT=$(B0_OUT) $(OPENROAD) flow/views.tcl,6_views_ss,$(B0_OUT))
+	$(call run,CORNER=tt OUT=$(B0_OUT) $(OPENROAD) flow/views.tcl,6_views_tt,$(B0_OUT))
+	$(call run,CORNER=ff OUT=$(B0_OUT) $(OPENROAD) flow/views.tcl,6_views_ff,$(B0_OUT))
+$(B0_OUT)/6_final_ss.lib $(B0_OUT)/6_final_tt.lib $(B0_OUT)/6_final_ff.lib $(B0_OUT)/6_final.spef: $(B0_OUT)/6_final.lef
+endif
 
 # setup and hold slack through the change's nets on A0 and on B0, each
 # database extracted in a session of its own unless its SPEF is there

@@ -45,6 +45,13 @@ step scan-cases bash tests/scan/cases.sh
 step signoff-bicm_top signoff run signoff/bicm_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-bicm_top
 step signoff-ldpc_part signoff run signoff/ldpc_part.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-ldpc_part
 
+# B0 benches on the patched sources. The partition's bench runs are the
+# top's, and its own flag bench runs only under coverage, so the partition
+# takes coverage in place of bench.
+step b0-rtl make --no-print-directory b0-rtl
+step signoff-bicm_top-b0 signoff run signoff/bicm_top-b0.toml --only lock,design,bench -j 6 --out build/signoff/ci-bicm_top-b0
+step signoff-ldpc_part-b0 signoff run signoff/ldpc_part-b0.toml --only lock,design,coverage -j 6 --out build/signoff/ci-ldpc_part-b0
+
 wait "$flow_pid"
 flow_status=$?
 tail -20 build/ci/flow.log

@@ -35,17 +35,29 @@ step() {
 # SIGNOFF OPEN means that every miss is on the pending list, so the run
 # counts as done with listed misses rather than as passed
 signoff_level() {
-  local level=$1
-  echo "== signoff-$level"
-  signoff run "signoff/$level.toml" --out "build/signoff/$level" 2>&1 | tee "$own/signoff-$level.log"
+  local name=$1
+  echo "== signoff-$name"
+  signoff run "signoff/$name.toml" -j "$threads" --out "build/signoff/$name" 2>&1 | tee "$own/signoff-$name.log"
   local status=$?
   local verdict
-  verdict=$(grep -oE '^SIGNOFF [A-Z]+' "$own/signoff-$level.log" | tail -1)
+  verdict=$(grep -oE '^SIGNOFF [A-Z]+' "$own/signoff-$name.log" | tail -1)
   case "$status:$verdict" in
-    "0:SIGNOFF PASS") passed+=("signoff-$level") ;;
-    "0:SIGNOFF OPEN") open+=("signoff-$level") ;;
-    *) failed+=("signoff-$level (${verdict:-no verdict}, exit $status)") ;;
+    "0:SIGNOFF PASS") passed+=("signoff-$name") ;;
+    "0:SIGNOFF OPEN") open+=("signoff-$name") ;;
+    *) failed+=("signoff-$name (${verdict:-no verdict}, exit $status)") ;;
   esac
+}
+
+summary() {
+  echo "== summary"
+  for name in "${open[@]}"; do
+    echo "ran with listed misses: $name"
+  done
+  for name in "${failed[@]}"; do
+    echo "failed: $name"
+  done
+  echo "signoff: ${#passed[@]} passed, ${#failed[@]} failed, ${#open[@]} open"
+  [ "${#failed[@]}" -eq 0 ]
 }
 
 # the env that the Makefile exports to the flow scripts
@@ -55,6 +67,22 @@ eco_slack() {
     THREADS=$threads SDC=constraints/${level}_func.sdc STAGE=6_final \
     openroad -no_init -exit -threads "$threads" flow/eco_slack.tcl
 }
+
+# B0 on the databases of make b0-final, the partition first, since the top's
+# levels check reads its report
+if [ "${1:-}" = "--b0" ]; then
+  signoff_level ldpc_part-b0
+  signoff_level bicm_top-b0
+  # -o: the count reads the B0 database as built, and make never rebuilds it here
+  for level in ldpc_part bicm_top; do
+    step "b0-count-$level" make --no-print-directory LEVEL="$level" THREADS="$threads" b0-count \
+      -o "build/flow-b0/$level/6_final.odb"
+    step "base-layers-$level" make --no-print-directory LEVEL="$level" THREADS="$threads" \
+      B0_GDS="build/flow-b0/$level/6_final.gds" base-layers
+  done
+  summary
+  exit
+fi
 
 # The partition runs first, since the top's levels check reads its report.
 # With --own the two runs are skipped and their last reports are used.
@@ -80,12 +108,4 @@ for level in ldpc_part bicm_top; do
   step "eco-slack-$level" eco_slack "$level"
 done
 
-echo "== summary"
-for name in "${open[@]}"; do
-  echo "ran with listed misses: $name"
-done
-for name in "${failed[@]}"; do
-  echo "failed: $name"
-done
-echo "signoff: ${#passed[@]} passed, ${#failed[@]} failed, ${#open[@]} open"
-[ "${#failed[@]}" -eq 0 ]
+summary

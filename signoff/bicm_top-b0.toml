@@ -89,6 +89,13 @@ output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# the requirements give the frame figure for rate 2/3 at 64800 bits and name no modulation,
+# so the QPSK frame, whose parity part loads one LLR per write, is held to it as well
+[[goal]]
+figure = "qpsk_frame_cycles_at_15_lanes"
+value = "bench_frame_cycles_qpsk * bench_lanes / 15"
+max = 110000
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
@@ -97,8 +104,8 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
-# the routed B0 partition's views, which the top's flow reads; its timing
-# views are written one corner per session (make views LEVEL=ldpc_part)
+# the routed B0 partition's views, which the top's B0 GDS reads; its timing
+# views are written one corner per session (make b0-views LEVEL=ldpc_part)
 [[macro]]
 name = "ldpc_part"
 lef = "build/flow-b0/ldpc_part/6_final.lef"

@@ -127,9 +127,16 @@ The test command, which CI runs, is:
 It runs the model checks, the four-state check, the hand-off check's own test, the spare map and
 base-layer comparison on their small cases, the scan checks and the shift simulation on small stitched tops, `signoff run --only
 lock,design,bench,coverage,mutants` on the top (goals need the layout, so the whole run judges them) and `--only
-lock,design,bench,mutants` on the partition, the flow through global
+lock,design,bench,mutants` on the partition, the B0 benches on the sources
+that `make b0-rtl` patches (`--only lock,design,bench` on the top and
+`--only lock,design,coverage` on the partition, since the partition's flag
+bench runs only under coverage), the flow through global
 placement of `ldpc_part` with the floorplan check, and `signoff run --early`
 on both levels. A local run of `.ci/run` on a clean checkout of commit 9fd6a0e, with an empty HOME, passed its 11 steps in about 30 minutes beside a partition sign-off and a top global route.
+The B0 steps came later. On 2 jobs the B0 top's bench took 62 s and the
+partition's coverage 89 s, and CI runs them on 6. The B0 bench has every run
+of A0's but `qpsk`, which beside `limit_bit` would make 13 runs, over the
+12 that sign-off allows (`signoff/pending`).
 
 Other commands:
 
@@ -148,9 +155,10 @@ Other commands:
 | `make eco` (with `LEVEL`) | repair of the routed database against its extracted wires (clock leaf slew at TT, slew, setup, hold); the changed nets are routed again among regular nets in a session of their own (`6_4_eco_route<n>.log`, started again on a pin without an access point), then threshold-voltage swaps mend setup and clock leaf slew without a wire change (`6_4_eco_swap.log`); the partition's `final` starts from it, the top's from `route`; `FINAL_FROM=6_3_route` gives the partition's `final` from `route` |
 | `make drc-full LEVEL=ldpc_part` | the flow's KLayout DRC deck on the whole of the level's GDS (sign-off's drc reads a sample of its windows); fails on any marker |
 | `make handoff REV=A0` | the hand-off views of both levels (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) from the final databases in `build/handoff/A0/`, checked by `scripts/check_handoff.py`; `TOP_DB`, `TOP_GDS`, `PART_DB` and `PART_GDS` name other databases |
-| `make signoff` | prints its wall time and the sign-off script's peak memory (each stage's are in `times.txt`); both levels to GDS, then `scripts/signoff.sh`: `signoff run` on each level and the project's own checks |
+| `make signoff` | prints its wall time and the sign-off script's peak memory for A0 and for B0 (each stage's are in `times.txt`); both levels to GDS, then `scripts/signoff.sh`: `signoff run` on each level and the project's own checks; then B0 on the A0 databases just built (`make b0-rtl`, `b0-final` and `b0-views` on the partition, `b0-final` on the top) and `scripts/signoff.sh --b0`: `signoff run` on both B0 configurations, `b0-count` and `base-layers` on each level. B0 is built whatever A0's verdict, and the target fails if any part fails |
 | `make b0-rtl` | the B0 sources in `build/b0/`: `rtl/` and `tb/` with the patches of `eco/b0/` applied, read by `design-b0.json` and `designs/ldpc_part-b0.json` |
-| `make b0 LEVEL=...` | the level's B0 change (`eco/b0/stop_rule.tcl` or `status_bit.tcl`) on `build/flow/$(LEVEL)/6_final.odb`, written to `build/flow/$(LEVEL)-b0/`; `B0_STOP=global` ends it after the incremental global route |
+| `make b0 LEVEL=...` | the level's B0 change (`eco/b0/stop_rule.tcl` or `status_bit.tcl`) on `build/flow/$(LEVEL)/6_final.odb`, written to `build/flow-b0/$(LEVEL)/`; the top's GDS holds the B0 partition's; `B0_STOP=global` ends it after the incremental global route |
+| `make b0-views LEVEL=ldpc_part` | the B0 partition extracted (`eco/b0/extract.tcl`) and its routed views in `build/flow-b0/ldpc_part/`, which the top's B0 GDS and `signoff/bicm_top-b0.toml` read |
 | `make b0-slack LEVEL=...` | setup at SS and hold at FF through every changed net, on A0 and on B0 |
 | `make b0-count LEVEL=...` | the spares that B0 uses against the limit of 30 (`eco/b0/count_spares.py`) |
 | `bash eco/b0/smoke.sh` | the stop-rule and register benches on A0 and B0, each passing on its own revision only |
