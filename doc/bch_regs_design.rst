@@ -306,10 +306,18 @@ until the ``pclk`` half has dropped ``req``.
 Register file
 ~~~~~~~~~~~~~
 
-A write takes effect in the cycle in which the command arrives, and that is
-also the cycle in which ``reg_file`` reports it done, so that a core reset
-never leaves a write done without a report or reported without effect. A
-read is registered and reported in the next cycle.
+A register write takes effect in the cycle in which the command arrives, and
+that is also the cycle in which ``reg_file`` reports it done, so that a core
+reset never leaves a write done without a report or reported without effect.
+A schedule write is reported done on the edge that loads ``sched_we``. From
+there its enable, address and data pass ``sched_we_q``, the side registers
+of the top, the partition's input register and the pending write of
+``part_sched_stream`` on their way to the memory, and none of these stages
+takes the core reset, so a write that was reported done always reaches the
+memory. The schedule stream is idle under reset, which gives the pending
+write the next memory cycle. The stages flush to 0 within a reset because
+``reg_file`` clears ``sched_we``. A read is registered and reported in the
+next cycle.
 
 A write to ``SCHED_DATA_HI`` first visits the 16 code slots, one a cycle.
 Slot s conflicts when ``slot_busy[s]`` is 1, its partition is that of

@@ -523,8 +523,7 @@ each of them.
    * - 14
      - east side registers, ``u_east_*``
    * - 15
-     - centre registers of ``bicm_top`` (``hd_rd_q``, ``sched_we_q``,
-       ``bch_hd_valid``)
+     - centre registers of ``bicm_top`` (``hd_rd_q``, ``bch_hd_valid``)
 
 The reset copies load from the second register of ``reset_sync``. Copies of
 the first register could resolve a release near the clock edge in

@@ -246,7 +246,6 @@ module ldpc_part (
     if (!srst_q) begin
       ld_valid_q <= 1'b0;
       hd_rd_q <= 1'b0;
-      cfg_sched_we_q <= 1'b0;
       ctl_start_q <= 1'b0;
       ctl_reply_q <= 1'b0;
       ctl_hd_grant_q <= 1'b0;
@@ -254,12 +253,17 @@ module ldpc_part (
     end else begin
       ld_valid_q <= ld_valid;
       hd_rd_q <= hd_rd;
-      cfg_sched_we_q <= cfg_sched_we;
       ctl_start_q <= ctl_start;
       ctl_reply_q <= ctl_reply;
       ctl_hd_grant_q <= ctl_hd_grant;
       sch_in_valid_q <= sch_in_valid;
     end
+  end
+
+  // A schedule write arrives already reported done, so the core reset is kept
+  // off its enable here and in the stream. The top clears the pin within a reset.
+  always_ff @(posedge clk) begin
+    cfg_sched_we_q <= cfg_sched_we;
   end
 
   always_ff @(posedge clk) begin

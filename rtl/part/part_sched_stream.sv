@@ -48,10 +48,10 @@ module part_sched_stream (
   logic [8:0]  cfg_pending_addr;
   logic [63:0] cfg_pending_data;
 
+  // no reset on the pending write, which has been reported done; the stream is
+  // idle under reset, so the write takes the next memory cycle
   always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      cfg_pending <= 1'b0;
-    end else if (cfg_we) begin
+    if (cfg_we) begin
       cfg_pending <= 1'b1;
     end else if (!fetch) begin
       cfg_pending <= 1'b0;

@@ -518,15 +518,18 @@ module bicm_top (
   always_ff @(posedge clk) begin
     if (!reset_copy[CENTRE_RESET]) begin
       hd_rd_q <= 1'b0;
-      sched_we_q <= '0;
     end else begin
       hd_rd_q <= bch_hd_rd;
-      sched_we_q <= sched_we;
     end
   end
 
+  // A schedule write is reported done on the edge that loads sched_we, so no
+  // stage from here to the memory takes the core reset: a reset after the
+  // report must not cut the write off. The stages flush to 0 within a reset
+  // because reg_file clears sched_we.
   always_ff @(posedge clk) begin
     hd_addr_q <= bch_hd_addr;
+    sched_we_q <= sched_we;
     sched_addr_q <= sched_addr;
     sched_data_q <= sched_data;
   end
@@ -564,14 +567,15 @@ module bicm_top (
     .q      (east_strobe)
   );
 
-  port_stage #(.WIDTH(6)) u_west_select (
+  // no reset, as for sched_we_q; a partition takes the source bits only with ctl_start
+  port_stage #(.WIDTH(6), .CLEAR(1'b0)) u_west_select (
     .clk    (clk),
     .srst_n (reset_copy[WEST_RESET]),
     .d      ({sched_we_q[2:0], cfg_sched_src[2:0]}),
     .q      (west_select)
   );
 
-  port_stage #(.WIDTH(6)) u_east_select (
+  port_stage #(.WIDTH(6), .CLEAR(1'b0)) u_east_select (
     .clk    (clk),
     .srst_n (reset_copy[EAST_RESET]),
     .d      ({sched_we_q[5:3], cfg_sched_src[5:3]}),
