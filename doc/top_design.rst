@@ -394,7 +394,8 @@ later than that read.
    * - ``ev_limit``
      - ``ctl_done`` with ``ctl_limit``
    * - ``ev_frame_out``, ``ev_failed``
-     - ``frame_out`` and ``frame_failed`` of the BCH decoder
+     - ``out_last_taken`` of ``out_port``, the transfer of the last byte at
+       the pins, with that byte's ``out_err`` for ``ev_failed``
 
 ``slot_busy`` is set for the slot of every frame in a half (from its lookup),
 waiting for the BCH decoder, in the decoder, or with its last byte in the

@@ -175,8 +175,6 @@ module bicm_top (
   logic          bch_out_last;
   logic [2:0]    bch_out_chan;
   logic          bch_out_err;
-  logic          bch_frame_out;
-  logic          bch_frame_failed;
   logic          bch_last_taken;
   logic          out_last_taken;
 
@@ -406,10 +404,9 @@ module bicm_top (
     .bch_chan          (bch_chan),
     .bch_busy          (bch_busy),
     .bch_hd_release    (bch_hd_release),
-    .bch_frame_out     (bch_frame_out),
-    .bch_frame_failed  (bch_frame_failed),
     .bch_last_taken    (bch_last_taken),
     .out_last_taken    (out_last_taken),
+    .out_last_err      (out_err),
     .slot_busy         (slot_busy),
     .ev_frame_in       (ev_frame_in),
     .ev_dropped        (ev_dropped),
@@ -444,8 +441,8 @@ module bicm_top (
     .out_last     (bch_out_last),
     .out_chan     (bch_out_chan),
     .out_err      (bch_out_err),
-    .frame_out    (bch_frame_out),
-    .frame_failed (bch_frame_failed)
+    .frame_out    (),
+    .frame_failed ()
   );
 
   out_port u_out (

@@ -54,10 +54,9 @@ module frame_sched (
   output logic [2:0]   bch_chan,
   input  logic         bch_busy,
   input  logic         bch_hd_release,
-  input  logic         bch_frame_out,
-  input  logic         bch_frame_failed,
   input  logic         bch_last_taken,
   input  logic         out_last_taken,
+  input  logic         out_last_err,
 
   output logic [15:0]  slot_busy,
   output logic         ev_frame_in,
@@ -359,8 +358,8 @@ module frame_sched (
     end else begin
       ev_frame_in <= lookup_ok;
       ev_dropped <= lookup_drop;
-      ev_frame_out <= bch_frame_out;
-      ev_failed <= bch_frame_failed;
+      ev_frame_out <= out_last_taken;
+      ev_failed <= out_last_taken && out_last_err;
       ev_limit <= decoding && frame_done && limit_q[0];
       ev_handoff <= decoding && frame_done;
       ev_decode_start <= begin_decode;

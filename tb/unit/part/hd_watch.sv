@@ -90,5 +90,5 @@ bind bicm_top hd_watch u_hd_watch (
   .grant_wait ({u_part5.u_frame_ctl.state == 4'd7, u_part4.u_frame_ctl.state == 4'd7,
                 u_part3.u_frame_ctl.state == 4'd7, u_part2.u_frame_ctl.state == 4'd7,
                 u_part1.u_frame_ctl.state == 4'd7, u_part0.u_frame_ctl.state == 4'd7}),
-  .frame_out  (bch_frame_out)
+  .frame_out  (u_bch.frame_out)
 );

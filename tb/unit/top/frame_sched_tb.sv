@@ -52,10 +52,9 @@ module frame_sched_tb;
   logic [2:0]   bch_chan;
   logic         bch_busy;
   logic         bch_hd_release;
-  logic         bch_frame_out;
-  logic         bch_frame_failed;
   logic         bch_last_taken;
   logic         out_last_taken;
+  logic         out_last_err;
   logic [15:0]  slot_busy;
   logic         ev_frame_in;
   logic         ev_dropped;
@@ -302,10 +301,9 @@ module frame_sched_tb;
   initial begin
     bch_busy = 1'b0;
     bch_hd_release = 1'b0;
-    bch_frame_out = 1'b0;
-    bch_frame_failed = 1'b0;
     bch_last_taken = 1'b0;
     out_last_taken = 1'b0;
+    out_last_err = 1'b0;
     forever begin
       @(negedge clk);
       if (!bch_start) begin
@@ -326,12 +324,8 @@ module frame_sched_tb;
       holding = 1'b0;
       repeat ($urandom_range(10, 300)) @(negedge clk);
       bch_last_taken = 1'b1;
-      bch_frame_out = 1'b1;
-      bch_frame_failed = $urandom_range(1);
       @(negedge clk);
       bch_last_taken = 1'b0;
-      bch_frame_out = 1'b0;
-      bch_frame_failed = 1'b0;
       bch_busy = 1'b0;
       bch_started++;
     end
@@ -347,8 +341,10 @@ module frame_sched_tb;
       repeat ($urandom_range(1, 2)) @(negedge clk);
       while (frames[bch_finished].dropped) bch_finished++;
       out_last_taken = 1'b1;
+      out_last_err = 1'($urandom_range(1));
       @(negedge clk);
       out_last_taken = 1'b0;
+      out_last_err = 1'b0;
       bch_finished++;
       bch_done++;
     end
