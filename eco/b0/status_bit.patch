@@ -35,7 +35,7 @@
        irq_status <= '0;
 --- a/tb/bicm_tb.sv
 +++ b/tb/bicm_tb.sv
-@@ -687,7 +687,7 @@
+@@ -688,7 +688,7 @@
        return READ_WRITE;
      end
      if (a == IRQ_STATUS) begin
@@ -44,7 +44,7 @@
        return CLEAR_ON_ONE;
      end
      if (a == IRQ_ENABLE) begin
-@@ -911,7 +911,7 @@
+@@ -912,7 +912,7 @@
      if (last_decoded[frames] >= 0)
        apb_expect(ITERATIONS, frame_iterations[last_decoded[frames]],
                   $sformatf("%s: ITERATIONS of frame %0d", when, last_decoded[frames]));
