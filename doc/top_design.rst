@@ -394,7 +394,8 @@ later than that read.
    * - ``ev_limit``
      - ``ctl_done`` with ``ctl_limit``
    * - ``ev_frame_out``, ``ev_failed``
-     - ``frame_out`` and ``frame_failed`` of the BCH decoder
+     - ``out_last_taken`` of ``out_port``, the transfer of the last byte at
+       the pins, with that byte's ``out_err`` for ``ev_failed``
 
 ``slot_busy`` is set for the slot of a frame from its lookup until its last
 byte has left the pins, that is while the frame is in a half, waits for the
@@ -523,8 +524,7 @@ each of them.
    * - 14
      - east side registers, ``u_east_*``
    * - 15
-     - centre registers of ``bicm_top`` (``hd_rd_q``, ``sched_we_q``,
-       ``bch_hd_valid``)
+     - centre registers of ``bicm_top`` (``hd_rd_q``, ``bch_hd_valid``)
 
 The reset copies load from the second register of ``reset_sync``. Copies of
 the first register could resolve a release near the clock edge in
