@@ -50,9 +50,9 @@
       "+test=capacity",
       "+test=bch",
       "+test=registers",
-      "+test=reset_core",
+      "+test=reset_core+reset_sched",
       "+test=reset_apb",
-      "+test=handoff",
+      "+test=handoff+last_byte",
       "+test=check_rows"
     ]
   },

@@ -1699,6 +1699,389 @@ module bicm_tb;
     check_counters(1, "after the sweep");
   endtask
 
+  // schedule write met by a core reset
+
+  localparam logic [14:0] SWEPT_WORD = {3'd4, 3'd0, 9'd165};
+
+  function automatic void read_schedule();
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [14:0] position;
+    logic [31:0] low;
+    position = '0;
+    low = '0;
+    schedule_count = 0;
+    for (int i = 0; i < write_count; i++) begin
+      address = write_mem[i][43:32];
+      data = write_mem[i][31:0];
+      shadow[address[11:2]] = data;
+      if (address == SCHED_ADDR)
+        position = data[14:0] & 15'h71ff;
+      if (address == SCHED_DATA_LO)
+        low = data;
+      if (address == SCHED_DATA_HI && schedule_count < MAX_SCHEDULE) begin
+        schedule_position[schedule_count] = position;
+        schedule_value[schedule_count] = {data, low};
+        schedule_count++;
+        position[8:0] = position[8:0] + 9'd1;
+      end
+    end
+  endfunction
+
+  function automatic logic [63:0] move_one_shift(input logic [63:0] word);
+    logic [63:0] result;
+    result = word;
+    result[8 +: 9] = 9'((int'(word[8 +: 9]) + 180) % 360);
+    return result;
+  endfunction
+
+  // the registers that one frame needs after a core reset, with its channel's limit
+  task automatic configure_frame(input int f, input int limit);
+    logic [31:0] entry;
+    int s;
+    int set;
+    entry = shadow[(DESC_MAP >> 2) + frame_desc[f]];
+    s = int'(entry[3:0]);
+    set = int'(entry[7:4]);
+    slow_clock = 1'b1;
+    apb_write(DESC_MAP + 12'(4 * frame_desc[f]), entry);
+    apb_write(SLOT + 12'(16 * s), shadow[(SLOT >> 2) + 4 * s]);
+    apb_write(SLOT + 12'(16 * s + 4), shadow[(SLOT >> 2) + 4 * s + 1]);
+    for (int w = 0; w < 7; w++)
+      apb_write(ILV + 12'(32 * set + 4 * w), shadow[(ILV >> 2) + 8 * set + w]);
+    apb_write(ITER_LIMIT + 12'(4 * frame_chan[f]), 32'(limit));
+    slow_clock = 1'b0;
+    apb_write(CTRL, shadow[CTRL >> 2]);
+  endtask
+
+  task automatic core_pulse();
+    @(negedge clk);
+    rst_n = 1'b0;
+    feed_on = 1'b0;
+    enable_seen = 1'b0;
+    repeat (5) @(posedge clk);
+    #0.1;
+    rst_n = 1'b1;
+    repeat (14) @(posedge clk);
+  endtask
+
+  // The frame runs to the limit of its iterations in frames.hex. With the stored schedule its
+  // checks then hold, and with one shift moved they still fail, so FRAMES_LIMIT tells the two
+  // words apart. A core reset then drops the frame, so that the slot is idle again.
+  task automatic schedule_verdict(input int f, input string when, output int verdict);
+    logic [31:0] value;
+    logic [31:0] iterations;
+    logic [31:0] limited;
+    longint poll_start;
+    feed(f, f + 1, 0);
+    value = 0;
+    poll_start = cycle;
+    while (!finished && value == 0) begin
+      apb_read(FRAME_CYCLES, value);
+      if (cycle - poll_start > STALL_LIMIT) begin
+        fail($sformatf("%s: FRAME_CYCLES stays 0", when));
+        finish_bench();
+      end
+    end
+    apb_read(ITERATIONS, iterations);
+    apb_read(FRAMES_LIMIT, limited);
+    if (iterations == frame_iterations[f] && limited == 0) begin
+      verdict = 1;
+    end else if (iterations == frame_iterations[f] && limited == 1) begin
+      verdict = 0;
+    end else begin
+      verdict = -1;
+      fail($sformatf("%s: frame %0d reads ITERATIONS %0d and FRAMES_LIMIT %0d", when, f,
+                     iterations, limited));
+    end
+    core_pulse();
+  endtask
+
+  task automatic swept_write(input logic [63:0] word, input int delay, output bit error,
+                             output bit done, output real offset);
+    int start;
+    real setup_end;
+    logic [31:0] rdata;
+    slow_clock = 1'b1;
+    apb_write(SCHED_ADDR, {17'd0, SWEPT_WORD});
+    apb_write(SCHED_DATA_LO, word[31:0]);
+    slow_clock = 1'b0;
+    repeat (2) @(posedge clk);
+    start = apb_starts;
+    fork
+      apb_access(1'b1, SCHED_DATA_HI, word[63:32], rdata, error, done);
+      begin
+        wait (apb_starts != start);
+        setup_end = $realtime + 5.0;
+        repeat (delay) @(posedge clk);
+        #0.1;
+        rst_n = 1'b0;
+        feed_on = 1'b0;
+        enable_seen = 1'b0;
+        offset = $realtime - setup_end;
+        repeat (5) @(posedge clk);
+        #0.1;
+        rst_n = 1'b1;
+      end
+    join
+    repeat (14) @(posedge clk);
+  endtask
+
+  task automatic run_reset_sched();
+    int f;
+    int s;
+    int limit;
+    int j;
+    int verdict;
+    int sweep_cycles;
+    int access_cycles;
+    int stored;
+    int outcomes [2][2];
+    bit error;
+    bit done;
+    real offset;
+    logic [63:0] good;
+    logic [63:0] bad;
+    logic [63:0] changed;
+    string when;
+
+    read_schedule();
+    j = -1;
+    for (int i = 0; i < schedule_count; i++)
+      if (schedule_position[i] == SWEPT_WORD)
+        j = i;
+    f = -1;
+    for (int g = frame_count - 1; g >= 0; g--)
+      if (!frame_dropped[g] && !frame_limit[g] && frame_slot(g) >= 0
+          && in_slot_range(frame_slot(g), SWEPT_WORD))
+        f = g;
+    if (j < 0 || f < 0) begin
+      fail($sformatf("case %s has no decoded frame whose schedule holds word %0d of partition %0d",
+                     case_dir, SWEPT_WORD[8:0], SWEPT_WORD[14:12]));
+      finish_bench();
+      return;
+    end
+    s = frame_slot(f);
+    limit = frame_iterations[f];
+    good = schedule_value[j];
+    bad = move_one_shift(good);
+
+    start_case();
+    @(negedge clk);
+    monitor_free = 1'b1;
+    ready_hold = 1'b1;
+    slow_clock = 1'b1;
+    for (int i = 0; i < schedule_count; i++)
+      if (in_slot_range(s, schedule_position[i]))
+        schedule_write(schedule_position[i], schedule_value[i]);
+
+    // the verdict on both words with no reset near
+    configure_frame(f, limit);
+    schedule_verdict(f, "stored schedule", verdict);
+    if (verdict != 1)
+      fail($sformatf("frame %0d does not decode in %0d iterations from slot %0d", f, limit, s));
+    slow_clock = 1'b0;
+    repeat (2) @(posedge clk);
+    schedule_write(SWEPT_WORD, bad);
+    access_cycles = int'(apb_end_cycle - apb_start_cycle);
+    sweep_cycles = access_cycles + 34;
+    configure_frame(f, limit);
+    schedule_verdict(f, "one shift moved", verdict);
+    if (verdict != 0)
+      fail($sformatf("frame %0d decodes alike with word %h and %h", f, good, bad));
+    stored = 0;
+    $display("schedule sweep: frame %0d of slot %0d, word %h and %h, SCHED_DATA_HI %0d cycles, reset points 0 to %0d",
+             f, s, good, bad, access_cycles, sweep_cycles);
+
+    // the old word is the stored one at even points and the moved one at odd points
+    outcomes = '{'{0, 0}, '{0, 0}};
+    for (int k = 0; k <= sweep_cycles && !finished; k++) begin
+      if (stored != (k % 2 == 0)) begin
+        slow_clock = 1'b1;
+        schedule_write(SWEPT_WORD, k % 2 ? bad : good);
+      end
+      changed = k % 2 ? good : bad;
+      swept_write(changed, k, error, done, offset);
+      when = $sformatf("core reset %0.3f ns after the setup phase of SCHED_DATA_HI (clk edge %0d)",
+                       offset, k);
+      if (!done)
+        fail($sformatf("%s: the access did not end", when));
+      configure_frame(f, limit);
+      schedule_verdict(f, when, verdict);
+      if (verdict < 0)
+        continue;
+      stored = verdict;
+      outcomes[error][(verdict == 1) == (k % 2 == 1)]++;
+      if (done && error == ((verdict == 1) == (k % 2 == 1)))
+        fail($sformatf("%s: pslverr %0d and the %0s word in partition %0d word %0d", when, error,
+                       error ? "new" : "old", SWEPT_WORD[14:12], SWEPT_WORD[8:0]));
+    end
+    $display("schedule sweep: pslverr 0 with the new word %0d, with the old %0d; pslverr 1 with the old word %0d, with the new %0d",
+             outcomes[0][1], outcomes[0][0], outcomes[1][0], outcomes[1][1]);
+
+    // the frame decodes exactly from the schedule left behind
+    if (stored != 1) begin
+      slow_clock = 1'b1;
+      schedule_write(SWEPT_WORD, good);
+    end
+    @(negedge clk);
+    ready_hold = 1'b0;
+    monitor_free = 1'b0;
+    expect_outputs(frame_output[f], frame_output[f] + 1);
+    configure_frame(f, int'(shadow[(ITER_LIMIT >> 2) + frame_chan[f]]));
+    feed(f, f + 1, 0);
+    wait_output(frame_output[f] + 1);
+    wait_quiet();
+    if (byte_index != output_start[frame_output[f] + 1])
+      fail($sformatf("frame %0d after the sweep: %0d of %0d bytes out", f,
+                     byte_index - output_start[frame_output[f]],
+                     output_start[frame_output[f] + 1] - output_start[frame_output[f]]));
+    apb_expect(ITERATIONS, frame_iterations[f], "ITERATIONS after the sweep");
+    apb_expect(FRAMES_LIMIT, 32'd0, "FRAMES_LIMIT after the sweep");
+    apb_expect(FRAMES_OUT, 32'd1, "FRAMES_OUT after the sweep");
+    apb_expect(BUSY, 32'd0, "BUSY after the sweep");
+  endtask
+
+  // status and counters against the transfer of a frame's last byte
+
+  real last_byte_time = -1.0;
+  real irq_rise_time = -1.0;
+
+  always @(posedge clk) begin
+    if (out_valid && out_ready && out_last && last_byte_time < 0.0)
+      last_byte_time = $realtime;
+    if (apb_irq && irq_rise_time < 0.0)
+      irq_rise_time = $realtime;
+  end
+
+  task automatic hold_near_end(input int f, input int from_end, input logic [31:0] enable);
+    int g;
+    int target;
+    int length;
+    int waited;
+    int reads;
+    longint hold_start;
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [11:0] address;
+    bit [2:0] reported;
+    string what;
+
+    g = frame_output[f];
+    length = output_start[g + 1] - output_start[g];
+    target = output_start[g + 1] - from_end;
+    what = $sformatf("frame %0d of %s, out_ready 0 on its last byte", f, case_dir);
+    if (from_end == 2)
+      what = $sformatf("frame %0d of %s, out_ready 0 on its second-last byte", f, case_dir);
+    start_case();
+    configure(1'b0);
+    apb_write(IRQ_ENABLE, enable);
+    expect_outputs(g, g + 1);
+    @(negedge clk);
+    last_byte_time = -1.0;
+    irq_rise_time = -1.0;
+    feed(f, f + 1, 0);
+
+    // out_ready was set for the coming edge, so it falls one byte later
+    while (!finished && !(byte_index == target - 1 && out_valid)) begin
+      @(negedge clk);
+      stall_check(what);
+    end
+    ready_hold = 1'b1;
+    hold_start = cycle;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!out_valid && waited < 50);
+    if (byte_index != target || !out_valid || out_last != (from_end == 1))
+      fail($sformatf("%s: byte %0d shown (valid %0d, last %0d) when out_ready fell", what,
+                     byte_index - output_start[g], out_valid, out_last));
+
+    // nothing may count while the byte waits
+    reads = 0;
+    reported = '0;
+    while (!finished && cycle - hold_start < 480) begin
+      address = reads % 3 == 0 ? IRQ_STATUS : reads % 3 == 1 ? FRAMES_OUT : FRAMES_FAILED;
+      apb_read(address, value);
+      if (value != 0 && !reported[reads % 3]) begin
+        fail($sformatf("%s: register %h reads %h %0d cycles into the hold", what, address, value,
+                       cycle - hold_start));
+        reported[reads % 3] = 1'b1;
+      end
+      reads++;
+    end
+    while (!finished && cycle - hold_start < 600)
+      @(negedge clk);
+    ready_hold = 1'b0;
+    while (!finished && last_byte_time < 0.0) begin
+      @(posedge clk);
+      stall_check({what, ": the last byte"});
+    end
+    repeat (20) @(posedge clk);
+
+    // and all of it follows the last transfer
+    if (irq_rise_time >= 0.0 && irq_rise_time <= last_byte_time)
+      fail($sformatf("%s: apb_irq rose at %0.3f ns, the last byte left at %0.3f ns", what,
+                     irq_rise_time, last_byte_time));
+    else if (irq_rise_time < 0.0 || irq_rise_time > last_byte_time + 16.0 * period_ns)
+      fail($sformatf("%s: apb_irq not 1 within 16 cycles after the last byte left at %0.3f ns",
+                     what, last_byte_time));
+    status = {29'd0, frame_failed[f], 2'b01};
+    apb_expect(IRQ_STATUS, status, {what, ": IRQ_STATUS after the last byte"});
+    apb_expect(FRAMES_OUT, 32'd1, {what, ": FRAMES_OUT after the last byte"});
+    apb_expect(FRAMES_FAILED, 32'(frame_failed[f]), {what, ": FRAMES_FAILED after the last byte"});
+    wait_output(g + 1);
+    wait_quiet();
+    if (byte_index != output_start[g + 1])
+      fail($sformatf("%s: %0d of %0d bytes out", what, byte_index - output_start[g], length));
+    $display("%s: last byte left at %0.3f ns, apb_irq rose at %0.3f ns", what, last_byte_time,
+             irq_rise_time);
+  endtask
+
+  // the quickest frame of the 16200-bit rate 2/3 code with the given out_err
+  function automatic int quickest_frame(input bit failed);
+    int f;
+    f = -1;
+    for (int g = 0; g < frame_count; g++)
+      if (!frame_dropped[g] && frame_size[g] == 0 && frame_desc[g][4:2] == 3'd2
+          && frame_failed[g] == failed
+          && (f < 0 || frame_iterations[g] < frame_iterations[f]))
+        f = g;
+    return f;
+  endfunction
+
+  task automatic run_last_byte();
+    int f;
+    f = quickest_frame(1'b0);
+    if (f < 0) begin
+      fail($sformatf("case %s has no clean frame of the 16200-bit rate 2/3 code", case_dir));
+    end else begin
+      hold_near_end(f, 1, 32'h1);
+      hold_near_end(f, 2, 32'h1);
+    end
+
+    // BCH_FAIL drives apb_irq on its own here
+    next_case("bch");
+    f = quickest_frame(1'b1);
+    if (f < 0) begin
+      fail($sformatf("case %s has no frame that leaves with out_err", case_dir));
+    end else begin
+      hold_near_end(f, 1, 32'h4);
+      hold_near_end(f, 2, 32'h4);
+    end
+  endtask
+
+  // a case of the same folder, for a test that follows another in one run
+  task automatic next_case(input string name);
+    int cut;
+    cut = case_dir.len() - 1;
+    while (cut >= 0 && case_dir.getc(cut) != "/")
+      cut--;
+    case_dir = {case_dir.substr(0, cut), name};
+    load_case();
+  endtask
+
   // Each frame's bytes stop for a while, so that the next frame waits for the hand-off grant while
   // the BCH decoder still reads this one. The registers read during the stop belong to this frame.
   task automatic run_handoff();
@@ -1746,6 +2129,10 @@ module bicm_tb;
     case (run_name)
       "registers": case_name = "unmapped";
       "reset_core": case_name = "modulations";
+      "reset_core+reset_sched": case_name = "modulations";
+      "reset_sched": case_name = "capacity";
+      "handoff+last_byte": case_name = "handoff";
+      "last_byte": case_name = "short";
       "reset_apb": case_name = "modulations";
       default: case_name = run_name;
     endcase
@@ -1763,6 +2150,18 @@ module bicm_tb;
       "w2", "capacity": run_streamed(0, 1'b0);
       "twochan": run_streamed(35, 1'b1);
       "registers": run_registers();
+      "reset_sched": run_reset_sched();
+      "last_byte": run_last_byte();
+      "reset_core+reset_sched": begin
+        run_core_reset();
+        next_case("capacity");
+        run_reset_sched();
+      end
+      "handoff+last_byte": begin
+        run_handoff();
+        next_case("short");
+        run_last_byte();
+      end
       "reset_core": run_core_reset();
       "reset_apb": run_reset_sweep();
       "handoff": run_handoff();
