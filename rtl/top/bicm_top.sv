@@ -175,8 +175,6 @@ module bicm_top (
   logic          bch_out_last;
   logic [2:0]    bch_out_chan;
   logic          bch_out_err;
-  logic          bch_frame_out;
-  logic          bch_frame_failed;
   logic          bch_last_taken;
   logic          out_last_taken;
 
@@ -406,10 +404,9 @@ module bicm_top (
     .bch_chan          (bch_chan),
     .bch_busy          (bch_busy),
     .bch_hd_release    (bch_hd_release),
-    .bch_frame_out     (bch_frame_out),
-    .bch_frame_failed  (bch_frame_failed),
     .bch_last_taken    (bch_last_taken),
     .out_last_taken    (out_last_taken),
+    .out_last_err      (out_err),
     .slot_busy         (slot_busy),
     .ev_frame_in       (ev_frame_in),
     .ev_dropped        (ev_dropped),
@@ -444,8 +441,8 @@ module bicm_top (
     .out_last     (bch_out_last),
     .out_chan     (bch_out_chan),
     .out_err      (bch_out_err),
-    .frame_out    (bch_frame_out),
-    .frame_failed (bch_frame_failed)
+    .frame_out    (),
+    .frame_failed ()
   );
 
   out_port u_out (
@@ -518,15 +515,18 @@ module bicm_top (
   always_ff @(posedge clk) begin
     if (!reset_copy[CENTRE_RESET]) begin
       hd_rd_q <= 1'b0;
-      sched_we_q <= '0;
     end else begin
       hd_rd_q <= bch_hd_rd;
-      sched_we_q <= sched_we;
     end
   end
 
+  // A schedule write is reported done on the edge that loads sched_we, so no
+  // stage from here to the memory takes the core reset: a reset after the
+  // report must not cut the write off. The stages flush to 0 within a reset
+  // because reg_file clears sched_we.
   always_ff @(posedge clk) begin
     hd_addr_q <= bch_hd_addr;
+    sched_we_q <= sched_we;
     sched_addr_q <= sched_addr;
     sched_data_q <= sched_data;
   end
@@ -564,14 +564,15 @@ module bicm_top (
     .q      (east_strobe)
   );
 
-  port_stage #(.WIDTH(6)) u_west_select (
+  // no reset, as for sched_we_q; a partition takes the source bits only with ctl_start
+  port_stage #(.WIDTH(6), .CLEAR(1'b0)) u_west_select (
     .clk    (clk),
     .srst_n (reset_copy[WEST_RESET]),
     .d      ({sched_we_q[2:0], cfg_sched_src[2:0]}),
     .q      (west_select)
   );
 
-  port_stage #(.WIDTH(6)) u_east_select (
+  port_stage #(.WIDTH(6), .CLEAR(1'b0)) u_east_select (
     .clk    (clk),
     .srst_n (reset_copy[EAST_RESET]),
     .d      ({sched_we_q[5:3], cfg_sched_src[5:3]}),
