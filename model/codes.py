@@ -35,8 +35,14 @@ DEGREES = {
 TYPED = {
     (1, 2): (tables.RATE_2_3_64800, "EN 302 755 Table A.3"),
     (1, 3): (tables.RATE_3_4_64800, "EN 302 755 Table A.4"),
+    (0, 0): (tables.RATE_1_2_16200, "EN 302 755 Table B.2"),
+    (0, 1): (tables.RATE_3_5_16200, "EN 302 755 Table B.3"),
     (0, 2): (tables.RATE_2_3_16200, "EN 302 755 Table B.4"),
+    (0, 3): (tables.RATE_3_4_16200, "EN 302 755 Table B.5"),
+    (0, 4): (tables.RATE_4_5_16200, "EN 302 755 Table B.6"),
+    (0, 5): (tables.RATE_5_6_16200, "EN 302 755 Table B.7"),
     (0, 6): (tables.RATE_1_3_16200, "EN 302 755 Table B.8"),
+    (0, 7): (tables.RATE_2_5_16200, "EN 302 755 Table B.9"),
 }
 
 SYNTHETIC_SEED = 20240
@@ -156,7 +162,8 @@ def check_structure(c):
     if any(len(set(row)) != len(row) for row in c.rows):
         problems.append("repeated address in a row")
     per_row = np.bincount([x % c.q for row in c.rows for x in row], minlength=c.q)
-    if per_row.max() - per_row.min() > 1:
+    # only the synthetic tables are balanced, since the standard's are not (16200 5/6 holds 14 to 17)
+    if not c.typed and per_row.max() - per_row.min() > 1:
         problems.append(f"block rows hold {per_row.min()} to {per_row.max()} information circulants")
     if per_row.max() > 30:
         problems.append("more than 30 information entries in a block row")

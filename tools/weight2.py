@@ -6,7 +6,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
-from model import codes  # noqa: E402
+from model import codes, schedule  # noqa: E402
 
 
 def weight2(code):
@@ -23,6 +23,12 @@ def weight2(code):
     return found
 
 
+def w2_per_block_row(code):
+    # entries with W2 set in each block row of the compiled schedule
+    rows = schedule.block_rows_from_entries(schedule.schedule(code))
+    return [sum(e.w2 for e in row) for row in rows]
+
+
 def main():
     parser = argparse.ArgumentParser(description="weight-2 circulants of the DVB-T2 codes")
     parser.add_argument("--summary", action="store_true", help="one line a code")
@@ -31,7 +37,9 @@ def main():
         c = codes.code(*key)
         found = weight2(c)
         same = sum(1 for f in found if f[3])
-        print(f"{c.label}: {len(found)} multiple circulants, {same} on one sub-column (W2)")
+        most = max(w2_per_block_row(c))
+        print(f"{c.label}: {len(found)} multiple circulants, {same} on one sub-column (W2), "
+              f"at most {most} W2 entries in a block row")
         if args.summary:
             continue
         for t, g, values, same in found:
