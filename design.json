@@ -44,7 +44,7 @@
     "plusargs": [
       "+test=workload",
       "+test=qpsk",
-      "+test=w2",
+      "+test=w2_rows",
       "+test=short",
       "+test=twochan",
       "+test=capacity",

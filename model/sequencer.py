@@ -19,6 +19,9 @@ BANKS = 3
 REPLY_DELAY = 4
 RELAY_DELAY = 3
 
+# cycles without an issued edge or write after which the decode is taken as hung
+STALL_LIMIT = 20000
+
 
 class Token:
     __slots__ = ("kind", "word", "tag", "first", "last", "w2")
@@ -93,6 +96,7 @@ def decode_cycles(code, iterations, reply_delay=REPLY_DELAY, relay_delay=RELAY_D
 
     hd_count = 0
     cycle = 0
+    stalled = 0
     idle_cycles = dict(empty=0, scoreboard=0, q_buffer=0, sub_layers=0, w2=0, tag=0, reader=0, delta=0,
                        drain=0, boundary=0)
     while True:
@@ -447,3 +451,9 @@ def decode_cycles(code, iterations, reply_delay=REPLY_DELAY, relay_delay=RELAY_D
             hd_count += 1
         start = False
         cycle += 1
+
+        # the control follows the RTL's, so a deadlock of the RTL stops progress here as well
+        stalled = 0 if issue_edge or issue_hand or w0_adv else stalled + 1
+        if stalled > STALL_LIMIT:
+            raise RuntimeError(f"{code.name}: no edge issued or written for {STALL_LIMIT} cycles "
+                               f"from cycle {cycle - STALL_LIMIT} (iteration {iteration}, {state})")
