@@ -1699,6 +1699,46 @@ module bicm_tb;
     check_counters(1, "after the sweep");
   endtask
 
+  // The 16200-bit rate-5/6 and rate-4/5 codes put three W2 entries in one block row. Each case
+  // gets a budget of cycles from its frame sizes, so that a hung decoder ends the run with its own
+  // failure well before the bench watchdog.
+  int w2_rows_part = -1;
+
+  task automatic run_w2_rows();
+    string parts [3] = '{"w2", "w2_rows_56", "w2_rows_45"};
+    string folder = "";
+
+    // later cases are read from the folder of the first, which the B0 bench moves
+    for (int i = 0; i < case_dir.len(); i++)
+      if (case_dir[i] == "/")
+        folder = case_dir.substr(0, i);
+    for (int p = 0; p < 3 && !finished; p++) begin
+      automatic int part = p;
+      automatic int budget = 0;
+      if (p > 0) begin
+        case_dir = {folder, parts[p]};
+        load_case();
+      end
+      for (int f = 0; f < frame_count; f++)
+        budget += frame_size[f] ? 110000 : 20000;
+      w2_rows_part = part;
+      fork
+        begin
+          automatic longint since = cycle;
+          while (!finished && w2_rows_part == part && cycle - since < budget)
+            @(posedge clk);
+          if (!finished && w2_rows_part == part) begin
+            fail($sformatf("case %s: %0d of %0d frames out after %0d cycles, the budget of its frames",
+                           case_dir, frames_seen, output_count, budget));
+            finish_bench();
+          end
+        end
+      join_none
+      run_streamed(0, 1'b0);
+    end
+    w2_rows_part = -1;
+  endtask
+
   // Each frame's bytes stop for a while, so that the next frame waits for the hand-off grant while
   // the BCH decoder still reads this one. The registers read during the stop belong to this frame.
   task automatic run_handoff();
@@ -1735,40 +1775,6 @@ module bicm_tb;
     finish_case("handoff");
   endtask
 
-  // The 16200-bit rate-5/6 and rate-4/5 codes put three W2 entries in one block row. Each case
-  // gets a budget of cycles from its frame sizes, so that a hung decoder ends the run with its own
-  // failure well before the bench watchdog.
-  int w2_rows_part = -1;
-
-  task automatic run_w2_rows();
-    string parts [3] = '{"w2", "w2_rows_56", "w2_rows_45"};
-    for (int p = 0; p < 3 && !finished; p++) begin
-      automatic int part = p;
-      automatic int budget = 0;
-      if (p > 0) begin
-        case_dir = {"tests/cases/", parts[p]};
-        load_case();
-      end
-      for (int f = 0; f < frame_count; f++)
-        budget += frame_size[f] ? 110000 : 20000;
-      w2_rows_part = part;
-      fork
-        begin
-          automatic longint since = cycle;
-          while (!finished && w2_rows_part == part && cycle - since < budget)
-            @(posedge clk);
-          if (!finished && w2_rows_part == part) begin
-            fail($sformatf("case %s: %0d of %0d frames out after %0d cycles, the budget of its frames",
-                           case_dir, frames_seen, output_count, budget));
-            finish_bench();
-          end
-        end
-      join_none
-      run_streamed(0, 1'b0);
-    end
-    w2_rows_part = -1;
-  endtask
-
   // run selection
 
   initial begin
@@ -1778,10 +1784,10 @@ module bicm_tb;
     void'($value$plusargs("test=%s", run_name));
     void'($value$plusargs("max_errors=%d", max_errors));
     case (run_name)
+      "w2_rows": case_name = "w2";
       "registers": case_name = "unmapped";
       "reset_core": case_name = "modulations";
       "reset_apb": case_name = "modulations";
-      "w2_rows": case_name = "w2";
       default: case_name = run_name;
     endcase
     case_dir = {"tests/cases/", case_name};
@@ -1796,12 +1802,12 @@ module bicm_tb;
       "qpsk": run_alone();
       "short", "bch", "check_rows": run_spaced();
       "w2", "capacity": run_streamed(0, 1'b0);
+      "w2_rows": run_w2_rows();
       "twochan": run_streamed(35, 1'b1);
       "registers": run_registers();
       "reset_core": run_core_reset();
       "reset_apb": run_reset_sweep();
       "handoff": run_handoff();
-      "w2_rows": run_w2_rows();
       default: fail($sformatf("unknown run %s", run_name));
     endcase
     finish_bench();
