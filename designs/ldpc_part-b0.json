@@ -32,15 +32,15 @@
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
-      "+test=w2",
+      "+test=w2_rows",
       "+test=short",
       "+test=twochan",
       "+test=capacity",
       "+test=bch",
       "+test=registers",
-      "+test=reset_core",
+      "+test=reset_core+reset_sched",
       "+test=reset_apb",
-      "+test=handoff",
+      "+test=handoff+last_byte",
       "+test=check_rows",
       "+test=limit_bit"
     ]

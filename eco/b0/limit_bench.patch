@@ -15,7 +15,7 @@
      model_figures(0, model_frame, model_interval);
      check_model("frame 0: FRAME_CYCLES", frame_cycles, model_frame);
      if (outputs >= 2) begin
-@@ -1735,6 +1743,177 @@
+@@ -2161,6 +2169,177 @@
      finish_case("handoff");
    endtask
  
@@ -193,7 +193,15 @@
    // run selection
  
    initial begin
-@@ -1749,7 +1928,7 @@
+@@ -2171,6 +2350,7 @@
+     void'($value$plusargs("max_errors=%d", max_errors));
+     case (run_name)
+       "w2_rows": case_name = "w2";
++      "check_rows+limit_bit": case_name = "check_rows";
+       "registers": case_name = "unmapped";
+       "reset_core": case_name = "modulations";
+       "reset_core+reset_sched": case_name = "modulations";
+@@ -2180,7 +2360,7 @@
        "reset_apb": case_name = "modulations";
        default: case_name = run_name;
      endcase
@@ -202,11 +210,16 @@
      void'($value$plusargs("case=%s", case_dir));
      if ($value$plusargs("seed=%d", seed))
        random_state = seed | 32'h1;
-@@ -1766,6 +1945,7 @@
+@@ -2210,6 +2390,12 @@
        "reset_core": run_core_reset();
        "reset_apb": run_reset_sweep();
        "handoff": run_handoff();
 +      "limit_bit": run_limit_bit();
++      "check_rows+limit_bit": begin
++        run_spaced();
++        next_case("limit_bit");
++        run_limit_bit();
++      end
        default: fail($sformatf("unknown run %s", run_name));
      endcase
      finish_bench();

@@ -53,6 +53,25 @@
                              mapped_upto[frames] > 0}, {when, ": IRQ_STATUS"});
      check_irq_pin(when);
      counter_request = 1'b0;
+@@ -2004,6 +2004,9 @@
+     while (!finished && cycle - hold_start < 480) begin
+       address = reads % 3 == 0 ? IRQ_STATUS : reads % 3 == 1 ? FRAMES_OUT : FRAMES_FAILED;
+       apb_read(address, value);
++      // the limit bit is set at the hand-off, ahead of the last byte
++      if (address == IRQ_STATUS)
++        value[3] = value[3] ^ frame_limit[f];
+       if (value != 0 && !reported[reads % 3]) begin
+         fail($sformatf("%s: register %h reads %h %0d cycles into the hold", what, address, value,
+                        cycle - hold_start));
+@@ -2027,7 +2030,7 @@
+     else if (irq_rise_time < 0.0 || irq_rise_time > last_byte_time + 16.0 * period_ns)
+       fail($sformatf("%s: apb_irq not 1 within 16 cycles after the last byte left at %0.3f ns",
+                      what, last_byte_time));
+-    status = {29'd0, frame_failed[f], 2'b01};
++    status = {28'd0, frame_limit[f], frame_failed[f], 2'b01};
+     apb_expect(IRQ_STATUS, status, {what, ": IRQ_STATUS after the last byte"});
+     apb_expect(FRAMES_OUT, 32'd1, {what, ": FRAMES_OUT after the last byte"});
+     apb_expect(FRAMES_FAILED, 32'(frame_failed[f]), {what, ": FRAMES_FAILED after the last byte"});
 --- a/tb/unit/regs/tb_bicm_regbank.sv
 +++ b/tb/unit/regs/tb_bicm_regbank.sv
 @@ -427,15 +427,27 @@
