@@ -135,8 +135,8 @@ placement of `ldpc_part` with the floorplan check, and `signoff run --early`
 on both levels. A local run of `.ci/run` on a clean checkout of commit 9fd6a0e, with an empty HOME, passed its 11 steps in about 30 minutes beside a partition sign-off and a top global route.
 The B0 steps came later. On 2 jobs the B0 top's bench took 62 s and the
 partition's coverage 89 s, and CI runs them on 6. The B0 bench has every run
-of A0's but `qpsk`, which beside `limit_bit` would make 13 runs, over the
-12 that sign-off allows (`signoff/pending`).
+of A0's, with `limit_bit` run after `check_rows` in one run, since sign-off
+allows 12.
 
 Other commands:
 
