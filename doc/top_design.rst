@@ -62,7 +62,7 @@ A frame is discarded at the full rate, with ``ev_dropped``, when the entry is
 not valid, when the slot size differs from ``in_size`` or when the
 interleaver set is not one of the two forms below. The unit does not check
 that a column-twist ``DEMUX`` is a permutation, so a set that repeats an
-entry is taken and its frame decoded from the wrong columns.
+entry is not discarded.
 
 .. list-table::
    :header-rows: 1
