@@ -42,12 +42,13 @@ frame ran to ``ITER_LIMIT``.
 Code tables
 -----------
 
-Four address tables are typed from ETSI EN 302 755 and cited there by table.
-The other ten codes are synthetic. A synthetic table has the N, K_ldpc, q and
-row structure of the standard (the same number of rows with each number of
-addresses) and spreads the addresses evenly over the block rows, with block
-row and shift drawn from a fixed seed. Every report and case file names a
-synthetic code as such.
+Ten address tables are typed from ETSI EN 302 755 and cited there by table:
+every 16200-bit code (annex B) and the 64800-bit codes of rates 2/3 and 3/4
+(annex A). The other four 64800-bit codes are synthetic. A synthetic table has
+the N, K_ldpc, q and row structure of the standard (the same number of rows
+with each number of addresses) and spreads the addresses evenly over the block
+rows, with block row and shift drawn from a fixed seed. Every report and case
+file names a synthetic code as such.
 
 .. list-table::
    :header-rows: 1
@@ -107,14 +108,14 @@ synthetic code as such.
      - 12
      - 7032
      - 5 of 8, 15 of 3
-     - synthetic
+     - typed, Table B.2
    * - 16200 3/5
      - 9720
      - 18
      - 12
      - 9552
      - 5 of 12, 22 of 3
-     - synthetic
+     - typed, Table B.3
    * - 16200 2/3
      - 10800
      - 15
@@ -128,21 +129,21 @@ synthetic code as such.
      - 12
      - 11712
      - 1 of 12, 32 of 3
-     - synthetic
+     - typed, Table B.5
    * - 16200 4/5
      - 12600
      - 10
      - 12
      - 12432
      - 35 of 3
-     - synthetic
+     - typed, Table B.6
    * - 16200 5/6
      - 13320
      - 8
      - 12
      - 13152
      - 1 of 13, 36 of 3
-     - synthetic
+     - typed, Table B.7
    * - 16200 1/3
      - 5400
      - 30
@@ -156,15 +157,18 @@ synthetic code as such.
      - 12
      - 6312
      - 6 of 12, 12 of 3
-     - synthetic
+     - typed, Table B.9
 
 Note that the rate 2/3 table of DVB-T2 at 64800 bits is not the table of
 DVB-S2 (EN 302 307), although the other 64800-bit tables are shared. The
-typed tables are checked by encoding random frames and evaluating every
-parity check, and by the structure the standard gives them: the row lengths
-above, every address below M, and the same number of information circulants
-in every block row (8 for 64800 2/3, 12 for 64800 3/4, 8 for 16200 2/3 and 3
-for 16200 1/3).
+tables are checked by encoding random frames and evaluating every parity
+check, and by the structure the standard gives them: the row lengths above,
+one row per column group, every address below M, no address twice in a row
+and at most 30 information entries in a block row. A synthetic table must
+also hold the same number of information circulants in every block row, to
+within one. The standard's tables are not all balanced (16200 1/2 holds 2 to
+5 information circulants a block row, 3/4 7 to 11, 4/5 9 to 11 and 5/6 14 to
+17), so this rule is applied to synthetic tables only.
 
 Interleavers
 ------------
@@ -285,39 +289,66 @@ All 14 codes take 1387 of the 3072 words.
      - 108
 
 The partitions hold 245, 235, 228, 220, 231 and 228 words. The capacity case
-adds second copies of 16200 1/2 and 3/5 in slots 14 and 15, so that all 16
-slots are in use.
+places second copies of 16200 1/2 and 3/5 in slots 14 and 15 as well, so
+that all 16 slots are in use, and so puts some 16200-bit schedules in other
+partitions than the table.
 
 Weight-2 circulants
 -------------------
 
 ``tools/weight2.py`` lists every block row that holds two or more circulants
-of one group. The typed codes contain the pairs below on one sub-column, each
-marked W2 on its later entry. The other pairs of these codes read different
-sub-columns in every sub-layer. The synthetic codes have none, except 16200
-5/6, whose 13-address row cannot avoid repeating block rows with q = 8.
+of one group, and with ``--summary`` gives one line a code with the most W2
+entries in a block row. The typed codes contain the circulants below on one
+sub-column, and every one after the first of each group carries W2. The
+other multiple circulants of these codes read different sub-columns in every
+sub-layer. 16200 3/5 and the synthetic codes have none.
 
 .. list-table::
    :header-rows: 1
 
    * - Code
      - Multiple circulants
-     - W2 pairs (block row, group, shifts)
+     - W2 circulants (block row, group, shifts)
    * - 64800 2/3
      - 12
      - (4, 2, 144 and 244), (22, 61, 257 and 341)
    * - 64800 3/4
      - 22, one of weight 3
      - (10, 100, 0 and 40), (23, 23, 0 and 200), (43, 115, 332 and 196)
+   * - 16200 1/2
+     - 8
+     - (23, 1, 229 and 93)
    * - 16200 2/3
      - 14
      - (0, 0, 0 and 308), (10, 2, 176 and 156)
+   * - 16200 3/4
+     - 9
+     - (4, 18, 162 and 34), (10, 7, 0 and 328)
+   * - 16200 4/5
+     - 9
+     - (0, 16, 180 and 328), (1, 26, 0 and 188), (3, 8, 0 and 28),
+       (3, 20, 138 and 34), (3, 28, 0 and 328), (5, 0, 0 and 156),
+       (6, 11, 0 and 228)
+   * - 16200 5/6
+     - 20, one of weight 3
+     - (0, 5, 0 and 264), (0, 21, 0 and 32), (1, 0, 301 and 185),
+       (4, 0, 113, 89 and 313), (4, 33, 0 and 8)
    * - 16200 1/3
      - 4
      - (1, 4, 285 and 61), (9, 2, 335 and 171)
+   * - 16200 2/5
+     - 8
+     - (3, 2, 81 and 69), (12, 0, 153 and 65), (22, 2, 268 and 32)
 
 The weight-3 circulant of 64800 3/4 (block row 5, group 5, shifts 0, 278 and
-31) reads three different sub-columns and needs no flag.
+31) reads three different sub-columns and needs no flag. That of 16200 5/6
+reads one sub-column, so its second and third entries both carry W2 and
+chain their delta writes. Block row 3 of 16200 4/5 and block row 4 of 16200
+5/6 hold three W2 entries each, and block row 0 of 16200 5/6 holds two.
+Every other block row of every code holds at most one. The partition's
+delta queue holds four W2 edges, and the schedule compiler
+(``tools/sched_compile.py``) refuses a block row with more than four W2
+entries.
 
 Cycle estimates
 ---------------
@@ -387,17 +418,25 @@ keeps the schedule stream with its relay of three registers, the entry FIFO
 of ten, the edge generator and its candidate FIFO of six, the head register
 with the scoreboard result computed one cycle ahead, the issue conditions
 (tag, 32 edges in the Q buffer, three sub-layers, four W2 edges, the
-check-message reader's first rows), the token pipeline of eleven stages, the
-result FIFO and the write phase with its start in the capture cycle, the
-bank arbitration with its posted-write buffer, the check-message writer's
-blocking rows and the frame states with ``ctl_reply`` four registers after
-``ctl_iter_end``. Data paths are left out.
-With the reply two cycles later, as the partition unit bench
+check-message reader's first rows), the delta pass's scoreboard test, which
+ignores W2 edges whose own delta pass has yet to issue, the token pipeline of
+eleven stages, the result FIFO and the write phase with its start in the
+capture cycle, the bank arbitration with its posted-write buffer, the
+check-message writer's blocking rows and the frame states with
+``ctl_reply`` four registers after ``ctl_iter_end``. Data paths are left
+out. With the reply two cycles later, as the partition unit bench
 (``tb/unit/part/run.sh``) gives it, the model places every ``ctl_iter_end``
 and ``ctl_done`` in the same cycle as the RTL for the 64800-bit codes of
 rates 1/2, 2/3, 3/4 and 5/6, counted from the bench's decode start line
-plus one. This was checked again on commit 10612e1, with the shifter's leg
-registers, over three iterations of each code.
+plus one. This was checked on commit 10612e1, with the shifter's leg
+registers, over three iterations of each code, and has not been repeated
+with the delta queue of four W2 edges.
+
+Because the model's control follows the RTL's, a decode that hangs in the
+RTL also stops progress in the model. ``decode_cycles`` therefore raises an
+error once more than 20,000 cycles pass without an issued edge or hand-off
+read and without a write-phase step. ``tools/gen_cases.py`` then writes 0 as the
+frame's cycle figures and says so in ``case.txt``.
 
 Decode start at the frame scheduler reaches the partitions three registers
 later, and ``ctl_done`` the hand-off event one register later. A frame's
@@ -484,7 +523,7 @@ the rest.
 
 Frame cycles count from the first beat with a 256-QAM load, through 25
 iterations, to the hand-off event. Rate 2/3 needs 82495 cycles against a
-limit of 110000, and 100923 in QPSK. Figures of synthetic codes show the cost
+limit of 110000, and 100523 in QPSK. Figures of synthetic codes show the cost
 of their degree structure only, because their circulant positions, and so
 their stalls, are not those of the standard.
 
@@ -523,8 +562,9 @@ giving its field layout, and ends with a line of all ``f``.
    * - ``cycles.hex``
      - 16
      - ``{frame_cycles[31:0], frame_interval[31:0]}`` of the cycle model, one
-       line per input frame (0 for a dropped frame): the frame decoded alone
-       from an idle decoder, and decoded right behind another frame
+       line per input frame (0 for a dropped frame and where the model
+       stalls): the frame decoded alone from an idle decoder, and decoded
+       right behind another frame
    * - ``case.txt``
      - text
      - codes, SNR, iterations, BCH corrections and cycle estimates per frame
@@ -549,8 +589,9 @@ giving its field layout, and ends with a line of all ``f``.
    * - 0
      - 0
 
-Every case except ``capacity`` stores its schedules in partition 0, which
-is the partition the mutation runs probe. Schedules of ``w2`` and ``short``
+Every case stores its schedules in partition 0, which is the partition the
+mutation runs probe, except ``capacity``, the second code of ``handoff`` and
+one code of each ``w2_rows`` case. Schedules of ``w2`` and ``short``
 are placed by hand above word 255, so the second schedule macro is both
 written and read. Frames near the decoding threshold make the iteration
 count and the residual errors sensitive to any change in the decoder's
@@ -580,6 +621,15 @@ arithmetic or memories.
      - Two 64800-bit rate 3/4 frames back to back. The first converges
        after 7 iterations, the second reaches its limit of 15 and leaves
        with ``out_err``.
+   * - ``w2_rows_56``
+     - 0 to 40 (5/6), and 0 to 39 in partition 1 (2/3)
+     - A noiseless 16200-bit rate 5/6 frame that stops after one iteration,
+       a 64-QAM rate 2/3 frame that takes 4 and a noisy rate 5/6 frame that
+       takes 9, back to back.
+   * - ``w2_rows_45``
+     - 0 to 39 (2/3), and 0 to 34 in partition 1 (4/5)
+     - The same with rate 4/5 in place of 5/6, whose noisy frame takes 6
+       iterations.
    * - ``short``
      - 236 to 275, 320 to 349
      - Four 16200-bit frames of rates 2/3 and 1/3 taking 9 to 15 iterations.
@@ -620,9 +670,13 @@ parity check, checks the structure of every table, corrects t BCH errors and
 flags patterns of t+1, decodes a
 noiseless frame in one iteration with ``EARLY_STOP``, inverts the interleaving
 of every modulation, size and rate, compares the stored-word decoder with the
-logical one, and holds the cycle estimates to their limits.
+logical one, and holds the cycle estimates to their limits. Its check
+``w2_limit_refused`` gives block row 0 of a code four and then five W2
+entries, and the schedule compiler must take the first and refuse the
+second.
 
 Because the encoder and the parity checks are built from the same table, a
-typing error in a table still encodes to valid codewords. Such an error is
-found by the structure check instead, since nearly every wrong address moves
-a circulant to another block row and breaks the equal count per block row.
+typing error in a table still encodes to valid codewords. The structure
+check finds a typing error that changes a row's length or gives an address
+of M or more, but not a wrong address below M in a typed table, because the
+balance rule applies to synthetic tables only.

@@ -20,8 +20,11 @@ ends with ``BENCH FAIL``, at the latest after 20 errors (``+max_errors=N``
 raises the limit when a failure is studied).
 
 Each run takes its case from ``tests/cases/NAME/`` (``+case=DIR`` selects
-another). A case holds the APB writes of the configuration, every input beat,
-every expected output byte with its flags, and one status word per input
+another). The sign-off accepts at most twelve runs, so some runs join two
+tests (``reset_core+reset_sched``), which then follow each other in one
+simulation. The second test reads its own case from the folder of the first
+test's case. A case holds the APB writes of the configuration, every input
+beat, every expected output byte with its flags, and one status word per input
 frame (dropped, limit, failed, iterations and channel), in the formats of the
 chapter on the reference model.
 
@@ -29,7 +32,7 @@ chapter on the reference model.
    :header-rows: 1
    :widths: 14 14 72
 
-   * - Test
+   * - Run
      - Case
      - What it checks
    * - ``workload``
@@ -43,11 +46,13 @@ chapter on the reference model.
      - One rate-2/3 64800-bit frame in QPSK, decoded alone from reset with
        the input offered in every cycle and ``out_ready`` held at 1. Bytes,
        the counters, ``ITERATIONS`` and its figures below.
-   * - ``w2``
-     - ``w2``
+   * - ``w2_rows``
+     - ``w2``, ``w2_rows_56``, ``w2_rows_45``
      - The 64800-bit rate-3/4 code with weight-2 circulants and early stop,
-       two frames back to back. Bytes, and the ``ITERATIONS`` and
-       ``FRAMES_LIMIT`` of each frame.
+       two frames back to back, then the 16200-bit rate-5/6 and rate-4/5
+       codes, each with three W2 entries in one block row (listed below).
+       Bytes, the ``ITERATIONS`` and ``FRAMES_LIMIT`` of the first frame,
+       and the counters and ``ITERATIONS`` of the last frame of each case.
    * - ``short``
      - ``short``
      - 16200-bit frames of rate 2/3 and of the T2-Lite rate 1/3, sent one at
@@ -73,21 +78,23 @@ chapter on the reference model.
      - ``unmapped``
      - Register behaviour (listed below), then good frames around a frame
        with an unmapped descriptor and one whose slot has the other size.
-   * - ``reset_core``
-     - ``modulations``
+   * - ``reset_core+reset_sched``
+     - ``modulations``, ``capacity``
      - A core reset alone in the middle of the first frame's output, then
-       one frame in each modulation (listed below).
+       one frame in each modulation. Then a core reset swept over a
+       schedule write (both listed below).
    * - ``reset_apb``
      - ``modulations``
      - The reset sweep of item DR7 (listed below).
-   * - ``handoff``
-     - ``handoff``
+   * - ``handoff+last_byte``
+     - ``handoff``, ``short``, ``bch``
      - Five frames back to back, each held at ``out_ready`` = 0 after its
        100th byte, the first for 10,000 cycles and the others while four
        registers are read. During each hold the next
        frame cannot be handed off, so ``ITERATIONS``,
        ``FRAMES_LIMIT``, ``FRAMES_OUT`` and ``FRAMES_FAILED`` are read for
-       that frame alone. Bytes of every frame.
+       that frame alone. Bytes of every frame. Then the status and counters
+       against the transfer of a frame's last byte (listed below).
    * - ``check_rows``
      - ``check_rows``
      - A synthetic 64800-bit code of G = 90 and q = 90 with 458 information
@@ -97,6 +104,19 @@ chapter on the reference model.
        its bytes are the hard decisions as decoded, and the second stops
        after 9 iterations. Bytes, ``ITERATIONS`` and all counters after each
        frame.
+
+The ``w2_rows_56`` and ``w2_rows_45`` cases load the 16200-bit rate-5/6 or
+rate-4/5 code, whose schedule holds three W2 entries in block row 4 or 3,
+and the 16200-bit rate-2/3 code. A noiseless 16-QAM frame of the first code
+is offered in every cycle into an idle decoder and stops after one
+iteration. A 64-QAM rate-2/3 frame and a noisy frame of the first code,
+which takes 9 (rate 5/6) or 6 (rate 4/5) iterations, follow right behind
+it. Each case must leave within a budget of 20,000 cycles for each
+16200-bit frame and 110,000 for each 64800-bit frame, or the run ends with
+the number of frames out. On the RTL of commit 7e2f672, whose delta queue
+held two W2 edges, the decoder hung on the first frame and the run failed
+with
+``case tests/cases/w2_rows_56: 0 of 3 frames out after 60000 cycles, the budget of its frames``.
 
 The ``check_rows`` code puts 12 entries in its last block row, so the
 partition reads the row after the last header row, which is then the last
@@ -112,6 +132,22 @@ did not, the first frame's remaining bytes would be those of the second.
 The case also decodes a synthetic 64800-bit code with 1,040 schedule
 entries (26 in each of 40 block rows), more than a ten-bit entry
 count can hold.
+
+The ``last_byte`` test holds ``out_ready`` at 0 for 600 cycles, once on the
+last byte and once on the second-last byte of a frame. It does so for the
+clean 16200-bit rate-2/3 frame of ``short`` with the fewest iterations
+(frame 2, with ``IRQ_ENABLE`` = 1) and for the frame of ``bch`` with the
+fewest iterations that leaves with ``out_err`` (frame 1, with
+``IRQ_ENABLE`` = 4), each sent alone after both
+resets. In the first 480 cycles of the hold ``IRQ_STATUS``, ``FRAMES_OUT``
+and ``FRAMES_FAILED`` are read in turn and must read 0. ``apb_irq`` must
+rise after the ``clk`` edge that transfers the last byte and within 16
+cycles of it. ``IRQ_STATUS`` must then read ``FRAME_OUT``, with
+``BCH_FAIL`` for the failing frame, ``FRAMES_OUT`` 1 and ``FRAMES_FAILED`` 1
+for the failing frame and 0 for the other. On the RTL of commit 7e2f672 the
+test failed: ``IRQ_STATUS`` read 1 93 cycles into the hold, and ``apb_irq``
+rose about 530 ns before the last byte left. On commit 5cee4b2 ``apb_irq``
+is seen at 1 three cycles after the transfer in all four holds.
 
 In the back-to-back runs only two ``ITERATIONS`` values can be read without
 racing the decoder: that of the first frame, taken when ``FRAME_CYCLES``
@@ -224,6 +260,23 @@ In ``reset_apb`` the bench measures one undisturbed access (84 ``clk`` cycles,
 The core reset pulses alternate between 12 and 48 ``clk`` cycles, and the
 bench waits 14 ``clk`` cycles after each before its next access.
 
+In ``reset_sched`` a core reset of five ``clk`` cycles is swept over every
+``clk`` edge of a ``SCHED_DATA_HI`` write to word 165 of partition 4, from the
+setup phase to 34 cycles (about three ``pclk`` cycles) past the end of the
+undisturbed write. The word belongs to slot 15 of the ``capacity`` case
+(16200-bit rate 3/5). Each point is judged by the word that the memory then
+holds. Frame 3 of the case, decoded with ``ITER_LIMIT`` at its own two
+iterations, clears its checks with the stored word and fails them with one
+shift moved by 180, so ``FRAMES_LIMIT`` reads 0 or 1, and a core reset then
+drops the frame. The old word is the stored one at even points and the moved
+one at odd points. A point passes only with ``apb_pslverr`` 0 and the new word
+or ``apb_pslverr`` 1 and the old word. After the sweep the frame must decode
+exactly from the schedule left behind. On commit 5cee4b2 the undisturbed write
+took 95 cycles, and of the 130 points 104 ended without error and with the new
+word and 26 with ``apb_pslverr`` and the old word. On the RTL of commit
+7e2f672 the points at ``clk`` edges 26 to 28 (17.5 to 19.6 ns after the setup
+phase) ended with ``apb_pslverr`` 0 and the old word.
+
 Figures
 -------
 
@@ -271,11 +324,9 @@ Both runs also compare ``FRAME_CYCLES``, and ``workload`` its
 the model's figure of 74,560 cycles for the first workload frame in place of
 81,738 the ``workload`` run failed with
 ``frame 0: FRAME_CYCLES: 81776 cycles, cycle model 74560, more than 1% apart``
-(commit deeb884). On the RTL with the shifter's leg registers and the
-case's earlier figures it fails with
-``frame 0: FRAME_CYCLES: 82933 cycles, cycle model 81738, more than 1% apart``
-and the same for ``FRAME_INTERVAL`` (74,232 against 73,075). The figures
-below are those of commit 10612e1 with its regenerated cases.
+(commit deeb884). The figures below come from
+``signoff run signoff/bicm_top.toml --only lock,design,bench`` on commit
+5cee4b2, whose cases were generated on the present cycle model.
 
 .. list-table::
    :header-rows: 1
@@ -284,19 +335,25 @@ below are those of commit 10612e1 with its regenerated cases.
      - Bench
      - Cycle model
    * - ``FRAME_CYCLES``, 256-QAM
-     - 82,933 (load 8,702)
-     - 82,895 (load 8,664)
+     - 82,533 (load 8,702)
+     - 82,495 (load 8,664)
    * - ``FRAME_INTERVAL``
-     - 74,232
-     - 74,232
+     - 73,832
+     - 73,832
    * - ``FRAME_CYCLES``, QPSK
-     - 101,154 (load 26,923)
-     - 100,923 (load 26,692)
+     - 100,754 (load 26,923)
+     - 100,523 (load 26,692)
+   * - ``LOAD_CYCLES``, 64-QAM
+     - 15,820
+     - 14,241
+   * - ``LOAD_CYCLES``, 16-QAM
+     - 8,689
+     - 8,683
 
-Decoding and hand-off take 74,231 cycles in both runs, 2,949 for each
-iteration after the first (2,903 before the leg registers). The QPSK frame
-stays 8,846 cycles under 110,000, and its load of 26,923 cycles is 10,923
-over the load budget.
+Decoding and hand-off take 73,831 cycles in both runs, as in the cycle
+model, which gives 2,933 cycles for each iteration after the first. The QPSK
+frame stays 9,246 cycles under 110,000, and its load of 26,923 cycles is
+10,923 over the load budget.
 
 Design review items
 -------------------
@@ -307,9 +364,10 @@ Design review items
    * - Item
      - Coverage
    * - DR1
-     - ``w2`` compares the 64800-bit rate-3/4 code, whose schedule holds
-       three W2 entries, bit-exactly with the model, including the iteration
-       count of each frame under early stop.
+     - ``w2_rows`` compares the 64800-bit rate-3/4 code, whose schedule
+       holds three W2 entries, and the 16200-bit rate-5/6 and rate-4/5
+       codes, which hold three in one block row, bit-exactly with the model,
+       including the iteration counts under early stop.
    * - DR2
      - ``twochan`` runs two channels on one slot with two modulations. In
        ``workload`` the error-free rate-2/3 frames (t = 10) must leave with
@@ -782,9 +840,13 @@ B0 bench
 
 ``make b0-rtl`` also applies ``eco/b0/limit_bench.patch`` to the B0 copy of
 ``bicm_tb``. The copy reads its cases from ``tests/cases/b0/`` and has one more
-run, ``limit_bit``. ``design-b0.json`` and ``designs/ldpc_part-b0.json`` select
-the eleven runs of A0 and ``limit_bit``. The A0 bench, its cases and its
-results stay as they are.
+test, ``limit_bit``. ``design-b0.json`` selects the twelve runs of A0's
+``design.json``, with ``limit_bit`` run after ``check_rows`` in one run
+(``check_rows+limit_bit``). ``designs/ldpc_part-b0.json`` selects the eleven
+runs of ``designs/ldpc_part.json`` and ``limit_bit``. The A0 bench, its cases
+and its results stay as they are. Because B0 sets ``IRQ_STATUS.LIMIT`` at the
+hand-off, ahead of the last byte, the B0 copy of ``last_byte`` expects that
+bit during the hold for a frame that stopped at its limit unresolved.
 
 ``python3 tools/gen_cases.py --stop-rule B0`` writes the B0 cases. They carry
 the same frames as the A0 cases, because the seeds are still picked under the
@@ -921,8 +983,10 @@ holds, so no data is checked there. The bench is an extra bench of
 
 The sign-off configurations ``signoff/bicm_top-b0.toml`` and
 ``signoff/ldpc_part-b0.toml`` include the locked limits of A0 and name the B0
-designs. Their netlist, database and GDS paths lie under ``build/flow-b0/``,
-which no flow writes yet (design review DR16). Each has a ``[frozen]`` table
+designs. Their netlist, database and GDS paths lie under ``build/flow-b0/``.
+``make b0-final`` writes them on each level, ``make b0-views
+LEVEL=ldpc_part`` adds the partition's views that the top reads, and ``make
+signoff`` runs both after A0. Each has a ``[frozen]`` table
 that keeps the base layers, pins and outline of the A0 database, because B0
 changes metal only. ``signoff validate`` accepts the table before either
 database exists, and the check can run only once a B0 database is built.
@@ -954,14 +1018,17 @@ partition's 747 s, both on two threads.
      - 18 of 20
      - 17 of 20 (17 alone)
 
-The workload figures are those of A0: ``frame_cycles`` 81,776,
-``frame_interval`` 73,075 and ``load_cycles`` 8,702 (256-QAM), 15,820 (64-QAM)
-and 8,689 (16-QAM). On commit a762595, before the interval bound, the top
-caught 29 of 30. Its survivor 25, a hand-off interval counter that wraps at
-256, read ``FRAME_INTERVAL`` 115, which the bound now catches. The flag bench
-catches the partition's mutant 27 (reset value of the iteration count),
-which survives A0's bench. No mutant of either draw lies in the lines that
-the B0 patches change, so ``eco/b0/bench_faults.sh`` plants faults there.
+The workload figures of that run are A0's of the same commit: ``frame_cycles``
+81,776, ``frame_interval`` 73,075 and ``load_cycles`` 8,702 (256-QAM), 15,820
+(64-QAM) and 8,689 (16-QAM). On commit 5cee4b2 ``signoff run
+signoff/bicm_top-b0.toml --only lock,design,bench`` passed its twelve runs
+with the figures of A0 given under Figures above. On commit a762595, before
+the interval bound, the top caught 29 of 30. Its survivor 25, a hand-off
+interval counter that wraps at 256, read ``FRAME_INTERVAL`` 115, which the
+bound now catches. The flag bench catches the partition's mutant 27 (reset
+value of the iteration count), which survives A0's bench. No mutant of either
+draw lies in the lines that the B0 patches change, so
+``eco/b0/bench_faults.sh`` plants faults there.
 
 These mutants survive:
 
