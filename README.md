@@ -105,6 +105,9 @@ named its reason in its commit message:
 | dd58a63 | the schedule relay's second register held once per partition (`valid_copy`, `entry_copy`) | routed tops of runs 35 and 38, into `u_part5/sch_in_entry[7]` at -235 ps |
 | 01700cb | one copy of the synchronized core reset for each partition pin and top unit (`reset_copy`), one cycle more of reset for all | routed tops of runs 35 and 38, `srst_n` into the top units and partition pins at -156 to -252 ps |
 | 14631f5 | the BCH decoder merges the six partition slices in two register stages (`merge_west`, `merge_east`, then `selected_data`), one cycle more in each read pass | the top of bec238c, `u_bch/slice[0][0]` to `u_bch/selected_data[7]` at -26.8 ps placed and -94.7 ps after the clock tree |
+| 20b1143 | the partition's delta queue holds four W2 edges, and a delta pass waits for no W2 edge whose own delta pass has yet to issue | a block row with three W2 entries (EN 302 755 annex B, 16200 bits at rates 4/5 and 5/6) hung the decoder (bench run `w2_rows`) |
+| 7945161 | no core reset on a schedule write from the register file's report to the memory (`sched_we_q`, the side select registers, `cfg_sched_we_q`, `cfg_pending`) | a core reset after the report cut the write off, which ended without error (bench run `reset_core+reset_sched`) |
+| e6409ef | `FRAME_OUT`, `BCH_FAIL` and their counters from the last byte's transfer at the pins | they were set two registers before the pins, while the last byte could still be held (bench run `handoff+last_byte`) |
 
 The bench passes on each of them with the figures in the table above.
 Coverage and the mutant bars were met on 07f3641 (26 of 30 and 17 of 20 at
