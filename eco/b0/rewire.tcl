@@ -213,10 +213,11 @@ proc check_spare_count {} {
 # alone left 2 corner spacing markers on M3 against held neighbours on run
 # 39's final partition. On its detailed route they left 3, and with their
 # 437 neighbours routed again too, 70 beyond those. The route therefore runs
-# in rounds, each in a session of its own (eco/b0/reroute.tcl). Every
-# check_drc marker on a routed net becomes a routing blockage, widened by
-# the keep-out, and the nets that it names are routed again in the next
-# round with every blockage so far in place.
+# in rounds, each in a session of its own (eco/b0/reroute.tcl). The nets
+# that a check_drc marker names are routed again in the next round, the
+# held signal neighbour with the changed net, and a marker with no such
+# neighbour becomes a routing blockage, widened by the keep-out, that stays
+# in place for the later rounds.
 set route_rounds 5
 set keep_out 0.04
 
@@ -257,36 +258,65 @@ proc route_changes {} {
     close $channel
     set next [dict create]
     set boxes {}
+    set markers 0
+    set joined 0
     foreach {match sources x0 y0 x1 y1 layer} [regexp -all -inline -line \
         {^\s*srcs: (.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $text] {
+      incr markers
+      set held {}
       foreach {all name} [regexp -all -inline {net:(\S+)} $sources] {
-        set name [string map {\\ {}} $name]
-        if {$name in $routed} {
-          dict set next $name 1
+        set plain [string map {\\ {}} $name]
+        if {$plain in $routed} {
+          dict set next $plain 1
+        } else {
+          lappend held $name $plain
         }
       }
-      lappend boxes [list $layer [expr {round($x0 * $dbu) - $widen}] [expr {round($y0 * $dbu) - $widen}] \
-        [expr {round($x1 * $dbu) + $widen}] [expr {round($y1 * $dbu) + $widen}]]
+
+      # A held signal net at the marker is routed again with the changed
+      # net, so that the router sees the corner between them. A blockage on
+      # the marker's box closed a changed net's own way on run 44's A0 (run
+      # 46), and is kept for supplies, clocks and markers with no held net.
+      set neighbour 0
+      foreach {name plain} $held {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} {
+          set net [[ord::get_db_block] findNet $plain]
+        }
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+          dict set next [$net getName] 1
+          set neighbour 1
+        }
+      }
+      if {$neighbour} {
+        incr joined
+      } else {
+        lappend boxes [list $layer [expr {round($x0 * $dbu) - $widen}] [expr {round($y0 * $dbu) - $widen}] \
+          [expr {round($x1 * $dbu) + $widen}] [expr {round($y1 * $dbu) + $widen}]]
+      }
     }
-    if {[llength $boxes] != [regexp -all -line {^violation type} $text]} {
+    if {$markers != [regexp -all -line {^violation type} $text]} {
       fail "unread markers in $report"
     }
-    if {![llength $boxes]} {
+    if {!$markers} {
       puts "round $round: no marker on a routed net"
       return
     }
     if {![dict size $next]} {
       fail "markers in $report name no routed net"
     }
-    set channel [open $blockages a]
-    puts $channel [join $boxes "\n"]
-    close $channel
+    if {[llength $boxes]} {
+      set channel [open $blockages a]
+      puts $channel [join $boxes "\n"]
+      close $channel
+    }
     set channel [open $out/6_b0_round[expr {$round + 1}]_nets.txt w]
     puts $channel [join [lsort [dict keys $next]] "\n"]
     close $channel
     set nets $out/6_b0_round[expr {$round + 1}]_nets.txt
     set database $out/6_b0_round$round.odb
-    puts "round $round: [llength $boxes] markers, [dict size $next] nets to route again: [lsort [dict keys $next]]"
+    puts "round $round: $markers markers, $joined with a held neighbour routed again, [llength $boxes] blockages added,\
+      [dict size $next] nets to route again: [lsort [dict keys $next]]"
   }
   fail "markers on routed nets after $route_rounds rounds, see $out/6_b0_round$route_rounds.rpt"
 }
