@@ -51,12 +51,12 @@ listed in `signoff/pending`, and the run records are in `runs/`.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| frame cycles, rate 2/3, 64800 bits, 25 iterations | 110,000 | 82,933 with the shifter's leg registers (81,776 before them) | 10612e1, `signoff --only lock,design,bench,coverage,mutants` (build/signoff/legs-top); 309c8c5 before |
-| frame interval, back-to-back frames | 110,000 | 74,232 (73,075 before the leg registers) | 10612e1, same run |
-| load of a 64800-bit frame, 16/64/256-QAM | 16,000 cycles | 8,689 / 15,820 / 8,702 | 10612e1, same run |
-| frame cycles, rate 2/3, 64800 bits, 25 iterations, QPSK | 110,000 | 101,154 (99,997 before the leg registers) | 10612e1, bench `qpsk`, same run |
+| frame cycles, rate 2/3, 64800 bits, 25 iterations | 110,000 | 82,533 with four W2 edges in the delta queue (82,933 with two) | 5cee4b2, CI run of `.ci/run` on a clean checkout (`signoff run signoff/bicm_top.toml --only lock,design,bench,coverage,mutants`); 10612e1 before |
+| frame interval, back-to-back frames | 110,000 | 73,832 (74,232 with two W2 edges) | 5cee4b2, same run |
+| load of a 64800-bit frame, 16/64/256-QAM | 16,000 cycles | 8,689 / 15,820 / 8,702 | 5cee4b2, same run |
+| frame cycles, rate 2/3, 64800 bits, 25 iterations, QPSK | 110,000 | 100,754 (101,154 with two W2 edges) | 5cee4b2, bench `qpsk`, same run |
 | load of a 64800-bit QPSK frame | 16,000 cycles | 26,923 at rate 2/3 (miss, DR11); 36,366 at rate 1/2 | f78098c, bench `qpsk`; df279ac, input unit bench |
-| frame cycles and interval against the cycle model | within 1% | 82,933 against 82,895, 74,232 against 74,232, QPSK 101,154 against 100,923 | 10612e1, benches `workload` and `qpsk`, same run |
+| frame cycles and interval against the cycle model | within 1% | 82,533 against 82,495, 73,832 against 73,832, QPSK 100,754 against 100,523 | 5cee4b2, benches `workload` and `qpsk`, same run |
 | `ldpc_part` setup at SS, placed (ideal clock) | goal -45 ps | +9.9 ps | 0d3ebb3, run 26 (run 23 the same) |
 | `ldpc_part` setup at SS, clock tree / global route | 0 ps | run 29 (`srst_n` registered): -15.4 ps / -21.8 ps, TNS -835.4 ps (miss); run 28: -41.9 / -33.4 ps; with HB1 and HB2 hold cells moved onto their loads, on run 29's placement: -1.5 ps at global route (TNS -2.6 ps), hold +6.5 ps | b86eb05, run 29; b98cd26 at global route on run 29's placement (record `runs/29-top-channel-leaf-split.rst`) |
 | `bicm_top` setup at SS, placed (ideal clock) | goal -45 ps | +12.8 ps, hold +0.2 ps (run 27: +11.7 ps; run 25: +10.3 ps) | 9b04149, run 28 |
@@ -75,10 +75,10 @@ listed in `signoff/pending`, and the run records are in `runs/`.
 | scan chains | 1,000 flops | partition 16 chains of 862 to 863; top 16 `clk` chains of up to 950 and one `pclk` chain of 122; all 16 partition chains and all 113 chains of the routed top with six routed partitions shift in `tests/scan/run.py`; runs 41 and 42 placed 16 `clk` chains of up to 1,071 (miss, DR22); with 19 scan port pairs (f5389c8) run 45's placed top stitches 18 `clk` chains of up to 952 flops and the `pclk` chain of 122 (`scripts/check_floorplan.py` scan line; its thread setting check fails, since run 45 ran at 6 threads) | run 27 own checks; runs 41 and 42; run 45 (r44 branch, 2d0c44a), 5_place |
 | B0 change sites, setup slack at SS | 100 ps | top limit event 227.7 ps, status strobe (4 nets) 171.8 ps; partition stop term 175.9 ps (routed, flow SPEF). B0 routed on run 28: partition stop term 149.3 ps; top status flop -99.5 ps setup and -13.1 ps hold, read entry -350.3 ps, with A0's status strobes at -61.8 ps (miss, DR16) | run 27 own checks, `flow/eco_slack.tcl`; `make b0`, `b0-slack` at 52c0298 on run 28 (`runs/28-b0-change-trial.rst`) |
 | B0 partition on A0's final database: full `signoff run`, spares, base layers | SIGNOFF PASS; 30 spare gates; layers below M1 equal | run 43 on run 39's final partition (RTL before the leg registers): **SIGNOFF PASS** `ldpc_part-b0`, 29 checks, setup +3.9 ps, hold +1.2 ps; 6 spare cells, 13 nets, no instance added, removed or moved (`eco/b0/check_instances.py`); route in two rounds, 0 corner markers; stop term 175.0 ps in A0 and 148.7 ps in B0 at SS, early-stop enable 162.5 and 87.4 ps; 13 base layers equal (`make base-layers`) | 5028bdb scripts, run 43, `make b0-final`, `b0-slack`, `signoff run signoff/ldpc_part-b0.toml -j 3` (`runs/43-b0-partition.rst`) |
-| B0 bench on the B0 sources: runs, coverage, mutants | 90%; 26 of 30, 14 of 20 | top: 12 runs pass, 99.2% and 98.5%, 30 of 30 and 18 of 20; partition: 99.8% and 99.6%, 27 of 30 and 17 of 20; workload figures as A0 (81,776 and 73,075 cycles), since `workload` runs with `EARLY_STOP` cleared | cd3fa02, `signoff run signoff/bicm_top-b0.toml --only lock,design,bench,coverage,mutants -j 2` and the same on `ldpc_part-b0` |
-| line and branch coverage | 90% | top 99.2% and 98.5%; partition 99.8% and 99.6% | 47da528 CI run (top) and 0d3ebb3 run 26 sign-off (partition) |
-| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 2cfeba0 (RTL of a1187a2), run 27 top sign-off |
-| mutants, partition | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 17 of 20, with the `check_rows` run (run 23 sign-off: 25 of 30 without it) | 0d3ebb3, run 26 sign-off |
+| B0 bench on the B0 sources: runs, coverage, mutants | 90%; 26 of 30, 14 of 20 | top: 12 runs pass (with `qpsk`, and `limit_bit` after `check_rows`), figures as A0's; partition: coverage 99.8% and 99.6%; B0 mutants not rerun since cd3fa02 (top 30 of 30 and 18 of 20, partition 27 of 30 and 17 of 20) | 5cee4b2 CI run (`--only lock,design,bench` on `bicm_top-b0`, `--only lock,design,coverage` on `ldpc_part-b0`); cd3fa02 for the mutants |
+| line and branch coverage | 90% | top 99.2% and 98.5%; partition 99.8% and 99.6% | 5cee4b2 CI run (top, 2,751 of 2,773 lines, 1,253 of 1,272 branches); 0d3ebb3 run 26 sign-off (partition) |
+| mutants, top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (survivors: `frame_sched.sv:317` and `part_load.sv:192`) | 5cee4b2 CI run |
+| mutants, partition | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (survivors in `part_edge_gen.sv:130`, `part_post_mem.sv:196`, `part_frame_ctl.sv:63` and `:71`, `part_load.sv:121` and `:192`) | 5cee4b2 CI run |
 | `ldpc_part` full `signoff run` | SIGNOFF PASS | run 44 (main's RTL with the leg registers' sequencer, built by `make` in an empty build, swap stage of 3d4040a): **SIGNOFF PASS**, 28 checks, setup +5.04 ps, hold +0.24 ps, 76.08 mW, IR 0.24%, die 51,522 um2; N/A: frozen, antenna, rebuilt, levels, faults, record (figures written by `--record`); run 39 (rebuilt by `make` from a clean build of 29cbe53's files, with the GDS fix of 96211b3): **SIGNOFF PASS**, 29 checks, setup +3.9 ps, hold +1.2 ps, 75.9 mW, IR 0.24%, every figure as in run 37; run 37: **SIGNOFF PASS**, 29 checks pass (among them slack, clocks, routing, drc, electrical, ir 0.24%, power 75.9 mW, equiv, gatesim, lvs, mutants, coverage); N/A: frozen, antenna, rebuilt, levels, faults; record written by the run before it (`--record`) | 3d4040a, run 44, `signoff run signoff/ldpc_part.toml -j 8 --record` (`runs/44-partition-leg-rebuild.rst`, verdict lines `runs/excerpts/44-partition-signoff.txt`); 96211b3, run 39, `signoff run signoff/ldpc_part.toml -j 8` (`runs/39-partition-clean-make.rst`); cc30682, `signoff run signoff/ldpc_part.toml -j 8` (record `runs/37-partition-open-eco.rst`); run 32 failed routing and drc on 26 corner spacing markers of the held route |
 | `ldpc_part` setup, hold with extracted parasitics | 0 ps | run 44 sign-off: setup +5.04 ps at SS, hold +0.24 ps at FF (flow: -0.08 ps before the leaf driver's swap); run 37 sign-off: setup +3.9 ps at SS, hold +1.2 ps at FF, clock pins at most 49.9 ps at TT (flow, extracted); run 31: -22.0 ps setup, 78.8 ps clock pins; run 32: -2.1 ps, 63.14 ps | 3d4040a, run 44; cc30682, run 37 (ECO routed from guides with every net regular, then 4 SLVT swaps) |
 | `ldpc_part` power, static IR drop | 1% a rail | 75.9 mW; 0.37% | run 26 database, run 27 sign-off |
