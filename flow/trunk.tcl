@@ -162,28 +162,45 @@ source flow/spine.tcl
 # After the tree, each partition clock pin gets a chain of its own from the
 # port, up to just below the partition row and then along it, a buffer every
 # trunk_span um, so that its arrival is set by the length of the chain alone.
+# Every chain is as long as the longest and has as many buffers: a shorter
+# one runs past its pin along the row and comes back. Chains of their own
+# lengths, levelled at SS by pads at their heads, stood up to 40 ps apart at
+# FF (run 48), since a pad's delay falls faster than a wire's from SS to FF.
 # The tree's root buffer goes behind a delay chain at the port, which puts
 # the top's registers after the partition registers' insertion.
 proc trunk_build {} {
   global trunk_block trunk_dbu trunk_span trunk_root trunk_port_x trunk_port_y trunk_pins trunk_chains
   set trunk_chains {}
+  set longest 0
+  dict for {name pin} $trunk_pins {
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set rise [expr {[$box yMin] - 4 * $trunk_dbu - $trunk_port_y}]
+    set longest [expr {max($longest, $rise + abs($pin_x - $trunk_port_x))}]
+  }
+  set count [expr {max(1, int(ceil(double($longest) / $trunk_dbu / $trunk_span)))}]
   dict for {name pin} $trunk_pins {
     set box [$pin getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set row_y [expr {[$box yMin] - 4 * $trunk_dbu}]
     set rise [expr {$row_y - $trunk_port_y}]
     set run [expr {abs($pin_x - $trunk_port_x)}]
-    set length [expr {double($rise + $run) / $trunk_dbu}]
-    set count [expr {max(1, int(ceil($length / $trunk_span)))}]
+    set extra [expr {$longest - $rise - $run}]
+    set side [expr {$pin_x >= $trunk_port_x ? 1 : -1}]
+    set turn [expr {$run + $extra / 2.0}]
+    set length [expr {double($longest) / $trunk_dbu}]
     set source $trunk_root
     set first ""
     for {set step 1} {$step <= $count} {incr step} {
-      set walk [expr {($rise + $run) * double($step) / $count}]
+      set walk [expr {$longest * double($step) / $count}]
       if {$walk <= $rise} {
         set x $trunk_port_x
         set y [expr {$trunk_port_y + $walk}]
+      } elseif {$walk - $rise <= $turn} {
+        set x [expr {$trunk_port_x + $side * ($walk - $rise)}]
+        set y $row_y
       } else {
-        set x [expr {$trunk_port_x + ($pin_x > $trunk_port_x ? 1 : -1) * ($walk - $rise)}]
+        set x [expr {$trunk_port_x + $side * (2 * $turn - ($walk - $rise))}]
         set y $row_y
       }
       set label trunk_${name}_$step
