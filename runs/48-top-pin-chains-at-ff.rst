@@ -31,7 +31,8 @@ Clock at both corners
 Run 45 left 5,102 delay cells after global route, and its record put part
 of the cause on the spine's units. On run 48's retuned database
 (``6_2_retune.odb``, global route's estimates) the unit means were read at
-both corners with a script outside the flow:
+both corners with ``scripts/clock_units.tcl`` (run with the flow's
+environment and ``DB``, ``PARASITICS`` and ``CSV`` set):
 
 .. list-table::
    :header-rows: 1
