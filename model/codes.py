@@ -33,8 +33,12 @@ DEGREES = {
 }
 
 TYPED = {
+    (1, 0): (tables.RATE_1_2_64800, "EN 302 755 Table A.1"),
+    (1, 1): (tables.RATE_3_5_64800, "EN 302 755 Table A.2"),
     (1, 2): (tables.RATE_2_3_64800, "EN 302 755 Table A.3"),
     (1, 3): (tables.RATE_3_4_64800, "EN 302 755 Table A.4"),
+    (1, 4): (tables.RATE_4_5_64800, "EN 302 755 Table A.5"),
+    (1, 5): (tables.RATE_5_6_64800, "EN 302 755 Table A.6"),
     (0, 0): (tables.RATE_1_2_16200, "EN 302 755 Table B.2"),
     (0, 1): (tables.RATE_3_5_16200, "EN 302 755 Table B.3"),
     (0, 2): (tables.RATE_2_3_16200, "EN 302 755 Table B.4"),
@@ -97,44 +101,14 @@ def parse_table(text):
     return [[int(v) for v in line.split()] for line in text.strip().splitlines()]
 
 
-def synthetic_rows(size, rate, k, q):
-    # address table with the degree structure of the standard and balanced block rows
-    rng = np.random.default_rng(SYNTHETIC_SEED + 16 * size + rate)
-    m = (64800 if size else 16200) - k
-    degrees = [d for count, d in DEGREES[(size, rate)] for _ in range(count)]
-    total = sum(degrees)
-    load = np.zeros(q, dtype=int)
-    rows = []
-    for d in degrees:
-        # least loaded block rows first, ties broken at random
-        residues = []
-        while len(residues) < d:
-            # a row longer than q repeats block rows, which makes weight-2 circulants
-            order = np.lexsort((rng.random(q), load))
-            take = order[:d - len(residues)]
-            load[take] += 1
-            residues.extend(take)
-        rows.append([int(r + q * rng.integers(0, 360)) for r in residues])
-    assert load.max() - load.min() <= 1 and load.sum() == total
-    assert all(x < m for row in rows for x in row)
-    return rows
-
-
 def make_code(size, rate):
     n = 64800 if size else 16200
     k = K_LDPC[size][rate]
     q = (n - k) // 360
     t = 10 if size and rate in (2, 5) else 12
     k_bch = k - (16 if size else 14) * t
-    if (size, rate) in TYPED:
-        text, source = TYPED[(size, rate)]
-        rows = parse_table(text)
-        typed = True
-    else:
-        rows = synthetic_rows(size, rate, k, q)
-        source = f"synthetic, seed {SYNTHETIC_SEED + 16 * size + rate}"
-        typed = False
-    return Code(size, rate, n, k, q, t, k_bch, rows, source, typed)
+    text, source = TYPED[(size, rate)]
+    return Code(size, rate, n, k, q, t, k_bch, parse_table(text), source, True)
 
 
 ALL_CODES = [(1, r) for r in range(6)] + [(0, r) for r in (0, 1, 2, 3, 4, 5, 6, 7)]
