@@ -435,8 +435,8 @@ def case_twochan():
 def case_capacity():
     keys = list(codes.ALL_CODES) + [(0, 0), (0, 1)]
     plan = plan_for(keys)
-    case = Case("capacity", "every schedule loaded at once, frames of two codes in different partitions",
-                early_stop=True)
+    case = Case("capacity", "every schedule loaded at once, frames of two codes in different partitions "
+                "and of five codes that no other case decodes", early_stop=True)
     case.load(plan)
     copies = [item for item in plan if (item["code"].size, item["code"].rate) in ((0, 0), (0, 1))]
     first_1_2, first_3_5 = copies[0]["slot"], copies[1]["slot"]
@@ -448,8 +448,17 @@ def case_capacity():
     order = [(0, 1, 16.0), (1, 1, 16.0), (0, 2, 22.0), (1, 2, 22.0), (0, 1, 16.0), (1, 2, 22.0)]
     for i, (rate, mod, snr) in enumerate(order):
         case.add(Frame(0, rate, mod, i % 8, snr, 600 + i))
+
+    # one noisy frame of each code that no other case decodes, behind the others
+    others = [(0, 7, 1, 9.0), (1, 0, 1, 10.0), (1, 1, 2, 16.5), (1, 4, 3, 24.0), (1, 5, 2, 19.0)]
+    for i, (size, rate, mod, snr) in enumerate(others, len(order)):
+        case.map(size, rate, mod)
+        pick_seed(case, lambda seed: Frame(size, rate, mod, i % 8, snr, seed), range(620 + 20 * i, 640 + 20 * i),
+                  lambda r: 3 <= r.iterations <= 5 and not r.failed)
     case.notes.append(f"16200-1/2 sits in slots {first_1_2} and {second_1_2}, 16200-3/5 in slots "
                       f"{first_3_5} and {second_3_5}; 16-QAM frames use the first copy, 64-QAM the second.")
+    case.notes.append(f"Frames {len(order)} to {len(order) + len(others) - 1} are of the 16200-bit rate 2/5 code and "
+                      "the 64800-bit codes of rates 1/2, 3/5, 4/5 and 5/6, which no other case decodes.")
     case.run_model()
     return case
 
