@@ -42,13 +42,12 @@ frame ran to ``ITER_LIMIT``.
 Code tables
 -----------
 
-Ten address tables are typed from ETSI EN 302 755 and cited there by table:
-every 16200-bit code (annex B) and the 64800-bit codes of rates 2/3 and 3/4
-(annex A). The other four 64800-bit codes are synthetic. A synthetic table has
-the N, K_ldpc, q and row structure of the standard (the same number of rows
-with each number of addresses) and spreads the addresses evenly over the block
-rows, with block row and shift drawn from a fixed seed. Every report and case
-file names a synthetic code as such.
+Every address table is typed from ETSI EN 302 755 and cited there by table,
+the 64800-bit codes from annex A and the 16200-bit codes, T2-Lite's rates 1/3
+and 2/5 among them, from annex B. Case files name the table of each code.
+The ``handoff`` and ``check_rows`` cases add two 64800-bit codes of
+their own, whose tables ``tools/gen_cases.py`` draws from ``SYNTHETIC_SEED``,
+and their case files name them as synthetic.
 
 .. list-table::
    :header-rows: 1
@@ -66,109 +65,105 @@ file names a synthetic code as such.
      - 12
      - 32208
      - 36 of 8, 54 of 3
-     - synthetic
+     - Table A.1
    * - 64800 3/5
      - 38880
      - 72
      - 12
      - 38688
      - 36 of 12, 72 of 3
-     - synthetic
+     - Table A.2
    * - 64800 2/3
      - 43200
      - 60
      - 10
      - 43040
      - 12 of 13, 108 of 3
-     - typed, Table A.3
+     - Table A.3
    * - 64800 3/4
      - 48600
      - 45
      - 12
      - 48408
      - 15 of 12, 120 of 3
-     - typed, Table A.4
+     - Table A.4
    * - 64800 4/5
      - 51840
      - 36
      - 12
      - 51648
      - 18 of 11, 126 of 3
-     - synthetic
+     - Table A.5
    * - 64800 5/6
      - 54000
      - 30
      - 10
      - 53840
      - 15 of 13, 135 of 3
-     - synthetic
+     - Table A.6
    * - 16200 1/2
      - 7200
      - 25
      - 12
      - 7032
      - 5 of 8, 15 of 3
-     - typed, Table B.2
+     - Table B.2
    * - 16200 3/5
      - 9720
      - 18
      - 12
      - 9552
      - 5 of 12, 22 of 3
-     - typed, Table B.3
+     - Table B.3
    * - 16200 2/3
      - 10800
      - 15
      - 12
      - 10632
      - 3 of 13, 27 of 3
-     - typed, Table B.4
+     - Table B.4
    * - 16200 3/4
      - 11880
      - 12
      - 12
      - 11712
      - 1 of 12, 32 of 3
-     - typed, Table B.5
+     - Table B.5
    * - 16200 4/5
      - 12600
      - 10
      - 12
      - 12432
      - 35 of 3
-     - typed, Table B.6
+     - Table B.6
    * - 16200 5/6
      - 13320
      - 8
      - 12
      - 13152
      - 1 of 13, 36 of 3
-     - typed, Table B.7
+     - Table B.7
    * - 16200 1/3
      - 5400
      - 30
      - 12
      - 5232
      - 5 of 12, 10 of 3
-     - typed, Table B.8
+     - Table B.8
    * - 16200 2/5
      - 6480
      - 27
      - 12
      - 6312
      - 6 of 12, 12 of 3
-     - typed, Table B.9
+     - Table B.9
 
 Note that the rate 2/3 table of DVB-T2 at 64800 bits is not the table of
 DVB-S2 (EN 302 307), although the other 64800-bit tables are shared. The
 tables are checked by encoding random frames and evaluating every parity
 check, and by the structure the standard gives them: the row lengths above,
 one row per column group, every address below M, no address twice in a row
-and at most 30 information entries in a block row. A synthetic table must
-also hold the same number of information circulants in every block row, to
-within one. The standard's tables are not all balanced (16200 1/2 holds 2 to
-5 information circulants a block row, 3/4 7 to 11, 4/5 9 to 11 and 5/6 14 to
-17), so this rule is applied to synthetic tables only.
+and at most 30 information entries in a block row.
 
 Interleavers
 ------------
@@ -298,10 +293,10 @@ Weight-2 circulants
 
 ``tools/weight2.py`` lists every block row that holds two or more circulants
 of one group, and with ``--summary`` gives one line a code with the most W2
-entries in a block row. The typed codes contain the circulants below on one
-sub-column, and every one after the first of each group carries W2. The
-other multiple circulants of these codes read different sub-columns in every
-sub-layer. 16200 3/5 and the synthetic codes have none.
+entries in a block row. The codes contain the circulants below on one
+sub-column, and every entry that reads the sub-column of an earlier entry of
+its group carries W2. The other multiple circulants read different
+sub-columns in every sub-layer. 16200 3/5 has none.
 
 .. list-table::
    :header-rows: 1
@@ -309,12 +304,31 @@ sub-layer. 16200 3/5 and the synthetic codes have none.
    * - Code
      - Multiple circulants
      - W2 circulants (block row, group, shifts)
+   * - 64800 1/2
+     - 8
+     - (71, 17, 0 and 164), (86, 32, 0 and 324)
+   * - 64800 3/5
+     - 32, three of weight 3
+     - (11, 11, 92 and 136), (23, 27, 57, 110 and 77), (30, 8, 241 and 73),
+       (34, 23, 238 and 82), (38, 74, 0 and 68), (43, 34, 156 and 32),
+       (45, 30, 107 and 311), (56, 22, 1 and 25)
    * - 64800 2/3
      - 12
      - (4, 2, 144 and 244), (22, 61, 257 and 341)
    * - 64800 3/4
      - 22, one of weight 3
      - (10, 100, 0 and 40), (23, 23, 0 and 200), (43, 115, 332 and 196)
+   * - 64800 4/5
+     - 31, three of weight 3
+     - (11, 8, 114 and 238), (17, 1, 145, 107 and 97), (17, 17, 0 and 152),
+       (21, 14, 214 and 166), (23, 7, 319, 144 and 355), (25, 64, 337 and 205)
+   * - 64800 5/6
+     - 35, two of weight 3, one of weight 4
+     - (1, 31, 0 and 88), (7, 7, 0, 57 and 52), (8, 3, 335 and 171),
+       (9, 8, 56 and 148), (12, 102, 0 and 304), (20, 5, 344, 195 and 92),
+       (23, 13, 166 and 306), (23, 143, 0 and 300), (24, 20, 205 and 261),
+       (25, 12, 259 and 303), (26, 10, 217, 58, 81 and 186),
+       (29, 93, 73 and 309)
    * - 16200 1/2
      - 8
      - (23, 1, 229 and 93)
@@ -340,12 +354,17 @@ sub-layer. 16200 3/5 and the synthetic codes have none.
      - 8
      - (3, 2, 81 and 69), (12, 0, 153 and 65), (22, 2, 268 and 32)
 
-The weight-3 circulant of 64800 3/4 (block row 5, group 5, shifts 0, 278 and
-31) reads three different sub-columns and needs no flag. That of 16200 5/6
+The weight-3 circulants of 64800 3/4 (block row 5), 3/5 (block rows 8 and 54)
+and 4/5 (block row 22) read three different sub-columns and need no flag.
+Each weight-3 circulant of the table above at 64800 bits has its first and
+third shifts on one sub-column, so one of its entries carries W2. The weight-4
+circulant of 64800 5/6 reads two sub-columns twice (shifts 217 and 81, 58 and
+186), so two of its entries carry W2. The weight-3 circulant of 16200 5/6
 reads one sub-column, so its second and third entries both carry W2 and
 chain their delta writes. Block row 3 of 16200 4/5 and block row 4 of 16200
-5/6 hold three W2 entries each, and block row 0 of 16200 5/6 holds two.
-Every other block row of every code holds at most one. The partition's
+5/6 hold three W2 entries each, and block row 0 of 16200 5/6, block row 17 of
+64800 4/5 and block rows 23 and 26 of 64800 5/6 hold two. Every other block
+row of every code holds at most one. The partition's
 delta queue holds four W2 edges, and the schedule compiler
 (``tools/sched_compile.py``) refuses a block row with more than four W2
 entries.
@@ -427,10 +446,13 @@ check-message writer's blocking rows and the frame states with
 out. With the reply two cycles later, as the partition unit bench
 (``tb/unit/part/run.sh``) gives it, the model places every ``ctl_iter_end``
 and ``ctl_done`` in the same cycle as the RTL for the 64800-bit codes of
-rates 1/2, 2/3, 3/4 and 5/6, counted from the bench's decode start line
-plus one. This was checked on commit 10612e1, with the shifter's leg
-registers, over three iterations of each code, and has not been repeated
-with the delta queue of four W2 edges.
+rates 2/3 and 3/4, counted from the bench's decode start line plus one. This
+was checked on commit 10612e1, with the shifter's leg registers, over three
+iterations of each code, and has not been repeated with the delta queue of
+four W2 edges. The model's cycles for the 64800-bit codes of rates 1/2, 3/5,
+4/5 and 5/6 have not been compared with the RTL, because that commit did not
+hold their tables and the top-level bench compares figures in its rate-2/3
+runs only.
 
 Because the model's control follows the RTL's, a decode that hangs in the
 RTL also stops progress in the model. ``decode_cycles`` therefore raises an
@@ -455,22 +477,22 @@ decode cycles and one.
      - Boundary
      - Frame cycles, 25 iterations
      - Frame interval
-   * - 1/2 (synthetic)
+   * - 1/2
      - 2520
-     - 3007
-     - 93
-     - 359
+     - 3189
+     - 285
+     - 349
      - 35
-     - 84225
-     - 75562
-   * - 3/5 (synthetic)
+     - 88774
+     - 80111
+   * - 3/5
      - 3168
-     - 3431
-     - 190
-     - 33
-     - 40
-     - 94895
-     - 86232
+     - 4278
+     - 998
+     - 73
+     - 39
+     - 116071
+     - 107408
    * - 2/3
      - 2400
      - 2933
@@ -487,22 +509,22 @@ decode cycles and one.
      - 42
      - 90455
      - 81792
-   * - 4/5 (synthetic)
+   * - 4/5
      - 2592
-     - 2804
-     - 59
-     - 106
-     - 47
-     - 79364
-     - 70701
-   * - 5/6 (synthetic)
+     - 3426
+     - 709
+     - 79
+     - 46
+     - 94915
+     - 86252
+   * - 5/6
      - 2640
-     - 2891
-     - 6
-     - 195
-     - 50
-     - 81566
-     - 72903
+     - 3832
+     - 885
+     - 252
+     - 55
+     - 105090
+     - 96427
 
 Stalls and boundary are the cycles of the second iteration without an issued
 edge. The boundary holds the flush, the report, the reply and the restart of
@@ -522,10 +544,13 @@ limit of three sub-layers, the check-message rows and the real boundary add
 the rest.
 
 Frame cycles count from the first beat with a 256-QAM load, through 25
-iterations, to the hand-off event. Rate 2/3 needs 82495 cycles against a
-limit of 110000, and 100523 in QPSK. Figures of synthetic codes show the cost
-of their degree structure only, because their circulant positions, and so
-their stalls, are not those of the standard.
+iterations, to the hand-off event. Rate 2/3 needs 82,495 cycles against the
+110,000 that the requirements set, and 100,523 in QPSK. The requirements name
+that figure for rate 2/3 only. Rate 3/5 exceeds it with 116,071 cycles,
+because it has the most reads and the most scoreboard stalls an iteration.
+Back to back its interval of 107,408 cycles carries 38,688 bits, about
+405 Mbit/s at 1.125 GHz. It is listed as ``rate35_cycles`` in
+``signoff/pending``.
 
 Test cases
 ----------
@@ -638,8 +663,11 @@ arithmetic or memories.
      - Four 16200-bit rate 3/5 frames on two channels.
    * - ``capacity``
      - all 16 slots
-     - Six 16200-bit frames of rates 1/2 and 3/5, decoded from schedules in
-       partitions 3, 4 and 5.
+     - Eleven frames back to back. Six 16200-bit frames of rates 1/2 and 3/5
+       are decoded from schedules in partitions 3, 4 and 5. Then one noisy
+       frame of each code that no other case decodes (16200 2/5, and 64800
+       1/2, 3/5, 4/5 and 5/6) takes 4 or 5 iterations, with schedules in
+       partitions 0, 1, 2 and 5.
    * - ``bch``
      - 0 to 39
      - Three 16200-bit rate 2/3 frames stopped after one iteration with t,
@@ -678,5 +706,4 @@ second.
 Because the encoder and the parity checks are built from the same table, a
 typing error in a table still encodes to valid codewords. The structure
 check finds a typing error that changes a row's length or gives an address
-of M or more, but not a wrong address below M in a typed table, because the
-balance rule applies to synthetic tables only.
+of M or more, but not a wrong address below M.

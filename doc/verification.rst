@@ -66,9 +66,12 @@ chapter on the reference model.
        of an access while frames load, decode and leave.
    * - ``capacity``
      - ``capacity``
-     - All 16 code slots loaded, frames of two codes stored in different
-       partitions, back to back. ``FRAMES_DROPPED`` is polled during the run
-       and must stay 0.
+     - All 16 code slots loaded and eleven frames back to back, from
+       schedules in all six partitions. Six frames of two 16200-bit codes
+       are followed by one frame of each code that no other case decodes
+       (16200-bit rate 2/5, 64800-bit rates 1/2, 3/5, 4/5 and 5/6), so the
+       bench decodes every code of EN 302 755. ``FRAMES_DROPPED`` is polled
+       during the run and must stay 0.
    * - ``bch``
      - ``bch``
      - Frames with t errors corrected and with more than t errors failing,
@@ -373,8 +376,8 @@ Design review items
        ``workload`` the error-free rate-2/3 frames (t = 10) must leave with
        ``out_err`` = 0 and ``FRAMES_FAILED`` = 0.
    * - DR3
-     - ``capacity`` loads all slots and decodes frames of two codes from
-       different partitions with ``FRAMES_DROPPED`` at 0.
+     - ``capacity`` loads all slots and decodes frames of seven codes from
+       all six partitions with ``FRAMES_DROPPED`` at 0.
    * - DR5
      - ``workload`` prints the ``LOAD_CYCLES`` of the 64-QAM frame.
    * - DR7
