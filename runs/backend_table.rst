@@ -258,3 +258,30 @@ routing's.
      - 0
      - 5 (round 2)
      - as run 44
+   * - `47 <47-partition-issue-24.rst>`_
+     - ``ldpc_part``
+     - global route, with the RTL of issue 24; detailed route open
+     - -8.2 ps
+     - -20.6 ps
+     - +10.0 ps
+     - 0
+     - not routed
+     - 225.6 x 231.1 um, 10,396 um²
+   * - `48 <48-top-pin-chains-at-ff.rst>`_
+     - ``bicm_top``
+     - clock retune; stopped at global route
+     - -105.3 ps (tree)
+     - -2.4 ns (tree)
+     - -6.2 ps (tree)
+     - not run
+     - not routed
+     - 1,407.7 x 305.6 um, 12,916 um² (tree)
+   * - `49 <49-top-equal-chains.rst>`_
+     - ``bicm_top``
+     - global route, partition chains of equal length
+     - -55.2 ps
+     - -1.3 ns
+     - -12.1 ps
+     - 0
+     - not routed
+     - 1,407.7 x 305.6 um, 13,406 um²

@@ -20,34 +20,41 @@ one is `runs/images/44-part-route.png`.
 
 ## Status
 
-The design is **not signed off** at its top. The partition `ldpc_part`, with
-main's RTL (the sequencer of design review DR21 for the shifter's leg
-registers), signed off in run 44 (**SIGNOFF PASS**, 28 checks, setup
-+5.0 ps at SS, hold +0.2 ps at FF), built by `make` in an empty build to GDS
-in about 4 h 41 min at a peak of 31.2 GB. The routed ECO left one shift hop
-0.08 ps short of hold, which the swap stage now meets by slowing the
-launching register's clock leaf driver (3d4040a;
-`runs/44-partition-leg-rebuild.rst`). Runs 37 and 39 signed off the RTL
-before the leg registers.
+The design is **not signed off**. The RTL now holds the repairs of issue
+24: a delta queue of four W2 edges, so that the 16200-bit codes of rates
+4/5 and 5/6 (three W2 entries in a block row) decode (20b1143); a schedule
+write that, once reported done, lands in the memory whatever core reset
+follows (7945161); and `FRAME_OUT`, `BCH_FAIL` and their counters taken from
+the last byte's transfer at the pins (e6409ef). Every code of EN 302 755 is
+typed into the model, and the bench decodes a frame of each. The bench,
+coverage and mutant figures below are those of that RTL; the layout is
+not yet.
 
-The top is open. Run 45, on run 44's globally routed partition views, ends
-global route at -81.8 ps of setup (TNS -1.0 ns) and -36.7 ps of hold
-(run 41: -243.8 ps, -88.7 ns, -31.0 ps). It balances the clock again on
-global route's estimates before any repair, which brought the partition
-pins from 104 to 168 ps early to 4 to 14 ps early at SS, tours the
-scan chains with 2-opt (longest hop 246.8 um), and stitches 19 chains of up
-to 952 flops (DR22 met; `runs/45-top-clock-retune.rst`). The top has not
-been routed on run 44's partition.
+The partition with this RTL (run 47) places at +13.4 ps and ends global
+route at -8.2 ps of setup (TNS -20.6 ps) and +10.0 ps of hold; its detailed
+route, ECO, GDS and sign-off are open (`runs/47-partition-issue-24.rst`).
+The partition of main's previous RTL signed off in run 44 (**SIGNOFF
+PASS**, 28 checks, setup +5.0 ps, hold +0.2 ps;
+`runs/44-partition-leg-rebuild.rst`).
 
-B0's partition change (the stop rule), made by `make b0-final` on
-run 39's final partition, signed off in run 43 (**SIGNOFF PASS**,
-`ldpc_part-b0`, 29 checks) with 6 spare cells, no instance changed and the
-13 layers below M1 equal to A0's (`runs/43-b0-partition.rst`); that A0 is
-the partition before the leg registers. Made on run 44's partition (run
-46), the B0 route stopped in its second round with 5 router violations, a
-changed net shorted to the blockage of its own first-round marker
-(`runs/46-b0-on-run-44.rst`); the top's B0 is open. Open items are
-listed in `signoff/pending`, and the run records are in `runs/`.
+The top is open. Run 48 found the partition pins, levelled at SS, 40 ps
+apart at FF after the clock retune, because the centre partitions' short
+chains were padded with buffers whose delay falls faster than a wire's
+between the corners (`runs/48-top-pin-chains-at-ff.rst`). Every partition
+chain is now as long as the longest (f73e816); run 49 judges that at
+global route (`runs/49-top-equal-chains.rst`). Run 45 ended global route
+at -81.8 ps of setup and -36.7 ps of hold on the RTL before issue 24. The
+top has not been routed on a current partition.
+
+B0's partition change (the stop rule) signed off in run 43 on run 39's
+partition (**SIGNOFF PASS**, `ldpc_part-b0`, 29 checks, 6 spare cells, 13
+layers below M1 equal to A0's; `runs/43-b0-partition.rst`). On run 44's
+partition its route stopped in its second round (run 46); the rounds now
+route a held neighbour again with the changed net in place of a blockage
+on the marker (7e7b3ce), not yet run. `make signoff` builds and signs off
+B0 at both levels after A0, and CI runs the B0 bench on the patched
+sources. Open items are listed in `signoff/pending`, and the run records
+are in `runs/`.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
