@@ -90,9 +90,44 @@ SS):
 The hold repair ended at -11.7 ps on ``u_out/out_first`` (RSZ-0064). The
 stage took 5,597 s at 7.2 GB, after a retune session of 579 s.
 
+Detailed route and extraction
+-----------------------------
+
+``make LEVEL=bicm_top THREADS=7 ... final`` then routed the top with no
+violation left (35,428, 5,686, 4,315, 127, 4, 2, 2 and 0 after its
+iterations; 2,635 s at 11.5 GB) and extracted it in the final stage
+(383 s):
+
+.. code-block:: text
+
+   metrics stage 6_final setup_wns_ps -107.0 setup_tns_ps -3599.3 hold_wns_ps -49.7 utilization 0.7720 cells 78225
+   ss: 17122 registers, latency 812.7 to 1117.6 ps, mean 910.6, 1% to 99% 847.5 to 930.8, skew 304.9
+   ff: 17122 registers, latency 519.0 to 725.6 ps, mean 591.4, 1% to 99% 547.7 to 605.1, skew 206.6
+
+Run 38, the last top routed before, read -432.8 ps of setup (TNS
+-185.7 ns) and -9.6 ps of hold in the same report. Of 67 endpoints listed
+as violated, the worst are the schedule relay's ``first_entry`` register
+in the band's centre, fed from ``u_part5/sch_out_entry`` through six
+``BUFx6f`` over the band (430 ps of wire and buffers at SS):
+
+.. code-block:: text
+
+   u_relay/first_entry[3]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1698.84 1805.88 -107.05 (VIOLATED)
+   u_relay/first_entry[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1679.14 1786.08 -106.94 (VIOLATED)
+   u_sched/busy_q[5]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_R) 1682.20 1768.11  -85.90 (VIOLATED)
+
+That leg has a whole cycle from an outer partition to the centre, so it
+needs a register of its own on the way, or the relay's first register
+next to each outer partition. The top's ECO stage has not been run on it.
+
+.. image:: images/49-top-route.png
+
+The picture is the flow's ``6_final.png`` of run 49, reduced with
+ImageMagick (``convert -resize 1200x -colors 64``).
+
 Not run
 -------
 
-Extraction and sign-off. The run is on the globally routed partition
-views, not the final ones, and at 6 threads, so ``scripts/check_floorplan.py``
-fails its thread line.
+The top's ECO, GDS and sign-off. The run is on the globally routed
+partition views, not the final ones, and at 6 and 7 threads, so
+``scripts/check_floorplan.py`` fails its thread line.

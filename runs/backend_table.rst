@@ -278,10 +278,10 @@ routing's.
      - 1,407.7 x 305.6 um, 12,916 um² (tree)
    * - `49 <49-top-equal-chains.rst>`_
      - ``bicm_top``
-     - global route, partition chains of equal length
-     - -55.2 ps
-     - -1.3 ns
-     - -12.1 ps
+     - detailed route and extraction, partition chains of equal length
+     - -107.0 ps (extracted; -55.2 ps at global route)
+     - -3.6 ns
+     - -49.7 ps
      - 0
-     - not routed
+     - 0 after 8 iterations
      - 1,407.7 x 305.6 um, 13,406 um²
