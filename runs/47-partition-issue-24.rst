@@ -58,10 +58,14 @@ violations.
 
    Out of memory: Killed process 31350 (openroad.bin) total-vm:31328480kB, anon-rss:30272292kB
 
-The route was started again alone beside the top's global route.
+The route was started again beside the top's global and detailed routes
+only (``make LEVEL=ldpc_part THREADS=8 route`` from b0ac435, whose
+partition RTL and flow equal the first attempt's). It ended with no
+violation after 8 iterations (22,946, 2,764, 1,949, 39, 9, 2, 2 and 0;
+the first three equal the killed attempt's) in 7,953 s at a peak of
+31.2 GB.
 
 Not run
 -------
 
-Detailed route to the end, the ECO, GDS, views and sign-off of this
-partition.
+The ECO, GDS, views and sign-off of this partition.

@@ -260,12 +260,12 @@ routing's.
      - as run 44
    * - `47 <47-partition-issue-24.rst>`_
      - ``ldpc_part``
-     - global route, with the RTL of issue 24; detailed route open
-     - -8.2 ps
+     - detailed route, with the RTL of issue 24; ECO open
+     - -8.2 ps (global route)
      - -20.6 ps
      - +10.0 ps
      - 0
-     - not routed
+     - 0 after 8 iterations
      - 225.6 x 231.1 um, 10,396 um²
    * - `48 <48-top-pin-chains-at-ff.rst>`_
      - ``bicm_top``

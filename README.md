@@ -31,8 +31,9 @@ coverage and mutant figures below are those of that RTL; the layout is
 not yet.
 
 The partition with this RTL (run 47) places at +13.4 ps and ends global
-route at -8.2 ps of setup (TNS -20.6 ps) and +10.0 ps of hold; its detailed
-route, ECO, GDS and sign-off are open (`runs/47-partition-issue-24.rst`).
+route at -8.2 ps of setup (TNS -20.6 ps) and +10.0 ps of hold, and its
+detailed route ends with no violation; its ECO, GDS and sign-off are open
+(`runs/47-partition-issue-24.rst`).
 The partition of main's previous RTL signed off in run 44 (**SIGNOFF
 PASS**, 28 checks, setup +5.0 ps, hold +0.2 ps;
 `runs/44-partition-leg-rebuild.rst`).
