@@ -227,7 +227,7 @@ The tree is built by ``clock_tree_synthesis`` from LVT buffers, a ``BUFx16f``
 at the root and ``BUFx4``, ``BUFx8`` and ``BUFx12`` below it. Clock wires are
 estimated as M5, since the kit's default clock resistance of 51 ohm/um is
 nearly three times that of M5, and are routed on M4 to M6 in the partition and
-M4 to M7 at the top. Synthesis leaves an ``ICGx1`` for each group of registers
+on M6 and M7 at the top. Synthesis leaves an ``ICGx1`` for each group of registers
 with a common enable, 233 in the partition. The tree builder puts the clock
 gates on one tree and the free-running registers on another, gives each gated
 net a tree of its own, and delays the free-running registers by a chain of
@@ -509,7 +509,13 @@ Routing
 -------
 
 Signal nets are routed on M2 to M6 in the partition and on M2 to M7 at the
-top, clock nets on M4 and above. Global routing keeps 90% of M3, M5 and M7,
+top. Clock nets are routed on M4 to M6 in the partition and on M6 and M7
+only at the top. With M4 to M7 the global-route stage's fresh route could
+put a trunk hop on M4 where the retune's route had it on M6, and M4 has
+about 1.5 times the resistance of M6. In run 52 that left the spine's west half
+74.8 ps later than its east half, so that 2,024 of the 2,267 failing
+endpoints at the start of the setup repair crossed between them. On M6
+and M7 the same tree's halves differ by 7.8 ps (run 55). Global routing keeps 90% of M3, M5 and M7,
 80% of M4 and M6 and 75% of M2. The vertical layers keep more because the SRAM
 read data leaves the macro row downward and crowds them along the row's south
 edge, where the platform's uniform 25% left 38 overflows. ``global_route``

@@ -89,8 +89,12 @@ proc set_layers {} {
     set signal_layers M2-M6
     set clock_layers M4-M6
   } else {
+    # The top's clock keeps to M6 and M7, so that a new global route cannot
+    # move a trunk hop from M6 to M4, which has 1.5 times the resistance. The
+    # stage's fresh route left the spine's west half 74.8 ps later than its
+    # east half in run 52, after the retune had balanced them on its own route.
     set signal_layers M2-M7
-    set clock_layers M4-M7
+    set clock_layers M6-M7
   }
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }

@@ -23,7 +23,7 @@ TARGETS = {
         "partition_gap_um": (8.0, 12.0),
         "south_band_um": (50.0, 100.0),
         "signal_layers": "M2-M7",
-        "clock_layers": "M4-M7",
+        "clock_layers": "M6-M7",
         "top_pin_layer": "M7",
         "supply_pin_layer": "M9",
         "scan_chains": range(96, 115),
