@@ -100,12 +100,38 @@ its database, as the global step makes it, gave:
      - -158.1 ps
      - -193.4 ps
 
-The worst endpoints of the trial are the relay's copies
-(``u_relay/entry_copy[27]``, -193.4 ps), on legs that the slew repair
-with its 150 um repeater pitch has not yet buffered at that point, then
-``u_bch/u_chien/root[1]`` (-94.7 ps) and the input queue's ``ld_mask``
-(-92.0 ps). The setting is in ``flow/common.tcl`` from the commit of this
-record on, and the floorplan check's target follows it.
+The global step of main's flow then ran on this database (``ROUTE_STEP=global``,
+by hand). Its setup repair:
+
+.. code-block:: text
+
+      0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -169.550 |   -21868.3 |   -27484.8 |    838 | u_relay/entry_copy\[27\]$_DFF_P_/D
+   final |       0 |    1073 |       64 |      2 |    37 |    +0.0% |  -89.588 |   -16030.2 |     -818.3 |     35 | u_relay/entry_copy\[27\]$_DFF_P_/D
+
+.. list-table:: Global route's setup repair (SS)
+   :header-rows: 1
+
+   * - Figure
+     - Run 49
+     - Run 52
+     - Run 55
+   * - start
+     - -143.2 ps, 929 endpoints
+     - -179.3 ps, 2,267 endpoints
+     - -169.6 ps, 838 endpoints
+   * - end
+     - -42.0 ps, 74 endpoints
+     - -103.2 ps, 1,536 endpoints
+     - -89.6 ps, 35 endpoints
+
+Before the slew repair the worst endpoints are the relay's copies
+(``u_relay/entry_copy[27]``, -193.4 ps), on legs that the repair's 150 um
+repeater pitch has not yet buffered, then ``u_bch/u_chien/root[1]``
+(-94.7 ps) and the input queue's ``ld_mask`` (-92.0 ps). After the setup
+repair the copies are still the worst, so the relay's legs into its
+copies are the next limit at the top. The clock setting is in
+``flow/common.tcl`` from 935fa9c on, and the floorplan check's target
+follows it.
 
 Not run
 -------

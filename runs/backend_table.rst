@@ -323,9 +323,9 @@ routing's.
      - as run 49
    * - `55 <55-top-spine-halves.rst>`_
      - ``bicm_top``
-     - trial on run 52's tree, clock nets on M6 and M7: retune and the global step's fresh route, before the slew repair
-     - -193.4 ps (855 endpoints; run 52: 2,006)
-     - -27.4 ns
+     - trial on run 52's tree, clock nets on M6 and M7: retune and the global step's setup repair
+     - -89.6 ps after the setup repair (35 endpoints; run 52: 1,536)
+     - -0.8 ns
      - not read
      - 0
      - not routed
