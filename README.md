@@ -61,8 +61,10 @@ endpoints at the start of the setup repair cross from west to east. The
 retune balances the spine on its own route, and the fresh route moved
 trunk hops between M6 and M4. With the top's clock nets kept to M6 and M7
 (935fa9c) the same tree's halves differ by 7.8 ps after that
-route, and 855 endpoints fail before the slew repair against run 52's
-2,006 (`runs/55-top-spine-halves.rst`); no top has been routed so yet. The ECO stage's setup repair no longer
+route, 855 endpoints fail before the slew repair against run 52's
+2,006, and global route's setup repair ends at -89.6 ps with 35 failing
+endpoints, the relay's copies the worst (run 52: -103.2 ps and 1,536;
+`runs/55-top-spine-halves.rst`). No top has been routed so yet. The ECO stage's setup repair no longer
 removes buffers (fb19401), since that stopped it with GRT-0703 on the
 partition and on the top. On run 49's route with run 50's final views the
 top's ECO repair now runs to its end, from -59.1 to -36.6 ps of setup and
@@ -96,7 +98,7 @@ are in `runs/`.
 | `ldpc_part` setup at SS, placed (ideal clock) | goal -45 ps | +9.9 ps | 0d3ebb3, run 26 (run 23 the same) |
 | `ldpc_part` setup at SS, clock tree / global route | 0 ps | run 47 (RTL of issue 24): -22.4 ps after the tree, -8.2 ps (TNS -20.6 ps) and hold +10.0 ps at global route; run 29 (`srst_n` registered): -15.4 ps / -21.8 ps, TNS -835.4 ps (miss); run 28: -41.9 / -33.4 ps; with HB1 and HB2 hold cells moved onto their loads, on run 29's placement: -1.5 ps at global route (TNS -2.6 ps), hold +6.5 ps | b0ac435 files, run 47 (`runs/47-partition-issue-24.rst`); b86eb05, run 29; b98cd26 at global route on run 29's placement (record `runs/29-top-channel-leaf-split.rst`) |
 | `bicm_top` setup at SS, placed (ideal clock) | goal -45 ps | +12.8 ps, hold +0.2 ps (run 27: +11.7 ps; run 25: +10.3 ps) | 9b04149, run 28 |
-| `bicm_top` setup at SS after global route / extracted | 0 ps | run 55 (clock nets on M6 and M7, by hand on run 52's tree, global route before the slew repair): 855 failing endpoints (run 52: 2,006; run 49: 965), worst -193.4 ps at the relay's copies before their legs are buffered, spine halves 7.8 ps apart at SS (run 52: 74.8 ps); run 52 (relay halves, copies and control capture registers as register arrays): -54.6 ps after the tree, global route's setup repair from -179.3 ps (2,267 endpoints) to -103.2 ps (1,536; worst `u_bch/u_chien/root[1]`), stopped in its hold repair; run 51 (halves only): -119.1 ps (609 endpoints) after that repair, worst the relay copies; run 49 (partition chains of equal length, on run 47's globally routed views, RTL of issue 24): -55.2 ps (TNS -1.3 ns) and hold -12.1 ps at the end of global route, routed with 0 violations, -107.0 ps (TNS -3.6 ns) and -49.7 ps hold extracted (flow report; worst `u_part5/sch_out_entry` into `u_relay/first_entry`), not signed off; run 45 (clock balanced again on global route's estimates, 2-opt scan order, 19 chains, on run 44's globally routed partition views): -81.8 ps (TNS -1.0 ns) and hold -36.7 ps at the end of global route, 3,849 delay cells; run 41 (leg banks halfway along the legs, register copies, on run 39's globally routed partition views): -243.8 ps (TNS -88.7 ns) and hold -31.0 ps at the end of global route, no leg among the 50 worst endpoints; run 42 (with the BCH merge) +9.7 ps placed, global route not finished; run 38 (clock-gate copies ahead of the spine, gates kept from repair, wire estimates fitted to the top's extraction): -378.2 ps and hold -0.2 ps at the end of global route, routed with 0 violations, -432.8 ps setup (TNS -185.7 ns) and -9.6 ps hold extracted (flow report), not signed off; run 35: -235.0 ps at global route on the kit's estimates, -469.4 ps and -74.8 ps extracted | 935fa9c flow, run 55, THREADS=3 (`runs/55-top-spine-halves.rst`); 8b55e83, run 52, THREADS=7 (`runs/52-top-relay-legs.rst`); 44712a5, run 51 (`runs/51-top-relay-halves.rst`); f73e816, run 49, THREADS=6 (`runs/49-top-equal-chains.rst`); 34d908a, run 45, THREADS=6 (`runs/45-top-clock-retune.rst`); 2ab9c8e flow and RTL, runs 41 and 42 (`runs/41-top-leg-banks.rst`); 6b6438d flow (branch r38), run 38 on run 31's partition views; 18dbb94, run 35 |
+| `bicm_top` setup at SS after global route / extracted | 0 ps | run 55 (clock nets on M6 and M7, by hand on run 52's tree, global route before the slew repair): 855 failing endpoints (run 52: 2,006; run 49: 965), worst -193.4 ps at the relay's copies before their legs are buffered, spine halves 7.8 ps apart at SS (run 52: 74.8 ps); the global step's setup repair then from -169.6 ps (838 endpoints) to -89.6 ps (35 endpoints, worst the relay copies; run 52: -103.2 ps and 1,536); run 52 (relay halves, copies and control capture registers as register arrays): -54.6 ps after the tree, global route's setup repair from -179.3 ps (2,267 endpoints) to -103.2 ps (1,536; worst `u_bch/u_chien/root[1]`), stopped in its hold repair; run 51 (halves only): -119.1 ps (609 endpoints) after that repair, worst the relay copies; run 49 (partition chains of equal length, on run 47's globally routed views, RTL of issue 24): -55.2 ps (TNS -1.3 ns) and hold -12.1 ps at the end of global route, routed with 0 violations, -107.0 ps (TNS -3.6 ns) and -49.7 ps hold extracted (flow report; worst `u_part5/sch_out_entry` into `u_relay/first_entry`), not signed off; run 45 (clock balanced again on global route's estimates, 2-opt scan order, 19 chains, on run 44's globally routed partition views): -81.8 ps (TNS -1.0 ns) and hold -36.7 ps at the end of global route, 3,849 delay cells; run 41 (leg banks halfway along the legs, register copies, on run 39's globally routed partition views): -243.8 ps (TNS -88.7 ns) and hold -31.0 ps at the end of global route, no leg among the 50 worst endpoints; run 42 (with the BCH merge) +9.7 ps placed, global route not finished; run 38 (clock-gate copies ahead of the spine, gates kept from repair, wire estimates fitted to the top's extraction): -378.2 ps and hold -0.2 ps at the end of global route, routed with 0 violations, -432.8 ps setup (TNS -185.7 ns) and -9.6 ps hold extracted (flow report), not signed off; run 35: -235.0 ps at global route on the kit's estimates, -469.4 ps and -74.8 ps extracted | 935fa9c flow, run 55, THREADS=3 (`runs/55-top-spine-halves.rst`); 8b55e83, run 52, THREADS=7 (`runs/52-top-relay-legs.rst`); 44712a5, run 51 (`runs/51-top-relay-halves.rst`); f73e816, run 49, THREADS=6 (`runs/49-top-equal-chains.rst`); 34d908a, run 45, THREADS=6 (`runs/45-top-clock-retune.rst`); 2ab9c8e flow and RTL, runs 41 and 42 (`runs/41-top-leg-banks.rst`); 6b6438d flow (branch r38), run 38 on run 31's partition views; 18dbb94, run 35 |
 | `ldpc_part` clock insertion, skew at SS | 550 ps, 30 ps | 382.8 ps, 64.9 ps routed (skew miss) | a1187a2, run 23 |
 | `bicm_top` clock after the tree, SS (registers) | 550 ps, 30 ps | run 34 (spine): 761.2 to 1,000.1 ps, mean 797.4 ps, 1% to 99% 778.0 to 826.4 ps (48.4 ps), FF 1% to 99% 492.1 to 520.6 ps (28.5 ps); 82 registers above 835 ps (one gate's five-stage tree, the channel's spare flops); insertion miss, spread near the target; run 29 (stock tree, leaf split, retap): 1% to 99% 83.2 ps at SS, 59.6 ps at FF | 9c1f31a, run 34; b98cd26 flow, run 29 |
 | `bicm_top` clock insertion, skew at SS | 550 ps, 30 ps | run 35 routed (spine): 802.0 to 1,109.5 ps, mean 885.0 ps, 1% to 99% 812.7 to 926.7 ps (114.0 ps), FF 1% to 99% 75.9 ps; sign-off: port-register skew passes, 23 of 15,500 clock pins over 60 ps at TT (203.8 ps); run 28 routed: 1,017.1 ps, 256.6 ps (1% to 99% 194.0 ps), port skew 159.4 ps (misses) | 18dbb94 flow, run 35, `signoff --only slack,clocks,electrical` (build/signoff/r35-part); 9b04149, run 28 |
