@@ -136,6 +136,10 @@ follows it.
 Not run
 -------
 
-The detailed route of a top whose clock keeps to M6 and M7, so its via
-count and pin access on the leaves are not known. The trial's figures
-rest on the partition's globally routed views of run 47.
+The global step's hold repair was stopped at its start, to keep memory
+for the partition's ECO route beside it. It had found 1,859 hold
+endpoints (run 52: 2,450), the worst -24.3 ps at
+``u_reset_sync/stage1``. No top whose clock keeps to M6 and M7 has been
+routed in detail, so the via count and pin access on its clock leaves are
+not known. The trial's figures rest on the partition's globally routed
+views of run 47.
