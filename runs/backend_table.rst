@@ -321,6 +321,15 @@ routing's.
      - as run 49
      - not rerouted
      - as run 49
+   * - `54 <54-partition-die-cap.rst>`_
+     - ``ldpc_part``
+     - ECO, swaps, GDS, views and full sign-off (SIGNOFF PASS)
+     - +3.2 ps (sign-off)
+     - 0
+     - +3.6 ps (sign-off)
+     - 0
+     - 0 after 6 iterations, ECO route 0 after 7; sign-off drc passes
+     - 225.6 x 230.3 um, 10,363 um²
    * - `55 <55-top-spine-halves.rst>`_
      - ``bicm_top``
      - trial on run 52's tree, clock nets on M6 and M7: retune and the global step's setup repair

@@ -26,33 +26,33 @@ ldpc_part,bench_lanes,15
 ldpc_part,bench_load_cycles_16qam,8689
 ldpc_part,bench_load_cycles_256qam,8702
 ldpc_part,bench_load_cycles_64qam,15820
-ldpc_part,cell_area_um2,10405
-ldpc_part,core_area_um2,50176.8
-ldpc_part,die_area_um2,52131
+ldpc_part,cell_area_um2,10362.9
+ldpc_part,core_area_um2,49997.6
+ldpc_part,die_area_um2,51948.3
 ldpc_part,excepted_endpoints,0
 ldpc_part,exceptions,3
-ldpc_part,hold_slack_ns,0.002347
+ldpc_part,hold_slack_ns,0.003602
 ldpc_part,period_ns,0.888889
-ldpc_part,power_mw,76.4374
-ldpc_part,setup_slack_ns,0.003137
+ldpc_part,power_mw,76.168
+ldpc_part,setup_slack_ns,0.003214
 ldpc_part,synth_cells,50779
 ldpc_part,timed_endpoints,75772
-ldpc_part,wire_length_um,750094
+ldpc_part,wire_length_um,746230
 ldpc_part-b0,bench_frame_cycles,82533
 ldpc_part-b0,bench_frame_interval,73832
 ldpc_part-b0,bench_lanes,15
 ldpc_part-b0,bench_load_cycles_16qam,8689
 ldpc_part-b0,bench_load_cycles_256qam,8702
 ldpc_part-b0,bench_load_cycles_64qam,15820
-ldpc_part-b0,cell_area_um2,10405
-ldpc_part-b0,core_area_um2,50176.8
-ldpc_part-b0,die_area_um2,52131
+ldpc_part-b0,cell_area_um2,10362.9
+ldpc_part-b0,core_area_um2,49997.6
+ldpc_part-b0,die_area_um2,51948.3
 ldpc_part-b0,excepted_endpoints,0
 ldpc_part-b0,exceptions,3
-ldpc_part-b0,hold_slack_ns,0.002347
+ldpc_part-b0,hold_slack_ns,0.003602
 ldpc_part-b0,period_ns,0.888889
-ldpc_part-b0,power_mw,76.4376
-ldpc_part-b0,setup_slack_ns,0.003131
+ldpc_part-b0,power_mw,76.1681
+ldpc_part-b0,setup_slack_ns,0.003214
 ldpc_part-b0,synth_cells,50837
 ldpc_part-b0,timed_endpoints,75774
-ldpc_part-b0,wire_length_um,750241
+ldpc_part-b0,wire_length_um,746318

@@ -11,13 +11,13 @@ the slow corner. The specification is in `doc/`, starting at
 
 ![routed ldpc_part](runs/images/ldpc_part_route_small.png)
 
-The partition routed in run 50: ten 256x128 SRAMs along the north edge in
+The partition routed in run 54: ten 256x128 SRAMs along the north edge in
 mirrored pairs around their pin channels, the schedule SRAMs in the
 south-west corner, the hard-decision SRAM in the south-east corner, and the
 lanes between them. The picture is the flow's `6_final.png` reduced with
 ImageMagick (`convert -resize 480x -colors 64`); the larger one is
-`runs/images/50-part-route.png`, and run 44's is
-`runs/images/44-part-route.png`.
+`runs/images/54-part-route.png`, and run 50's is
+`runs/images/50-part-route.png`.
 
 ## Status
 
@@ -29,19 +29,16 @@ follows (7945161); and `FRAME_OUT`, `BCH_FAIL` and their counters taken from
 the last byte's transfer at the pins (e6409ef). Every code of EN 302 755 is
 typed into the model, and the bench decodes a frame of each. The bench,
 coverage and mutant figures below are those of that RTL, and so is the
-partition's layout of run 50; the top's layout is not.
+partition's layout of run 54; the top's layout is not.
 
-The partition with this RTL was placed and routed in run 47 and taken
-through the ECO, swaps, GDS and views in run 50. Its full sign-off passes
-27 checks and fails one goal: setup +3.1 ps at SS, hold +2.3 ps at FF,
-76.4 mW, IR drop 0.24%, mutants 28 of 30 and 17 of 20, but a die of
-52,131 um2 against the goal of 52,000, because the 53% utilization target
-gave three rows more than the goal allows with the deeper W2 queue (**SIGNOFF FAIL** on `goals`,
-listed in `signoff/pending`; `runs/50-partition-eco-final.rst`, verdict
-lines `runs/excerpts/50-partition-signoff.txt`). The plan now caps the die
-at the goal (6755492, 51,948 um2), which has not yet been built. The
-partition of main's previous RTL signed off in run 44 (**SIGNOFF PASS**,
-28 checks; `runs/44-partition-leg-rebuild.rst`).
+The partition with this RTL and the plan's cap on its core height (837
+rows, 225.558 by 230.310 um, 51,948 um2) was built from the floorplan to
+its views in run 54, from 62a17fa's files. Its full sign-off gives
+**SIGNOFF PASS** (28 checks): setup +3.2 ps at SS, hold +3.6 ps at FF,
+76.2 mW, IR drop 0.24%, with the bench, coverage and mutant checks passing
+(`runs/54-partition-die-cap.rst`,
+verdict lines `runs/excerpts/54-partition-signoff.txt`). Run 50, on 840
+rows, had failed only the die area goal (52,131 um2).
 
 The top is open. Run 49 (partition chains of equal length, f73e816) routed
 with no violation and read -107.0 ps of setup and -49.7 ps of hold
@@ -71,16 +68,12 @@ top's ECO repair now runs to its end, from -59.1 to -36.6 ps of setup and
 from -35.3 to -8.7 ps of hold; its route was not finished
 (`runs/53-top-eco-trial.rst`). The top has not been signed off.
 
-B0's partition change (the stop rule) was made again on run 50's partition.
-Its route rounds shorted `ctl_all_clean_q` to a blockage that a marker at
-its own pin access had left, as on run 44's partition (run 46); such a
-marker now routes the cell's nets again (67f8bc3), and B0 routed clean in
-three rounds with 6 spare cells and 13 layers below M1 equal to A0's.
-Its full sign-off passes 28 checks, setup +3.1 ps and hold +2.3 ps among
-them, and fails the same die area goal as A0 (**SIGNOFF FAIL** on `goals`,
-listed in `signoff/pending`; verdict lines
-`runs/excerpts/50-b0-signoff.txt`). The change sites keep 83.2 ps of setup
-at SS against the 100 ps reserve.
+B0's partition change (the stop rule) was made again on run 54's
+partition. It routed clean in two rounds with 6 spare cells, and its 13
+layers below M1 equal A0's. Its full sign-off gives **SIGNOFF PASS**
+(`ldpc_part-b0`, 29 checks, setup +3.21 ps and hold +3.60 ps; verdict lines
+`runs/excerpts/54-b0-signoff.txt`). The change sites keep 91.9 ps of setup
+at SS against the 100 ps reserve, a miss of the project's own check.
 B0's earlier sign-off was run 43 on run 39's partition (**SIGNOFF PASS**;
 `runs/43-b0-partition.rst`). `make signoff` builds and signs off
 B0 at both levels after A0, and CI runs the B0 bench on the patched
@@ -104,22 +97,22 @@ are in `runs/`.
 | `bicm_top` clock insertion, skew at SS | 550 ps, 30 ps | run 35 routed (spine): 802.0 to 1,109.5 ps, mean 885.0 ps, 1% to 99% 812.7 to 926.7 ps (114.0 ps), FF 1% to 99% 75.9 ps; sign-off: port-register skew passes, 23 of 15,500 clock pins over 60 ps at TT (203.8 ps); run 28 routed: 1,017.1 ps, 256.6 ps (1% to 99% 194.0 ps), port skew 159.4 ps (misses) | 18dbb94 flow, run 35, `signoff --only slack,clocks,electrical` (build/signoff/r35-part); 9b04149, run 28 |
 | SRAM clock lead at FF (DR9) | 45 ps | -14.6 to +63.6 ps after the tree (miss for 11 of 13); hold met at every SRAM input | a1187a2, run 23 |
 | hold cells after the tree | | 216 (run 17: 2,620, run 14: 6,428) | a1187a2, run 23 |
-| `ldpc_part` detailed route | no violation | run 50 ECO route (RTL of issue 24): 22,441, 2,733, 1,802, 32, 9, 1, 1, 0 violations (9,207 s with the repair, 31.0 GB), sign-off routing and drc pass; run 44 ECO route: 21,745, 2,448, 1,650, 30, 7, 7, 5, 0 violations (7,252 s, 31.2 GB), sign-off routing and drc pass; run 37 ECO route from guides: 20,579, 2,449, 1,493, 36, 0 violations (77 min, 29.9 GB); sign-off routing and drc pass; run 32's held route left 26 corner spacing markers | 8fae617, run 50 (`runs/50-partition-eco-final.rst`); bc94645, run 44; 89ebf3f, run 37 |
+| `ldpc_part` detailed route | no violation | run 54 (837 rows): route 22,519, 2,753, 1,608, 42, 4, 0 violations (5,587 s at 12 threads, 32.8 GB), ECO route 22,301, 2,640, 1,589, 20, 3, 3, 0 (6,016 s with the repair, 32.7 GB), sign-off routing and drc pass; run 50 ECO route (RTL of issue 24): 22,441, 2,733, 1,802, 32, 9, 1, 1, 0 violations (9,207 s with the repair, 31.0 GB), sign-off routing and drc pass; run 44 ECO route: 21,745, 2,448, 1,650, 30, 7, 7, 5, 0 violations (7,252 s, 31.2 GB), sign-off routing and drc pass; run 37 ECO route from guides: 20,579, 2,449, 1,493, 36, 0 violations (77 min, 29.9 GB); sign-off routing and drc pass; run 32's held route left 26 corner spacing markers | 62a17fa files, run 54 (`runs/54-partition-die-cap.rst`); 8fae617, run 50 (`runs/50-partition-eco-final.rst`); bc94645, run 44; 89ebf3f, run 37 |
 | `ldpc_part` cells after synthesis | 69,000 (46,000 planned) | 49,302 (sign-off's count, run 44); run 23: 44,651 logic cells, 48,672 in all | bc94645, run 44 sign-off; a1187a2, run 23, `signoff` size |
 | `bicm_top` cells after synthesis | 54,000 (36,000 planned) | 52,623 cells, buffers and ties aside (56,904 in all), with the leg banks and copies; 54,118 before the inverted leg banks (miss); partitions left out | 2ab9c8e, run 42, `signoff --only size` |
 | partition utilization | 53% | 53.2% routed; `scripts/check_floorplan.py` PASS on both routed levels (top 76.8%) | run 26 database, run 27 own checks (`scripts/signoff.sh --own`) |
 | SLVT share | 32% | partition 4.2%, top 6.2% (routed) | run 27 own checks |
 | spare cells per level | 2%, 40 um | partition 2.25% of 57,756 cells, worst cell 31.0 um from a spare; top 3.62% of 75,338, worst 29.5 um; `scripts/check_spares.py` PASS | run 27 own checks |
 | scan chains | 1,000 flops | partition 16 chains of 862 to 863; top 16 `clk` chains of up to 950 and one `pclk` chain of 122; all 16 partition chains and all 113 chains of the routed top with six routed partitions shift in `tests/scan/run.py`; runs 41 and 42 placed 16 `clk` chains of up to 1,071 (miss, DR22); with 19 scan port pairs (f5389c8) run 45's placed top stitches 18 `clk` chains of up to 952 flops and the `pclk` chain of 122 (`scripts/check_floorplan.py` scan line; its thread setting check fails, since run 45 ran at 6 threads) | run 27 own checks; runs 41 and 42; run 45 (r44 branch, 2d0c44a), 5_place |
-| B0 change sites, setup slack at SS | 100 ps | run 50's partition, routed B0: worst 83.2 ps at `u_frame_ctl/_003_` into the `ctl_busy` port (miss), stop term nets 122.6 to 165.8 ps, worst hold 24.0 ps at FF (`make b0-slack`); top limit event 227.7 ps, status strobe (4 nets) 171.8 ps; partition stop term 175.9 ps (routed, flow SPEF). B0 routed on run 28: partition stop term 149.3 ps; top status flop -99.5 ps setup and -13.1 ps hold, read entry -350.3 ps, with A0's status strobes at -61.8 ps (miss, DR16) | c2c39ee, run 50 (`make b0-slack` on its B0); run 27 own checks, `flow/eco_slack.tcl`; `make b0`, `b0-slack` at 52c0298 on run 28 (`runs/28-b0-change-trial.rst`) |
-| B0 partition on A0's final database: full `signoff run`, spares, base layers | SIGNOFF PASS; 30 spare gates; layers below M1 equal | run 50's partition (RTL of issue 24): **SIGNOFF FAIL** `ldpc_part-b0` on `goals` alone (die 52,131 um2 against 52,000, as A0), 28 checks pass, setup +3.1 ps, hold +2.3 ps; 6 spare cells, 13 nets; routed in three rounds after 67f8bc3; 13 base layers equal; run 43 on run 39's final partition (RTL before the leg registers): **SIGNOFF PASS** `ldpc_part-b0`, 29 checks, setup +3.9 ps, hold +1.2 ps; 6 spare cells, 13 nets, no instance added, removed or moved (`eco/b0/check_instances.py`); route in two rounds, 0 corner markers; stop term 175.0 ps in A0 and 148.7 ps in B0 at SS, early-stop enable 162.5 and 87.4 ps; 13 base layers equal (`make base-layers`) | 67f8bc3 scripts, c2c39ee, run 50, `make b0-final b0-views`, `signoff run signoff/ldpc_part-b0.toml -j 4 --record`, `make b0-count`, `make base-layers` (`runs/50-partition-eco-final.rst`); 5028bdb scripts, run 43, `make b0-final`, `b0-slack`, `signoff run signoff/ldpc_part-b0.toml -j 3` (`runs/43-b0-partition.rst`) |
+| B0 change sites, setup slack at SS | 100 ps | run 54's partition, routed B0: worst 91.9 ps at `u_frame_ctl/_003_` into `u_load`'s clock gate (miss; 122.4 ps in A0), worst hold 24.3 ps at FF (`make b0-slack`); run 50's partition, routed B0: worst 83.2 ps at `u_frame_ctl/_003_` into the `ctl_busy` port (miss), stop term nets 122.6 to 165.8 ps, worst hold 24.0 ps at FF (`make b0-slack`); top limit event 227.7 ps, status strobe (4 nets) 171.8 ps; partition stop term 175.9 ps (routed, flow SPEF). B0 routed on run 28: partition stop term 149.3 ps; top status flop -99.5 ps setup and -13.1 ps hold, read entry -350.3 ps, with A0's status strobes at -61.8 ps (miss, DR16) | 62a17fa, run 54 (`make b0-slack` on its B0); c2c39ee, run 50 (`make b0-slack` on its B0); run 27 own checks, `flow/eco_slack.tcl`; `make b0`, `b0-slack` at 52c0298 on run 28 (`runs/28-b0-change-trial.rst`) |
+| B0 partition on A0's final database: full `signoff run`, spares, base layers | SIGNOFF PASS; 30 spare gates; layers below M1 equal | run 54's partition (die cap): **SIGNOFF PASS** `ldpc_part-b0`, 29 checks, setup +3.21 ps, hold +3.60 ps; 6 spare cells, 13 nets; routed in two rounds; 13 base layers equal; run 50's partition (RTL of issue 24): **SIGNOFF FAIL** `ldpc_part-b0` on `goals` alone (die 52,131 um2 against 52,000, as A0), 28 checks pass, setup +3.1 ps, hold +2.3 ps; 6 spare cells, 13 nets; routed in three rounds after 67f8bc3; 13 base layers equal; run 43 on run 39's final partition (RTL before the leg registers): **SIGNOFF PASS** `ldpc_part-b0`, 29 checks, setup +3.9 ps, hold +1.2 ps; 6 spare cells, 13 nets, no instance added, removed or moved (`eco/b0/check_instances.py`); route in two rounds, 0 corner markers; stop term 175.0 ps in A0 and 148.7 ps in B0 at SS, early-stop enable 162.5 and 87.4 ps; 13 base layers equal (`make base-layers`) | 62a17fa, run 54, `make b0-final b0-views`, `signoff run signoff/ldpc_part-b0.toml -j 6 --record`, `make b0-count`, `make base-layers` (`runs/54-partition-die-cap.rst`); 67f8bc3 scripts, c2c39ee, run 50, `make b0-final b0-views`, `signoff run signoff/ldpc_part-b0.toml -j 4 --record`, `make b0-count`, `make base-layers` (`runs/50-partition-eco-final.rst`); 5028bdb scripts, run 43, `make b0-final`, `b0-slack`, `signoff run signoff/ldpc_part-b0.toml -j 3` (`runs/43-b0-partition.rst`) |
 | B0 bench on the B0 sources: runs, coverage, mutants | 90%; 26 of 30, 14 of 20 | top: 12 runs pass (with `qpsk`, and `limit_bit` after `check_rows`), figures as A0's; partition: coverage 99.8% and 99.6%; B0 mutants not rerun since cd3fa02 (top 30 of 30 and 18 of 20, partition 27 of 30 and 17 of 20) | 5cee4b2 CI run (`--only lock,design,bench` on `bicm_top-b0`, `--only lock,design,coverage` on `ldpc_part-b0`); cd3fa02 for the mutants |
 | line and branch coverage | 90% | top 99.2% and 98.5%; partition 99.8% and 99.6% | 5cee4b2 CI run (top, 2,751 of 2,773 lines, 1,253 of 1,272 branches); c2c39ee, run 50 sign-off (partition, 996 of 998 lines, 470 of 472 branches) |
 | mutants, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 with this bench (survivor `part_load.sv:192`, judged equivalent below); 30 of 30, 18 of 20 on 5cee4b2, survivors `frame_sched.sv:317` and `part_load.sv:192`. The first (the load condition of `bch_slot` inverted) now fails `handoff+last_byte`, which holds a frame's third-last byte at the pins while the next frame, of another slot, waits for the BCH decoder, and then reads both slots in `BUSY`. The second (`read_hit[1]` stuck at 0 in `write_hit` of partition 0) is equivalent: the extra write puts the merge stage's word into the row being read, the macro still returns the old word in that cycle, and the read's own merge rewrites the whole row before any other read of it. | 6755492 CI run on a clean checkout (`.ci/run`); 5cee4b2 CI run; each mutant applied by hand to a copy of the RTL (assertions off) and run with the bench of this commit |
 | mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 in run 50's sign-off with this bench (survivors `part_post_mem.sv:196`, `part_frame_ctl.sv:71`, `:63`, `part_load.sv:192` and `:121`); 27 of 30, 17 of 20 on 5cee4b2, survivors in `part_edge_gen.sv:130`, `part_post_mem.sv:196`, `part_frame_ctl.sv:63` and `:71`, `part_load.sv:121` and `:192`. `part_edge_gen.sv:130` (`phase[1]` stuck at 0 in `step_iter`, so the second parity edge waits for an entry) makes the decode of the second `workload` frame one cycle longer (`FRAME_INTERVAL` 73,833), which that run now catches by holding the interval to the cycle model exactly. The other five are equivalent. `part_post_mem.sv:196` (`!cmd_own[4]` stuck at 1 in `load_free`) frees macro 4 only in the cycle after `frame_run` falls, and a load write waiting there would have had to be sent while `ctl_busy` was still 1, which the partition's boundary rules forbid. `part_frame_ctl.sv:63` (`decode_run` stuck at 1) changes nothing because RUN ends only with the generator and its FIFO empty and the sequencer idle, and a head edge cannot be left waiting then, since the earlier edges of its sub-layer keep their edge-buffer entries until it has issued. `part_frame_ctl.sv:71` (reset value of `iters` 4 instead of 0) is not seen because `ctl_iters` is defined only with `ctl_done`, which always follows its load in REPLY_WAIT, and the top samples it only then. `part_load.sv:121` (`bank_clash` for any macro of the bank) holds a dispatch only when load writes of the two halves reach a partition in successive cycles, and the top starts a frame's lookup only after the previous frame's last write (at least 39 cycles apart in every run). `part_load.sv:192` (`!read_hit[4]` stuck at 1) is equivalent for the reason given for the top. | c2c39ee, run 50 sign-off; 5cee4b2 CI run; each mutant applied by hand to a copy of the RTL (assertions off, in all six partitions as the sign-off places it) and run with the bench of this commit |
-| `ldpc_part` full `signoff run` | SIGNOFF PASS | run 50 (RTL of issue 24, run 47's route, swaps of 8f77e57): **SIGNOFF FAIL** on `goals` alone, die 52,131 um2 against 52,000 (listed in `signoff/pending`; the plan's cap of 6755492 is not yet built); 27 checks pass, setup +3.14 ps, hold +2.35 ps, 76.44 mW, IR 0.24%, mutants 28 of 30 and 17 of 20, coverage 99.8% and 99.6%; before the hold swap the same run failed slack at FF by 0.46 ps on one scan hop; run 44 (main's RTL with the leg registers' sequencer, built by `make` in an empty build, swap stage of 3d4040a): **SIGNOFF PASS**, 28 checks, setup +5.04 ps, hold +0.24 ps, 76.08 mW, IR 0.24%, die 51,522 um2; N/A: frozen, antenna, rebuilt, levels, faults, record (figures written by `--record`); run 39 (rebuilt by `make` from a clean build of 29cbe53's files, with the GDS fix of 96211b3): **SIGNOFF PASS**, 29 checks, setup +3.9 ps, hold +1.2 ps, 75.9 mW, IR 0.24%, every figure as in run 37; run 37: **SIGNOFF PASS**, 29 checks pass (among them slack, clocks, routing, drc, electrical, ir 0.24%, power 75.9 mW, equiv, gatesim, lvs, mutants, coverage); N/A: frozen, antenna, rebuilt, levels, faults; record written by the run before it (`--record`) | c2c39ee, run 50, `signoff run signoff/ldpc_part.toml -j 8 --record` (`runs/50-partition-eco-final.rst`, verdict lines `runs/excerpts/50-partition-signoff.txt`); 3d4040a, run 44, `signoff run signoff/ldpc_part.toml -j 8 --record` (`runs/44-partition-leg-rebuild.rst`, verdict lines `runs/excerpts/44-partition-signoff.txt`); 96211b3, run 39, `signoff run signoff/ldpc_part.toml -j 8` (`runs/39-partition-clean-make.rst`); cc30682, `signoff run signoff/ldpc_part.toml -j 8` (record `runs/37-partition-open-eco.rst`); run 32 failed routing and drc on 26 corner spacing markers of the held route |
-| `ldpc_part` setup, hold with extracted parasitics | 0 ps | run 50 sign-off: setup +3.14 ps at SS, hold +2.35 ps at FF (flow: -0.46 ps before the driver above the launching leaf was slowed); run 44 sign-off: setup +5.04 ps at SS, hold +0.24 ps at FF (flow: -0.08 ps before the leaf driver's swap); run 37 sign-off: setup +3.9 ps at SS, hold +1.2 ps at FF, clock pins at most 49.9 ps at TT (flow, extracted); run 31: -22.0 ps setup, 78.8 ps clock pins; run 32: -2.1 ps, 63.14 ps | c2c39ee, run 50; 3d4040a, run 44; cc30682, run 37 (ECO routed from guides with every net regular, then 4 SLVT swaps) |
-| `ldpc_part` power, static IR drop | 1% a rail | 75.9 mW; 0.37% | run 26 database, run 27 sign-off |
+| `ldpc_part` full `signoff run` | SIGNOFF PASS | run 54 (RTL of issue 24, core height capped at the area goal, 837 rows, die 51,948 um2, built by `make` from the floorplan): **SIGNOFF PASS**, 28 checks, setup +3.21 ps, hold +3.60 ps, 76.17 mW, IR 0.24%; its first run failed `goals` only on the stale pending row; run 50 (RTL of issue 24, run 47's route, swaps of 8f77e57): **SIGNOFF FAIL** on `goals` alone, die 52,131 um2 against 52,000 (listed in `signoff/pending`; the plan's cap of 6755492 is not yet built); 27 checks pass, setup +3.14 ps, hold +2.35 ps, 76.44 mW, IR 0.24%, mutants 28 of 30 and 17 of 20, coverage 99.8% and 99.6%; before the hold swap the same run failed slack at FF by 0.46 ps on one scan hop; run 44 (main's RTL with the leg registers' sequencer, built by `make` in an empty build, swap stage of 3d4040a): **SIGNOFF PASS**, 28 checks, setup +5.04 ps, hold +0.24 ps, 76.08 mW, IR 0.24%, die 51,522 um2; N/A: frozen, antenna, rebuilt, levels, faults, record (figures written by `--record`); run 39 (rebuilt by `make` from a clean build of 29cbe53's files, with the GDS fix of 96211b3): **SIGNOFF PASS**, 29 checks, setup +3.9 ps, hold +1.2 ps, 75.9 mW, IR 0.24%, every figure as in run 37; run 37: **SIGNOFF PASS**, 29 checks pass (among them slack, clocks, routing, drc, electrical, ir 0.24%, power 75.9 mW, equiv, gatesim, lvs, mutants, coverage); N/A: frozen, antenna, rebuilt, levels, faults; record written by the run before it (`--record`) | 62a17fa files, run 54, `signoff run signoff/ldpc_part.toml -j 8 --record` (`runs/54-partition-die-cap.rst`, verdict lines `runs/excerpts/54-partition-signoff.txt`); c2c39ee, run 50, `signoff run signoff/ldpc_part.toml -j 8 --record` (`runs/50-partition-eco-final.rst`, verdict lines `runs/excerpts/50-partition-signoff.txt`); 3d4040a, run 44, `signoff run signoff/ldpc_part.toml -j 8 --record` (`runs/44-partition-leg-rebuild.rst`, verdict lines `runs/excerpts/44-partition-signoff.txt`); 96211b3, run 39, `signoff run signoff/ldpc_part.toml -j 8` (`runs/39-partition-clean-make.rst`); cc30682, `signoff run signoff/ldpc_part.toml -j 8` (record `runs/37-partition-open-eco.rst`); run 32 failed routing and drc on 26 corner spacing markers of the held route |
+| `ldpc_part` setup, hold with extracted parasitics | 0 ps | run 54 sign-off: setup +3.21 ps at SS, hold +3.60 ps at FF (flow: +3.2 ps and +3.6 ps after 26 SLVT swaps); run 50 sign-off: setup +3.14 ps at SS, hold +2.35 ps at FF (flow: -0.46 ps before the driver above the launching leaf was slowed); run 44 sign-off: setup +5.04 ps at SS, hold +0.24 ps at FF (flow: -0.08 ps before the leaf driver's swap); run 37 sign-off: setup +3.9 ps at SS, hold +1.2 ps at FF, clock pins at most 49.9 ps at TT (flow, extracted); run 31: -22.0 ps setup, 78.8 ps clock pins; run 32: -2.1 ps, 63.14 ps | 62a17fa, run 54; c2c39ee, run 50; 3d4040a, run 44; cc30682, run 37 (ECO routed from guides with every net regular, then 4 SLVT swaps) |
+| `ldpc_part` power, static IR drop | 1% a rail | run 54 sign-off: 76.17 mW, IR drop 0.24% (VDD) and 0.23% (VSS); 75.9 mW; 0.37% | 62a17fa, run 54; run 26 database, run 27 sign-off |
 | `bicm_top` routing, GDS, full `signoff run` | SIGNOFF PASS | detailed route 0 violations after 7 iterations; GDS streamed. Full run: SIGNOFF OPEN, 23 checks pass (among them bench, coverage, mutants 29 of 30 and 18 of 20, rtl, equiv, gatesim, crossings 11 of 11, lvs, routing, grid, parasitics, corners, macros, power 480.6 mW, sdc, constrained, exceptions, placement, goals); open: slack (-542.2 ps setup, -472.8 ps hold at SS; shift hold -745.0 ps and output hold -505.1 ps), clocks (leaf slew 224.6 ps against 60 ps, port skew 62.2 ps against 44.4 ps), electrical (884 pins over 320 ps at SS), ir (2.48% and 2.41% against 2%), drc (2 M4.W.3 markers from the partition's SRAM clock rule) and levels | 2cfeba0, run 27 databases; sign-off at 5143644, `signoff run signoff/bicm_top.toml -j 10 --record` |
 | `bicm_top` static IR drop | 2% a rail | run 27: VDD 2.48%, VSS 2.41% (miss); with M7 straps at 5.4 um rebuilt on run 27's routed top: 1.77% and 1.83% (`signoff --only ir,power`; the unchanged rebuild gives run 27's figures exactly), not yet in a routed run | f67446e, trial on run 27's database |
 | flat timing, IR sum of both levels | 0 ps; 3% a rail | flat: setup -1,313.0 ps at SS in func, -1,396.7 ps in shift; hold -95.8 ps at SS in func, -745.0 ps in shift; clk insertion 1,034.4 ps and skew 423.3 ps over both levels (misses); IR sum PASS: VDD 0.367% + 2.479% = 2.845%, VSS 0.340% + 2.405% = 2.746% (the top's own 2.48% and 2.41% over its 2%, miss) | run 27 own checks (flat); `scripts/ir_sum.py` on run 27's two sign-off reports (IR sum) |
