@@ -107,10 +107,10 @@ while ``signoff/pending`` still listed that goal as missed:
    SIGNOFF FAIL ldpc_part (not signed off): 27 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The rows ``ldpc_part:goals`` and ``ldpc_part-b0:goals`` were taken out of
-the pending list. A second run with the list changed was stopped after 46
-minutes, when a memory guard of the session's own ended several of its
-timing and power processes, and B0's sign-off with them, so both were
-started again from the start. That third run's verdict lines are in
+the pending list. A second run with the list changed lost several of its
+timing and power processes three minutes in, as did B0's first sign-off,
+to a memory guard of the session's own that was meant for trial runs
+beside them. Both were started again from the start. That third run's verdict lines are in
 ``runs/excerpts/54-partition-signoff.txt``:
 
 .. code-block:: text
