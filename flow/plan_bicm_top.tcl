@@ -277,6 +277,79 @@ for {set index 0} {$index < 6} {incr index} {
     [expr {$pins_x + 0.6 * ($centre_x - $pins_x)}] [expr {$upper_row - 6.0}] 10
 }
 
+# The relay's second stage ORs the two halves, and synthesis leaves one gate
+# per bit for all six copies, so each leg ran from its half to that gate and
+# on to its copy: u_relay/_386_ stood at x 923 um beside the east half, and
+# bit 8 of the west half at x 437 um reached u_part1's copy at x 561 um over
+# about 850 um of band, the worst endpoint at global route (run 56, from the
+# clock tree's placement). Each copy gets a gate of its own with the same
+# inputs, placed at the copy, so that each leg runs straight from its half.
+proc relay_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return {}
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [list $other $net]
+    }
+  }
+  return {}
+}
+set relay_sinks [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^u_relay/(entry|valid)_copy} [$inst getName]]} {
+    continue
+  }
+  set d [$inst findITerm D]
+  if {$d eq "NULL"} {
+    fail "relay copy [$inst getName] has no D pin"
+  }
+  set found [relay_driver $d]
+  if {![llength $found]} {
+    fail "relay copy [$inst getName]: its D pin has no cell driving it"
+  }
+  lassign $found output net
+  set driver [$output getInst]
+  if {[[$driver getMaster] isSequential]} {
+    continue
+  }
+  dict lappend relay_sinks [$driver getName] $d
+}
+set relay_clones 0
+dict for {name sinks} $relay_sinks {
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set driver [$block findInst $name]
+  set master [$driver getMaster]
+  set output [lindex [relay_driver [lindex $sinks 0]] 0]
+  set index 0
+  # the first copy keeps the gate, each other copy is moved to a clone
+  foreach d [lrange $sinks 1 end] {
+    incr index
+    set clone [odb::dbInst_create $block $master ${name}_copy$index]
+    foreach iterm [$driver getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isInputSignal]} {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect $net
+      }
+    }
+    set net [odb::dbNet_create $block ${name}_copy${index}_net]
+    $d disconnect
+    $d connect $net
+    [$clone findITerm [[$output getMTerm] getName]] connect $net
+    lassign [[$d getInst] getLocation] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr relay_clones
+  }
+}
+if {!$relay_clones} {
+  fail "relay copies: no shared gate before the copies was found"
+}
+puts "relay copies: $relay_clones gates cloned for [dict size $relay_sinks] shared gates"
+
 # pins: the LLR input north above the channel between u_part2 and u_part3,
 # the rest south, nothing on the short edges
 proc bits {name width {from 0}} {
