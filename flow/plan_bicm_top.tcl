@@ -339,7 +339,10 @@ dict for {name sinks} $relay_sinks {
     $d disconnect
     $d connect $net
     [$clone findITerm [[$output getMTerm] getName]] connect $net
-    lassign [[$d getInst] getLocation] x y
+    # in the copy's row and orientation, so that its rails meet the grid's
+    set copy [$d getInst]
+    lassign [$copy getLocation] x y
+    $clone setOrient [$copy getOrient]
     $clone setLocation $x $y
     $clone setPlacementStatus PLACED
     incr relay_clones
