@@ -336,6 +336,13 @@ than a third of the band before its first register. The second register is
 held once for each partition and loads the OR of the two halves. Each copy
 drives only the ``sch_in`` pins of its own partition.
 
+Synthesis leaves one OR gate per bit for all six copies. The top's floorplan
+gives every copy a gate of its own with the same inputs, placed at the copy
+(``flow/plan_bicm_top.tcl``), so that each leg runs from its half straight to
+its copy and not through a gate shared across the band. The netlist after the
+floorplan therefore holds six gates per bit where synthesis wrote one; the
+logic is the same.
+
 Frame scheduler
 ---------------
 
