@@ -102,7 +102,7 @@ proc spine_balance {} {
   global spine_taps trunk_block
   set steps {}
   set counts {}
-  for {set round 0} {$round < 5} {incr round} {
+  for {set round 0} {$round < 6} {incr round} {
     estimate_parasitics -$::spine_parasitics
     sta::worst_slack_cmd max
     set means {}
@@ -136,10 +136,20 @@ proc spine_balance {} {
     set counts {}
     set padded 0
     set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
+    # In the first round each unit gets pads for 60% of its shortfall, and
+    # the rest once its step is measured, since pads cannot be taken out
+    # again: with the whole shortfall at an assumed 25 ps a pad,
+    # run 57's retune took the units from 806.9-960.3 ps to 942.0-1006.6 ps
+    # against a target of 953.7 ps.
     dict for {inst mean} $means {
-      set step [expr {[dict exists $steps $inst] ? [dict get $steps $inst] :
-        ([string match ICG* [[$inst getMaster] getName]] ? 20.0 : 25.0)}]
-      dict set counts $inst [expr {max(0, int(round(($target - $mean) / $step)))}]
+      if {[dict exists $steps $inst]} {
+        set step [dict get $steps $inst]
+        set share 1.0
+      } else {
+        set step [expr {[string match ICG* [[$inst getMaster] getName]] ? 20.0 : 25.0}]
+        set share [expr {$round == 0 ? 0.6 : 1.0}]
+      }
+      dict set counts $inst [expr {max(0, int(round($share * ($target - $mean) / $step)))}]
       incr padded [dict get $counts $inst]
     }
     # after global route the pads are routed before the next round's estimate
