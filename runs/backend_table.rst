@@ -339,3 +339,30 @@ routing's.
      - 0
      - not routed
      - as run 52
+   * - `56 <56-top-final-views.rst>`_
+     - ``bicm_top``
+     - run 54's final views, clock on M6 and M7: global step stopped in its hold repair
+     - -156.0 ps after the setup repair (944 endpoints)
+     - -26.1 ns (endpoint TNS)
+     - -95.1 ps before its repair
+     - 0
+     - not routed
+     - 1,407.7 x 304.8 um
+   * - `57 <57-top-relay-gates.rst>`_
+     - ``bicm_top``
+     - a relay gate for each copy: routed, final, GDS, full sign-off
+     - -40.5 ps extracted (flow report; -32.7 ps at global route)
+     - -1.12 ns
+     - -20.1 ps
+     - 0
+     - 0 after 7 iterations
+     - 1,407.7 x 304.8 um, 13,718 um2
+   * - `58 <58-top-spine-share.rst>`_
+     - ``bicm_top``
+     - spine padded in two steps: global step
+     - -71.3 ps at global route
+     - -1.27 ns
+     - -9.9 ps
+     - 0
+     - not routed
+     - 1,407.7 x 304.8 um

@@ -121,6 +121,11 @@ reason = "scan chains are stitched and clock-gate test enables tied to scan_en a
 
 # Clock domain crossings of the APB bridge (top-level design, register
 # bridge) and of the resets; they are the same in both modes.
+# scan_out[114], the pclk chain's output, is timed against pclk in both
+# modes' SDC, so whichever pclk register the scan order puts last drives it
+# synchronously and it has no entry here. The entry for prdata, the last
+# register of an earlier order, matched no crossing on run 57, whose order
+# ends the chain at u_bridge_pclk.req_addr[1].
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regbank.u_bridge_clk.ack", "u_regbank.u_bridge_pclk.req"]
@@ -155,12 +160,6 @@ scheme = "other"
 from = ["u_regbank.u_reg_file.irq"]
 to = ["apb_irq"]
 reason = "the interrupt is a level that stays set until a register write clears it, and the host samples it asynchronously (interface specification, interrupt status and enable); the SDC bounds its path to the host's 5 ns plus one clk period"
-
-[[crossing]]
-scheme = "other"
-from = ["u_regbank.u_bridge_pclk.prdata"]
-to = ["scan_out"]
-reason = "the last register of the pclk scan chain drives scan_out[114]: the port carries scan data only in shift mode, where the tester drives clk and pclk from one source (shift mode SDC), and nothing in functional mode"
 
 [[allow]]
 what = "unread_input"
