@@ -29,7 +29,7 @@ follows (7945161); and `FRAME_OUT`, `BCH_FAIL` and their counters taken from
 the last byte's transfer at the pins (e6409ef). Every code of EN 302 755 is
 typed into the model, and the bench decodes a frame of each. The bench,
 coverage and mutant figures below are those of that RTL, and so is the
-partition's layout of run 54; the top's layout is not.
+partition's layout of run 54 and the top's layout of run 57.
 
 The partition with this RTL and the plan's cap on its core height (837
 rows, 225.558 by 230.310 um, 51,948 um2) was built from the floorplan to
@@ -40,33 +40,38 @@ its views in run 54, from 62a17fa's files. Its full sign-off gives
 verdict lines `runs/excerpts/54-partition-signoff.txt`). Run 50, on 840
 rows, had failed only the die area goal (52,131 um2).
 
-The top is open. Run 49 (partition chains of equal length, f73e816) routed
-with no violation and read -107.0 ps of setup and -49.7 ps of hold
-extracted in the flow's report, the worst being `u_part5`'s schedule
-stream over about 690 um into the relay's single first register
-(`runs/49-top-equal-chains.rst`). The relay's first register is now held
-in a west and an east half, and its copies and the control capture
-registers stand as register arrays along the legs (44712a5, 8b55e83). In
-run 52 neither the relay nor the capture registers is among the worst
-endpoints, but global route's setup repair ends at -103.2 ps with 1,536
-failing endpoints in the input unit and the BCH decoder, against -42.0 ps
-and 74 in run 49 (`runs/51-top-relay-halves.rst`,
-`runs/52-top-relay-legs.rst`). The cause is the clock: after the
-global-route stage's fresh route the spine's west half is 74.8 ps later
-than its east half at SS (run 49: 24.6 ps), and 2,024 of the 2,267 failing
-endpoints at the start of the setup repair cross from west to east. The
-retune balances the spine on its own route, and the fresh route moved
-trunk hops between M6 and M4. With the top's clock nets kept to M6 and M7
-(935fa9c) the same tree's halves differ by 7.8 ps after that
-route, 855 endpoints fail before the slew repair against run 52's
-2,006, and global route's setup repair ends at -89.6 ps with 35 failing
-endpoints, the relay's copies the worst (run 52: -103.2 ps and 1,536;
-`runs/55-top-spine-halves.rst`). No top has been routed so yet. The ECO stage's setup repair no longer
-removes buffers (fb19401), since that stopped it with GRT-0703 on the
-partition and on the top. On run 49's route with run 50's final views the
-top's ECO repair now runs to its end, from -59.1 to -36.6 ps of setup and
-from -35.3 to -8.7 ps of hold; its route was not finished
-(`runs/53-top-eco-trial.rst`). The top has not been signed off.
+The top is open. Run 57 (0152b31's files, on run 54's final partition
+views, `runs/57-top-relay-gates.rst`) is the first top routed with this
+RTL: detailed route with no violation after seven iterations, and -40.5 ps
+of setup (TNS -1.12 ns) and -20.1 ps of hold extracted in the flow's
+report, against -107.0 ps and -49.7 ps for run 49, the last routed top.
+Two changes got it there. The top's clock nets keep to M6 and M7
+(935fa9c), since the global-route stage's fresh route had moved trunk hops
+to M4 and left the spine's west half 74.8 ps later than its east half
+(`runs/55-top-spine-halves.rst`). And each of the relay's six copies has an
+OR gate of its own from the floorplan on (3653b7e): synthesis leaves one
+gate per bit for all six, and in run 56 a leg of about 850 um ran through
+it to a copy 124 um from its half (`runs/56-top-final-views.rst`). Global
+route's setup repair ends at -22.7 ps with 29 failing endpoints (run 56,
+without the gates: -156.0 ps and 944). Run 58 pads the spine in two steps
+(6a72a0d) and narrows it from 64.6 to 28.7 ps after the retune, with hold
+at -9.9 ps at global route, but ends that stage at -71.3 ps on the relay's
+legs from one west-half bit; it is not routed
+(`runs/58-top-spine-share.rst`). The full sign-off of run 57
+(`signoff run signoff/bicm_top.toml -j 12 --record`, verdict lines in
+`runs/excerpts/57-top-signoff.txt`) had, when this was written, passed
+lock, design, size, bench (16 runs), structure, equiv, coverage, gatesim,
+rtl, grid, mutants, lvs, macros, placement, parasitics and corners; slack
+is open (setup -40.5 ps at SS in func, 101 of 37,233 endpoints, 1.10 ns in
+all; hold -15.2 ps at SS from `scan_in[16]` into `u_part1`; shift mode
+setup -401.7 ps and hold -66.6 ps on `scan_en`), electrical is open (24 pins
+over 320 ps at SS, run 35: 263), drc failed only on its pending row, since
+the sampled windows (875 of 4,371) now pass, and that row is taken out;
+crossings failed on a stale entry for `prdata`, which is taken out and
+passes in a run of its own (`--only crossings`). Its clocks, routing, power,
+ir, levels and goals checks were still running, so the top has no verdict
+yet. The ECO stage (`runs/53-top-eco-trial.rst`) is not yet in the top's
+flow. The top has not been signed off.
 
 B0's partition change (the stop rule) was made again on run 54's
 partition. It routed clean in two rounds with 6 spare cells, and its 13
@@ -91,7 +96,7 @@ are in `runs/`.
 | `ldpc_part` setup at SS, placed (ideal clock) | goal -45 ps | +9.9 ps | 0d3ebb3, run 26 (run 23 the same) |
 | `ldpc_part` setup at SS, clock tree / global route | 0 ps | run 47 (RTL of issue 24): -22.4 ps after the tree, -8.2 ps (TNS -20.6 ps) and hold +10.0 ps at global route; run 29 (`srst_n` registered): -15.4 ps / -21.8 ps, TNS -835.4 ps (miss); run 28: -41.9 / -33.4 ps; with HB1 and HB2 hold cells moved onto their loads, on run 29's placement: -1.5 ps at global route (TNS -2.6 ps), hold +6.5 ps | b0ac435 files, run 47 (`runs/47-partition-issue-24.rst`); b86eb05, run 29; b98cd26 at global route on run 29's placement (record `runs/29-top-channel-leaf-split.rst`) |
 | `bicm_top` setup at SS, placed (ideal clock) | goal -45 ps | +12.8 ps, hold +0.2 ps (run 27: +11.7 ps; run 25: +10.3 ps) | 9b04149, run 28 |
-| `bicm_top` setup at SS after global route / extracted | 0 ps | run 55 (clock nets on M6 and M7, by hand on run 52's tree, global route before the slew repair): 855 failing endpoints (run 52: 2,006; run 49: 965), worst -193.4 ps at the relay's copies before their legs are buffered, spine halves 7.8 ps apart at SS (run 52: 74.8 ps); the global step's setup repair then from -169.6 ps (838 endpoints) to -89.6 ps (35 endpoints, worst the relay copies; run 52: -103.2 ps and 1,536); run 52 (relay halves, copies and control capture registers as register arrays): -54.6 ps after the tree, global route's setup repair from -179.3 ps (2,267 endpoints) to -103.2 ps (1,536; worst `u_bch/u_chien/root[1]`), stopped in its hold repair; run 51 (halves only): -119.1 ps (609 endpoints) after that repair, worst the relay copies; run 49 (partition chains of equal length, on run 47's globally routed views, RTL of issue 24): -55.2 ps (TNS -1.3 ns) and hold -12.1 ps at the end of global route, routed with 0 violations, -107.0 ps (TNS -3.6 ns) and -49.7 ps hold extracted (flow report; worst `u_part5/sch_out_entry` into `u_relay/first_entry`), not signed off; run 45 (clock balanced again on global route's estimates, 2-opt scan order, 19 chains, on run 44's globally routed partition views): -81.8 ps (TNS -1.0 ns) and hold -36.7 ps at the end of global route, 3,849 delay cells; run 41 (leg banks halfway along the legs, register copies, on run 39's globally routed partition views): -243.8 ps (TNS -88.7 ns) and hold -31.0 ps at the end of global route, no leg among the 50 worst endpoints; run 42 (with the BCH merge) +9.7 ps placed, global route not finished; run 38 (clock-gate copies ahead of the spine, gates kept from repair, wire estimates fitted to the top's extraction): -378.2 ps and hold -0.2 ps at the end of global route, routed with 0 violations, -432.8 ps setup (TNS -185.7 ns) and -9.6 ps hold extracted (flow report), not signed off; run 35: -235.0 ps at global route on the kit's estimates, -469.4 ps and -74.8 ps extracted | 935fa9c flow, run 55, THREADS=3 (`runs/55-top-spine-halves.rst`); 8b55e83, run 52, THREADS=7 (`runs/52-top-relay-legs.rst`); 44712a5, run 51 (`runs/51-top-relay-halves.rst`); f73e816, run 49, THREADS=6 (`runs/49-top-equal-chains.rst`); 34d908a, run 45, THREADS=6 (`runs/45-top-clock-retune.rst`); 2ab9c8e flow and RTL, runs 41 and 42 (`runs/41-top-leg-banks.rst`); 6b6438d flow (branch r38), run 38 on run 31's partition views; 18dbb94, run 35 |
+| `bicm_top` setup at SS after global route / extracted | 0 ps | run 57 (a relay gate for each copy, on run 54's final views): global route's setup repair from -138.9 ps (1,169 endpoints) to -22.7 ps (29), the stage -32.7 ps and hold -17.9 ps; routed with 0 violations, -40.5 ps (TNS -1.12 ns) and hold -20.1 ps extracted (flow report), sign-off slack: setup -40.5 ps at SS in func (101 endpoints), hold -15.2 ps at SS (port path), shift setup -401.7 ps and hold -66.6 ps on `scan_en` (open); run 58 (spine padded in two steps): spine 28.7 ps after the retune (run 57: 64.6 ps), -71.3 ps and hold -9.9 ps at the end of global route, not routed; run 56 (shared relay gates): -156.0 ps after the setup repair (944 endpoints); run 55 (clock nets on M6 and M7, by hand on run 52's tree, global route before the slew repair): 855 failing endpoints (run 52: 2,006; run 49: 965), worst -193.4 ps at the relay's copies before their legs are buffered, spine halves 7.8 ps apart at SS (run 52: 74.8 ps); the global step's setup repair then from -169.6 ps (838 endpoints) to -89.6 ps (35 endpoints, worst the relay copies; run 52: -103.2 ps and 1,536); run 52 (relay halves, copies and control capture registers as register arrays): -54.6 ps after the tree, global route's setup repair from -179.3 ps (2,267 endpoints) to -103.2 ps (1,536; worst `u_bch/u_chien/root[1]`), stopped in its hold repair; run 51 (halves only): -119.1 ps (609 endpoints) after that repair, worst the relay copies; run 49 (partition chains of equal length, on run 47's globally routed views, RTL of issue 24): -55.2 ps (TNS -1.3 ns) and hold -12.1 ps at the end of global route, routed with 0 violations, -107.0 ps (TNS -3.6 ns) and -49.7 ps hold extracted (flow report; worst `u_part5/sch_out_entry` into `u_relay/first_entry`), not signed off; run 45 (clock balanced again on global route's estimates, 2-opt scan order, 19 chains, on run 44's globally routed partition views): -81.8 ps (TNS -1.0 ns) and hold -36.7 ps at the end of global route, 3,849 delay cells; run 41 (leg banks halfway along the legs, register copies, on run 39's globally routed partition views): -243.8 ps (TNS -88.7 ns) and hold -31.0 ps at the end of global route, no leg among the 50 worst endpoints; run 42 (with the BCH merge) +9.7 ps placed, global route not finished; run 38 (clock-gate copies ahead of the spine, gates kept from repair, wire estimates fitted to the top's extraction): -378.2 ps and hold -0.2 ps at the end of global route, routed with 0 violations, -432.8 ps setup (TNS -185.7 ns) and -9.6 ps hold extracted (flow report), not signed off; run 35: -235.0 ps at global route on the kit's estimates, -469.4 ps and -74.8 ps extracted | 0152b31 files, run 57, THREADS=7 and 8 (`runs/57-top-relay-gates.rst`, sign-off lines `runs/excerpts/57-top-signoff.txt`); 6a72a0d, run 58, THREADS=8 (`runs/58-top-spine-share.rst`); 23077c9, run 56 (`runs/56-top-final-views.rst`); 935fa9c flow, run 55, THREADS=3 (`runs/55-top-spine-halves.rst`); 8b55e83, run 52, THREADS=7 (`runs/52-top-relay-legs.rst`); 44712a5, run 51 (`runs/51-top-relay-halves.rst`); f73e816, run 49, THREADS=6 (`runs/49-top-equal-chains.rst`); 34d908a, run 45, THREADS=6 (`runs/45-top-clock-retune.rst`); 2ab9c8e flow and RTL, runs 41 and 42 (`runs/41-top-leg-banks.rst`); 6b6438d flow (branch r38), run 38 on run 31's partition views; 18dbb94, run 35 |
 | `ldpc_part` clock insertion, skew at SS | 550 ps, 30 ps | 382.8 ps, 64.9 ps routed (skew miss) | a1187a2, run 23 |
 | `bicm_top` clock after the tree, SS (registers) | 550 ps, 30 ps | run 34 (spine): 761.2 to 1,000.1 ps, mean 797.4 ps, 1% to 99% 778.0 to 826.4 ps (48.4 ps), FF 1% to 99% 492.1 to 520.6 ps (28.5 ps); 82 registers above 835 ps (one gate's five-stage tree, the channel's spare flops); insertion miss, spread near the target; run 29 (stock tree, leaf split, retap): 1% to 99% 83.2 ps at SS, 59.6 ps at FF | 9c1f31a, run 34; b98cd26 flow, run 29 |
 | `bicm_top` clock insertion, skew at SS | 550 ps, 30 ps | run 35 routed (spine): 802.0 to 1,109.5 ps, mean 885.0 ps, 1% to 99% 812.7 to 926.7 ps (114.0 ps), FF 1% to 99% 75.9 ps; sign-off: port-register skew passes, 23 of 15,500 clock pins over 60 ps at TT (203.8 ps); run 28 routed: 1,017.1 ps, 256.6 ps (1% to 99% 194.0 ps), port skew 159.4 ps (misses) | 18dbb94 flow, run 35, `signoff --only slack,clocks,electrical` (build/signoff/r35-part); 9b04149, run 28 |
@@ -113,7 +118,7 @@ are in `runs/`.
 | `ldpc_part` full `signoff run` | SIGNOFF PASS | run 54 (RTL of issue 24, core height capped at the area goal, 837 rows, die 51,948 um2, built by `make` from the floorplan): **SIGNOFF PASS**, 28 checks, setup +3.21 ps, hold +3.60 ps, 76.17 mW, IR 0.24%; its first run failed `goals` only on the stale pending row; run 50 (RTL of issue 24, run 47's route, swaps of 8f77e57): **SIGNOFF FAIL** on `goals` alone, die 52,131 um2 against 52,000 (listed in `signoff/pending`; the plan's cap of 6755492 is not yet built); 27 checks pass, setup +3.14 ps, hold +2.35 ps, 76.44 mW, IR 0.24%, mutants 28 of 30 and 17 of 20, coverage 99.8% and 99.6%; before the hold swap the same run failed slack at FF by 0.46 ps on one scan hop; run 44 (main's RTL with the leg registers' sequencer, built by `make` in an empty build, swap stage of 3d4040a): **SIGNOFF PASS**, 28 checks, setup +5.04 ps, hold +0.24 ps, 76.08 mW, IR 0.24%, die 51,522 um2; N/A: frozen, antenna, rebuilt, levels, faults, record (figures written by `--record`); run 39 (rebuilt by `make` from a clean build of 29cbe53's files, with the GDS fix of 96211b3): **SIGNOFF PASS**, 29 checks, setup +3.9 ps, hold +1.2 ps, 75.9 mW, IR 0.24%, every figure as in run 37; run 37: **SIGNOFF PASS**, 29 checks pass (among them slack, clocks, routing, drc, electrical, ir 0.24%, power 75.9 mW, equiv, gatesim, lvs, mutants, coverage); N/A: frozen, antenna, rebuilt, levels, faults; record written by the run before it (`--record`) | 62a17fa files, run 54, `signoff run signoff/ldpc_part.toml -j 8 --record` (`runs/54-partition-die-cap.rst`, verdict lines `runs/excerpts/54-partition-signoff.txt`); c2c39ee, run 50, `signoff run signoff/ldpc_part.toml -j 8 --record` (`runs/50-partition-eco-final.rst`, verdict lines `runs/excerpts/50-partition-signoff.txt`); 3d4040a, run 44, `signoff run signoff/ldpc_part.toml -j 8 --record` (`runs/44-partition-leg-rebuild.rst`, verdict lines `runs/excerpts/44-partition-signoff.txt`); 96211b3, run 39, `signoff run signoff/ldpc_part.toml -j 8` (`runs/39-partition-clean-make.rst`); cc30682, `signoff run signoff/ldpc_part.toml -j 8` (record `runs/37-partition-open-eco.rst`); run 32 failed routing and drc on 26 corner spacing markers of the held route |
 | `ldpc_part` setup, hold with extracted parasitics | 0 ps | run 54 sign-off: setup +3.21 ps at SS, hold +3.60 ps at FF (flow: +3.2 ps and +3.6 ps after 26 SLVT swaps); run 50 sign-off: setup +3.14 ps at SS, hold +2.35 ps at FF (flow: -0.46 ps before the driver above the launching leaf was slowed); run 44 sign-off: setup +5.04 ps at SS, hold +0.24 ps at FF (flow: -0.08 ps before the leaf driver's swap); run 37 sign-off: setup +3.9 ps at SS, hold +1.2 ps at FF, clock pins at most 49.9 ps at TT (flow, extracted); run 31: -22.0 ps setup, 78.8 ps clock pins; run 32: -2.1 ps, 63.14 ps | 62a17fa, run 54; c2c39ee, run 50; 3d4040a, run 44; cc30682, run 37 (ECO routed from guides with every net regular, then 4 SLVT swaps) |
 | `ldpc_part` power, static IR drop | 1% a rail | run 54 sign-off: 76.17 mW, IR drop 0.24% (VDD) and 0.23% (VSS); 75.9 mW; 0.37% | 62a17fa, run 54; run 26 database, run 27 sign-off |
-| `bicm_top` routing, GDS, full `signoff run` | SIGNOFF PASS | detailed route 0 violations after 7 iterations; GDS streamed. Full run: SIGNOFF OPEN, 23 checks pass (among them bench, coverage, mutants 29 of 30 and 18 of 20, rtl, equiv, gatesim, crossings 11 of 11, lvs, routing, grid, parasitics, corners, macros, power 480.6 mW, sdc, constrained, exceptions, placement, goals); open: slack (-542.2 ps setup, -472.8 ps hold at SS; shift hold -745.0 ps and output hold -505.1 ps), clocks (leaf slew 224.6 ps against 60 ps, port skew 62.2 ps against 44.4 ps), electrical (884 pins over 320 ps at SS), ir (2.48% and 2.41% against 2%), drc (2 M4.W.3 markers from the partition's SRAM clock rule) and levels | 2cfeba0, run 27 databases; sign-off at 5143644, `signoff run signoff/bicm_top.toml -j 10 --record` |
+| `bicm_top` routing, GDS, full `signoff run` | SIGNOFF PASS | run 57: detailed route 0 violations after 7 iterations, GDS streamed; full run (`-j 12 --record`) unfinished at the stop: 16 checks pass (among them bench, coverage, mutants, equiv, rtl, gatesim, lvs, grid, placement, parasitics, corners), slack and electrical open, drc failed only on its stale pending row (now removed), crossings on a stale entry (now removed; `--only crossings` then passes 10 of 10); clocks, routing, power, ir, levels, goals not yet read. Run 27: detailed route 0 violations after 7 iterations; GDS streamed. Full run: SIGNOFF OPEN, 23 checks pass (among them bench, coverage, mutants 29 of 30 and 18 of 20, rtl, equiv, gatesim, crossings 11 of 11, lvs, routing, grid, parasitics, corners, macros, power 480.6 mW, sdc, constrained, exceptions, placement, goals); open: slack (-542.2 ps setup, -472.8 ps hold at SS; shift hold -745.0 ps and output hold -505.1 ps), clocks (leaf slew 224.6 ps against 60 ps, port skew 62.2 ps against 44.4 ps), electrical (884 pins over 320 ps at SS), ir (2.48% and 2.41% against 2%), drc (2 M4.W.3 markers from the partition's SRAM clock rule) and levels | 0152b31 files, run 57 (`runs/excerpts/57-top-signoff.txt`); 2cfeba0, run 27 databases; sign-off at 5143644, `signoff run signoff/bicm_top.toml -j 10 --record` |
 | `bicm_top` static IR drop | 2% a rail | run 27: VDD 2.48%, VSS 2.41% (miss); with M7 straps at 5.4 um rebuilt on run 27's routed top: 1.77% and 1.83% (`signoff --only ir,power`; the unchanged rebuild gives run 27's figures exactly), not yet in a routed run | f67446e, trial on run 27's database |
 | flat timing, IR sum of both levels | 0 ps; 3% a rail | flat: setup -1,313.0 ps at SS in func, -1,396.7 ps in shift; hold -95.8 ps at SS in func, -745.0 ps in shift; clk insertion 1,034.4 ps and skew 423.3 ps over both levels (misses); IR sum PASS: VDD 0.367% + 2.479% = 2.845%, VSS 0.340% + 2.405% = 2.746% (the top's own 2.48% and 2.41% over its 2%, miss) | run 27 own checks (flat); `scripts/ir_sum.py` on run 27's two sign-off reports (IR sum) |
 
